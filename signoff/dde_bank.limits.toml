@@ -1,0 +1,30 @@
+# Trochus-DDE index bank partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 100000                      # twice its estimate of 50,000
+
+[limits]
+ir_drop_pct = 1.0                   # the partition's share of 3% per rail; the top has 2%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Clocks: first entry that matches binds
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.7407                  # 1.35 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0                     # scan shift at 200 MHz
+uncertainty_ns = [0.008, 0.022]
+
+# Drivers and loads in every mode; port budgets come from flat timing
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
