@@ -1,0 +1,220 @@
+Trochus-DDE design review
+=========================
+
+The plan of the engine was reviewed against the requirements before any
+design work, by working concrete cases through it and recomputing its budgets.
+Every fault below was shown with a failing case, and the Trochus-DDE design
+specification and the Trochus-DDE interface specification carry every fix.
+Rows DR-1 to DR-10 come from the review of the architecture plan and rows
+DR-11 to DR-14 from the review of the specification that followed. Rows DR-15
+and DR-16 were found by the Murphi models of the ordering protocol, which are
+described in Ordering protocol models. DR-16 has no fix in this release, and
+the specifications state its guarantee as qualified instead.
+
+Both models pass in ``make model``, the message model with 4,808,398 states
+and the bank pipeline model with 36,756. The bank test passes at ``WAYS`` = 8,
+11 and 16. A bench run marked written exists in the top testbench but has no
+recorded result, and a test marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Ages counted down on every insert, with the first way of lowest age as
+       the victim, make inserts 17 onward cycle through ways 0 to 3. Ways 4 to
+       15 are never replaced, and an entry lives for about 4 x 1,024 unique
+       blocks (16 MB) instead of 64 MB.
+     - high
+     - An insert into a full bucket lowers every valid age by the lowest age
+       and takes the first way of age 0. A bucket without touches and
+       rewrites keeps its last 16 unique blocks (see DR-16).
+     - The bank test makes these checks from a cleared bucket at every size.
+       The bank pipeline model checks them from a clean bucket. Bench run
+       aging starts after a reset, inserts X and 15 other tags into one
+       bucket and checks that X hits, that one more insert removes it and
+       that a touched X outlives untouched ways (written).
+   * - DR-2
+     - Beat 0 of a read-back differs or has SLVERR, the block turns unique,
+       is placed and frees its slot near cycle 605 while beats 1 to 127 are
+       still due. The next block in that slot reads on the same ID and is
+       compared with the old tail, which can give a false duplicate.
+     - high
+     - The outcome is decided at ``rb_rlast``, and the slot is held until
+       then. ``rb_rready`` does not wait for the outcome.
+     - The message model checks slot release at ``rb_rlast`` and the
+       ownership of every read-back beat. Bench run rb_errors gives a
+       mismatch or error on beat 0 and a late tail while the slot would be
+       reused, and checks every descriptor (written).
+   * - DR-3
+     - With one read ID per slot the memory may interleave two bursts beat
+       by beat. The compare stream meets a bank every fourth cycle, so two
+       interleaved bursts need 5 cycles per 2 beats, one duplicate per 320
+       cycles.
+     - high
+     - Every read-back uses one ID, so bursts return in order without
+       interleaving. The read port has no ID signals and a skid FIFO takes
+       the alignment wait.
+     - Bench run workload returns bursts in order with random ``rb_rvalid``
+       gaps and must reach 128 cycles per block. Bench run backpressure
+       checks all data under gaps (both written).
+   * - DR-4
+     - A tag hit that differs at its last beat holds its slot 1,795 cycles
+       plus the placement delay. Slots turn over every 2,048 cycles, so
+       ingest stalls once the placement takes more than about 250 cycles, and
+       nothing bounded it.
+     - medium
+     - The interface specification states the throughput conditions: outputs
+       ready, ``rb_rlast`` within 1,500 cycles of the address handshake and the
+       placement within 128 cycles of the last ``pass_`` beat. The longest slot
+       life is then 1,927 cycles, 15.1 slots.
+     - Bench run workload runs at exactly those latencies, with tag hits that
+       differ at the last beat, and must reach 128 cycles per block
+       (written).
+   * - DR-5
+     - Fourteen identical blocks whose CRC hits a stale entry are all
+       released on the first block's hit, all read the stale block, all
+       mismatch and all pass through, so the data are stored 14 times.
+     - medium
+     - A block whose compare failed while an older block of the same CRC
+       turned unique waits for that block's insert and probes once more. The
+       rule was revised for DR-14 and DR-15.
+     - The message model covers the case. Bench run stale_run sends 8
+       identical blocks against a stale entry and expects one pass-through
+       and 7 duplicates of its placement (written).
+   * - DR-6
+     - Counters clocked by ``axil_clk`` miss a one-cycle core event in every
+       other core cycle, so 8 descriptors back to back count as 4, and a
+       write strobe of one ``axil_clk`` cycle acts twice in the core domain.
+     - medium
+     - Counters and sticky bits live in the core domain and are sampled on an
+       ``axil_clk`` edge. A register write is one core-cycle pulse.
+     - Bench run csr checks that back-to-back events all count and that a
+       write-1-to-clear in the cycle of a new event keeps the bit (written).
+   * - DR-7
+     - A block with ``ingest_tlast`` on beat 50 leaves rows 50 to 127 of its
+       slot holding an older block or power-up data, and all 128 beats were
+       passed through under its LBA without any error flag.
+     - medium
+     - A block with a framing error passes through with exactly the beats it
+       brought and a flag in ``pass_tuser`` (now 72 bits). An overlong block
+       ends at beat 128, and the beats up to the next ``ingest_tlast`` are
+       discarded and counted.
+     - Bench run framing sends short and overlong blocks and checks the
+       pass-through beats, flags and descriptors (written).
+   * - DR-8
+     - ``WAYS`` = 11 is in the accepted range, but ``WAYS``/2 SRAMs cannot hold
+       11 ways, and the bank does not elaborate.
+     - medium
+     - The bank has ceil(``WAYS``/2) index SRAMs. An unused half-word holds the
+       invalid codeword, never hits and is never chosen.
+     - The bank test elaborates and simulates the bank at ``WAYS`` = 8, 11
+       and 16, and it passes at all three.
+   * - DR-9
+     - Every net between the elbow and the east arm crosses x = 260 on M2, M4
+       or M6. Two full bank links and the ``rb_`` port, about 1,620 nets, had
+       a 36 um strip and a 12 um channel and needed 74% of the horizontal
+       tracks after derating.
+     - medium
+     - Each arm's two banks share one 256-bit write bus, the strip is 60 um
+       with the east arm's link registers in it, and the crossing is counted
+       again at the first global route of the top.
+     - The record of the top's first global route in runs/ gives the
+       overflow at the crossing and the chosen strip height (planned).
+   * - DR-10
+     - With ``axil_clk`` declared on its own port and no relation to ``clk``,
+       timing takes both edges as aligned. An outside divider that puts
+       ``axil_clk`` 50 to 110 ps late turns a hold repaired to +5 ps at FF
+       into about -45 ps.
+     - medium
+     - The interface specification requires the ``axil_clk`` edges within
+       50 ps of the ``clk`` edges at the ports, the constraints model that
+       range, and both clock trees are built to one insertion delay.
+     - Timing of both modes at every corner with the modeled range, and the
+       report of both trees' insertion delays (planned).
+   * - DR-11
+     - The FTL frees stored-block number N and stores a new block Z there.
+       A read-back of N for a block Y that equals N's old contents was
+       already in flight and returned the old data, so Y is reported as a
+       duplicate of N. Y's LBA then points at Z's data, and Y is lost.
+     - high
+     - The interface specification makes number reuse a partner rule. The FTL
+       first makes read-backs of N return SLVERR, then waits for 16 more
+       accepted descriptors or an idle engine. A duplicate descriptor naming
+       N in that time cancels the reuse.
+     - The message model retires a stored block once per run and checks the
+       data of every duplicate. In bench run reuse the FTL model reuses
+       numbers by the rule, and no false duplicate may result (written).
+   * - DR-12
+     - A short or overlong block gets a descriptor but no rule said whether
+       its placement is awaited. An engine waiting for it holds the slot and
+       the descriptor order forever.
+     - high
+     - A block with a framing error gets no placement. Its descriptor leaves
+       after its last beat has been read for the pass-through, and its slot
+       frees without any index operation.
+     - The message model checks that every slot is released and that no
+       state is stuck. Bench run framing (written).
+   * - DR-13
+     - The FTL returns the placement of block X at N before X is readable at
+       N. A younger copy of X hits the new entry and reads N's old contents.
+       Those can equal another block Y in flight, which is then reported as a
+       duplicate of N and lost once X lands at N.
+     - high
+     - The interface specification makes it a partner rule that a placement
+       is returned only once a read-back of its number returns the new data.
+     - The bench memory model updates a number at its placement handshake,
+       and bench run duplicate sends identical new blocks back to back
+       (written).
+   * - DR-14
+     - Identical blocks A, B, C and D hit a stale entry S. B is released on
+       A's hit and C on B's, and all mismatch. B fails after A has turned
+       unique, so it re-probes and becomes a duplicate of A. C fails while B
+       still waits for its re-probe, so C is unique at once and stored. D
+       then re-probes after C's insert. Every second copy is stored.
+     - medium
+     - The re-probe rule now waits until every older block of the same CRC
+       is decided and re-probes after the insert of the youngest one that
+       turned unique and was not yet inserted when the block's own first
+       probe was sent.
+     - The three-slot message model covers it, with a cover point for a
+       third block of a run that is a duplicate only after a re-probe. Bench
+       run stale_run (written).
+   * - DR-15
+     - Identical blocks Z1 and Z2 meet a stale entry S for their CRC. Z2
+       follows Z1 after an idle gap of about 50 to 250 cycles, so it is not
+       held. Z1 hits S, its read-back fails and it turns unique, while its
+       insert still waits for the pass-through and the placement. Z2 then
+       hits S as well and fails. The rule as first written for DR-14
+       re-probed only behind a block that turned unique after the block's
+       own first probe, so Z2 is unique at once, and both copies are stored.
+       The message model found this case.
+     - high
+     - A block re-probes behind an older block of the same CRC that is
+       unique and whose insert had not been sent when this block's own first
+       probe was sent. It first waits until no older block of the same CRC
+       is undecided.
+     - The message model passes with the revised rule and fails with the
+       first one (128,143 states). Bench run late_second_copy (planned).
+   * - DR-16
+     - Ages take only the values 0 and 3, so a touched way looks like a new
+       one and the victim search restarts at way 0. With 16 ways, a full
+       bucket takes a unique block N in way 0, 14 duplicates touch ways 2 to
+       15, and unique blocks X, Y and Z follow. X goes into way 1, Y replaces
+       way 0 and Z replaces X, so X survives one newer unique block instead
+       of 15. No data is lost, but a later copy of X is stored again. The
+       bank pipeline model found the same at 2 and 3 ways.
+     - medium
+     - None in this release. The specifications state the guarantee as
+       qualified. A bucket keeps its last 16 unique blocks only while it sees
+       no touch and no rewrite. The replacement rule of the plan is kept,
+       because a change of scheme needs a new review.
+     - The bank pipeline model checks the qualified guarantee and fails
+       without the condition (17,199 states). Bench run
+       touch_storm_short_life (planned). Bench run aging, which covers DR-1,
+       must start from a cleared index, and it starts after a reset.

@@ -1,0 +1,208 @@
+Trochus-DDE integration notes
+=============================
+
+Trochus-DDE is delivered as one hard macro, ``dde_top``, built from four
+instances of the hardened index bank ``dde_bank`` and one hardened
+``dde_verify``. It is an L-shaped block of 520 x 668 um whose north-east
+notch holds the DRAM controller. You connect it by its ports as specified in
+the Trochus-DDE interface specification. The floorplan, clocking and power of
+the engine are described in the Trochus-DDE design specification.
+
+
+Views
+-----
+
+Every level is handed over with the same set of views. ``make views``
+writes them under ``build/views/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60
+
+   * - View
+     - Contents
+   * - GDS
+     - layout of the level, the top merged with its partitions
+   * - LEF
+     - abstract with pins, supply straps and routing blockages
+   * - Liberty
+     - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
+       corner (FF) in functional mode
+   * - netlist
+     - Verilog netlist after routing, with scan stitched
+   * - SPEF
+     - parasitics extracted from the routed layout, per corner
+   * - SDC
+     - constraints for the ``func`` and ``shift`` modes
+
+The partitions' views are for the top assembly. For chip integration you
+take those of ``dde_top``. The SRAM timing inside every view rests on the
+typical-only model of ``fakeram_256x128``, so the Liberty figures of the
+SRAM paths are estimates.
+
+
+Port budgets of the partitions
+------------------------------
+
+The budgets below are the initial budgets, taken from the stage table in the
+Trochus-DDE design specification, section Latency budgets. They are
+rebudgeted from flat timing across the levels once the top has routed
+(planned). A budget is the input or output delay at the partition pin
+against ``clk`` at that pin, in functional mode. Every partition input goes
+straight into a flop and every output comes straight from a flop, so the
+partition side of each path is short.
+
+.. list-table:: ``dde_bank``
+   :header-rows: 1
+   :widths: 36 14 14 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Basis
+   * - ``idx_req_*``, ``buf_valid``, ``buf_write``, ``buf_row``,
+       ``buf_write_data``, ``rst_n``
+     - 440 ps
+     - 
+     - link register and up to 125 um of top wire
+   * - ``idx_rsp_*``, ``idx_ready``, ``buf_read_*``
+     - 
+     - 440 ps
+     - up to 125 um of top wire to the link register
+
+.. list-table:: ``dde_verify``
+   :header-rows: 1
+   :widths: 36 14 14 30
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Basis
+   * - ``rb_rvalid``, ``rb_rdata``, ``rb_rresp``, ``rb_rlast``
+     - 480 ps
+     - 
+     - 370 ps at the top port and about 110 um of top wire
+   * - ``rb_rready``
+     - 
+     - 480 ps
+     - the same path in the other direction
+   * - ``rb_ar*``
+     - 
+     - 400 ps
+     - 300 ps at the top port and about 100 ps of top wire
+   * - ``rb_arready``
+     - 400 ps
+     - 
+     - the same path in the other direction
+   * - all other inputs
+     - 440 ps
+     - 
+     - router, crossbar or top unit register beside ``u_verify``
+   * - all other outputs
+     - 
+     - 440 ps
+     - as above
+
+In scan shift every partition port has a budget of 2.0 ns. Drivers and loads
+are those of the top ports.
+
+
+Pin orders
+----------
+
+``dde_bank``
+~~~~~~~~~~~~
+
+Every port of the bank sits on its port edge, gathered at one end of it. In
+orientation N the port edge is the south edge and the pins lie at its east
+end, so they face the inside corner in both arms (the east arm's banks are
+placed in R180). From the corner end the order is:
+
+1. ``buf_read_data[255:0]`` and ``buf_read_valid``,
+2. ``buf_write_data[255:0]``, ``buf_row``, ``buf_write`` and ``buf_valid``,
+3. ``idx_req_*``, then ``idx_rsp_*`` and ``idx_ready``,
+4. ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
+
+The buffer pins come first because the two buffer SRAM pairs stand at this
+end of the bank, and the write bus that an arm's banks share reaches both
+banks at the same x. The pins are on M3 and M5.
+
+``dde_verify``
+~~~~~~~~~~~~~~
+
+The ``rb_`` pins sit at the north-east corner, on the east half of the north
+edge and the north half of the east edge, facing the notch and the top's
+``rb_`` pins next to the inside corner. The top connects them without
+registers. The ``cmp_rd_*``, ``buf_cmp_bank``, ``idx_req_*`` and
+``idx_rsp_*`` pins fill the rest of the north and east edges, facing the
+crossbar and router. The ``alloc_*``, ``blk_*``, ``pt_*``, ``plc_*``,
+``res_*``, ``cfg_cache_base``, ``idle``, ``clk``, ``rst_n`` and scan pins are
+on the west and south edges, facing the top logic in the elbow.
+
+
+Clock and reset hookup
+----------------------
+
+Drive ``clk`` at 1.35 GHz and ``axil_clk`` from a divide-by-2 of the same
+clock, with every rising edge of ``axil_clk`` within 50 ps of the matching
+``clk`` edge at the engine's ports. Inside the engine both trees are built to
+one insertion delay, which the timing views include.
+
+``rst_n`` and ``axil_rst_n`` are active low and can be asserted without
+regard to the clocks. Keep both clocks running while either reset is
+asserted, and hold each for at least its minimum length. Reset the ingest
+source, the FTL and the read port of the DRAM controller together with
+``rst_n``.
+
+Inside the engine the top synchronizes each reset on its own clock and
+drives the ``rst_n`` pin of every partition through the same two pipeline
+registers. A partition's ``rst_n`` is synchronous to ``clk`` and is timed as
+an ordinary input.
+
+
+Scan hookup
+-----------
+
+Connect ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` to the chip's
+scan controller. In shift both clocks run at 5 ns with ``scan_en`` high. In
+functional mode tie ``scan_en`` low through the test controller. Each of the
+eight chains runs through all five partitions and the top's own segment. The
+chain lengths are reported by the scan step of the flow (planned).
+
+
+Power hookup
+------------
+
+The engine's supply grid is on M8 and M9 over the whole L. Connect the
+chip's VDD and VSS to its M9 straps. Under the top grid each ``dde_bank``
+exposes its supply straps on M6 and ``dde_verify`` on M5, and the top reaches
+them through via stacks. The static IR drop is budgeted as 2% in the top grid
+and 1% in each partition, so the chip grid must deliver the supply at the
+engine's M9 straps within its own budget.
+
+
+Rebuilding
+----------
+
+The Makefile is intended to provide these targets, each run from the root
+of a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60
+
+   * - Target
+     - Result
+   * - ``make synth``
+     - synthesis of every level, with scan
+   * - ``make place``
+     - floorplan, macro and pin placement, power grid and placement
+   * - ``make route``
+     - clock tree and routing of every level, partitions first
+   * - ``make signoff``
+     - every level rebuilt to GDS and signed off, with the project's own
+       checks
+   * - ``make views``
+     - the views listed under `Views`_ for every level
+
+All outputs go under ``build/``. None of these targets has been run yet.

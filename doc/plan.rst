@@ -1,0 +1,1114 @@
+Trochus-DDE design specification
+================================
+
+Trochus-DDE is the inline block-deduplication engine of an all-flash array
+controller. It takes 4 KB blocks on a 256-bit stream, finds each block's
+candidate in an index by its CRC-32C, reads the candidate back from the DRAM
+write cache and compares it byte for byte. Duplicates are reported against
+the stored block, and unique blocks are passed through to the FTL, whose
+placement is then entered in the index. The behaviour at the ports and
+registers is specified in the Trochus-DDE interface specification. This
+document describes how the engine is built, floorplanned, clocked and
+powered.
+
+The engine is built in ASAP7 for one core clock of 1.35 GHz (740.7 ps) at the
+SS corner, 0.63 V and 100 C, with hold closed at FF as well. It has three
+levels.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 14 22 50
+
+   * - Module
+     - Instances in ``dde_top``
+     - Contents
+   * - ``dde_top``
+     - the engine
+     - ingest, CRC, buffer crossbar, index router, pass-through, placement,
+       result sequencer, registers
+   * - ``dde_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - one quarter of the index and one quarter of the pending-write buffer
+   * - ``dde_verify``
+     - ``u_verify``
+     - 16 block slots, hold check, index scheduler, read-back and compare
+
+The size parameter is ``WAYS``, the ways per bucket of ``dde_bank``. It is 16,
+and the bank accepts 8 to 16. At 16 ways the engine has about 260,000 cells
+and 48 SRAM macros, and the index has entries for 64 MB. At 8 ways it drops
+to about 175,000 cells and 32 macros and entries for 32 MB. Every SRAM is a
+``fakeram_256x128`` of the ASAP7 platform behind the wrapper
+``sram_256x128``.
+
+
+Units
+-----
+
+Every unit is one module in its own file. Reset synchronizers, clock gates
+and SRAMs are used only through the wrappers ``reset_sync``, ``clock_gate``
+and ``sram_256x128``.
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 18 60
+
+   * - Unit
+     - Function
+   * - ingest
+     - Takes the lowest free slot and the next seq at a block's first beat,
+       writes each beat into the buffer through the ingest stream, counts
+       beats, checks framing, discards the beats after an overlong block and
+       hands ``{slot, crc, beats, start bank, framing error}`` to
+       ``u_verify``
+   * - crc32c
+     - CRC-32C over 256 bits a cycle, pipelined
+   * - buffer crossbar
+     - Connects the ingest, compare and pass-through streams to the four
+       buffer quarters in a fixed four-phase rotation
+   * - index router
+     - Sends each index operation of ``u_verify`` to bank ``crc[1:0]`` and
+       returns the probe responses
+   * - pass-through
+     - Reads a slot's beats in order through the pass-through stream into an
+       output FIFO of 16 beats, which covers the buffer read latency under
+       ``pass_tready`` backpressure
+   * - placement
+     - Queues up to 16 placement returns, checks each seq against the expected block
+       and forwards the block number to ``u_verify``
+   * - result sequencer
+     - Keeps the slots in seq order and sends each descriptor when its
+       slot's result has arrived
+   * - csr
+     - AXI4-Lite registers on ``axil_clk``, with counters and status in the
+       core domain
+
+.. list-table:: Verify units
+   :header-rows: 1
+   :widths: 18 60
+
+   * - Unit
+     - Function
+   * - slot table
+     - State, CRC, flags and outcome of each of the 16 slots, and the lowest
+       free slot
+   * - hold check
+     - Compares a new block's CRC with every older block in flight and
+       applies the hold and re-probe rules
+   * - index scheduler
+     - Sends at most one index operation per cycle, oldest cause first, and
+       keeps each bank's read-modify-write window, so a bank never has to
+       refuse an operation
+   * - read-back engine
+     - Sends one AXI4 burst per tag hit and buffers the returned beats in a
+       skid FIFO of at least 8 beats
+   * - compare engine
+     - Requests the matching buffer beat for each returned beat, compares the
+       256 bits and keeps the slot's result until ``rb_rlast``
+
+.. list-table:: Bank units
+   :header-rows: 1
+   :widths: 18 60
+
+   * - Unit
+     - Function
+   * - index pipeline
+     - Probe, insert and touch on one bucket row, with SEC-DED correction
+       and the replacement choice
+   * - index clear
+     - Writes the invalid codeword into every row after reset, then raises
+       ``idx_ready``
+   * - buffer quarter
+     - 512 rows of 256 bits in four SRAMs, one access per cycle
+
+
+Block lifecycle
+---------------
+
+A block holds one of the 16 slots from its first beat until its slot is free.
+On the way it passes these steps.
+
+1. Ingest takes the lowest free slot, which ``u_verify`` offers on
+   ``alloc_slot``, and the next seq, and writes the block into the buffer.
+2. Within five cycles of the last beat the CRC is known, and ingest reports
+   the block on ``blk_valid``. A block with a framing error goes straight to
+   step 6.
+3. The hold check holds the block behind the youngest older block with the
+   same CRC, or lets it go on.
+4. The scheduler sends a probe. A hit starts a read-back, whose beats are
+   compared with the buffer as they arrive. The outcome is decided at
+   ``rb_rlast``. A failed compare can cause one re-probe.
+5. A duplicate's way is touched. A unique block is queued for pass-through.
+6. The pass-through unit reads the block out of the buffer and reports
+   ``pt_done`` after the last beat has been read.
+7. For a unique block the placement unit forwards the FTL's placement, and the
+   scheduler sends the insert.
+8. ``u_verify`` reports the slot's result. A unique block's result follows its
+   insert, a duplicate's its touch and a framing-error block's its
+   ``pt_done``. The sequencer sends descriptors in seq order.
+9. The slot is free once its descriptor is accepted, its read-back has
+   returned ``rb_rlast``, its pass-through has read its last beat and its
+   index operation has been sent, as far as each applies.
+
+The hold, the re-probe and the outcomes are specified as rules in the
+Trochus-DDE interface specification, section Block outcome. They form the
+engine's ordering protocol. The hold makes a run of identical blocks probe
+after the first block of the run has either hit or been inserted, so the run
+is stored once. The re-probe covers blocks that hit a stale entry of their
+CRC and fail the compare. Such a block first waits until no older block of
+the same CRC is undecided. If an older block of that CRC is then unique and
+its insert had not been sent when this block's own first probe was sent, the
+block probes again after the insert of the youngest such block and finds the
+new entry. Without the rule, and with its earlier forms, identical blocks
+were stored more than once in the cases listed in the Trochus-DDE design
+review (DR-5, DR-14 and DR-15).
+
+In the slot table the re-probe comes down to two events. When a block sends
+its first probe, every older slot of the same CRC that is unique and has not
+sent its insert becomes a possible target of it. When a block turns unique,
+it becomes a possible target of every younger slot of the same CRC that has
+already sent its first probe. The target is the youngest possible target by
+seq, and its insert sets a flag in the waiting slot. The target is kept as
+slot and seq. Once its insert has been seen only the seq is kept, so the
+target's slot can be reused without confusing the waiting block.
+
+The scheduler serves ready operations oldest cause first. At most 16
+operations wait at a time, one per slot, and one bank takes a
+read-modify-write at most every 8 cycles, so no operation waits more than
+128 cycles for its bank. This bounds the reordering of operations on one
+bucket to the 256 cycles stated in the interface specification, section
+Requests that meet.
+
+The ordering protocol is checked in two Murphi models, which ``make model``
+runs outside CI. The message model has three slots, four blocks, one bank
+with one bucket of two ways and two block contents, and treats a message that
+a state does not expect as an error. It takes a block's first beat and its
+``blk_valid`` as one step and lets the FTL retire one stored block per run.
+Reuse of a stored-block number is left out, because the FTL's rule makes it
+equal to the stale-entry start states, which are included. The pipeline model
+follows the bank's read-modify-write pipeline cycle by cycle, with no stall
+and no bypass. Together they check ownership of slots and ways, the data of
+every duplicate, descriptor order, deadlock, the read-modify-write gap and
+the replacement order. Both pass (see `Verification`_), and they are
+described in Ordering protocol models.
+
+
+Partition interfaces
+--------------------
+
+Every partition output comes straight from a flop and every input goes
+straight into a flop. Both partitions run on ``clk`` alone and take
+``rst_n`` synchronous to it.
+
+``dde_bank``
+~~~~~~~~~~~~
+
+.. list-table:: ``dde_bank`` ports
+   :header-rows: 1
+   :widths: 22 10 8 50
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, synchronous to ``clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs
+   * - ``idx_req_valid``
+     - in
+     - 1
+     - index operation valid, at most one per cycle
+   * - ``idx_req_op``
+     - in
+     - 2
+     - 0 probe, 1 insert, 2 touch
+   * - ``idx_req_bucket``
+     - in
+     - 8
+     - bucket, ``crc[9:2]``
+   * - ``idx_req_tag``
+     - in
+     - 22
+     - tag, ``crc[31:10]``
+   * - ``idx_req_block``
+     - in
+     - 32
+     - stored-block number of an insert
+   * - ``idx_req_way``
+     - in
+     - 4
+     - way of a touch
+   * - ``idx_rsp_valid``
+     - out
+     - 1
+     - probe response, one pulse per probe
+   * - ``idx_rsp_hit``
+     - out
+     - 1
+     - the probe hit
+   * - ``idx_rsp_way``
+     - out
+     - 4
+     - way that hit
+   * - ``idx_rsp_block``
+     - out
+     - 32
+     - stored-block number of that way
+   * - ``idx_rsp_ecc``
+     - out
+     - 2
+     - {an uncorrectable way in the row, a corrected way in the row}
+   * - ``idx_ready``
+     - out
+     - 1
+     - the index has been cleared since reset
+   * - ``buf_valid``
+     - in
+     - 1
+     - buffer access, one per cycle
+   * - ``buf_write``
+     - in
+     - 1
+     - the access is a write
+   * - ``buf_row``
+     - in
+     - 9
+     - buffer row
+   * - ``buf_write_data``
+     - in
+     - 256
+     - write data
+   * - ``buf_read_valid``
+     - out
+     - 1
+     - read data valid
+   * - ``buf_read_data``
+     - out
+     - 256
+     - read data
+
+A probe presented at the input pins in cycle *t* has its response at the
+output pins in cycle *t* + 6 (input register, SRAM, row, correct, compare,
+select). Buffer read data appear at the output pins in cycle *t* + 3 (input
+register, SRAM, output register). Insert and touch give no response. An
+insert or touch reads its row in cycle *t* + 2 and writes the new row in
+cycle *t* + 7, one cycle after select, through the same single-port SRAM. A
+probe writes nothing back.
+
+The bank has no stall and no bypass, so the scheduler in ``u_verify`` spaces
+the operations. After an insert or touch, the next operation of any kind to
+that bank, probes included, is sent at least 8 cycles later
+(``IDX_RMW_GAP``), counted at the ``idx_req`` port of ``u_verify``. Every bank
+has the same link registers, so the spacing is the same at its pins. An
+operation sent *d* cycles after an insert or touch reads its row in cycle
+*t* + *d* + 2 and sees the new row only if *d* is at least 6. At 5 its row
+read meets the row write in one cycle, and at 4 it reads the old row, so a
+probe misses the new entry and a second insert drops the first. The gap of
+8 leaves 2 cycles of margin over the minimum of 6.
+
+``dde_verify``
+~~~~~~~~~~~~~~
+
+.. list-table:: ``dde_verify`` ports
+   :header-rows: 1
+   :widths: 22 10 8 50
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     - as for ``dde_bank``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - scan chains
+   * - ``cfg_cache_base``
+     - in
+     - 28
+     - ``CACHE_BASE[39:12]``, static while enabled
+   * - ``alloc_valid``
+     - out
+     - 1
+     - a slot is free
+   * - ``alloc_slot``
+     - out
+     - 4
+     - lowest free slot, registered
+   * - ``alloc_take``
+     - in
+     - 1
+     - ingest took ``alloc_slot`` in this cycle
+   * - ``blk_valid``
+     - in
+     - 1
+     - block report, once per block, after its CRC is known
+   * - ``blk_slot``
+     - in
+     - 4
+     - slot of the block
+   * - ``blk_crc``
+     - in
+     - 32
+     - CRC-32C of the block
+   * - ``blk_beats``
+     - in
+     - 8
+     - beats the block brought
+   * - ``blk_start``
+     - in
+     - 2
+     - bank that took beat 0
+   * - ``blk_ferr``
+     - in
+     - 2
+     - {OVERLONG, SHORT}
+   * - ``buf_cmp_bank``
+     - in
+     - 2
+     - bank that a compare request presented in this cycle reaches
+   * - ``cmp_rd_valid``
+     - out
+     - 1
+     - compare read request
+   * - ``cmp_rd_row``
+     - out
+     - 9
+     - buffer row of the request
+   * - ``cmp_rd_data``
+     - in
+     - 256
+     - buffer data, 7 cycles after the request
+   * - ``idx_req_valid``
+     - out
+     - 1
+     - index operation valid
+   * - ``idx_req_bank``
+     - out
+     - 2
+     - bank, ``crc[1:0]``
+   * - ``idx_req_op``, ``idx_req_bucket``, ``idx_req_tag``,
+       ``idx_req_block``, ``idx_req_way``
+     - out
+     - 2, 8, 22, 32, 4
+     - as the bank's inputs
+   * - ``idx_rsp_valid``, ``idx_rsp_hit``, ``idx_rsp_way``,
+       ``idx_rsp_block``, ``idx_rsp_ecc``
+     - in
+     - 1, 1, 4, 32, 2
+     - as the bank's outputs, 10 cycles after the probe
+   * - ``pt_req_valid``
+     - out
+     - 1
+     - pass this slot through (the top queues 16 requests)
+   * - ``pt_req_slot``
+     - out
+     - 4
+     - slot
+   * - ``pt_req_flags``
+     - out
+     - 8
+     - flags for ``pass_tuser``
+   * - ``pt_done_valid``
+     - in
+     - 1
+     - the pass-through has read the slot's last beat
+   * - ``pt_done_slot``
+     - in
+     - 4
+     - slot
+   * - ``plc_valid``
+     - in
+     - 1
+     - placement for a unique slot, seq already checked
+   * - ``plc_slot``
+     - in
+     - 4
+     - slot
+   * - ``plc_block``
+     - in
+     - 32
+     - stored-block number
+   * - ``res_valid``
+     - out
+     - 1
+     - slot result, once per slot
+   * - ``res_slot``
+     - out
+     - 4
+     - slot
+   * - ``res_flags``
+     - out
+     - 16
+     - descriptor flags
+   * - ``res_block``
+     - out
+     - 32
+     - descriptor block number
+   * - ``res_taken_valid``
+     - in
+     - 1
+     - the slot's descriptor was accepted
+   * - ``res_taken_slot``
+     - in
+     - 4
+     - slot
+   * - ``rb_arvalid``, ``rb_arready``, ``rb_araddr``, ``rb_arlen``,
+       ``rb_arsize``, ``rb_arburst``
+     - out, in, out, out, out, out
+     - 1, 1, 40, 8, 3, 2
+     - AXI4 read address, passed to the top ports without registers
+   * - ``rb_rvalid``, ``rb_rready``, ``rb_rdata``, ``rb_rresp``,
+       ``rb_rlast``
+     - in, out, in, in, in
+     - 1, 1, 256, 2, 1
+     - AXI4 read data, passed to the top ports without registers
+   * - ``idle``
+     - out
+     - 1
+     - no slot in use
+
+The index latency at the ports of ``u_verify`` is 10 cycles
+(``IDX_LATENCY``), from ``idx_req_valid`` to ``idx_rsp_valid``, and the buffer
+latency is 7 cycles (``BUF_LATENCY``), from ``cmp_rd_valid`` to
+``cmp_rd_data``. ``rb_rready`` is registered and falls only when the skid FIFO
+is nearly full. ECC events are counted by the top from the router.
+
+Probe responses and read-back beats carry no slot. ``u_verify`` routes them
+through its own FIFOs of the slots that sent the probes and the read-back
+addresses. This is exact because each bank answers its probes in order and
+every read-back uses one AXI ID.
+
+
+Index format
+------------
+
+A way is 57 data bits under a (64,57) SEC-DED code, a Hamming (63,57) code
+with an overall parity bit. The codeword holds the data in bits 56:0, the six
+Hamming check bits in bits 62:57 and the overall parity in bit 63. Check bit
+*k* sits at Hamming position 2\ :sup:`k`, and the data bits take the other
+positions in order, so data bit 0 is at position 3 and data bits 1, 2, 3 and
+4 at positions 5, 6, 7 and 9.
+
+.. list-table:: Codeword bits
+   :header-rows: 1
+   :widths: 16 20 20
+
+   * - Codeword bits
+     - Content
+     - Hamming positions
+   * - 0
+     - data bit 0
+     - 3
+   * - 3:1
+     - data bits 3:1
+     - 7:5
+   * - 10:4
+     - data bits 10:4
+     - 15:9
+   * - 25:11
+     - data bits 25:11
+     - 31:17
+   * - 56:26
+     - data bits 56:26
+     - 63:33
+   * - 62:57
+     - check bits 5:0
+     - 32, 16, 8, 4, 2, 1
+   * - 63
+     - overall parity
+     - none
+
+Check bit *k* is the XOR of the data bits whose position has bit *k* set, and
+bit 63 is the XOR of bits 62:0, so every codeword has even parity. A single
+flipped bit gives odd parity and a syndrome equal to its position (0 for
+bit 63), and the decoder corrects it. Two flipped bits give even parity and a
+nonzero syndrome, and the way is uncorrectable.
+
+.. list-table:: Way data bits
+   :header-rows: 1
+   :widths: 14 14 50
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 56
+     - valid
+     - the way holds an entry
+   * - 55:54
+     - age
+     - 3 after an insert or touch, lowered only by an insert into a full
+       bucket, so only 0 or 3 in use
+   * - 53:22
+     - block
+     - stored-block number
+   * - 21:0
+     - tag
+     - ``crc[31:10]``
+
+The all-zero word is a codeword and means an invalid way, so the index clear
+writes zeros. Bank *b* holds the buckets with ``crc[1:0]`` = *b*, one bucket
+per row at row ``crc[9:2]``. Index SRAM *i* of a bank, for *i* from 0 to
+ceil(``WAYS``/2) - 1, holds way 2\ *i* in bits 63:0 and way 2\ *i* + 1 in
+bits 127:64 of the row. At 16 ways a bucket is a 1,024-bit row across eight
+SRAMs. With an odd ``WAYS`` the upper half of the last SRAM holds zeros,
+never hits and is never chosen.
+
+Probe, insert and touch follow the rules in the Trochus-DDE interface
+specification, section Index behaviour. An insert into a full bucket first
+lowers every valid way's age by the lowest age in the bucket and then takes
+the first way of age 0. An insert of a tag that the bucket already holds
+rewrites that way with the new block number and age 3 and lowers no ages. A
+plain count-down of ages with the first way of lowest age as victim would
+cycle through four ways only and freeze the other twelve.
+
+A new way and a touched way both get age 3, and the lowering returns every
+way to 0, so ages are only ever 0 or 3. A bucket that has seen no touch and
+no rewrite since the index was cleared keeps its last ``WAYS`` unique blocks
+and loses them in insertion order, and only then does the index hold a
+window of 64 MB at 16 ways. Under duplicate traffic a touched way looks like
+a new one and the victim search starts again at way 0, so an untouched entry
+can be replaced after fewer newer unique blocks. In the 16-way example of the
+protocol models an entry survives one newer unique block instead of 15. No
+data is lost, and only later duplicates of the replaced block are missed and
+stored again. The replacement rule is kept in this release, because a change
+of scheme would need a new review.
+
+An insert or touch reads the row, corrects it, chooses or updates the way and
+writes the whole row back. Every correctable way is written back corrected,
+so each read-modify-write scrubs its bucket. An uncorrectable way is written
+back as read. A probe writes nothing.
+
+
+Buffer and crossbar
+-------------------
+
+The pending-write buffer holds one 4 KB block per slot, 64 KB in all. Each
+bank holds a quarter, 512 rows of 256 bits in four SRAMs in two ranks of two.
+Rank 0 holds rows 0 to 255 and rank 1 rows 256 to 511, each row split into
+bits 127:0 in one SRAM and bits 255:128 in the other. Beat *k* of a slot whose
+beat 0 went to bank *S* is in bank (*k* + *S*) mod 4 at row
+slot x 32 + *k*/4.
+
+Three streams use the buffer: the ingest write, the compare read and the
+pass-through read. A free-running 2-bit counter ``phase`` in the top rotates
+them. In every cycle stream *s* (0 ingest, 1 compare, 2 pass-through,
+3 spare) is at bank (``phase`` + *s*) mod 4 at the crossbar register, so every
+bank serves exactly one phase per cycle and every stream meets the banks in
+the order 0, 1, 2, 3. Consecutive beats lie in consecutive banks, so a stream
+moves one beat per cycle once it is aligned. There is no arbitration, and the
+read latency is a constant. Ingest writes beat 0 to whichever bank its stream
+is at, which sets the start bank, so a block costs no alignment at its start.
+The top tells ``u_verify`` on ``buf_cmp_bank`` which bank a compare request
+reaches, and the compare engine waits at most 3 cycles to align. The spare
+phase is unused.
+
+In any cycle only one bank is in the ingest phase. Each arm's two banks
+therefore share one 256-bit write bus that branches near them.
+
+
+Latency budgets
+---------------
+
+Both latencies are counted in register stages from the request port of
+``u_verify`` to the register that takes the result inside it.
+
+.. list-table:: Index probe
+   :header-rows: 1
+   :widths: 8 26 40
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 1
+     - router register
+     - top, beside ``u_verify``
+   * - 2
+     - link register
+     - top, halfway to the bank
+   * - 3
+     - bank input register
+     - ``dde_bank``
+   * - 4
+     - SRAM access
+     - ``dde_bank``
+   * - 5
+     - row register
+     - ``dde_bank``
+   * - 6
+     - correct
+     - ``dde_bank``
+   * - 7
+     - tag compare
+     - ``dde_bank``
+   * - 8
+     - way select, output flops
+     - ``dde_bank``
+   * - 9
+     - link register
+     - top
+   * - 10
+     - router register
+     - top, beside ``u_verify``
+   * - 11
+     - verify input register
+     - ``dde_verify``
+
+The probe takes 10 cycles port to port and 11 with the input register of
+``u_verify``, within the limit of 12.
+
+.. list-table:: Buffer read
+   :header-rows: 1
+   :widths: 8 26 40
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 1
+     - crossbar register
+     - top, beside ``u_verify``
+   * - 2
+     - link register
+     - top, halfway to the bank
+   * - 3
+     - bank input register
+     - ``dde_bank``
+   * - 4
+     - SRAM access
+     - ``dde_bank``
+   * - 5
+     - bank output register
+     - ``dde_bank``
+   * - 6
+     - link register
+     - top
+   * - 7
+     - crossbar register
+     - top, beside ``u_verify``
+   * - 8
+     - verify input register
+     - ``dde_verify``
+
+The buffer read takes 7 cycles port to port and 8 with the input register,
+within the limit of 9.
+
+Every bank gets the same registers on every link, one link register each way,
+including ``u_bank0`` next to the corner, so both latencies are equal for all
+four banks by construction. One cycle of each limit stays spare.
+
+.. list-table:: Stage timing (estimates)
+   :header-rows: 1
+   :widths: 30 16 40
+
+   * - Stage
+     - Logic and wire
+     - Basis
+   * - link hop
+     - about 250 ps
+     - at most 250 um of buffered M7 wire at about 1 ps/um
+   * - SRAM access to row register
+     - about 330 ps
+     - 218 ps typical access, 240 ps with the 10% sign-off derate, plus
+       wire and setup
+   * - correct
+     - about 300 ps
+     - syndrome of about 32 bits in five XOR levels and the bit flip
+   * - way select
+     - about 200 ps
+     - 16-way priority and a 32-bit multiplexer
+
+Every stage has 740.7 ps less 22 ps setup uncertainty, about 90 ps of flop
+overhead and 5% OCV, about 590 ps, for logic and wire. The estimates leave at
+least 250 ps in every stage. The SRAM figures rest on the typical-only timing
+model of ``fakeram_256x128`` (one typical table, 218 ps access), so they are
+estimates until an SS model exists.
+
+The banks at the arm tips stand about 380 um from the corner, but every bank
+gathers its ports at its end nearest the corner (see `Floorplan`_). The farthest ports, those of ``u_bank2``, lie about
+250 um from the corner, and the link register halves that distance.
+
+
+Throughput
+----------
+
+Ingest writes one beat per cycle, so a block takes 128 cycles, and the
+throughput conditions in the Trochus-DDE interface specification, section
+Throughput, keep every later step from stalling it. The longest slot life
+under those conditions is a tag hit that differs at its last beat.
+
+.. list-table:: Longest slot life
+   :header-rows: 1
+   :widths: 40 14
+
+   * - Step
+     - Cycles
+   * - ingest
+     - 128
+   * - CRC and hold check
+     - 5
+   * - probe, with scheduling
+     - 12
+   * - read address
+     - 2
+   * - read-back to ``rb_rlast``
+     - 1,500
+   * - compare pipeline
+     - 10
+   * - pass-through, 128 beats and the read latency
+     - 137
+   * - placement
+     - 128
+   * - insert
+     - 5
+   * - total
+     - 1,927
+
+At one block per 128 cycles, 1,927 / 128 = 15.1 blocks are in flight, within
+the 16 slots with 0.9 slot (about 120 cycles) to spare. A second probe under
+the re-probe rule is outside this budget and stalls ingest for its duration.
+
+The other resources have room to spare.
+
+* Each buffer bank serves at most three of its four phases, so each stream
+  has one beat per cycle across the four banks.
+* A block needs one probe and one insert or touch, and a bank sees a quarter
+  of the blocks, so each bank has about two operations per 512 cycles
+  against a capacity of one read-modify-write per 8 cycles.
+* The compare takes one beat per cycle, and the read-backs arrive in order
+  without interleaving, so one compare stream is enough. The skid FIFO
+  absorbs the alignment wait of up to 3 cycles, so a gap in ``rb_rvalid``
+  costs one cycle.
+
+
+Clocking
+--------
+
+``clk`` is the core clock of every level. ``axil_clk`` is used only by the
+registers in ``dde_top``. It is generated outside the engine and enters as a
+port. The constraints declare it with
+``create_generated_clock -divide_by 2 -source [get_ports clk]`` on the
+``axil_clk`` port and model the allowed offset of up to 50 ps either way
+between the two ports, because the two ports would otherwise be taken as
+aligned. Both clock trees are built to one insertion delay. Paths between the
+two clocks are synchronous and are timed at one core period.
+
+Clock gates are ``ICGx2_ASAP7_75t_L`` cells in the ``clock_gate`` wrapper,
+with SE tied to ``scan_en``. Every SRAM clock is gated by its access, so an
+idle SRAM draws no clock power.
+
+
+Resets
+------
+
+Every flop with a reset uses a synchronous reset, because the ASAP7 scan flops
+have no asynchronous reset. The top synchronizes each port reset in a
+two-stage ``reset_sync`` on its own clock (``rst_n`` on ``clk``, ``axil_rst_n``
+on ``axil_clk``). Without an asynchronous reset the assertion is synchronized
+as well, so it also takes two cycles.
+
+The top drives the ``rst_n`` port of all five partition instances from its
+synchronized core reset through two pipeline registers, the same for every
+instance, so all partitions leave reset in the same cycle. Inside a partition
+the reset is registered once more and then fanned out. A core flop therefore
+sees the reset at most 5 cycles after the port falls, and the minimum length
+of 16 cycles leaves 11 cycles in which the whole core is in reset. The port
+readies are registered and fall one cycle after the synchronizer, within
+the 4 cycles stated. After ``rst_n`` rises, the release takes 5 cycles to
+reach the banks and the clear takes 256 cycles. The ``idx_ready`` flop, two
+link registers and the status register add 4, so ``STATUS.INDEX_READY``
+rises about 265 cycles after ``rst_n``, within the 300 stated. The reset effects and lengths are specified in the Trochus-DDE
+interface specification, section Resets.
+
+``axil_rst_n`` reaches only the AXI4-Lite handshake flops. Configuration
+registers and counters are in the core domain and reset with ``rst_n``.
+
+
+Scan
+----
+
+Every level has full scan with 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``
+and ``scan_en``). The top joins its chains per index, so chain *i* runs from
+``scan_in[i]`` through ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3`` and
+``u_verify`` to the top's own segment and ``scan_out[i]``. In the RTL the
+partitions' ``scan_out`` are tied to 0, and the chains are stitched in the
+layout of each level. Clock gates take SE from ``scan_en``, so every flop is
+clocked in shift. A lockup latch is placed wherever a chain changes clock, in
+the top segment between ``clk`` and ``axil_clk`` flops.
+
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 10 24 50
+
+   * - Mode
+     - Clocks
+     - Use
+   * - ``func``
+     - ``clk`` 740.7 ps, ``axil_clk`` 1,481.5 ps
+     - functional operation, ``scan_en`` held at 0
+   * - ``shift``
+     - both 5 ns
+     - scan shift, ``scan_en`` held at 1
+
+In ``func`` the scan ports are false paths, because they carry no data in that
+mode.
+
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+Each SRAM is 16.72 x 84 um (1,404.5 um\ :sup:`2`). A bank holds 12 SRAMs
+(8 index and 4 buffer), 16,854 um\ :sup:`2`, and about 50,000 cells of about
+7,000 um\ :sup:`2`. At 63% utilization it needs
+(16,854 + 7,000) / 0.63 = 37,900 um\ :sup:`2`, so the bank is 260 x 146 um.
+``dde_verify`` has no SRAM and about 30,000 cells, 4,200 um\ :sup:`2`, so it
+needs 6,700 um\ :sup:`2` and is 82 x 82 um. These sizes are estimates and
+are redone at the first synthesis.
+
+The die is an L of 520 x 668 um with the north-east notch at x > 260,
+y > 364. The notch is 260 x 304 um (79,040 um\ :sup:`2`, 23% of the bounding
+box) and holds the DRAM controller. The L covers 268,320 um\ :sup:`2`.
+C = (260, 364) is the inside corner. With the partitions counted at their
+outlines, the L is 61% used, because the notch and the two banks in each arm
+make the elbow as large as an arm.
+
+Placement
+~~~~~~~~~
+
+.. list-table:: Placement of the top
+   :header-rows: 1
+   :widths: 18 28 14 40
+
+   * - Region
+     - Place (um)
+     - Orientation
+     - Notes
+   * - elbow, top logic
+     - x 0 to 260, y 0 to 364
+     - 
+     - ingest and registers at the west edge, pass-through, placement and
+       sequencer at the south edge, crossbar and router at C
+   * - ``u_verify``
+     - x 168 to 250, y 272 to 354
+     - N
+     - north-east corner 10 um from C
+   * - ``u_bank0``
+     - x 0 to 260, y 364 to 510
+     - N
+     - ports south, at the east end
+   * - ``u_bank1``
+     - x 0 to 260, y 522 to 668
+     - N
+     - ports south, at the east end
+   * - ``u_bank3``
+     - x 260 to 520, y 158 to 304
+     - S (R180)
+     - ports north, at the west end
+   * - ``u_bank2``
+     - x 260 to 520, y 0 to 146
+     - S (R180)
+     - ports north, at the west end
+   * - strip
+     - x 260 to 520, y 304 to 364
+     - 
+     - top area with the east arm's link registers, ``rb_`` pins on its
+       notch edge next to C
+
+The channels between the two banks of an arm are 12 um (y 510 to 522 and
+146 to 158). Wires to ``u_bank1`` cross ``u_bank0`` on M7. Wires to
+``u_bank2`` reach it through its channel and across ``u_bank3`` on M7. Every
+bank's ports then lie within about 250 um of C. The crossbar and router sit
+in the elbow beside ``u_verify`` and in the west end of the strip. The link
+registers of the north arm sit in the elbow below ``u_bank0``, and those of
+the east arm in the strip.
+
+Inside a bank the 12 SRAMs stand in one row along the back edge as six
+mirrored pairs. The two SRAMs of a pair face each other with their pin edges
+across an 8 um channel, so a pair is 41.4 um wide and the row 248.6 um of the
+260 um. The logic band, about 60 um, runs along the port edge. The ports are
+gathered at one end of it, and the two buffer pairs stand at that end.
+
+Pins
+~~~~
+
+.. list-table:: Die pins
+   :header-rows: 1
+   :widths: 24 50
+
+   * - Edge
+     - Ports
+   * - west
+     - ``ingest_``, ``csr_``, ``clk``, ``axil_clk``, ``rst_n``,
+       ``axil_rst_n``, ``scan_``
+   * - south
+     - ``pass_``, ``desc_``, ``place_``
+   * - notch, strip edge at y = 364 next to C
+     - ``rb_`` only, 316 pins facing the DRAM controller
+
+The pin orders of the partitions are given in the Trochus-DDE integration
+notes, section Pin orders.
+
+Crossing into the east arm
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net between the elbow and the east arm crosses x = 260 on a horizontal
+layer (M2, M4 or M6), through the strip and the channel below ``u_bank3``,
+72 um in all. M7 is vertical, M8 and M9 carry power, and the banks block
+M1 to M6. The 72 um give about 2,000 M2, 1,500 M4 and 1,125 M6 tracks, about
+3,200 after the router's derating. Each east bank has about 650 link nets,
+less the 256 of the shared write bus for the second bank, and the ``rb_``
+port adds 316, about 1,350 nets in all, or 42% of the tracks. This count is
+checked at the first global route of the top (planned), and the strip is made
+taller if the crossing overflows.
+
+Layers
+~~~~~~
+
+.. list-table:: Routing layers
+   :header-rows: 1
+   :widths: 18 30 30
+
+   * - Level
+     - Signals
+     - Supply
+   * - ``dde_bank``
+     - M1 to M6
+     - M1 to M6, straps on M6
+   * - ``dde_verify``
+     - M1 to M5
+     - M1 to M5, straps on M5
+   * - ``dde_top``
+     - M1 to M7
+     - M8 and M9
+
+Because ``dde_verify`` stops at M5, the top crosses it on M6 and M7 at the
+congested corner.
+
+
+Power
+-----
+
+The top grid is on M8 and M9 and reaches the partitions' supply straps (M6 in
+``dde_bank``, M5 in ``dde_verify``) through via stacks. Static IR drop is at
+most 3% per rail, shared out as 2% for the top grid and 1% for each
+partition, because the drops of the levels add.
+
+For the analysis each 256x128 macro draws 5 mW when it is accessed every
+cycle, scaled by its access rate in the workload.
+
+.. list-table:: Macro power per bank (estimates)
+   :header-rows: 1
+   :widths: 30 30 14
+
+   * - SRAMs
+     - Access rate
+     - Power
+   * - 4 buffer
+     - at most 3 of 4 cycles, one rank of two SRAMs per access, 1.5 SRAM
+       accesses per cycle
+     - 7.5 mW
+   * - 8 index
+     - one probe and one read-modify-write per 512 cycles, 24 SRAM accesses
+     - 0.2 mW
+   * - total
+     - 
+     - 7.7 mW
+
+The four banks draw about 31 mW in their macros, most of it in the buffer
+pairs at each bank's port end. The logic power is taken from the activity of
+the workload run (planned).
+
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50
+
+   * - Item
+     - Figure
+   * - cells
+     - ``dde_bank`` 50,000, ``dde_verify`` 30,000, top logic 30,000
+       (estimates). The sign-off ceilings are twice these
+   * - SLVT share
+     - at most 35% of cells at every level, LVT unrestricted
+   * - utilization
+     - 63% in each partition at the start, fixing the outlines at RTL freeze
+   * - channels
+     - at most 12 um between partitions
+   * - clock uncertainty
+     - 22 ps setup, 8 ps hold
+   * - OCV
+     - 5%
+   * - hold
+     - closed at FF and at SS
+   * - static IR drop
+     - 2% top, 1% each partition
+   * - port budgets
+     - as in the Trochus-DDE interface specification. Partition port budgets
+       are in the Trochus-DDE integration notes
+
+
+Verification
+------------
+
+The self-checking top testbench is written from the Trochus-DDE interface
+specification against a reference model. Its runs are workload, unique,
+duplicate, stale_run, rb_errors, framing, backpressure, aging, ecc, csr,
+resets and reuse. The workload run is a sustained mixed run at exactly the
+worst throughput conditions. It prints ``FIGURE cycles_per_block`` and
+``FIGURE readback_cycles`` and gives the activity for the power analysis. The
+aging run starts from a cleared index, because only a bucket without touches
+and rewrites keeps its last ``WAYS`` unique blocks. The runs late_second_copy,
+rmw_gap_probe and touch_storm_short_life come from the protocol models and
+are described in Ordering protocol models, section Testbench cases.
+
+The project's own tests cover the bank at ``WAYS`` = 8, 11 and 16, the scan
+shift through every chain, a four-state reset simulation, both latencies for
+every bank in a netlist simulation, flat timing across the levels and the
+floorplan targets.
+
+.. list-table:: Verification status
+   :header-rows: 1
+   :widths: 36 50
+
+   * - Item
+     - Status
+   * - Murphi message model
+     - passes, 4,808,398 states
+   * - Murphi bank pipeline model
+     - passes, 36,756 states
+   * - bank test
+     - passes at ``WAYS`` = 8, 11 and 16
+   * - top testbench, its twelve runs
+     - written, no recorded result
+   * - late_second_copy, rmw_gap_probe, touch_storm_short_life
+     - planned
+   * - scan shift, four-state reset, netlist latencies, flat timing,
+       floorplan targets
+     - planned
