@@ -1,0 +1,148 @@
+# Flow setup shared by every stage
+
+set level $::env(LEVEL)
+set build build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+  set build $::env(BUILD_DIR)
+}
+set reports $build/reports
+file mkdir $reports
+set platform $::env(FLOW_HOME)/platforms/asap7
+set partitions {dde_bank dde_verify}
+
+source flow/$level.tcl
+
+# Read the library views by corner
+# The SRAM has a typical view only, which serves every corner under the
+# constraints' extra derate.
+proc kit_libs {platform corner vt} {
+  set dir $platform/lib/NLDM
+  list \
+    $dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib \
+    $dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+    $dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+    $dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+    $dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+}
+
+proc read_libraries {} {
+  global platform level partitions
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {L SL} {
+      foreach lib [kit_libs $platform $tag $vt] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+    if {$level eq "dde_top"} {
+      foreach partition $partitions {
+        read_liberty -corner $corner build/$partition/views/${partition}_$corner.lib
+      }
+    }
+  }
+}
+
+proc read_layout_views {} {
+  global platform level partitions
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  read_lef $platform/lef/fakeram_256x128.lef
+  if {$level eq "dde_top"} {
+    foreach partition $partitions {
+      read_lef build/$partition/views/$partition.lef
+    }
+  }
+}
+
+# Set up timing on a loaded design
+proc read_constraints {} {
+  global platform level
+  read_sdc constraints/$level.sdc
+  source $platform/setRC.tcl
+}
+
+# Bar cells from repair
+# Flops and clock gates stay LVT, and the small and scan-less cells stay out
+# as in synthesis.
+proc bar_cells {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG*DC_*}]
+  set_dont_use [get_lib_cells {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}]
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db $::build/$stage.odb
+  read_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  bar_cells
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+  write_def $::build/$stage.def
+  write_verilog $::build/$stage.v
+}
+
+# Count cells by threshold
+proc count_cells {} {
+  set counts [dict create LVT 0 SLVT 0 macro 0 physical 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict incr counts macro
+    } elseif {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+      dict incr counts physical
+    } elseif {[string match *_ASAP7_75t_SL $name]} {
+      dict incr counts SLVT
+    } else {
+      dict incr counts LVT
+    }
+  }
+  return $counts
+}
+
+proc report_stage {stage} {
+  global reports
+  set slow_paths $reports/${stage}_setup.rpt
+  report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $slow_paths
+  report_checks -path_delay max -corner slow -group_path_count 200 -format end -digits 1 > $reports/${stage}_setup_ends.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+
+  set counts [count_cells]
+  set logic [expr {[dict get $counts LVT] + [dict get $counts SLVT]}]
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set summary [open $reports/${stage}_summary.txt w]
+  puts $summary "stage $stage"
+  puts $summary [format "cells %d (LVT %d, SLVT %d), macros %d, taps and fill %d" \
+    $logic [dict get $counts LVT] [dict get $counts SLVT] [dict get $counts macro] [dict get $counts physical]]
+  puts $summary [format "slvt_share %.1f%%" [expr {100.0 * [dict get $counts SLVT] / $logic}]]
+  puts $summary [format "setup_wns_ps %.1f" $wns]
+  puts $summary [format "setup_tns_ps %.1f" $tns]
+  puts $summary [format "utilization %.1f%%" [core_utilization]]
+  close $summary
+  puts "[string repeat = 8] $stage summary"
+  puts [read_file $reports/${stage}_summary.txt]
+}
+
+# Measure utilization as sign-off does, with taps and macros
+proc core_utilization {} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  expr {100.0 * $area / (double([$core dx]) * [$core dy])}
+}
+
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}

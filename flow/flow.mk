@@ -1,0 +1,92 @@
+# Physical flow targets
+
+FLOW_LEVELS := dde_bank dde_verify dde_top
+FLOW_BUILD := build
+
+RTL_COMMON := rtl/dde_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+RTL_dde_bank := $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv))
+RTL_dde_verify := $(RTL_COMMON) $(sort $(wildcard rtl/verify/*.sv))
+RTL_dde_top := $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv rtl/verify/*.sv rtl/top/*.sv))
+
+SDC_SHARED := constraints/boundary.sdc constraints/derates.sdc
+FLOW_SHARED := flow/common.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/place.tcl
+CTS_SCRIPTS := flow/cts.tcl
+ROUTE_SCRIPTS := flow/route.tcl
+
+# Partition views that the top reads
+VIEWS_dde_bank :=
+VIEWS_dde_verify :=
+VIEWS_dde_top := $(foreach partition,dde_bank dde_verify,$(addprefix $(FLOW_BUILD)/$(partition)/views/, \
+  $(partition).lef $(partition)_slow.lib $(partition)_fast.lib))
+
+.PHONY: FORCE
+
+# Stamp of a stage's inputs
+# A stage reruns when the content of its inputs changes, not their dates: its
+# .sha file is rewritten only when the sums of the inputs and the tool version
+# differ from the last run.
+# $(call content_stamp,STAMP,INPUTS,VERSION_COMMAND)
+define content_stamp
+@mkdir -p $(dir $1)
+@{ sha256sum $2; $3; } > $1.new
+@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
+endef
+
+# $(call timed,LEVEL,STAGE,COMMAND)
+define timed
+@mkdir -p $(FLOW_BUILD)/$1/logs
+@echo "$1: $2 started"
+@start=$$(date +%s); \
+  if $3 > $(FLOW_BUILD)/$1/logs/$2.log 2>&1; then \
+    echo "$1: $2 took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/$1/logs/times.txt; \
+  else \
+    tail -n 30 $(FLOW_BUILD)/$1/logs/$2.log; echo "$1: $2 failed, see $(FLOW_BUILD)/$1/logs/$2.log"; exit 1; \
+  fi
+endef
+
+define level_rules
+$(FLOW_BUILD)/$1/synth.sha: FORCE
+	$$(call content_stamp,$$@,$$(RTL_$1) tools/synth.tcl constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(SYNTH_VERSION))
+
+$(FLOW_BUILD)/$1/synth.v: $(FLOW_BUILD)/$1/synth.sha
+	$$(call timed,$1,synth,$$(SYNTH_RUN) $1 $(FLOW_BUILD)/$1 $$(RTL_$1))
+
+$(FLOW_BUILD)/$1/floorplan.sha: $(FLOW_BUILD)/$1/synth.v FORCE
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(FLOORPLAN_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+
+$(FLOW_BUILD)/$1/floorplan.odb: $(FLOW_BUILD)/$1/floorplan.sha
+	$$(call timed,$1,floorplan,LEVEL=$1 $$(PNR_RUN) flow/floorplan.tcl)
+
+$(FLOW_BUILD)/$1/place.sha: $(FLOW_BUILD)/$1/floorplan.odb FORCE
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(PLACE_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+
+$(FLOW_BUILD)/$1/place.odb: $(FLOW_BUILD)/$1/place.sha
+	$$(call timed,$1,place,LEVEL=$1 $$(PNR_RUN) flow/place.tcl)
+
+$(FLOW_BUILD)/$1/cts.sha: $(FLOW_BUILD)/$1/place.odb FORCE
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(CTS_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+
+$(FLOW_BUILD)/$1/cts.odb: $(FLOW_BUILD)/$1/cts.sha
+	$$(call timed,$1,cts,LEVEL=$1 $$(PNR_RUN) flow/cts.tcl)
+
+$(FLOW_BUILD)/$1/route.sha: $(FLOW_BUILD)/$1/cts.odb FORCE
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(ROUTE_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+
+$(FLOW_BUILD)/$1/route.odb: $(FLOW_BUILD)/$1/route.sha
+	$$(call timed,$1,route,LEVEL=$1 $$(PNR_RUN) flow/route.tcl)
+
+.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 equiv-$1
+synth-$1: $(FLOW_BUILD)/$1/synth.v
+floorplan-$1: $(FLOW_BUILD)/$1/floorplan.odb
+place-$1: $(FLOW_BUILD)/$1/place.odb
+cts-$1: $(FLOW_BUILD)/$1/cts.odb
+route-$1: $(FLOW_BUILD)/$1/route.odb
+
+# Prove the placed netlist, scan chains and all, against the RTL
+equiv-$1: $(FLOW_BUILD)/$1/place.odb
+	$$(call equiv_run,$1,$(FLOW_BUILD)/$1/equiv,$(FLOW_BUILD)/$1/place.v,$$(RTL_$1),$(FLOW_BUILD)/$1/hints)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
