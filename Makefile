@@ -1,0 +1,26 @@
+# Trochus-DDE build
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+include tests/bank/bank.mk
+-include tests/verify/verify.mk
+-include tb/bench.mk
+
+LEVELS := dde_bank dde_verify dde_top
+
+.PHONY: all rtl-list test ci synth place
+
+all: place
+
+# Regenerate the RTL file list
+rtl-list:
+	@{ echo rtl/dde_pkg.sv; ls rtl/common/*.sv rtl/bank/*.sv rtl/verify/*.sv rtl/top/*.sv; } > rtl/files.f
+	@echo "rtl/files.f: $$(wc -l < rtl/files.f) files"
+
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
