@@ -8,7 +8,8 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tests/bank/bank.mk
--include tests/verify/verify.mk
+include tests/verify/verify.mk
+include tests/netlist.mk
 -include tb/bench.mk
 
 LEVELS := dde_bank dde_verify dde_top
@@ -24,3 +25,7 @@ rtl-list:
 
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+
+# Continuous integration: every step runs, and the summary counts them
+ci:
+	tests/run_ci.sh

@@ -14,3 +14,5 @@ to the flash translation layer.
    interface
    integration
    design_review
+   model
+   verification

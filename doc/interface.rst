@@ -826,11 +826,11 @@ can assert either reset alone or both together.
 
 While ``rst_n`` is asserted:
 
-* ``ingest_tready``, ``place_ready`` and ``rb_rready`` fall within 4 ``clk``
+* ``ingest_tready``, ``place_ready`` and ``rb_rready`` fall within 8 ``clk``
   cycles of the falling edge of ``rst_n``, and ``pass_tvalid``,
-  ``desc_valid`` and ``rb_arvalid`` fall within the same 4 cycles,
+  ``desc_valid`` and ``rb_arvalid`` fall within the same 8 cycles,
 * ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low from the same
-  4 cycles on. A transaction
+  8 cycles on. A transaction
   accepted before the reset still gets its OKAY response. Its write may be
   lost to the reset, and its read returns the value before the reset or the
   reset value.
@@ -840,7 +840,7 @@ While ``axil_rst_n`` is asserted, ``csr_awready``, ``csr_wready``,
 ``axil_clk`` cycles of its falling edge and stay low.
 
 After power-up, every valid and ready output is low once ``rst_n`` has been
-low for 4 ``clk`` cycles and ``axil_rst_n`` for 4 ``axil_clk`` cycles. Data
+low for 8 ``clk`` cycles and ``axil_rst_n`` for 4 ``axil_clk`` cycles. Data
 outputs can be unknown while their valid is low.
 
 After ``rst_n`` rises, the engine clears its index. ``ingest_tready``,

@@ -135,14 +135,14 @@ module dde_bank
   end
 
   // Operation rules of the index port
-  assert property (@(posedge clk) disable iff (!reset_n) idx_req_valid |-> idx_ready)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) idx_req_valid |-> idx_ready)
     else $error("index operation before the index is cleared");
 
-  assert property (@(posedge clk) disable iff (!reset_n) idx_req_valid |-> idx_req_op != 2'd3)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) idx_req_valid |-> idx_req_op != 2'd3)
     else $error("index operation code 3");
 
   for (genvar distance = 1; distance < IDX_RMW_GAP; distance++) begin : g_rmw_gap
-    assert property (@(posedge clk) disable iff (!reset_n)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
                      idx_req_valid |-> !$past(idx_req_valid && idx_req_op != OP_PROBE, distance))
       else $error("index operation %0d cycles after an insert or touch", distance);
   end

@@ -391,7 +391,7 @@ module dde_bank_index
   end
 
   // Reads and writes never meet at the port
-  assert property (@(posedge clk) disable iff (!reset_n) !(request_valid && write_valid))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(request_valid && write_valid))
     else $error("index read and write in one cycle");
 
 endmodule

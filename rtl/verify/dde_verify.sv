@@ -402,6 +402,6 @@ module dde_verify
   );
 
   // Check the block hand-off
-  assert property (@(posedge clk) disable iff (!reset_n) blk_valid && blk_ferr == 2'd0 |-> blk_beats == 8'(BEATS));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) blk_valid && blk_ferr == 2'd0 |-> blk_beats == 8'(BEATS));
 
 endmodule

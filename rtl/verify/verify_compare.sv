@@ -231,7 +231,7 @@ module verify_compare
   end
 
   // Check the burst length and the buffer room
-  assert property (@(posedge clk) disable iff (!reset_n) go |-> skid_last[skid_read] == (beat_index == 7'(BEATS - 1)));
-  assert property (@(posedge clk) disable iff (!reset_n) skid_count + 4'(beat_valid) <= 4'(SKID_DEPTH));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) go |-> skid_last[skid_read] == (beat_index == 7'(BEATS - 1)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) skid_count + 4'(beat_valid) <= 4'(SKID_DEPTH));
 
 endmodule

@@ -432,11 +432,11 @@ module verify_outcome
 
   // Check that every event meets the state that expects it
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_checks
-    assert property (@(posedge clk) disable iff (!reset_n) freed[slot] |-> state[slot] == DONE);
-    assert property (@(posedge clk) disable iff (!reset_n) result[slot] |-> state[slot] == PROBING);
-    assert property (@(posedge clk) disable iff (!reset_n) outcome[slot] |-> state[slot] == READ);
-    assert property (@(posedge clk) disable iff (!reset_n) placed[slot] |-> state[slot] == PASS);
-    assert property (@(posedge clk) disable iff (!reset_n) arriving[slot] |-> state[slot] == INGEST);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) freed[slot] |-> state[slot] == DONE);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) result[slot] |-> state[slot] == PROBING);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) outcome[slot] |-> state[slot] == READ);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) placed[slot] |-> state[slot] == PASS);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) arriving[slot] |-> state[slot] == INGEST);
   end
 
 endmodule

@@ -247,7 +247,7 @@ module verify_scheduler
   // Check the window at the port
   for (genvar bank = 0; bank < 4; bank++) begin : g_window_check
     for (genvar distance = 1; distance < IDX_RMW_GAP; distance++) begin : g_distance
-      assert property (@(posedge clk) disable iff (!reset_n)
+      assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
         idx_req_valid && idx_req_bank == 2'(bank)
         |-> !$past(idx_req_valid && idx_req_op != OP_PROBE && idx_req_bank == 2'(bank), distance));
     end
