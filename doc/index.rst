@@ -16,3 +16,4 @@ to the flash translation layer.
    design_review
    model
    verification
+   testbench

@@ -530,6 +530,7 @@ module dde_top
     .clk(clk),
     .rst_n(top_rst_n),
     .early_rst_n(core_sync_n),
+    .index_ready(index_ready),
     .expect_push(expect_push),
     .expect_slot(expect_slot),
     .expect_seq(expect_seq),

@@ -6,6 +6,7 @@ module placement
   input  logic        clk,
   input  logic        rst_n,
   input  logic        early_rst_n,
+  input  logic        index_ready,
 
   // Blocks passed through, in port order
   input  logic        expect_push,
@@ -51,12 +52,12 @@ module placement
 
   assign {head_slot, head_seq} = expect_head;
 
-  // Take a return in every cycle out of reset
+  // Take a return in every cycle once the index is ready
   always_ff @(posedge clk) begin
     if (!early_rst_n || !rst_n) begin
       place_ready <= 1'b0;
     end else begin
-      place_ready <= 1'b1;
+      place_ready <= index_ready;
     end
   end
 

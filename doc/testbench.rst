@@ -1,0 +1,242 @@
+Top-level testbench
+===================
+
+The testbench ``dde_top_tb`` checks ``dde_top`` at its ports against a
+reference model written from the Trochus-DDE interface specification. It
+instantiates the design once as ``dut`` with its default parameters, drives
+every port from models of the partners that the specification names, and
+predicts each descriptor, pass-through beat, read-back request and register
+value before the design produces it. It uses no DPI, writes no files and
+reaches into no design instance. One plusarg, ``+test=NAME``, selects one of
+twelve runs.
+
+Structure
+---------
+
+.. list-table:: Testbench files
+   :header-rows: 1
+   :widths: 28 60
+
+   * - File
+     - Contents
+   * - ``tb/dde_top_tb.sv``
+     - Clocks, resets, the design, the partner models, the reset and
+       handshake monitors, the runs and the watchdog
+   * - ``tb/dde_ref_pkg.sv``
+     - Reference model: CRC-32C, block contents, index, outcome prediction,
+       stored blocks, expected read-backs, counters and the scoreboard
+   * - ``tb/dde_stream_source.sv``
+     - AXI4-Stream source on ``ingest_``, with gaps, framing errors and single
+       beats at chosen cycles
+   * - ``tb/dde_pass_sink.sv``
+     - Sink on ``pass_`` with random ``pass_tready``, checks every beat
+   * - ``tb/dde_ftl_model.sv``
+     - FTL placement model on ``place_``: stores each passed block, then
+       returns its number after a set latency
+   * - ``tb/dde_readback_memory.sv``
+     - AXI4 read-back memory on ``rb_``, with latency, ``rb_rvalid`` gaps,
+       error responses, corrupted beats and a late burst tail
+   * - ``tb/dde_desc_sink.sv``
+     - Sink on ``desc_`` with random or held ``desc_ready``
+   * - ``tb/dde_axil_master.sv``
+     - AXI4-Lite master on ``csr_``, serving requests from the runs
+   * - ``tb/icg_cell_model.sv``
+     - Behavioural model of the clock-gate cell for the project's own
+       simulations. The sign-off command brings its own kit cells, so it is
+       not part of the bench's file list there
+   * - ``tb/files.f``
+     - File list: the RTL list, the SRAM macro model and the files above
+   * - ``tb/bench.mk``
+     - Make targets ``bench`` and ``bench-verilator``
+
+``clk`` takes its period from ``+period_ns`` (0.7407 ns by default).
+``axil_clk`` is ``clk`` divided by 2, with every rising edge on a rising edge
+of ``clk``. ``+axil_late`` and ``+axil_early`` move it by 4 ps. Every model
+drives its outputs 10% of a period after a rising edge and samples 13% after
+it, so a transfer is counted at the edge that follows the sample. Each model
+draws from its own random stream, seeded from the run name or from
+``+seed=N``, and the two simulators give the same stimulus and the same
+cycle counts.
+
+Reference model
+---------------
+
+A block's data is a function of a 32-bit seed. Two edits keep the CRC known.
+A forced tail sets bytes 4,092 to 4,095 so that the block gets any chosen
+CRC, which places blocks in one bank and bucket with chosen tags. A
+difference pattern of five bytes, a byte followed by the CRC register that it
+leaves, changes the data without changing the CRC-32C. XORed into bytes 4,091
+to 4,095 it gives a tag hit that differs at the last beat, and XORed into
+bytes 0 to 4 one that differs at beat 0. At start-up the bench checks the
+CRC-32C check value of ``123456789`` and that both patterns keep the CRC.
+
+The index model holds four banks of 256 buckets of 16 ways with valid bit,
+age, block number, tag and a count of flipped bits. Probe, insert and touch
+follow the Index behaviour section of the interface specification exactly,
+including the order in which an insert chooses its way, the lowering of ages,
+the rewrite of correctable ways and the ECC counters.
+
+The model predicts a block's outcome when its first beat is accepted. A block
+without a framing error that has no older block with the same CRC in flight
+is probed against the model index. A hit expects a read-back of the stored
+block, and the outcome follows from the stored data, the response the memory
+will give and the Block outcome rules. A unique block gets its block number
+from the FTL model at once, and the model enters it in the index.
+
+Blocks with one CRC in flight together form a group. The bench starts a group
+only on a stored entry (a hit), and only where the read-back latency keeps
+every first probe of the group ahead of the group's first insert. Every
+member's first probe then hits the entry the group started with. A member
+whose compare fails re-probes when an older member has turned unique, and the
+re-probe hits the youngest such member's block. The source holds back any
+other block whose CRC is in flight until its descriptor has been accepted, so
+that all other outcomes are independent of timing. The order of index
+operations of different blocks on one bucket is free, so in ``aging`` and
+``ecc`` each block starts only after the previous descriptor has been
+accepted.
+
+.. list-table:: Checks
+   :header-rows: 1
+   :widths: 24 60
+
+   * - Port or item
+     - Check
+   * - ``desc_``
+     - Every descriptor in seq order with its flags, block and LBA. A unique
+       block's descriptor only after its pass-through and placement. Every
+       duplicate against a clean read-back of its number, with its own data,
+       completed before the descriptor
+   * - ``pass_``
+     - Every beat's data, ``pass_tlast`` and ``pass_tuser``, blocks not
+       interleaved, only blocks predicted unique or with a framing error,
+       beat and valid held under ``pass_tready``
+   * - ``rb_ar``
+     - Every request against the expected read-backs, address from the cache
+       base and the low 28 bits of the number modulo 2\ :sup:`28`, ``arlen``
+       127, ``arsize`` 5, ``arburst`` INCR, request held until ``rb_arready``
+   * - ``place_``
+     - ``place_ready`` high from 300 cycles after ``rst_n`` rises
+   * - ``csr_``
+     - OKAY on every response, no response without a request, data held under
+       ``csr_rready``, and register values against the model
+   * - Resets
+     - Readies and valids low from 4 ``clk`` cycles after ``rst_n`` falls
+       until 256 cycles after it rises, register handshakes low while either
+       reset is asserted, no unknown handshake signal after the first reset
+   * - End of run
+     - Nothing left in flight or expected, every counter, ERROR, STATUS and
+       the other registers against the model
+
+Runs
+----
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 52 30
+
+   * - Run
+     - Stimulus and checks
+     - Cases covered
+   * - ``workload``
+     - 192 blocks, 40% new, 35% duplicates of stored blocks and 25% tag hits
+       that differ at the last beat. Every read-back's ``rb_rlast`` comes
+       exactly 1,500 cycles after its address handshake (the memory holds
+       ``rb_arready`` low when a burst could not end on time), with a few
+       ``rb_rvalid`` gaps. Every placement comes exactly 128 cycles after its
+       last pass-through beat, ``pass_tready`` and ``desc_ready`` stay high.
+       Prints ``FIGURE cycles_per_block`` over blocks 32 to 191,
+       ``FIGURE readback_cycles`` (the shortest read-back) and the start and
+       end of that window in ns for the power activity
+     - Throughput, DR-3, DR-4
+   * - ``unique``
+     - 48 new blocks, placements after 1 to 200 cycles, LBAs of all zeros and
+       all ones, one placement with a wrong seq
+     - Pass-through, placement order, ERROR.PLACE_SEQ
+   * - ``duplicate``
+     - 16 stored blocks, then 64 duplicates, a quarter of them copies of the
+       block before and so in flight together. Read-backs of 48 to 600
+       cycles, 15% ``rb_rvalid`` gaps, 70% ``rb_arready``, a cache base near
+       2\ :sup:`40` so that the address wraps
+     - DR-3, hold of equal blocks, address formula
+   * - ``stale_run``
+     - Eight equal blocks whose CRC hits a stored block with other data.
+       Three blocks P, Q and Q against a stored block. C', C and C' against
+       a stored C. Read-backs at 1,500 cycles
+     - DR-5: one pass-through and seven duplicates of its placement, the
+       re-probe rule with the youngest unique block
+   * - ``rb_errors``
+     - SLVERR on beat 0 and a difference in beat 0, each with beats 1 to 127
+       1,400 cycles late while 24 more blocks turn slots over. SLVERR on beat
+       64 and 127, a corrupted beat 0, and both. A read error followed by a
+       re-probe that differs
+     - DR-2, READ_ERROR and MISMATCH together
+   * - ``framing``
+     - Short blocks of 1, 2, 50 and 127 beats, overlong blocks with 1, 3 and
+       37 discarded beats (one with gaps), an overlong copy of a stored block
+       that must not be read back, discarded beats with CTRL.ENABLE at 0, and
+       no block accepted while disabled
+     - DR-7, DISCARDED_BEATS, FRAMING_ERRORS
+   * - ``backpressure``
+     - 96 mixed blocks with framing errors and read errors. Random
+       ``pass_tready``, ``desc_ready``, ``rb_arready``, ``rb_rvalid`` gaps,
+       ingest gaps, read-backs of 20 to 900 cycles, placements after up to
+       400 cycles, descriptors held for 600 cycles and then released
+     - Ordering under stalls
+   * - ``aging``
+     - One bucket: X and 15 other tags, X must hit, one more insert removes
+       X. Another bucket: P0, X, P2 to P15, one more insert, a touch of X,
+       13 more inserts, then X must hit and P2 must miss
+     - DR-1
+   * - ``ecc``
+     - Flips of one and two bits in chosen ways of one bucket through the
+       SRAM model's fault request: a corrected hit and its rewrite, an
+       uncorrectable way that misses and is replaced first, both kinds in one
+       bucket, an invalid way made uncorrectable, an odd way
+     - ECC_CORRECTED, ECC_UNCORRECTABLE, ERROR.ECC_FATAL
+   * - ``csr``
+     - Reset values of every register and unmapped addresses, field widths,
+       byte strobes, the three write orders, ignored address bits, writes to
+       read-only addresses, STATUS.IDLE with a block in flight, CTRL.ENABLE
+       cleared and set against a waiting first beat, held descriptors
+       released, COUNTER_CLEAR with 0 and 1, a write-1-to-clear and a counter
+       clear against single events at offsets of -24 to +40 cycles from the W
+       handshake, 40 discarded beats in consecutive cycles
+     - DR-6, clears against events, CTRL.ENABLE against a first beat
+   * - ``resets``
+     - Power-up with both resets at their minimum lengths, ``rst_n`` alone,
+       ``axil_rst_n`` alone and both together at random points of random
+       traffic, each at its minimum length. After each, a block, a
+       placement no block waits for and a register access in the first
+       cycle. A reset in each cycle of a register write (each reset alone
+       and both) and of a register read
+     - Resets section of the interface specification
+   * - ``reuse``
+     - A number reused after 16 descriptors, one reused once STATUS.IDLE with
+       its old entry still in the index, and a reuse cancelled by a
+       duplicate whose read-back began before the retire, then done again
+     - Rule 2 of the partner requirements, no false duplicate
+
+Each run has a watchdog and prints its progress every 4,096 cycles. It ends
+with ``BENCH PASS`` or stops at the first failed check with ``BENCH FAIL``,
+the cycle and the check.
+
+Running it
+----------
+
+From the project root, ``make bench`` runs every run in the simulator and
+``make bench-verilator`` builds the bench with ``verilator --binary --timing``
+into ``build/bench/verilator`` and runs every run. Both fail if any run fails
+and leave one log per run in ``build/bench``. To repeat one run, pass its
+plusargs to the binary, for example ``+test=rb_errors +seed=7
++period_ns=0.7407``. The workload takes ``+blocks=N``.
+
+What the bench does not check
+-----------------------------
+
+The specification does not fix the ``clk`` cycle in which a register write
+acts. The bench therefore checks the rule for a clear against an event in the
+same cycle only as a single threshold over the offsets, with events after the
+write response kept and events long before it cleared. A design in which the
+clear wins over a same-cycle event shows the same threshold one cycle later.
+The seq and counter wrap, read data presented in the first cycle after
+``rst_n`` (no read-back can be outstanding then) and scan are not exercised.

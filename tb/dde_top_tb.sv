@@ -1,0 +1,1759 @@
+// Trochus-DDE top-level testbench
+`timescale 1ns/1ps
+
+module dde_top_tb;
+
+  import dde_ref_pkg::*;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic axil_clk = 0;
+  logic rst_n = 0;
+  logic axil_rst_n = 0;
+  real axil_skew_ns = 0.0;
+
+  // Design ports
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  logic         ingest_tvalid;
+  logic         ingest_tready;
+  logic [255:0] ingest_tdata;
+  logic         ingest_tlast;
+  logic [47:0]  ingest_tuser;
+  logic         pass_tvalid;
+  logic         pass_tready;
+  logic [255:0] pass_tdata;
+  logic         pass_tlast;
+  logic [71:0]  pass_tuser;
+  logic         place_valid;
+  logic         place_ready;
+  logic [47:0]  place_data;
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [95:0]  desc_data;
+  logic         rb_arvalid;
+  logic         rb_arready;
+  logic [39:0]  rb_araddr;
+  logic [7:0]   rb_arlen;
+  logic [2:0]   rb_arsize;
+  logic [1:0]   rb_arburst;
+  logic         rb_rvalid;
+  logic         rb_rready;
+  logic [255:0] rb_rdata;
+  logic [1:0]   rb_rresp;
+  logic         rb_rlast;
+  logic         csr_awvalid;
+  logic         csr_awready;
+  logic [7:0]   csr_awaddr;
+  logic         csr_wvalid;
+  logic         csr_wready;
+  logic [31:0]  csr_wdata;
+  logic [3:0]   csr_wstrb;
+  logic         csr_bvalid;
+  logic         csr_bready;
+  logic [1:0]   csr_bresp;
+  logic         csr_arvalid;
+  logic         csr_arready;
+  logic [7:0]   csr_araddr;
+  logic         csr_rvalid;
+  logic         csr_rready;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+
+  dde_top dut (
+    .clk           (clk),
+    .axil_clk      (axil_clk),
+    .rst_n         (rst_n),
+    .axil_rst_n    (axil_rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ingest_tvalid (ingest_tvalid),
+    .ingest_tready (ingest_tready),
+    .ingest_tdata  (ingest_tdata),
+    .ingest_tlast  (ingest_tlast),
+    .ingest_tuser  (ingest_tuser),
+    .pass_tvalid   (pass_tvalid),
+    .pass_tready   (pass_tready),
+    .pass_tdata    (pass_tdata),
+    .pass_tlast    (pass_tlast),
+    .pass_tuser    (pass_tuser),
+    .place_valid   (place_valid),
+    .place_ready   (place_ready),
+    .place_data    (place_data),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .rb_arvalid    (rb_arvalid),
+    .rb_arready    (rb_arready),
+    .rb_araddr     (rb_araddr),
+    .rb_arlen      (rb_arlen),
+    .rb_arsize     (rb_arsize),
+    .rb_arburst    (rb_arburst),
+    .rb_rvalid     (rb_rvalid),
+    .rb_rready     (rb_rready),
+    .rb_rdata      (rb_rdata),
+    .rb_rresp      (rb_rresp),
+    .rb_rlast      (rb_rlast),
+    .csr_awvalid   (csr_awvalid),
+    .csr_awready   (csr_awready),
+    .csr_awaddr    (csr_awaddr),
+    .csr_wvalid    (csr_wvalid),
+    .csr_wready    (csr_wready),
+    .csr_wdata     (csr_wdata),
+    .csr_wstrb     (csr_wstrb),
+    .csr_bvalid    (csr_bvalid),
+    .csr_bready    (csr_bready),
+    .csr_bresp     (csr_bresp),
+    .csr_arvalid   (csr_arvalid),
+    .csr_arready   (csr_arready),
+    .csr_araddr    (csr_araddr),
+    .csr_rvalid    (csr_rvalid),
+    .csr_rready    (csr_rready),
+    .csr_rdata     (csr_rdata),
+    .csr_rresp     (csr_rresp)
+  );
+
+  // Partner models
+  dde_stream_source u_source (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ingest_tvalid (ingest_tvalid),
+    .ingest_tready (ingest_tready),
+    .ingest_tdata  (ingest_tdata),
+    .ingest_tlast  (ingest_tlast),
+    .ingest_tuser  (ingest_tuser)
+  );
+
+  dde_pass_sink u_pass (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pass_tvalid (pass_tvalid),
+    .pass_tready (pass_tready),
+    .pass_tdata  (pass_tdata),
+    .pass_tlast  (pass_tlast),
+    .pass_tuser  (pass_tuser)
+  );
+
+  dde_ftl_model u_ftl (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .place_valid (place_valid),
+    .place_ready (place_ready),
+    .place_data  (place_data)
+  );
+
+  dde_readback_memory u_memory (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rb_arvalid (rb_arvalid),
+    .rb_arready (rb_arready),
+    .rb_araddr  (rb_araddr),
+    .rb_arlen   (rb_arlen),
+    .rb_arsize  (rb_arsize),
+    .rb_arburst (rb_arburst),
+    .rb_rvalid  (rb_rvalid),
+    .rb_rready  (rb_rready),
+    .rb_rdata   (rb_rdata),
+    .rb_rresp   (rb_rresp),
+    .rb_rlast   (rb_rlast)
+  );
+
+  dde_desc_sink u_desc (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data)
+  );
+
+  dde_axil_master u_csr (
+    .axil_clk    (axil_clk),
+    .axil_rst_n  (axil_rst_n),
+    .csr_awvalid (csr_awvalid),
+    .csr_awready (csr_awready),
+    .csr_awaddr  (csr_awaddr),
+    .csr_wvalid  (csr_wvalid),
+    .csr_wready  (csr_wready),
+    .csr_wdata   (csr_wdata),
+    .csr_wstrb   (csr_wstrb),
+    .csr_bvalid  (csr_bvalid),
+    .csr_bready  (csr_bready),
+    .csr_bresp   (csr_bresp),
+    .csr_arvalid (csr_arvalid),
+    .csr_arready (csr_arready),
+    .csr_araddr  (csr_araddr),
+    .csr_rvalid  (csr_rvalid),
+    .csr_rready  (csr_rready),
+    .csr_rdata   (csr_rdata),
+    .csr_rresp   (csr_rresp)
+  );
+
+  // Core clock: rising edge k at (k - 0.5) periods
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.7407;
+    drive_ns = period_ns * 0.10;
+    sample_ns = period_ns * 0.13;
+    for (int edge_number = 0; ; edge_number++) begin
+      #((edge_number + 0.5) * period_ns - $realtime);
+      clk = 1;
+      cycle++;
+      #((edge_number + 1.0) * period_ns - $realtime);
+      clk = 0;
+    end
+  end
+
+  // AXI4-Lite clock: half rate, rising with every second core edge
+  initial begin
+    #0;
+    for (int edge_number = 0; ; edge_number++) begin
+      #((2 * edge_number + 0.5) * period_ns + axil_skew_ns - $realtime);
+      axil_clk = 1;
+      axil_edges++;
+      #((2 * edge_number + 1.5) * period_ns + axil_skew_ns - $realtime);
+      axil_clk = 0;
+    end
+  end
+
+  // Register mirrors
+  bit [31:0] reg_ctrl = '0;
+  bit [31:0] reg_base_lo = '0;
+  bit [31:0] reg_base_hi = '0;
+
+  // Reset history, counted in clock edges
+  int rst_fall_at = 0;
+  int rst_rise_at = -1000000;
+  int axil_fall_edge = 0;
+  int axil_rise_edge = -1000000;
+  bit csr_known = 0;
+  bit core_known = 0;
+  int watchdog_cycles = 20000;
+
+  always @(negedge rst_n) begin
+    rst_fall_at = cycle;
+    ref_reset();
+    reg_ctrl = 0;
+    reg_base_lo = 0;
+    reg_base_hi = 0;
+  end
+
+  always @(posedge rst_n)
+    rst_rise_at = cycle;
+
+  always @(negedge axil_rst_n)
+    axil_fall_edge = axil_edges;
+
+  always @(posedge axil_rst_n)
+    axil_rise_edge = axil_edges;
+
+  // Core ports in and after reset
+  function automatic void check_core_ports();
+    int since_fall;
+    int since_rise;
+    bit quiet;
+    since_fall = cycle - rst_fall_at;
+    since_rise = cycle - rst_rise_at;
+    if (rst_n !== 1'b1)
+      quiet = since_fall >= 8;
+    else
+      quiet = since_rise < 256;
+    if (quiet) begin
+      core_known = 1;
+      if (ingest_tready !== 1'b0)
+        bench_fail("ingest_tready not low in reset or while the index clears");
+      if (place_ready !== 1'b0)
+        bench_fail("place_ready not low in reset or while the index clears");
+      if (rb_rready !== 1'b0)
+        bench_fail("rb_rready not low in reset or while the index clears");
+      if (pass_tvalid !== 1'b0)
+        bench_fail("pass_tvalid not low in reset or while the index clears");
+      if (desc_valid !== 1'b0)
+        bench_fail("desc_valid not low in reset or while the index clears");
+      if (rb_arvalid !== 1'b0)
+        bench_fail("rb_arvalid not low in reset or while the index clears");
+    end
+    if (rst_n === 1'b1 && since_rise > 300 && place_ready !== 1'b1)
+      bench_fail("place_ready low after the index has cleared");
+    if (core_known && $isunknown({ingest_tready, place_ready, rb_rready, pass_tvalid, desc_valid, rb_arvalid}))
+      bench_fail("a valid or ready output of the core ports is unknown");
+  endfunction
+
+  // Register ports in and after reset
+  function automatic void check_csr_ports();
+    if (rst_n !== 1'b1 && cycle - rst_fall_at >= 8
+        && (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0))
+      bench_fail("csr_awready, csr_wready or csr_arready not low while rst_n is asserted");
+    if (axil_rst_n !== 1'b1 && axil_edges - axil_fall_edge >= 3) begin
+      if (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0 || csr_bvalid !== 1'b0
+          || csr_rvalid !== 1'b0)
+        bench_fail("register port handshakes not low while axil_rst_n is asserted");
+      if (cycle - rst_fall_at >= 8)
+        csr_known = 1;
+    end
+    if (csr_known && $isunknown({csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid}))
+      bench_fail("a valid or ready output of the register port is unknown");
+  endfunction
+
+  always begin
+    @(posedge clk);
+    #(sample_ns);
+    if (!finished)
+      check_core_ports();
+  end
+
+  always begin
+    @(posedge axil_clk);
+    #(sample_ns);
+    if (!finished)
+      check_csr_ports();
+  end
+
+  // Watchdog and progress
+  initial begin
+    #1;
+    forever begin
+      #(4096 * period_ns);
+      if (cycle > watchdog_cycles)
+        bench_fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      note($sformatf("%0d blocks in, %0d descriptors out", next_idx, descriptors_done));
+    end
+  end
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic to_drive();
+    @(posedge clk);
+    #(drive_ns);
+  endtask
+
+  task automatic wait_queue_room();
+    while (source_queue.size() > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic drain(string what, int limit);
+    int start;
+    start = cycle;
+    while (!engine_quiet()) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        bench_fail($sformatf("%s did not finish: %0d in flight, %0d of %0d pass-throughs, %0d queued", what,
+                             in_flight, passes_done, passes_expected, source_queue.size()));
+    end
+    if (read_expect.size() != 0)
+      bench_fail($sformatf("%s: %0d expected read-backs never came", what, read_expect.size()));
+  endtask
+
+  task automatic wait_described(int idx, int limit, output record_t record);
+    int start;
+    start = cycle;
+    while (!(records.exists(idx) && records[idx].described && (!records[idx].passes || records[idx].passed))) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        bench_fail($sformatf("block %0d got no descriptor", idx));
+    end
+    record = records[idx];
+  endtask
+
+  // Registers, through the master's request queue
+  task automatic csr_access(bit write, bit [7:0] address, bit [31:0] data, bit [3:0] strobe, int order,
+                            bit immediate, output int status, output bit [31:0] value);
+    int ticket;
+    ticket = u_csr.post(write, address, data, strobe, order, immediate);
+    -> u_csr.kick;
+    while (u_csr.completed < ticket)
+      @(u_csr.done);
+    status = u_csr.result_status;
+    value = u_csr.result_data;
+  endtask
+
+  task automatic csr_write_raw(bit [7:0] address, bit [31:0] data, bit [3:0] strobe, int order, bit immediate,
+                               output int status);
+    bit [31:0] unused;
+    csr_access(1, address, data, strobe, order, immediate, status, unused);
+  endtask
+
+  task automatic csr_read_raw(bit [7:0] address, bit immediate, output bit [31:0] value, output int status);
+    csr_access(0, address, 32'h0, 4'h0, 0, immediate, status, value);
+  endtask
+
+  task automatic csr_write_full(bit [7:0] address, bit [31:0] data, bit [3:0] strobe, int order);
+    int status;
+    bit [31:0] mask;
+    csr_write_raw(address, data, strobe, order, 0, status);
+    if (status != 0)
+      bench_fail($sformatf("register write to %h aborted", address));
+    for (int lane = 0; lane < 4; lane++)
+      mask[lane*8 +: 8] = strobe[lane] ? 8'hFF : 8'h00;
+    case (address[7:2])
+      REG_CTRL[7:2]: begin
+        reg_ctrl = (reg_ctrl & ~mask) | (data & mask & 32'h1);
+        ctrl_enable = reg_ctrl[0];
+      end
+      REG_ERROR[7:2]: begin
+        if (strobe[0] && data[0])
+          error_place_seq = 0;
+        if (strobe[0] && data[1])
+          error_ecc_fatal = 0;
+      end
+      REG_CACHE_BASE_LO[7:2]: begin
+        reg_base_lo = (reg_base_lo & ~mask) | (data & mask & 32'hFFFF_F000);
+        cache_base[31:12] = reg_base_lo[31:12];
+      end
+      REG_CACHE_BASE_HI[7:2]: begin
+        reg_base_hi = (reg_base_hi & ~mask) | (data & mask & 32'hFF);
+        cache_base[39:32] = reg_base_hi[7:0];
+      end
+      REG_COUNTER_CLEAR[7:2]: begin
+        if (strobe[0] && data[0])
+          for (int index = 0; index < COUNTERS; index++)
+            counts[index] = 0;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic csr_write(bit [7:0] address, bit [31:0] data);
+    csr_write_full(address, data, 4'hF, 0);
+  endtask
+
+  task automatic csr_read(bit [7:0] address, output bit [31:0] data);
+    int status;
+    csr_read_raw(address, 0, data, status);
+    if (status != 0)
+      bench_fail($sformatf("register read of %h aborted", address));
+  endtask
+
+  task automatic csr_expect(bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    csr_read(address, data);
+    if (data !== expected)
+      bench_fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  function automatic bit [31:0] expected_register(bit [7:0] address);
+    case (address[7:2])
+      REG_CTRL[7:2]: return reg_ctrl;
+      REG_ERROR[7:2]: return {30'h0, error_ecc_fatal, error_place_seq};
+      REG_CACHE_BASE_LO[7:2]: return reg_base_lo;
+      REG_CACHE_BASE_HI[7:2]: return reg_base_hi;
+      default: ;
+    endcase
+    if (address >= REG_COUNTERS && address < REG_COUNTERS + 4 * COUNTERS)
+      return counts[(address - REG_COUNTERS) / 4];
+    return 32'h0;
+  endfunction
+
+  // Every register against the model while the engine is idle
+  task automatic check_registers(string what);
+    bit [7:0] address;
+    csr_expect(REG_STATUS, 32'h3, {what, ": STATUS"});
+    csr_expect(REG_CTRL, reg_ctrl, {what, ": CTRL"});
+    csr_expect(REG_ERROR, expected_register(REG_ERROR), {what, ": ERROR"});
+    csr_expect(REG_CACHE_BASE_LO, reg_base_lo, {what, ": CACHE_BASE_LO"});
+    csr_expect(REG_CACHE_BASE_HI, reg_base_hi, {what, ": CACHE_BASE_HI"});
+    csr_expect(REG_COUNTER_CLEAR, 32'h0, {what, ": COUNTER_CLEAR"});
+    for (int index = 0; index < COUNTERS; index++) begin
+      address = REG_COUNTERS + 4 * index;
+      csr_expect(address, counts[index], $sformatf("%s: counter %h", what, address));
+    end
+  endtask
+
+  task automatic wait_index_ready(int limit);
+    bit [31:0] status;
+    int start;
+    start = cycle;
+    forever begin
+      csr_read(REG_STATUS, status);
+      if (status[0])
+        break;
+      if (cycle - start > limit)
+        bench_fail("STATUS.INDEX_READY never rose");
+    end
+  endtask
+
+  // Power-up, both resets together
+  task automatic power_up();
+    rst_n = 0;
+    axil_rst_n = 0;
+    wait_cycles(20);
+    #(drive_ns / 2);
+    rst_n = 1;
+    axil_rst_n = 1;
+  endtask
+
+  task automatic start_engine(bit [39:0] base);
+    csr_write(REG_CACHE_BASE_LO, base[31:0]);
+    csr_write(REG_CACHE_BASE_HI, {24'h0, base[39:32]});
+    wait_index_ready(600);
+    csr_write(REG_CTRL, 32'h1);
+  endtask
+
+  // Stimulus
+  function automatic item_t unique_item();
+    return make_item(fresh_content());
+  endfunction
+
+  // Copy of a stored block, or a new block when none is free
+  function automatic item_t stored_item(bit differ, output bit found);
+    content_t content;
+    bit [31:0] block;
+    found = pick_stored(content, block);
+    if (!found)
+      content = fresh_content();
+    else if (differ)
+      content = differ_last(content);
+    return make_item(content);
+  endfunction
+
+  function automatic item_t framing_item(int kind, int count);
+    item_t item;
+    item = unique_item();
+    item.kind = kind;
+    if (kind == KIND_SHORT)
+      item.beats = count;
+    else
+      item.discard = count;
+    return item;
+  endfunction
+
+  function automatic item_t copy_of(record_t record);
+    return make_item(record.content);
+  endfunction
+
+  task automatic send(item_t item);
+    queue_item(item);
+  endtask
+
+  // One block at a time, each after the last has finished
+  task automatic send_alone(item_t item, output record_t record);
+    int idx;
+    drain("previous block", 20000);
+    idx = next_idx;
+    item.sequential = 1;
+    queue_item(item);
+    wait_described(idx, 20000, record);
+  endtask
+
+  task automatic expect_outcome(record_t record, bit [15:0] flags, bit [31:0] block, string what);
+    if (record.flags !== flags || (block !== 32'hFFFF_FFFF && record.block !== block))
+      bench_fail($sformatf("%s: seq %0d has flags %h block %h, the case needs flags %h block %h", what, record.seq,
+                           record.flags, record.block, flags, block));
+  endtask
+
+  task automatic finish_run(string what);
+    drain(what, 30000);
+    check_registers(what);
+    note($sformatf("%0d blocks, %0d descriptors, %0d pass-throughs, %0d placements, %0d read-backs", next_idx,
+                   descriptors_done, passes_done, placements_done, u_memory.bursts));
+    $display("BENCH PASS");
+    finished = 1;
+    $finish;
+  endtask
+
+  // Mixed traffic, for runs that do not measure
+  function automatic item_t mixed_item(int unique_pct, int duplicate_pct, int differ_pct, int framing_pct,
+                                       int fault_pct);
+    item_t item;
+    bit found;
+    int roll;
+    int count;
+    int kind;
+    roll = rand_range(0, 99);
+    if (roll < unique_pct)
+      item = unique_item();
+    else if (roll < unique_pct + duplicate_pct)
+      item = stored_item(0, found);
+    else if (roll < unique_pct + duplicate_pct + differ_pct)
+      item = stored_item(1, found);
+    else if (roll < unique_pct + duplicate_pct + differ_pct + framing_pct) begin
+      count = rand_range(1, 127);
+      kind = rand_range(KIND_SHORT, KIND_OVERLONG);
+      item = framing_item(kind, kind == KIND_SHORT ? count : count % 20 + 1);
+    end
+    else begin
+      item = stored_item(0, found);
+      if (found && fault_pct > 0)
+        item.fault = chance(500) ? FAULT_SLVERR_FIRST : FAULT_SLVERR_LAST;
+    end
+    return item;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // workload: sustained mix at the worst-case latencies
+  task automatic run_workload();
+    int blocks;
+    int window;
+    int first;
+    int last;
+    int kinds [3];
+    real mean;
+    item_t item;
+    bit found;
+    int roll;
+    kinds = '{0, 0, 0};
+    blocks = 192;
+    window = 32;
+    void'($value$plusargs("blocks=%d", blocks));
+    watchdog_cycles = 12000 + blocks * 200;
+    rb_exact = 1;
+    rb_latency_min = 1500;
+    rb_latency_max = 1500;
+    rb_gap_permille = 20;
+    place_latency_min = 128;
+    place_latency_max = 128;
+    power_up();
+    start_engine(40'h3A_7C40_0000);
+    note("sustained workload: read-backs at 1,500 cycles, placements at 128 cycles, outputs always ready");
+
+    for (int count = 0; count < blocks; count++) begin
+      wait_queue_room();
+      roll = rand_range(0, 99);
+      if (count < 16 || roll < 40) begin
+        item = unique_item();
+        kinds[0]++;
+      end else if (roll >= 75) begin
+        item = stored_item(1, found);
+        kinds[found ? 2 : 0]++;
+      end else begin
+        item = stored_item(0, found);
+        kinds[found ? 1 : 0]++;
+      end
+      send(item);
+      if (count % 32 == 31)
+        note($sformatf("queued %0d of %0d blocks", count + 1, blocks));
+    end
+    drain("workload", 20000);
+
+    first = accept_times[window];
+    last = accept_times[blocks - 1];
+    mean = real'(last - first) / real'(blocks - 1 - window);
+    note($sformatf("mix: %0d unique, %0d duplicate, %0d tag hits that differ at the last beat", kinds[0], kinds[1],
+                   kinds[2]));
+    note($sformatf("read-back latency %0d to %0d cycles over %0d bursts, %0d exactly %0d", u_memory.latency_min,
+                   u_memory.latency_max, u_memory.bursts, u_memory.bursts_exact, rb_latency_min));
+    note($sformatf("placement latency %0d to %0d cycles, %0d placements later than planned", u_ftl.latency_min,
+                   u_ftl.latency_max, u_ftl.late));
+    note($sformatf("blocks %0d to %0d accepted from cycle %0d to %0d", window, blocks - 1, first, last));
+    $display("FIGURE cycles_per_block %0.2f", mean);
+    $display("FIGURE readback_cycles %0d", u_memory.latency_min);
+    $display("FIGURE sustained_start_ns %0.1f", (first - 0.5) * period_ns);
+    $display("FIGURE sustained_end_ns %0.1f", (last - 0.5) * period_ns);
+    finish_run("workload");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // unique: every block new
+  task automatic run_unique();
+    item_t item;
+    watchdog_cycles = 20000;
+    place_latency_min = 1;
+    place_latency_max = 200;
+    rb_latency_min = 40;
+    rb_latency_max = 200;
+    power_up();
+    start_engine(40'h00_0000_0000);
+    for (int count = 0; count < 48; count++) begin
+      wait_queue_room();
+      item = unique_item();
+      if (count == 5)
+        item.lba = 48'hFFFF_FFFF_FFFF;
+      if (count == 6)
+        item.lba = 48'h0;
+      if (count == 24) begin
+        place_corrupt_seq = 1;
+        note("next placement returns a wrong seq");
+      end
+      send(item);
+    end
+    drain("unique stream", 20000);
+    if (!error_place_seq)
+      bench_fail("the placement with a wrong seq was not returned");
+    check_registers("unique stream");
+    csr_write(REG_ERROR, 32'h1);
+    finish_run("unique");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // duplicate: every block a copy of a stored one, read data with gaps
+  task automatic run_duplicate();
+    item_t item;
+    item_t previous;
+    bit found;
+    int roll;
+    watchdog_cycles = 40000;
+    rb_latency_min = 48;
+    rb_latency_max = 600;
+    rb_gap_permille = 150;
+    rb_arready_permille = 700;
+    place_latency_min = 1;
+    place_latency_max = 64;
+    next_number = 28'h000_00F0;
+    power_up();
+    start_engine(40'hFF_FFF0_0000);
+    note("cache base just below 2^40, so the read-back address wraps");
+    for (int count = 0; count < 16; count++) begin
+      wait_queue_room();
+      send(unique_item());
+    end
+    drain("stored blocks", 20000);
+    note("stored 16 blocks, now 64 duplicates");
+    for (int count = 0; count < 64; count++) begin
+      wait_queue_room();
+      roll = rand_range(0, 999);
+      if (count > 0 && roll < 250) begin
+        item = make_item(previous.content);
+        item.group_ok = 1;
+      end else begin
+        item = stored_item(0, found);
+        if (!found)
+          bench_fail("stimulus: no stored block free to duplicate");
+      end
+      previous = item;
+      send(item);
+    end
+    drain("duplicate stream", 30000);
+    if (counts[CNT_DUPLICATES] != 64)
+      bench_fail($sformatf("%0d of 64 duplicates predicted", counts[CNT_DUPLICATES]));
+    finish_run("duplicate");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // stale_run: same-CRC blocks in flight that hit a stale entry
+  task automatic send_group(content_t contents [$], output int first_idx);
+    item_t item;
+    wait_queue_room();
+    drain("before the group", 20000);
+    first_idx = next_idx;
+    foreach (contents[index]) begin
+      item = make_item(contents[index]);
+      item.group_ok = 1;
+      queue_item(item);
+    end
+    drain("group", 30000);
+  endtask
+
+  task automatic run_stale_run();
+    record_t stored [3];
+    record_t record;
+    record_t first;
+    content_t contents [$];
+    int idx;
+    watchdog_cycles = 40000;
+    rb_exact = 1;
+    rb_latency_min = 1500;
+    rb_latency_max = 1500;
+    place_latency_min = 64;
+    place_latency_max = 64;
+    power_up();
+    start_engine(40'h01_2340_0000);
+    for (int index = 0; index < 3; index++)
+      send_alone(unique_item(), stored[index]);
+
+    // Eight equal blocks against a stale entry
+    note("eight equal blocks whose CRC hits a stored block with other data");
+    contents.delete();
+    for (int index = 0; index < 8; index++)
+      contents.push_back(differ_last(stored[0].content));
+    send_group(contents, idx);
+    first = records[idx];
+    expect_outcome(first, FLAG_MISMATCH, 32'hFFFF_FFFF, "first of eight");
+    for (int index = 1; index < 8; index++)
+      expect_outcome(records[idx + index], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, first.block,
+                     "later of eight");
+
+    // Three blocks: two different contents, then a copy of the second
+    note("three blocks: P and Q differ from the stored block and from each other, then Q again");
+    contents.delete();
+    contents.push_back(differ_last(stored[1].content));
+    contents.push_back(differ_first(stored[1].content));
+    contents.push_back(differ_first(stored[1].content));
+    send_group(contents, idx);
+    expect_outcome(records[idx], FLAG_MISMATCH, 32'hFFFF_FFFF, "P");
+    expect_outcome(records[idx + 1], FLAG_MISMATCH | FLAG_REPROBED, 32'hFFFF_FFFF, "Q");
+    expect_outcome(records[idx + 2], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, records[idx + 1].block,
+                   "second Q");
+
+    // A true duplicate between two equal blocks that differ
+    note("C' then C then C' against stored C");
+    contents.delete();
+    contents.push_back(differ_last(stored[2].content));
+    contents.push_back(stored[2].content);
+    contents.push_back(differ_last(stored[2].content));
+    send_group(contents, idx);
+    expect_outcome(records[idx], FLAG_MISMATCH, 32'hFFFF_FFFF, "C'");
+    expect_outcome(records[idx + 1], FLAG_DUPLICATE, stored[2].block, "C");
+    expect_outcome(records[idx + 2], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, records[idx].block,
+                   "second C'");
+    finish_run("stale_run");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // rb_errors: failed read-backs whose tail arrives late
+  task automatic run_rb_errors();
+    record_t stored [10];
+    record_t record;
+    content_t contents [$];
+    item_t item;
+    bit found;
+    int idx;
+    int late_idx;
+    watchdog_cycles = 40000;
+    rb_latency_min = 100;
+    rb_latency_max = 400;
+    rb_gap_permille = 50;
+    rb_late_tail = 1400;
+    place_latency_min = 2;
+    place_latency_max = 60;
+    power_up();
+    start_engine(40'h7F_0000_0000);
+    for (int index = 0; index < 10; index++)
+      send(unique_item());
+    drain("stored blocks", 20000);
+    for (int index = 0; index < 10; index++)
+      stored[index] = records[index];
+
+    // Beat 0 fails, beats 1 to 127 come 1,400 cycles later
+    note("SLVERR on beat 0 and a difference in beat 0, each with the rest of the burst late");
+    late_idx = next_idx;
+    item = copy_of(stored[0]);
+    item.fault = FAULT_SLVERR_FIRST | FAULT_LATE_TAIL;
+    send(item);
+    item = make_item(differ_first(stored[1].content));
+    item.fault = FAULT_LATE_TAIL;
+    send(item);
+
+    // Slots turn over while the two bursts wait
+    for (int count = 0; count < 24; count++) begin
+      wait_queue_room();
+      if (count % 3 == 2) begin
+        item = copy_of(stored[2 + count % 4]);
+        item.group_ok = 1;
+      end else begin
+        item = unique_item();
+      end
+      send(item);
+    end
+
+    // Other positions and kinds of fault
+    item = copy_of(stored[6]);
+    item.fault = FAULT_SLVERR_LAST;
+    send(item);
+    item = copy_of(stored[7]);
+    item.fault = FAULT_SLVERR_MIDDLE;
+    send(item);
+    item = copy_of(stored[8]);
+    item.fault = FAULT_CORRUPT_FIRST;
+    send(item);
+    item = copy_of(stored[9]);
+    item.fault = FAULT_CORRUPT_FIRST | FAULT_SLVERR_FIRST;
+    send(item);
+    drain("faulted read-backs", 30000);
+    expect_outcome(records[late_idx], FLAG_READ_ERROR, 32'hFFFF_FFFF, "SLVERR on beat 0");
+    expect_outcome(records[late_idx + 1], FLAG_MISMATCH, 32'hFFFF_FFFF, "difference in beat 0");
+
+    // The new entries now hold
+    send(copy_of(stored[0]));
+    send(copy_of(stored[8]));
+    drain("copies after the errors", 20000);
+    expect_outcome(records[next_idx - 2], FLAG_DUPLICATE, records[late_idx].block, "copy after SLVERR");
+
+    // A failed read then a re-probe that also fails
+    note("an error on the first read-back, then a re-probe against a block that differs");
+    rb_exact = 1;
+    rb_latency_min = 1500;
+    rb_gap_permille = 0;
+    send_alone(unique_item(), record);
+    wait_queue_room();
+    drain("before the pair", 20000);
+    idx = next_idx;
+    item = make_item(differ_last(record.content));
+    item.group_ok = 1;
+    queue_item(item);
+    item = copy_of(record);
+    item.group_ok = 1;
+    item.fault = FAULT_SLVERR_FIRST;
+    queue_item(item);
+    drain("pair", 30000);
+    expect_outcome(records[idx + 1], FLAG_READ_ERROR | FLAG_MISMATCH | FLAG_REPROBED, 32'hFFFF_FFFF,
+                   "error then re-probe");
+    finish_run("rb_errors");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // framing: short and overlong blocks among normal ones
+  task automatic run_framing();
+    record_t stored [2];
+    record_t record;
+    item_t item;
+    int idx;
+    int start;
+    watchdog_cycles = 30000;
+    rb_latency_min = 40;
+    rb_latency_max = 200;
+    place_latency_min = 4;
+    place_latency_max = 40;
+    power_up();
+    start_engine(40'h00_5000_0000);
+    send_alone(unique_item(), stored[0]);
+    send_alone(unique_item(), stored[1]);
+
+    note("short, overlong and normal blocks back to back");
+    send(framing_item(KIND_SHORT, 1));
+    send(copy_of(stored[0]));
+    send(framing_item(KIND_SHORT, 50));
+    send(framing_item(KIND_OVERLONG, 1));
+    send(unique_item());
+    send(framing_item(KIND_SHORT, 127));
+    item = framing_item(KIND_OVERLONG, 37);
+    item.gap_permille = 300;
+    send(item);
+
+    // Overlong copy of a stored block: never probed
+    item = copy_of(stored[1]);
+    item.kind = KIND_OVERLONG;
+    item.discard = 3;
+    send(item);
+    send(copy_of(stored[1]));
+    send(unique_item());
+    item = framing_item(KIND_SHORT, 2);
+    item.gap_permille = 500;
+    send(item);
+    drain("framing mix", 20000);
+
+    // Discarded beats are taken with ENABLE at 0
+    note("discarded beats with CTRL.ENABLE cleared");
+    item = framing_item(KIND_OVERLONG, -1);
+    send(item);
+    while (!u_source.discarding)
+      @(posedge clk);
+    csr_write(REG_CTRL, 32'h0);
+    start = cycle + 8;
+    u_source.send_raw(start, 0);
+    u_source.send_raw(start + 1, 0);
+    u_source.send_raw(start + 4, 0);
+    u_source.send_raw(start + 5, 1);
+    wait_cycles(20);
+    if (u_source.discarding)
+      bench_fail("discard phase did not end at TLAST");
+
+    // No block starts while disabled
+    idx = next_idx;
+    send(unique_item());
+    wait_cycles(300);
+    if (next_idx != idx)
+      bench_fail("a block was accepted with CTRL.ENABLE at 0");
+    csr_write(REG_CTRL, 32'h1);
+    drain("block after enable", 20000);
+    finish_run("framing");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // backpressure: random stalls on every port
+  task automatic run_backpressure();
+    item_t item;
+    watchdog_cycles = 60000;
+    pass_ready_permille = 500;
+    desc_ready_permille = 400;
+    place_latency_min = 0;
+    place_latency_max = 400;
+    rb_latency_min = 20;
+    rb_latency_max = 900;
+    rb_gap_permille = 200;
+    rb_arready_permille = 600;
+    u_csr.ready_delay_max = 3;
+    power_up();
+    start_engine(40'h12_3456_7000);
+    for (int count = 0; count < 12; count++)
+      send(unique_item());
+    for (int count = 0; count < 84; count++) begin
+      wait_queue_room();
+      item = mixed_item(35, 30, 15, 10, 10);
+      item.gap_permille = 30;
+      send(item);
+
+      // Hold descriptors, then let them go back to back
+      if (count % 28 == 20) begin
+        desc_hold = 1;
+        wait_cycles(600);
+        desc_hold = 0;
+      end
+      if (count % 16 == 15)
+        note($sformatf("queued %0d blocks", count + 13));
+    end
+    drain("backpressure", 40000);
+    note($sformatf("longest run of back-to-back descriptors: %0d", u_desc.longest_run));
+    finish_run("backpressure");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // aging: replacement order in one bucket
+  function automatic bit [31:0] bucket_crc(int bank, int bucket, int tag);
+    bit [31:0] crc;
+    crc[1:0] = bank;
+    crc[9:2] = bucket;
+    crc[31:10] = tag;
+    return crc;
+  endfunction
+
+  task automatic run_aging();
+    record_t record;
+    record_t x_record;
+    content_t x;
+    content_t fill [16];
+    content_t extra [16];
+    int tag_base;
+    watchdog_cycles = 40000;
+    rb_latency_min = 8;
+    rb_latency_max = 24;
+    place_latency_min = 1;
+    place_latency_max = 4;
+    power_up();
+    start_engine(40'h00_0800_0000);
+    tag_base = rand_range(0, 1 << 20);
+
+    // X then 15 others fill bucket 0x5C of bank 2
+    note("bank 2 bucket 0x5C: X then 15 other tags");
+    x = forge_content(rand32(), bucket_crc(2, 8'h5C, tag_base));
+    send_alone(make_item(x), x_record);
+    for (int index = 1; index < WAYS; index++) begin
+      fill[index] = forge_content(rand32(), bucket_crc(2, 8'h5C, tag_base + index));
+      send_alone(make_item(fill[index]), record);
+      expect_outcome(record, 16'h0, 32'hFFFF_FFFF, "filling the bucket");
+    end
+    send_alone(make_item(x), record);
+    expect_outcome(record, FLAG_DUPLICATE, x_record.block, "X after 15 other inserts");
+    extra[0] = forge_content(rand32(), bucket_crc(2, 8'h5C, tag_base + 100));
+    send_alone(make_item(extra[0]), record);
+    send_alone(make_item(x), record);
+    expect_outcome(record, 16'h0, 32'hFFFF_FFFF, "X after the 17th insert");
+
+    // A touched way outlives the ways inserted after it
+    note("bank 1 bucket 0xA3: P0, X, P2 to P15, then inserts with X touched");
+    tag_base = rand_range(0, 1 << 20);
+    x = forge_content(rand32(), bucket_crc(1, 8'hA3, tag_base + 1));
+    for (int index = 0; index < WAYS; index++) begin
+      if (index == 1) begin
+        send_alone(make_item(x), x_record);
+      end else begin
+        fill[index] = forge_content(rand32(), bucket_crc(1, 8'hA3, tag_base + index));
+        send_alone(make_item(fill[index]), record);
+      end
+    end
+    extra[1] = forge_content(rand32(), bucket_crc(1, 8'hA3, tag_base + 101));
+    send_alone(make_item(extra[1]), record);
+    send_alone(make_item(x), record);
+    expect_outcome(record, FLAG_DUPLICATE, x_record.block, "touch of X");
+    for (int index = 2; index < 15; index++) begin
+      extra[index] = forge_content(rand32(), bucket_crc(1, 8'hA3, tag_base + 100 + index));
+      send_alone(make_item(extra[index]), record);
+    end
+    send_alone(make_item(x), record);
+    expect_outcome(record, FLAG_DUPLICATE, x_record.block, "touched X after 13 more inserts");
+    send_alone(make_item(fill[2]), record);
+    expect_outcome(record, 16'h0, 32'hFFFF_FFFF, "untouched P2");
+    finish_run("aging");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // ecc: soft errors in the index macros
+  task automatic flip_bits(int bank, int bucket, int way, int bits);
+    logic [127:0] mask;
+    int position;
+    int other;
+    int tag;
+    bit [31:0] seed;
+    record_t record;
+    mask = '0;
+    while ($countones(mask) < bits) begin
+      position = rand_range(0, 63);
+      mask[(way % 2) * 64 + position] = 1'b1;
+    end
+    wait_cycles(64);
+    sram_fault_pkg::fault_path = $sformatf("u_bank%0d.g_index_ram[%0d]", bank, way / 2);
+    sram_fault_pkg::fault_row = bucket;
+    sram_fault_pkg::fault_mask = mask;
+    sram_fault_pkg::fault_request = sram_fault_pkg::fault_request + 1;
+    index_ways[bank][bucket][way].flips = index_ways[bank][bucket][way].flips + bits;
+    note($sformatf("flipped %0d bit(s) of bank %0d bucket %h way %0d", bits, bank, bucket, way));
+
+    // The macro model applies a request at its next access, and its clock
+    // runs only when accessed, so probe another bucket of the same bank
+    // before the next request can replace this one.
+    other = (bucket + 1 + rand_range(0, 200)) % 256;
+    tag = rand_range(0, (1 << 22) - 1);
+    seed = rand32();
+    send_alone(make_item(forge_content(seed, bucket_crc(bank, other, tag))), record);
+  endtask
+
+  task automatic run_ecc();
+    record_t stored [10];
+    record_t record;
+    content_t contents [10];
+    int tag_base;
+    int bank;
+    int bucket;
+    watchdog_cycles = 30000;
+    rb_latency_min = 8;
+    rb_latency_max = 24;
+    place_latency_min = 1;
+    place_latency_max = 4;
+    bank = 3;
+    bucket = 8'h2A;
+    power_up();
+    start_engine(40'h00_0400_0000);
+    tag_base = rand_range(0, 1 << 20);
+    for (int index = 0; index < 10; index++)
+      contents[index] = forge_content(rand32(), bucket_crc(bank, bucket, tag_base + index));
+    for (int index = 0; index < 6; index++)
+      send_alone(make_item(contents[index]), stored[index]);
+    drain("filled ways 0 to 5", 20000);
+
+    // One bit: corrected hit, then scrubbed by the touch
+    flip_bits(bank, bucket, 1, 1);
+    send_alone(make_item(contents[1]), record);
+    expect_outcome(record, FLAG_DUPLICATE, stored[1].block, "hit on a corrected way");
+    send_alone(make_item(contents[1]), record);
+    flip_bits(bank, bucket, 2, 1);
+    send_alone(make_item(contents[6]), stored[6]);
+
+    // Two bits: the way never hits and is taken first
+    flip_bits(bank, bucket, 0, 2);
+    send_alone(make_item(contents[0]), record);
+    expect_outcome(record, 16'h0, 32'hFFFF_FFFF, "probe of an uncorrectable way");
+    check_registers("after the first uncorrectable way");
+    csr_write(REG_ERROR, 32'h2);
+    csr_expect(REG_ERROR, 32'h0, "ECC_FATAL cleared");
+    send_alone(make_item(contents[0]), record);
+    expect_outcome(record, FLAG_DUPLICATE, 32'hFFFF_FFFF, "new entry in the replaced way");
+
+    // Both kinds in one bucket
+    flip_bits(bank, bucket, 3, 2);
+    flip_bits(bank, bucket, 4, 1);
+    send_alone(make_item(contents[4]), record);
+    expect_outcome(record, FLAG_DUPLICATE, stored[4].block, "corrected way beside an uncorrectable one");
+    send_alone(make_item(contents[4]), record);
+    send_alone(make_item(contents[7]), stored[7]);
+    send_alone(make_item(contents[3]), record);
+    expect_outcome(record, 16'h0, 32'hFFFF_FFFF, "way 3 replaced");
+
+    // An invalid way turned uncorrectable, and an odd way
+    flip_bits(bank, bucket, 12, 2);
+    flip_bits(bank, bucket, 5, 1);
+    send_alone(make_item(contents[5]), record);
+    expect_outcome(record, FLAG_DUPLICATE, stored[5].block, "corrected odd way");
+    send_alone(make_item(contents[8]), stored[8]);
+    send_alone(make_item(contents[9]), stored[9]);
+    finish_run("ecc");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // csr: registers, clears against events, back-to-back counting
+  int sweep_result [int];
+  int sweep_event [int];
+  int sweep_response [int];
+
+  // An event at cycle W + offset against a clearing write whose W handshake is at W
+  task automatic sweep_point(int offset, bit counter_event, output bit valid, output bit [31:0] value);
+    int target;
+    int event_at;
+    int status;
+    target = axil_edges + 16;
+    event_at = 2 * target - 1 + offset;
+    if (counter_event)
+      u_source.send_raw(event_at, 0);
+    else
+      spurious_place_at.push_back(event_at);
+    while (axil_edges < target - 2)
+      @(posedge axil_clk);
+    if (counter_event)
+      csr_write_raw(REG_COUNTER_CLEAR, 32'h1, 4'hF, 0, 0, status);
+    else
+      csr_write_raw(REG_ERROR, 32'h1, 4'hF, 0, 0, status);
+    valid = status == 0 && u_csr.w_at == 2 * target - 1 && u_csr.aw_at == 2 * target - 1;
+    sweep_event[offset] = event_at;
+    sweep_response[offset] = u_csr.b_at;
+    wait_cycles(40);
+    if (!counter_event && u_ftl.spurious_taken_at != event_at)
+      valid = 0;
+    if (counter_event)
+      csr_read(REG_COUNTERS + 4 * CNT_DISCARDED_BEATS, value);
+    else
+      csr_read(REG_ERROR, value);
+  endtask
+
+  task automatic sweep(bit counter_event, string what);
+    bit valid;
+    bit [31:0] value;
+    int threshold;
+    int previous;
+    threshold = 1000;
+    previous = 0;
+    sweep_result.delete();
+    for (int offset = -24; offset <= 40; offset += (offset < -6 || offset > 24) ? 4 : 1) begin
+      sweep_point(offset, counter_event, valid, value);
+      if (!valid) begin
+        note($sformatf("%s: offset %0d skipped, the write was not taken at the planned edge", what, offset));
+        continue;
+      end
+      if (value > 1)
+        bench_fail($sformatf("%s: offset %0d reads %0d after one event", what, offset, value));
+      sweep_result[offset] = value;
+      if (value < previous)
+        bench_fail($sformatf("%s: an event at offset %0d was cleared, an earlier one was kept", what, offset));
+      if (value == 1 && threshold == 1000)
+        threshold = offset;
+      if (value == 0 && sweep_event[offset] >= sweep_response[offset])
+        bench_fail($sformatf("%s: an event at cycle %0d was lost to a clear whose response came at cycle %0d", what,
+                             sweep_event[offset], sweep_response[offset]));
+      previous = value;
+    end
+    if (!sweep_result.exists(-24) || sweep_result[-24] != 0)
+      bench_fail($sformatf("%s: an event 24 cycles before the write survived the clear", what));
+    if (threshold == 1000)
+      bench_fail($sformatf("%s: no event after the write was kept", what));
+    note($sformatf("%s: events from %0d cycles after the W handshake on survive the clear", what, threshold));
+  endtask
+
+  task automatic run_csr();
+    bit [31:0] value;
+    record_t record;
+    item_t item;
+    int idx;
+    int disable_at;
+    int enable_at;
+    int status;
+    bit [7:0] unmapped [6];
+    watchdog_cycles = 40000;
+    rb_latency_min = 30;
+    rb_latency_max = 90;
+    place_latency_min = 2;
+    place_latency_max = 20;
+    u_csr.ready_delay_max = 2;
+    power_up();
+
+    // Reset values, read while the index clears
+    note("reset values");
+    csr_expect(REG_STATUS, 32'h2, "STATUS right after rst_n");
+    csr_expect(REG_CTRL, 32'h0, "CTRL reset");
+    csr_expect(REG_ERROR, 32'h0, "ERROR reset");
+    csr_expect(REG_CACHE_BASE_LO, 32'h0, "CACHE_BASE_LO reset");
+    csr_expect(REG_CACHE_BASE_HI, 32'h0, "CACHE_BASE_HI reset");
+    csr_expect(REG_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR reset");
+    for (int index = 0; index < COUNTERS; index++)
+      csr_expect(REG_COUNTERS + 4 * index, 32'h0, "counter reset");
+    unmapped[0] = 8'h18;
+    unmapped[1] = 8'h1C;
+    unmapped[2] = 8'h48;
+    unmapped[3] = 8'h4C;
+    unmapped[4] = 8'h80;
+    unmapped[5] = 8'hFC;
+    foreach (unmapped[index])
+      csr_expect(unmapped[index], 32'h0, "unmapped address");
+    wait_index_ready(600);
+    csr_expect(REG_STATUS, 32'h3, "STATUS after the index cleared");
+
+    // Fields, strobes, write orders and ignored address bits
+    note("fields, byte strobes and write orders");
+    csr_write(REG_CTRL, 32'hFFFF_FFFE);
+    csr_expect(REG_CTRL, 32'h0, "CTRL upper bits");
+    csr_write_full(REG_CACHE_BASE_LO, 32'hFFFF_FFFF, 4'hF, 1);
+    csr_expect(REG_CACHE_BASE_LO, 32'hFFFF_F000, "CACHE_BASE_LO field");
+    csr_write_full(REG_CACHE_BASE_LO, 32'h1234_5678, 4'b0100, 2);
+    csr_expect(REG_CACHE_BASE_LO, reg_base_lo, "CACHE_BASE_LO byte strobe");
+    csr_write_full(REG_CACHE_BASE_HI, 32'hFFFF_FFFF, 4'hF, 2);
+    csr_expect(REG_CACHE_BASE_HI, 32'hFF, "CACHE_BASE_HI field");
+    csr_write_full(REG_CACHE_BASE_HI, 32'h0000_0012, 4'b0010, 1);
+    csr_expect(REG_CACHE_BASE_HI, 32'hFF, "CACHE_BASE_HI strobe of an empty lane");
+    csr_write_full(REG_CACHE_BASE_LO + 2, 32'h8765_4321, 4'hF, 0);
+    csr_expect(REG_CACHE_BASE_LO + 3, 32'h8765_4000, "address bits 1:0");
+    csr_write(REG_STATUS, 32'h0);
+    csr_write(REG_COUNTERS, 32'h55);
+    csr_write(REG_COUNTERS + 4 * CNT_ECC_UNCORRECTABLE, 32'hFFFF_FFFF);
+    foreach (unmapped[index])
+      csr_write(unmapped[index], 32'hFFFF_FFFF);
+    csr_write(REG_ERROR, 32'h0);
+    check_registers("after writes to read-only and unmapped addresses");
+    foreach (unmapped[index])
+      csr_expect(unmapped[index], 32'h0, "unmapped address after a write");
+
+    // Engine on
+    csr_write(REG_CACHE_BASE_LO, 32'h6000_0000);
+    csr_write(REG_CACHE_BASE_HI, 32'h2);
+    csr_write(REG_CTRL, 32'h1);
+    for (int index = 0; index < 8; index++)
+      send(unique_item());
+    drain("first blocks", 20000);
+
+    // STATUS.IDLE while a block is in flight
+    rb_latency_min = 1200;
+    rb_latency_max = 1200;
+    idx = next_idx;
+    send(copy_of(records[0]));
+    while (next_idx == idx)
+      @(posedge clk);
+    csr_expect(REG_STATUS, 32'h1, "STATUS with a block in flight");
+    drain("long read-back", 20000);
+    rb_latency_min = 30;
+    rb_latency_max = 90;
+
+    // Clearing ENABLE while first beats wait
+    note("CTRL.ENABLE cleared and set against a continuous stream");
+    for (int index = 0; index < 6; index++)
+      send(unique_item());
+    wait_cycles(rand_range(150, 400));
+    csr_write(REG_CTRL, 32'h0);
+    disable_at = u_csr.b_at;
+    wait_cycles(400);
+    foreach (accept_times[index])
+      if (accept_times[index] > disable_at)
+        bench_fail($sformatf("first beat accepted at cycle %0d, after the response at %0d that cleared ENABLE",
+                             accept_times[index], disable_at));
+    idx = next_idx;
+    csr_write(REG_CTRL, 32'h1);
+    enable_at = u_csr.b_at;
+    while (next_idx == idx)
+      @(posedge clk);
+    if (accept_times[accept_times.size() - 1] > enable_at + 1)
+      bench_fail($sformatf("first beat waiting since before the write accepted at %0d, response at %0d",
+                           accept_times[accept_times.size() - 1], enable_at));
+    drain("stream after enable", 20000);
+
+    // Back-to-back descriptors
+    note("twelve descriptors held, then released back to back");
+    desc_hold = 1;
+    for (int index = 0; index < 12; index++)
+      send(unique_item());
+    while (placements_done < passes_expected || source_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(50);
+    desc_hold = 0;
+    drain("held descriptors", 20000);
+    note($sformatf("longest run of back-to-back descriptors: %0d", u_desc.longest_run));
+    if (u_desc.longest_run < 2)
+      bench_fail("descriptors never left back to back");
+    check_registers("after back-to-back descriptors");
+
+    // COUNTER_CLEAR with 0 and with 1
+    csr_write(REG_COUNTER_CLEAR, 32'h0);
+    check_registers("COUNTER_CLEAR written with 0");
+    csr_write(REG_COUNTER_CLEAR, 32'h1);
+    check_registers("COUNTER_CLEAR written with 1");
+
+    // Clears against single events at every offset
+    note("ERROR.PLACE_SEQ write-1-to-clear against a placement nobody waits for");
+    sweep(0, "W1C against PLACE_SEQ");
+    csr_write(REG_ERROR, 32'h1);
+    error_place_seq = 0;
+    note("COUNTER_CLEAR against a discarded beat");
+    send(framing_item(KIND_OVERLONG, -1));
+    while (!u_source.discarding)
+      @(posedge clk);
+    drain("overlong block", 20000);
+    csr_write(REG_COUNTER_CLEAR, 32'h1);
+    sweep(1, "COUNTER_CLEAR against DISCARDED_BEATS");
+    csr_write(REG_COUNTER_CLEAR, 32'h1);
+
+    // Back-to-back discarded beats
+    note("forty discarded beats in consecutive cycles");
+    idx = cycle + 20;
+    for (int index = 0; index < 40; index++)
+      u_source.send_raw(idx + index, index == 39);
+    wait_cycles(80);
+    check_registers("after forty discarded beats");
+    finish_run("csr");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // resets: each reset alone, both, and during register transfers
+  int status_read_at [$];
+  int status_value [$];
+  int status_data_at [$];
+
+  task automatic poll_status(int limit);
+    bit [31:0] data;
+    int status;
+    int start;
+    start = cycle;
+    status_read_at.delete();
+    status_value.delete();
+    status_data_at.delete();
+    forever begin
+      csr_read_raw(REG_STATUS, 0, data, status);
+      if (status == 0) begin
+        status_read_at.push_back(u_csr.ar_at);
+        status_data_at.push_back(u_csr.r_at);
+        status_value.push_back(data);
+        if (data[0])
+          break;
+      end
+      if (cycle - start > limit)
+        bench_fail("STATUS.INDEX_READY never rose after rst_n");
+    end
+  endtask
+
+  // Index clear takes 256 to 300 cycles
+  task automatic check_clear_time(string what);
+    foreach (status_value[index]) begin
+      if (status_value[index][0] && status_data_at[index] < rst_rise_at + 256)
+        bench_fail($sformatf("%s: INDEX_READY read 1 at cycle %0d, %0d cycles after rst_n rose", what,
+                             status_data_at[index], status_data_at[index] - rst_rise_at));
+      if (!status_value[index][0] && status_read_at[index] > rst_rise_at + 300)
+        bench_fail($sformatf("%s: INDEX_READY still 0 at cycle %0d, %0d cycles after rst_n rose", what,
+                             status_read_at[index], status_read_at[index] - rst_rise_at));
+    end
+  endtask
+
+  // Pulse a reset starting now, for exactly its minimum length
+  task automatic pulse_reset(bit core, bit axil);
+    fork
+      if (core) begin
+        rst_n = 0;
+        #(16 * period_ns);
+        rst_n = 1;
+      end
+      if (axil) begin
+        axil_rst_n = 0;
+        #(8 * period_ns);
+        axil_rst_n = 1;
+      end
+    join
+  endtask
+
+  // Accesses in the first cycle after rst_n ends
+  task automatic first_cycle_accesses(string what);
+    int status;
+    int release_at;
+    int idx;
+    bit [31:0] data;
+    release_at = cycle;
+    spurious_place_at.push_back(cycle + 1);
+    csr_write_raw(REG_CACHE_BASE_LO, 32'h4400_0000, 4'hF, 0, 1, status);
+    if (status != 0)
+      bench_fail({what, ": first register write aborted"});
+    if (u_csr.aw_at > release_at + 18 || u_csr.w_at > release_at + 18)
+      bench_fail($sformatf("%s: register write waited %0d cycles after the reset", what, u_csr.w_at - release_at));
+    reg_base_lo = 32'h4400_0000;
+    cache_base[31:12] = reg_base_lo[31:12];
+    csr_write(REG_CACHE_BASE_HI, 32'h0);
+    csr_write(REG_CTRL, 32'h1);
+    poll_status(800);
+    check_clear_time(what);
+    if (status_value[0] !== 32'h2)
+      bench_fail($sformatf("%s: STATUS reads %h right after rst_n", what, status_value[0]));
+    drain({what, ": block presented in the first cycle"}, 20000);
+    if (accept_times.size() == 0 || accept_times[0] < rst_rise_at + 256)
+      bench_fail($sformatf("%s: first block taken before the index cleared", what));
+    if (!error_place_seq)
+      bench_fail($sformatf("%s: placement presented in the first cycle was not taken", what));
+    check_registers({what, ": after the first accesses"});
+    csr_write(REG_ERROR, 32'h1);
+  endtask
+
+  task automatic traffic(int blocks);
+    item_t item;
+    for (int count = 0; count < blocks; count++) begin
+      item = mixed_item(40, 35, 15, 5, 5);
+      send(item);
+    end
+  endtask
+
+  // A reset at each cycle of a register write
+  task automatic write_under_reset(bit core, bit axil, int offset, bit [31:0] data);
+    int status;
+    bit [31:0] old;
+    bit [31:0] value;
+    old = reg_base_lo;
+    fork
+      csr_write_raw(REG_CACHE_BASE_LO, data, 4'hF, 0, 0, status);
+      begin
+        @(posedge axil_clk);
+        #(drive_ns);
+        #(offset * period_ns + rand_range(0, 600) * period_ns / 1000.0);
+        pulse_reset(core, axil);
+      end
+    join
+    if (core && !axil && status != 0)
+      bench_fail($sformatf("register write at offset %0d lost its response to rst_n", offset));
+    to_drive();
+    csr_read_raw(REG_CACHE_BASE_LO, 1, value, status);
+    if (status != 0)
+      bench_fail("register read after the reset aborted");
+    if (core) begin
+      if (value !== 32'h0 && value !== data)
+        bench_fail($sformatf("rst_n at offset %0d: CACHE_BASE_LO reads %h, expected 0 or %h", offset, value, data));
+    end else if (value !== old && value !== data) begin
+      bench_fail($sformatf("axil_rst_n at offset %0d: CACHE_BASE_LO reads %h, expected %h or %h", offset, value, old,
+                           data));
+    end
+    reg_base_lo = value;
+    cache_base[31:12] = value[31:12];
+  endtask
+
+  task automatic read_under_reset(bit core, int offset);
+    int status;
+    bit [31:0] value;
+    bit [31:0] old;
+    old = reg_base_lo;
+    fork
+      csr_read_raw(REG_CACHE_BASE_LO, 0, value, status);
+      begin
+        @(posedge axil_clk);
+        #(drive_ns);
+        #(offset * period_ns + rand_range(0, 600) * period_ns / 1000.0);
+        pulse_reset(core, !core);
+      end
+    join
+    if (core && status != 0)
+      bench_fail($sformatf("register read at offset %0d lost its data to rst_n", offset));
+    if (core && status == 0 && value !== old && value !== 32'h0)
+      bench_fail($sformatf("rst_n at offset %0d: read returned %h, expected %h or 0", offset, value, old));
+    if (core) begin
+      reg_base_lo = 0;
+      cache_base[31:12] = 0;
+    end
+  endtask
+
+  task automatic run_resets();
+    int span;
+    int start;
+    int status;
+    bit [31:0] value;
+    watchdog_cycles = 60000;
+    rb_latency_min = 40;
+    rb_latency_max = 500;
+    rb_gap_permille = 50;
+    place_latency_min = 1;
+    place_latency_max = 80;
+    pass_ready_permille = 800;
+    desc_ready_permille = 800;
+
+    // Power-up: both resets at their minimum lengths from time 0
+    note("power-up with both resets at their minimum lengths");
+    queue_item(unique_item());
+    #(8 * period_ns - $realtime);
+    axil_rst_n = 1;
+    #(16 * period_ns - $realtime);
+    rst_n = 1;
+    to_drive();
+    first_cycle_accesses("power-up");
+
+    // rst_n alone in mid-traffic
+    note("rst_n alone in mid-traffic");
+    traffic(24);
+    wait_cycles(rand_range(800, 2500));
+    #(rand_range(0, 999) * period_ns / 1000.0);
+    source_queue.delete();
+    pending_crc.delete();
+    fork
+      pulse_reset(1, 0);
+      begin
+        #(8 * period_ns);
+        queue_item(unique_item());
+      end
+    join
+    note("rst_n released");
+    first_cycle_accesses("rst_n alone");
+
+    // axil_rst_n alone in mid-traffic while registers are read
+    note("axil_rst_n alone in mid-traffic");
+    traffic(24);
+    wait_cycles(rand_range(600, 1500));
+    fork
+      begin
+        csr_read_raw(REG_COUNTERS, 0, value, status);
+        csr_read_raw(REG_COUNTERS + 4, 0, value, status);
+      end
+      begin
+        wait_cycles(rand_range(1, 6));
+        #(rand_range(0, 999) * period_ns / 1000.0);
+        pulse_reset(0, 1);
+      end
+    join
+    start = cycle;
+    csr_read_raw(REG_STATUS, 1, value, status);
+    if (status != 0)
+      bench_fail("register read in the first cycle after axil_rst_n aborted");
+    if (u_csr.ar_at > start + 18)
+      bench_fail("register read waited more than 8 axil_clk cycles after axil_rst_n");
+    drain("traffic across axil_rst_n", 30000);
+    check_registers("after axil_rst_n alone");
+
+    // Both together in mid-traffic
+    note("both resets together in mid-traffic");
+    traffic(24);
+    wait_cycles(rand_range(800, 2500));
+    #(rand_range(0, 999) * period_ns / 1000.0);
+    source_queue.delete();
+    pending_crc.delete();
+    fork
+      pulse_reset(1, 1);
+      begin
+        #(8 * period_ns);
+        queue_item(unique_item());
+      end
+    join
+    first_cycle_accesses("both resets");
+
+    // A reset in every cycle of a register transfer
+    csr_write(REG_CTRL, 32'h0);
+    drain("before the transfer sweep", 20000);
+    start = cycle;
+    csr_write(REG_CACHE_BASE_LO, 32'h1000_0000);
+    span = u_csr.b_at - start + 4;
+    note($sformatf("register write takes %0d cycles, reset at each of them", span));
+    for (int offset = 0; offset < span; offset++)
+      write_under_reset(0, 1, offset, rand32() & 32'hFFFF_F000);
+    note("axil_rst_n sweep done");
+    for (int offset = 0; offset < span; offset++)
+      write_under_reset(1, 0, offset, rand32() & 32'hFFFF_F000);
+    note("rst_n sweep done");
+    for (int offset = 0; offset < span; offset += 2)
+      write_under_reset(1, 1, offset, rand32() & 32'hFFFF_F000);
+    for (int offset = 0; offset < span; offset += 2) begin
+      read_under_reset(1, offset);
+      read_under_reset(0, offset);
+    end
+    note("both-reset and read sweeps done");
+
+    // Traffic once more after all of that
+    wait_index_ready(800);
+    csr_write(REG_CACHE_BASE_LO, 32'h2000_0000);
+    csr_write(REG_CACHE_BASE_HI, 32'h1);
+    csr_write(REG_CTRL, 32'h1);
+    traffic(16);
+    finish_run("resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reuse: the FTL stores a different block at a number in use
+  task automatic run_reuse();
+    record_t u_record;
+    record_t w_record;
+    record_t y_record;
+    record_t record;
+    item_t item;
+    bit [31:0] value;
+    bit [31:0] number;
+    int idx;
+    watchdog_cycles = 50000;
+    rb_latency_min = 16;
+    rb_latency_max = 64;
+    place_latency_min = 2;
+    place_latency_max = 16;
+    power_up();
+    start_engine(40'h05_5550_0000);
+
+    // Reuse after 16 descriptors
+    note("reuse of U's number after 16 descriptors");
+    send_alone(unique_item(), u_record);
+    send_alone(copy_of(u_record), record);
+    expect_outcome(record, FLAG_DUPLICATE, u_record.block, "copy of U");
+    ftl_retire(u_record.block[27:0]);
+    send_alone(copy_of(u_record), record);
+    expect_outcome(record, FLAG_READ_ERROR, 32'hFFFF_FFFF, "copy of U while its number is retired");
+    number = record.block;
+    for (int index = 0; index < 16; index++)
+      send(unique_item());
+    drain("sixteen descriptors", 20000);
+    item = unique_item();
+    item.fixed_block = 1;
+    item.block = u_record.block;
+    send_alone(item, w_record);
+    send_alone(copy_of(u_record), record);
+    expect_outcome(record, FLAG_DUPLICATE, number, "copy of U after the reuse");
+    send_alone(copy_of(w_record), record);
+    expect_outcome(record, FLAG_DUPLICATE, u_record.block, "copy of the block at the reused number");
+
+    // Reuse once idle, leaving a stale index entry
+    note("reuse of a number once STATUS.IDLE, with the old entry still in the index");
+    send_alone(unique_item(), u_record);
+    ftl_retire(u_record.block[27:0]);
+    csr_read(REG_STATUS, value);
+    if (value[1])
+      retire_idle_seen = 1;
+    else
+      bench_fail("STATUS.IDLE low with no block in flight");
+    item = unique_item();
+    item.fixed_block = 1;
+    item.block = u_record.block;
+    send_alone(item, w_record);
+    send_alone(copy_of(u_record), record);
+    expect_outcome(record, FLAG_MISMATCH, 32'hFFFF_FFFF, "copy of the old block at a reused number");
+    send_alone(copy_of(w_record), record);
+    expect_outcome(record, FLAG_DUPLICATE, u_record.block, "copy of the new block at that number");
+
+    // A duplicate in flight cancels the reuse
+    note("a duplicate whose read-back started before the retire cancels the reuse");
+    send_alone(unique_item(), y_record);
+    rb_latency_min = 600;
+    rb_latency_max = 600;
+    idx = next_idx;
+    send(copy_of(y_record));
+    while (read_expect.size() > 0 || next_idx == idx)
+      @(posedge clk);
+    ftl_retire(y_record.block[27:0]);
+    drain("duplicate across the retire", 20000);
+    expect_outcome(records[idx], FLAG_DUPLICATE, y_record.block, "copy in flight at the retire");
+    if (!retire_cancelled)
+      bench_fail("the duplicate descriptor did not cancel the reuse");
+    rb_latency_min = 16;
+    rb_latency_max = 64;
+
+    // Start again and reuse properly
+    ftl_retire(y_record.block[27:0]);
+    for (int index = 0; index < 16; index++)
+      send(unique_item());
+    drain("sixteen more descriptors", 20000);
+    item = unique_item();
+    item.fixed_block = 1;
+    item.block = y_record.block;
+    send_alone(item, w_record);
+    send_alone(copy_of(y_record), record);
+    expect_outcome(record, FLAG_MISMATCH, 32'hFFFF_FFFF, "copy of Y after its number was reused");
+    finish_run("reuse");
+  endtask
+
+  //--------------------------------------------------------------------------
+  initial begin
+    string test;
+    int seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    run_name = test;
+    seed = 1;
+    for (int index = 0; index < test.len(); index++)
+      seed = seed * 31 + test[index];
+    void'($value$plusargs("seed=%d", seed));
+    rng_seed(seed);
+    crc_setup();
+    ref_reset();
+    if ($test$plusargs("axil_late"))
+      axil_skew_ns = 0.004;
+    if ($test$plusargs("axil_early"))
+      axil_skew_ns = -0.004;
+    note($sformatf("seed %0d, clk period %0.4f ns, axil_clk skew %0.3f ns", seed, period_ns, axil_skew_ns));
+    case (test)
+      "workload": run_workload();
+      "unique": run_unique();
+      "duplicate": run_duplicate();
+      "stale_run": run_stale_run();
+      "rb_errors": run_rb_errors();
+      "framing": run_framing();
+      "backpressure": run_backpressure();
+      "aging": run_aging();
+      "ecc": run_ecc();
+      "csr": run_csr();
+      "resets": run_resets();
+      "reuse": run_reuse();
+      default: bench_fail({"unknown test ", test});
+    endcase
+  end
+
+endmodule
