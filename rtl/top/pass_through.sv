@@ -80,8 +80,8 @@ module pass_through
   logic                  current_entry;
   logic                  new_entry;
   logic                  start;
-  logic                  issue;
-  logic                  issue_last;
+  logic                  launch;
+  logic                  launch_last;
   logic [3:0]            credits_used;
   logic [3:0]            credits_up;
   logic [3:0]            credits_down;
@@ -169,14 +169,14 @@ module pass_through
     end
   end
 
-  // Start a block once the last one has issued its last beat
-  assign start = next_valid && (!active || issue_last) && !entry_busy[new_entry];
+  // Start a block once the last one has launched its last beat
+  assign start = next_valid && (!active || launch_last) && !entry_busy[new_entry];
 
   // Read beat k from bank k + start bank when the pass stream gets there
-  assign issue = active
+  assign launch = active
               && credits_used != CREDIT_LIMIT
               && current_start + current_index[1:0] == phase + 2'd3;
-  assign issue_last = issue && {1'b0, current_index} + 8'd1 == current_beats;
+  assign launch_last = launch && {1'b0, current_index} + 8'd1 == current_beats;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,7 +186,7 @@ module pass_through
       if (start) begin
         active <= 1'b1;
         new_entry <= !new_entry;
-      end else if (issue_last) begin
+      end else if (launch_last) begin
         active <= 1'b0;
       end
     end
@@ -199,7 +199,7 @@ module pass_through
       current_start <= next_start;
       current_index <= 7'd0;
       current_entry <= new_entry;
-    end else if (issue) begin
+    end else if (launch) begin
       current_index <= current_index + 7'd1;
     end
   end
@@ -242,7 +242,7 @@ module pass_through
 
   // Present the read request
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (launch) begin
       read_row <= {current_slot, current_index[6:2]};
     end
   end
@@ -254,12 +254,12 @@ module pass_through
     if (!rst_n) begin
       flight_valid <= '0;
     end else begin
-      flight_valid <= {flight_valid[BUF_LATENCY-1:0], issue};
+      flight_valid <= {flight_valid[BUF_LATENCY-1:0], launch};
     end
   end
 
   always_ff @(posedge clk) begin
-    flight_last <= {flight_last[BUF_LATENCY-1:0], issue_last};
+    flight_last <= {flight_last[BUF_LATENCY-1:0], launch_last};
     flight_entry <= {flight_entry[BUF_LATENCY-1:0], current_entry};
   end
 
@@ -282,16 +282,16 @@ module pass_through
     end
   end
 
-  // Count beats issued and not yet out of the port
+  // Count beats launched and not yet out of the port
   assign credits_up = credits_used + 4'd1;
   assign credits_down = credits_used - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_used <= 4'd0;
-    end else if (issue && !pop) begin
+    end else if (launch && !pop) begin
       credits_used <= credits_up;
-    end else if (pop && !issue) begin
+    end else if (pop && !launch) begin
       credits_used <= credits_down;
     end
   end

@@ -29,10 +29,13 @@ module verify_compare
   // Outcome at the last beat
   output logic [SLOTS-1:0] outcome,
   output logic         outcome_mismatch,
-  output logic         outcome_error
+  output logic         outcome_error,
+
+  // Burst between its first beat and its decision
+  output logic         comparing
 );
 
-  localparam int SKID_DEPTH = 8;
+  localparam int SKID_DEPTH = 16;
   localparam int DELAY = BUF_LATENCY + 2;
   localparam int GROUPS = 16;
 
@@ -47,10 +50,10 @@ module verify_compare
   logic [255:0]      skid_data [SKID_DEPTH];
   logic              skid_error [SKID_DEPTH];
   logic              skid_last [SKID_DEPTH];
-  logic [2:0]        skid_write;
-  logic [2:0]        skid_read;
-  logic [3:0]        skid_count;
-  logic [3:0]        skid_after;
+  logic [3:0]        skid_write;
+  logic [3:0]        skid_read;
+  logic [4:0]        skid_count;
+  logic [4:0]        skid_after;
   logic              skid_empty;
 
   logic [6:0]        beat_index;
@@ -75,6 +78,12 @@ module verify_compare
   logic              burst_error;
   logic              beat_mismatch;
 
+  logic              burst_open;
+  logic              burst_first;
+  logic              burst_decided;
+  logic [1:0]        bursts;
+  logic [1:0]        bursts_next;
+
   // Hold the read port closed after reset
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -88,14 +97,14 @@ module verify_compare
 
   // Skid buffer. rb_rready falls while the beats in the buffer, in the
   // port register and possibly on the port fill all but one entry.
-  assign skid_empty = skid_count == 4'd0;
-  assign skid_after = skid_count + 4'(beat_valid) + 4'(rb_rready);
+  assign skid_empty = skid_count == 5'd0;
+  assign skid_after = skid_count + 5'(beat_valid) + 5'(rb_rready);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rb_rready <= 1'b0;
     end else begin
-      rb_rready <= started && skid_after < 4'(SKID_DEPTH);
+      rb_rready <= started && skid_after < 5'(SKID_DEPTH);
     end
   end
 
@@ -109,17 +118,17 @@ module verify_compare
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      skid_write <= 3'd0;
-      skid_read <= 3'd0;
-      skid_count <= 4'd0;
+      skid_write <= 4'd0;
+      skid_read <= 4'd0;
+      skid_count <= 5'd0;
     end else begin
       if (beat_valid) begin
-        skid_write <= skid_write + 3'd1;
+        skid_write <= skid_write + 4'd1;
       end
       if (go) begin
-        skid_read <= skid_read + 3'd1;
+        skid_read <= skid_read + 4'd1;
       end
-      skid_count <= skid_count + 4'(beat_valid) - 4'(go);
+      skid_count <= skid_count + 5'(beat_valid) - 5'(go);
     end
   end
 
@@ -230,8 +239,33 @@ module verify_compare
     outcome_error <= burst_error || group_error;
   end
 
+  // Count the bursts from first beat to decision
+  assign burst_first = beat_valid && !burst_open;
+  assign burst_decided = group_valid && group_last;
+  assign bursts_next = bursts + 2'(burst_first) - 2'(burst_decided);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      burst_open <= 1'b0;
+    end else if (beat_valid) begin
+      burst_open <= !beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bursts <= 2'd0;
+      comparing <= 1'b0;
+    end else begin
+      bursts <= bursts_next;
+      comparing <= bursts_next != 2'd0;
+    end
+  end
+
   // Check the burst length and the buffer room
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) go |-> skid_last[skid_read] == (beat_index == 7'(BEATS - 1)));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) skid_count + 4'(beat_valid) <= 4'(SKID_DEPTH));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) skid_count + 5'(beat_valid) <= 5'(SKID_DEPTH));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) bursts != 2'd3);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) burst_decided |-> bursts != 2'd0);
 
 endmodule
