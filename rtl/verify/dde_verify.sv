@@ -139,6 +139,7 @@ module dde_verify
   logic [SLOTS-1:0]             outcome;
   logic                         outcome_mismatch;
   logic                         outcome_error;
+  logic                         closing;
 
   // Re-probe evaluation
   logic [SLOTS-1:0]             evaluate;
@@ -330,7 +331,8 @@ module dde_verify
     .buffer_data(cmp_rd_data),
     .outcome(outcome),
     .outcome_mismatch(outcome_mismatch),
-    .outcome_error(outcome_error)
+    .outcome_error(outcome_error),
+    .closing(closing)
   );
 
   verify_reprobe u_reprobe (
@@ -377,6 +379,7 @@ module dde_verify
     .outcome(outcome),
     .outcome_mismatch(outcome_mismatch),
     .outcome_error(outcome_error),
+    .closing(closing),
     .evaluate(evaluate),
     .verdict(verdict),
     .verdict_wait(verdict_wait),

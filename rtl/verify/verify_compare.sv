@@ -31,13 +31,14 @@ module verify_compare
   output logic         outcome_mismatch,
   output logic         outcome_error,
 
-  // Burst between its first beat and its decision
-  output logic         comparing
+  // Head burst near its decision
+  output logic         closing
 );
 
   localparam int SKID_DEPTH = 16;
   localparam int DELAY = BUF_LATENCY + 2;
   localparam int GROUPS = 16;
+  localparam int CLOSE_BEAT = 32;
 
   // rb_rready stays low until the banks have cleared the index, since the
   // partition has no view of the banks' ready. The count covers the
@@ -78,11 +79,7 @@ module verify_compare
   logic              burst_error;
   logic              beat_mismatch;
 
-  logic              burst_open;
-  logic              burst_first;
   logic              burst_decided;
-  logic [1:0]        bursts;
-  logic [1:0]        bursts_next;
 
   // Hold the read port closed after reset
   always_ff @(posedge clk) begin
@@ -239,33 +236,22 @@ module verify_compare
     outcome_error <= burst_error || group_error;
   end
 
-  // Count the bursts from first beat to decision
-  assign burst_first = beat_valid && !burst_open;
+  // Mark the head burst from beat CLOSE_BEAT to its decision. Decisions are
+  // at least 128 cycles apart, so a pass started before that beat has
+  // issued its last beat within about 30 cycles of the decision.
   assign burst_decided = group_valid && group_last;
-  assign bursts_next = bursts + 2'(burst_first) - 2'(burst_decided);
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      burst_open <= 1'b0;
-    end else if (beat_valid) begin
-      burst_open <= !beat_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      bursts <= 2'd0;
-      comparing <= 1'b0;
-    end else begin
-      bursts <= bursts_next;
-      comparing <= bursts_next != 2'd0;
+    if (!reset_n || burst_decided) begin
+      closing <= 1'b0;
+    end else if (go && beat_index == 7'(CLOSE_BEAT)) begin
+      closing <= 1'b1;
     end
   end
 
   // Check the burst length and the buffer room
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) go |-> skid_last[skid_read] == (beat_index == 7'(BEATS - 1)));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) skid_count + 5'(beat_valid) <= 5'(SKID_DEPTH));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) bursts != 2'd3);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) burst_decided |-> bursts != 2'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(burst_decided && go && beat_index == 7'(CLOSE_BEAT)));
 
 endmodule

@@ -36,6 +36,7 @@ module verify_outcome
   input  logic [SLOTS-1:0]             outcome,
   input  logic                         outcome_mismatch,
   input  logic                         outcome_error,
+  input  logic                         closing,
 
   // Re-probe tracking
   input  logic [SLOTS-1:0]             evaluate,
@@ -85,6 +86,10 @@ module verify_outcome
     DONE
   } state_t;
 
+  // Pass request pacing
+  localparam int SPACING = 120;
+  localparam int WAIT_LIMIT = 256;
+
   state_t           state [SLOTS];
   logic [3:0]       target [SLOTS];
   logic [1:0]       framing [SLOTS];
@@ -96,12 +101,27 @@ module verify_outcome
   logic [SLOTS-1:0] reprobed;
   logic [SLOTS-1:0] pass_waiting;
   logic [SLOTS-1:0] pass_done;
+  logic [SLOTS-1:0] urgent;
+  logic [SLOTS-1:0] overdue;
+  logic [7:0]       waited [SLOTS];
 
   logic [15:0]      flags [SLOTS];
   logic [SLOTS-1:0] hold_over;
   logic [SLOTS-1:0] wait_over;
   logic [SLOTS-1:0] result_ready;
   logic [SLOTS-1:0] pass_pick;
+  logic [SLOTS-1:0] urgent_waiting;
+  logic [SLOTS-1:0] normal_waiting;
+  logic [SLOTS-1:0] urgent_first;
+  logic [SLOTS-1:0] normal_first;
+  logic [SLOTS-1:0] deciding;
+  logic             hold_normal;
+  logic [1:0]       requests;
+  logic [6:0]       gap;
+  logic             room;
+  logic             normal_open;
+  logic             send_urgent;
+  logic             send_normal;
   logic [SLOTS-1:0] result_pick;
   logic [SLOTS-1:0] result_sent;
   logic             outcome_good;
@@ -263,6 +283,7 @@ module verify_outcome
         reprobed[slot] <= 1'b0;
         pass_waiting[slot] <= 1'b0;
         pass_done[slot] <= 1'b0;
+        urgent[slot] <= 1'b0;
       end else begin
         if (first_probe[slot]) begin
           probed[slot] <= 1'b1;
@@ -295,6 +316,9 @@ module verify_outcome
         end
         if (pass_ended[slot]) begin
           pass_done[slot] <= 1'b1;
+        end
+        if (turn_unique[slot] && (state[slot] != PROBING || reprobed[slot])) begin
+          urgent[slot] <= 1'b1;
         end
       end
     end
@@ -346,17 +370,86 @@ module verify_outcome
     end
   end
 
-  // Pass the oldest waiting slot through
-  always_comb begin
+  // Count the pass requests in flight
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      requests <= 2'd0;
+    end else begin
+      requests <= requests + 2'(pt_req_valid) - 2'(|pass_ended);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gap <= 7'd0;
+    end else if (pt_req_valid) begin
+      gap <= 7'd1;
+    end else if (gap != 7'h7F) begin
+      gap <= gap + 7'd1;
+    end
+  end
+
+  // A normal request may join a single one in flight only once that one has
+  // nearly passed, which keeps the pass unit busy on an all-unique stream.
+  assign room = requests == 2'd0 || (requests == 2'd1 && !pt_req_valid);
+  assign normal_open = !pt_req_valid && (requests == 2'd0 || (requests == 2'd1 && gap >= 7'(SPACING - 1)));
+
+  // Time the wait of each request
+  always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      pass_pick[slot] = pass_waiting[slot];
-      for (int other = 0; other < SLOTS; other++) begin
-        if (pass_waiting[other] && older[slot][other]) begin
-          pass_pick[slot] = 1'b0;
+      if (!reset_n || !pass_waiting[slot]) begin
+        waited[slot] <= 8'd0;
+        overdue[slot] <= 1'b0;
+      end else begin
+        waited[slot] <= waited[slot] + 8'd1;
+        if (waited[slot] == 8'(WAIT_LIMIT - 1)) begin
+          overdue[slot] <= 1'b1;
         end
       end
     end
   end
+
+  // Hold normal requests while a burst nears the decision that may turn its
+  // block unique. The pass unit serves in order, so a normal block taken then
+  // would delay the urgent one by a whole block.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      deciding[slot] = state[slot] == FAILED || state[slot] == EVALUATE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_normal <= 1'b0;
+    end else begin
+      hold_normal <= closing || |outcome || |deciding;
+    end
+  end
+
+  // Pick the oldest of each class
+  assign urgent_waiting = pass_waiting & urgent;
+  assign normal_waiting = pass_waiting & ~urgent;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      urgent_first[slot] = urgent_waiting[slot];
+      normal_first[slot] = normal_waiting[slot];
+      for (int other = 0; other < SLOTS; other++) begin
+        if (urgent_waiting[other] && older[slot][other]) begin
+          urgent_first[slot] = 1'b0;
+        end
+        if (normal_waiting[other] && older[slot][other]) begin
+          normal_first[slot] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Send urgent requests first
+  assign send_urgent = |urgent_waiting && room;
+  assign send_normal = !(|urgent_waiting) && |normal_waiting
+                     && ((normal_open && !hold_normal) || (room && |(normal_waiting & overdue)));
+  assign pass_pick = send_urgent ? urgent_first : send_normal ? normal_first : '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -438,5 +531,10 @@ module verify_outcome
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) placed[slot] |-> state[slot] == PASS);
     assert property (@(posedge clk) disable iff (reset_n !== 1'b1) arriving[slot] |-> state[slot] == INGEST);
   end
+
+  // Check the pass requests in flight
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 3'(requests) + 3'(pt_req_valid) <= 3'd2);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) |pass_ended |-> requests != 2'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(pass_pick));
 
 endmodule
