@@ -6,6 +6,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/check.mk
 include model/model.mk
 include tests/bank/bank.mk
 include tests/verify/verify.mk

@@ -91,6 +91,8 @@ set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 
 # Scan ports
+# Each scan input reaches only the first bank's scan input, which has no
+# functional timing, so its delay bounds nothing here and needs no exception.
 set_input_delay {*}$outside -max 370 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 370 [get_ports scan_out*]
@@ -98,6 +100,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Cut the chain ends in functional mode, because scan_en is held low here and
 # the chains are timed in the shift mode.
-set_false_path -from [get_ports scan_in*]
-# Cut the chain ends in functional mode, for the same reason.
 set_false_path -to [get_ports scan_out*]
+
+# Cut the paths from the lock-up latches in functional mode, because they
+# feed only scan inputs, which scan_en held low leaves unused here. The
+# latches join the core clock's chain segment to the register clock's, and
+# the shift mode times them. They exist once the chains are stitched.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_false_path -from $lockup_latches
+}

@@ -57,10 +57,66 @@ proc read_layout_views {} {
 }
 
 # Set up timing on a loaded design
-proc read_constraints {} {
+# With both modes, the scan shift constraints get scenes of their own at both
+# corners, so that repair also sees the hold of the chains from scan_in, which
+# the functional mode cuts.
+proc read_constraints {{modes func}} {
   global platform level
-  read_sdc constraints/$level.sdc
+  set ::timing_modes $modes
+  if {$modes eq "func"} {
+    read_sdc constraints/$level.sdc
+  } else {
+    read_sdc -mode func constraints/$level.sdc
+    read_sdc -mode shift constraints/${level}_shift.sdc
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    foreach {corner tag} {slow SS fast FF} {
+      if {"shift_$corner" in $scenes} {
+        continue
+      }
+      set libs {}
+      foreach vt {L SL} {
+        lappend libs {*}[kit_libs $platform $tag $vt]
+      }
+      lappend libs $platform/lib/NLDM/fakeram_256x128.lib
+      define_scene shift_$corner -mode shift -liberty $libs
+    }
+    set_mode func
+  }
   source $platform/setRC.tcl
+}
+
+# Propagate the clocks of every mode
+proc propagate_clocks {} {
+  if {$::timing_modes eq "func"} {
+    set_propagated_clock [all_clocks]
+    return
+  }
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# Keep the port buffers
+# Repair takes out buffers on paths that it does not time, such as the scan
+# inputs in the functional mode, and every switching port must keep one.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUFx* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+      }
+    }
+  }
+  puts "ports: $kept port buffers kept"
 }
 
 # Bar cells from repair
@@ -71,10 +127,10 @@ proc bar_cells {} {
   set_dont_use [get_lib_cells {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}]
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {modes func}} {
   read_libraries
   read_db $::build/$stage.odb
-  read_constraints
+  read_constraints $modes
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   bar_cells
 }
@@ -83,6 +139,14 @@ proc save_stage {stage} {
   write_db $::build/$stage.odb
   write_def $::build/$stage.def
   write_verilog $::build/$stage.v
+}
+
+# Time on extracted wires
+# The extraction goes through a SPEF file, which every corner reads.
+proc read_extracted {stage} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$stage.spef
+  read_spef $::build/$stage.spef
 }
 
 # Count cells by threshold
@@ -122,18 +186,28 @@ proc report_stage {stage} {
   puts $summary [format "slvt_share %.1f%%" [expr {100.0 * [dict get $counts SLVT] / $logic}]]
   puts $summary [format "setup_wns_ps %.1f" $wns]
   puts $summary [format "setup_tns_ps %.1f" $tns]
+  puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
+      puts $summary [format "%s_wns_%s_ps %.1f" $check $corner [get_property $path slack]]
+    }
+  }
   puts $summary [format "utilization %.1f%%" [core_utilization]]
   close $summary
   puts "[string repeat = 8] $stage summary"
   puts [read_file $reports/${stage}_summary.txt]
 }
 
-# Measure utilization as sign-off does, with taps and macros
+# Measure utilization as sign-off does, with taps and macros but no fill
 proc core_utilization {} {
   set block [ord::get_db_block]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set core [$block getCoreArea]

@@ -58,3 +58,8 @@ set place_density 0.65
 # Clock tree and routing
 set setup_margin 10
 set hold_margin 10
+set clock_skew 25
+set sram_clock_lift 1
+
+# Global routing derates
+set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.15 M6 0.15}

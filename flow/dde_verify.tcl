@@ -67,3 +67,7 @@ set place_density 0.68
 # Clock tree and routing
 set setup_margin 10
 set hold_margin 10
+set clock_skew 25
+
+# Global routing derates
+set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.15}

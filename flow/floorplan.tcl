@@ -3,6 +3,13 @@
 source flow/common.tcl
 source flow/scan.tcl
 
+# Take the top's own floorplan
+# The top's L-shaped die and hardened partitions follow their own script.
+if {$::env(LEVEL) eq "dde_top"} {
+  source flow/top_floorplan.tcl
+  exit
+}
+
 read_layout_views
 read_libraries
 read_verilog $build/synth.v

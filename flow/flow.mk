@@ -14,6 +14,17 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.t
 PLACE_SCRIPTS := flow/place.tcl
 CTS_SCRIPTS := flow/cts.tcl
 ROUTE_SCRIPTS := flow/route.tcl
+FINISH_SCRIPTS := flow/finish.tcl
+GDS_SCRIPTS := flow/gds.py flow/picture.tcl
+VIEW_SCRIPTS := flow/views.tcl
+
+# Stage that the partition views are written from
+VIEW_STAGE ?= place
+
+# Open tools for the GDS merge and the picture
+KLAYOUT ?= klayout
+KLAYOUT_VERSION = $(KLAYOUT) -v
+OPENROAD ?= openroad
 
 # Partition views that the top reads
 VIEWS_dde_bank :=
@@ -77,12 +88,42 @@ $(FLOW_BUILD)/$1/route.sha: $(FLOW_BUILD)/$1/cts.odb FORCE
 $(FLOW_BUILD)/$1/route.odb: $(FLOW_BUILD)/$1/route.sha
 	$$(call timed,$1,route,LEVEL=$1 $$(PNR_RUN) flow/route.tcl)
 
-.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 equiv-$1
+$(FLOW_BUILD)/$1/final.sha: $(FLOW_BUILD)/$1/route.odb FORCE
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(FINISH_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+
+$(FLOW_BUILD)/$1/final.odb: $(FLOW_BUILD)/$1/final.sha
+	$$(call timed,$1,final,LEVEL=$1 $$(PNR_RUN) flow/finish.tcl)
+
+$(FLOW_BUILD)/$1/gds.sha: $(FLOW_BUILD)/$1/final.odb FORCE
+	$$(call content_stamp,$$@,$(FLOW_BUILD)/$1/final.def $(GDS_SCRIPTS),$$(KLAYOUT_VERSION))
+
+$(FLOW_BUILD)/$1/final.gds: $(FLOW_BUILD)/$1/gds.sha
+	$$(call timed,$1,gds,LEVEL=$1 $$(KLAYOUT) -zz -r flow/gds.py)
+	$$(call timed,$1,picture,LEVEL=$1 QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init -no_splash flow/picture.tcl)
+
+.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 gds-$1 check-layout-$1 equiv-$1
 synth-$1: $(FLOW_BUILD)/$1/synth.v
 floorplan-$1: $(FLOW_BUILD)/$1/floorplan.odb
 place-$1: $(FLOW_BUILD)/$1/place.odb
 cts-$1: $(FLOW_BUILD)/$1/cts.odb
 route-$1: $(FLOW_BUILD)/$1/route.odb
+final-$1: $(FLOW_BUILD)/$1/final.odb
+gds-$1: $(FLOW_BUILD)/$1/final.gds
+
+# Hold the final layout to the SLVT share and utilization targets
+check-layout-$1: $(FLOW_BUILD)/$1/final.odb
+	python3 tests/check_layout.py $(FLOW_BUILD)/$1/final.def
+
+# Abstract and timing views, one session for each corner
+$(FLOW_BUILD)/$1/views.sha: $(FLOW_BUILD)/$1/$(VIEW_STAGE).odb FORCE
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(VIEW_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED),$$(PNR_VERSION))
+
+$(FLOW_BUILD)/$1/views/$1.lef $(FLOW_BUILD)/$1/views/$1_slow.lib $(FLOW_BUILD)/$1/views/$1_fast.lib &: $(FLOW_BUILD)/$1/views.sha
+	$$(call timed,$1,views_slow,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=slow $$(PNR_RUN) flow/views.tcl)
+	$$(call timed,$1,views_fast,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=fast $$(PNR_RUN) flow/views.tcl)
+
+.PHONY: views-$1
+views-$1: $(FLOW_BUILD)/$1/views/$1.lef $(FLOW_BUILD)/$1/views/$1_slow.lib $(FLOW_BUILD)/$1/views/$1_fast.lib
 
 # Prove the placed netlist, scan chains and all, against the RTL
 equiv-$1: $(FLOW_BUILD)/$1/place.odb

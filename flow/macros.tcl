@@ -27,6 +27,11 @@ if {[llength $index] % 2 || [llength $buffer] % 2} {
 # Place the pairs along the north edge
 # Index pairs run from the west edge, buffer pairs end at the east edge. The
 # left SRAM of a pair is mirrored, so that both pin edges face the channel.
+# Both are also flipped upside down, so that the clock, enable and address
+# pins at the macro's top end come next to the logic band. The clock wire
+# then stays short and sharp, which moves the SRAM clock early enough for
+# the write data's 50 ps of hold. The read data, which has the longer way
+# up the channel, goes straight into registers with time to spare.
 # What width is left over is shared out between the pairs.
 set master [[$block findInst [lindex $index 0]] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
@@ -54,9 +59,9 @@ set row_y [snap_down [expr {$core_top - $macro_height}] $grid]
 set position 0
 foreach {left right} [concat $index $buffer] {
   set x [expr {$core_left + $position * ($pair_width + $pair_gap)}]
-  place_macro -macro_name $left -location [list [snap_up $x $grid] $row_y] -orientation MY
+  place_macro -macro_name $left -location [list [snap_up $x $grid] $row_y] -orientation R180
   set x [expr {$x + $macro_width + $macro_channel}]
-  place_macro -macro_name $right -location [list [snap_up $x $grid] $row_y] -orientation R0
+  place_macro -macro_name $right -location [list [snap_up $x $grid] $row_y] -orientation MX
   incr position
 }
 

@@ -12,8 +12,21 @@ buffer_scan_enable
 # Place for timing
 global_placement -timing_driven -density $place_density
 
+# Hand the top's scan outputs back to verify
+# The top's chains run on from verify, which only the unbuffered port shows.
+if {$::env(LEVEL) eq "dde_top"} {
+  source flow/top_scan.tcl
+}
+
 # Stitch the chains on the first placement
 stitch_scan_chains $scan_chains $scan_sync_pattern
+
+# Read the top's constraints again on the stitched chains
+# The top's lock-up latches exist only now, and its functional constraints
+# cut their paths, which repair would otherwise chase.
+if {$::env(LEVEL) eq "dde_top"} {
+  read_constraints
+}
 
 # Repair slew, load and fanout, scan_en's tree among them
 estimate_parasitics -placement

@@ -2,31 +2,63 @@
 
 source flow/common.tcl
 
-# Read the constraints with the tree built
+# Read both modes with the tree built
 set ::clock_tree_built 1
-load_stage cts
-set_propagated_clock [all_clocks]
+load_stage cts {func shift}
+propagate_clocks
+keep_port_buffers
 
-# Global route
-# Lower layers lose a third of their tracks to pin access around the SRAMs.
-set_global_routing_layer_adjustment $::signal_layers 0.3
+# Derate the layers for pin access
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally and judge the wires
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+report_stage global_route
+
+# Repair on the routed wires
+repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+bar_cells
+repair_design
 detailed_placement
-
-# Route the repaired netlist again
-global_route -congestion_report_file $reports/route_congestion.rpt
-
-# Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer [lindex [split $::signal_layers -] 1]
-
-# Fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-global_connect
 check_placement
 
+# Route the repaired netlist again
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair antennas
+repair_antennas -ratio_margin 30
+check_placement
+
+# Route in detail
+set top_layer [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -droute_end_iter 64 -verbose 1
+
+# Repair hold on the extracted wires
+# The estimates of global routing miss hold by a few ps where the clock runs
+# on long wires, so the last repair is made on the routed layout and the
+# changed nets are routed again.
+read_extracted route
+report_stage detailed_route
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+bar_cells
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_eco.rpt
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
 save_stage route
-report_stage route

@@ -1,0 +1,143 @@
+# Engine top settings
+
+# Outline
+# The die is an L whose north-east notch holds the DRAM controller. Its sizes
+# come from the partition outlines in their LEFs, read at the floorplan, and
+# are snapped to the 0.27 um rows. With a bank of 260.000 x 128.790 um and
+# verify at 90.018 x 90.180 um they work out as follows.
+#
+#   east arm   bank2, 11.88 um channel, bank3, 60.21 um strip: C at (260.008, 329.67)
+#   north arm  bank0 from y 329.67, 11.88 um channel, bank1: die top at 599.13
+#   width      520.020 um, the first whole site beyond the east arm
+#   notch      260.012 x 269.46 um = 70,063 um2, 22.5% of the 311,560 um2 box
+#   L          241,497 um2, holding 142,059 um2 of partition outline
+#
+# The partitions fill 58.8% of the L, and the top's cells and taps (5,800 um2
+# at the floorplan) bring it to 61.2%. The east arm starts 8 nm beyond the
+# bank width, which puts the pins of its turned banks on the top's M5
+# tracks. The channels are the largest whole number of rows under 12 um, the
+# strip the smallest over 60 um.
+set channel_max 12.0
+set strip_min 60.0
+
+# Verify
+# Verify is placed 30 um west of C with its top 10 um under the strip's
+# floor. With its corner 10 um from C, verify blocked M1 to M5 across the
+# strip's mouth, and the first global route had real overflow there. Lowered
+# but only 10 um west of C, it left a 10 um gap to bank3 that filled with
+# repeaters and kept 1,175 router violations. The wider gap routed clean.
+set verify_gap 30.0
+set verify_below_strip 10.0
+
+# Partition placement grid
+# Verify keeps its M5 and M4 pins on the top's tracks and its rows in step
+# with the top's. The banks' grid follows from their pins at the floorplan.
+set verify_grid_x 0.432
+set verify_grid_y 2.16
+
+# Halo
+# Rows stop this far from every partition, so the top's cells keep clear of
+# its pins and of the wires that turn into them.
+set partition_halo {2.16 2.16}
+
+# Routing
+# Top signals use M2 to M7. The banks block M1 to M6 and verify M1 to M5, so
+# wires to bank1 cross bank0 on M7, and wires to bank2 reach it through the
+# channel and across bank3 on M7.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Ports
+# Each group runs from a fraction of its edge, west edge south to north,
+# south edge west to east, and the notch edge east from C. Within a group
+# the ports of each prefix follow in turn, single bits first, then every bus
+# in bit order. Ingest sits high on the west edge, close to the crossbar.
+# Pass-through takes the south edge's east end, the nearest to the crossbar
+# that feeds it, and results and placement lie west of it under verify's
+# result and placement pins. The read-back port starts next to C, address
+# first, since verify's address pins face north and its data pins east.
+set pin_pitch 0.144
+set notch_pin_inset 0.1
+set pin_groups {
+  {west 0.02 {scan_en scan_in scan_out}}
+  {west 0.12 {csr_aw csr_w csr_b csr_ar csr_r}}
+  {west 0.36 {axil_rst_n axil_clk clk rst_n}}
+  {west 0.50 {ingest_}}
+  {south 0.50 {desc_ place_}}
+  {south 0.74 {pass_}}
+  {notch 0.01 {rb_ar rb_r}}
+}
+
+# Power grid
+# M1 and M2 rails in the top's rows, M5 and M6 straps over them, M7 over the
+# whole L to reach the banks' M6 pins, and M8 and M9 for the supply. Verify's
+# M5 pins take the M6 straps that cross it.
+set pdn_rails {M1 M2}
+set pdn_straps {
+  {M5 0.12 0.072 10.8 2.0}
+  {M6 0.288 0.096 10.8 2.0}
+  {M7 0.544 0.128 10.8 5.4}
+  {M8 1.6 1.0 21.6 4.0}
+  {M9 1.6 1.0 21.6 4.0}
+}
+set pdn_pin_layers M9
+
+# Via cut pitches above M5
+# The default via arrays break the deck's V6 spacing and its wires on V8.
+set pdn_cut_pitch {M6 M7 0.078 M8 M9 0.114}
+
+# Taps
+set tap_distance 25
+
+# Scan
+# Chains never end on a reset synchronizer's first stage.
+set scan_chains 8
+set scan_sync_pattern *reset_sync*stage1*
+
+# Placement
+set place_density 0.60
+
+# Link registers
+# Registers that the top keeps next to each bank, by name and number of
+# copies. Copy k of a fourfold register serves bank k, copy k of a twofold
+# one both banks of arm k, and the reset pipeline's copies 0 to 3 go to the
+# banks. The east arm's copies are fenced into the strip, from C to this far
+# east of the banks' last pin, so that wires to bank2 cross bank3 on M7
+# rather than crowd its channel.
+set link_registers {
+  u_crossbar.bank_valid 4
+  u_crossbar.bank_write 4
+  u_crossbar.bank_row 4
+  u_crossbar.arm_write_data 2
+  u_crossbar.link_read_valid 4
+  u_crossbar.link_read_data 4
+  u_router.link_valid 4
+  u_router.link_request 4
+  u_router.link_rsp_valid 4
+  u_router.link_ready 4
+  u_router.link_response 4
+  reset_stage1 6
+  reset_stage2 6
+}
+set strip_fence_margin 20.0
+
+# Clock tree and routing
+# The partitions' clock pins are sinks that the tree balances by the
+# insertion delay their views give.
+set setup_margin 10
+set hold_margin 10
+set clock_skew 25
+
+# No SRAM sits at the top, so no clock gate is lifted.
+set sram_clock_lift 0
+
+# Clock balance
+# axil_clk's tree is delayed until its mean arrival lies within
+# clock_balance of clk's, by buffers of clock_delay_cell.
+set clock_balance 10
+set clock_delay_cell BUFx4_ASAP7_75t_L
+
+# Global routing derates
+set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

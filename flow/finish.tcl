@@ -1,0 +1,23 @@
+# Fill and final views
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage route {func shift}
+propagate_clocks
+
+# Fill the rows
+# Plain fillers alone, since decap cells put in after routing can break the
+# spacing to wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+save_stage final
+
+# Report on extracted wires
+read_extracted final
+report_stage final
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/final_hold.rpt
+report_checks -path_delay min -corner slow -group_path_count 20 -digits 1 > $reports/final_hold_slow.rpt
+report_clock_skew > $reports/final_skew.rpt

@@ -1,0 +1,14 @@
+# Layout picture
+
+set level $::env(LEVEL)
+set build build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $build/final.def
+
+# Draw the die at a width that keeps the file small
+save_image -width 900 $build/reports/final.png

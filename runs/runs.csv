@@ -1,0 +1,5 @@
+date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
+2026-12-24,dde_top,place,18.8,0.0,-1.6,,,149109,top-floorplan
+2026-12-24,dde_top,global_route,,,,368,,149109,top-crossing
+2026-12-24,dde_top,cts,-31.2,-1861.1,10.3,,,,top-clock-route
+2026-12-24,dde_top,route,-375.4,-48754.5,-9.7,,0,,top-clock-route

@@ -1,0 +1,37 @@
+include = "signoff/dde_bank.limits.toml"
+design = "designs/dde_bank.json"
+
+[files]
+synth = "build/dde_bank/synth.v"
+def = "build/dde_bank/final.def"
+gds = "build/dde_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dde_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dde_bank_shift.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3703]
+output_ns = [0.0, 0.3703]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/model/sram_fault_pkg.sv", "tb/model/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow; functional mode holds scan_en low"

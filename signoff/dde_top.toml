@@ -1,0 +1,57 @@
+include = "signoff/dde_top.limits.toml"
+design = "designs/dde_top.json"
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/dde_top/synth.v"
+def = "build/dde_top/final.def"
+gds = "build/dde_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dde_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dde_top_shift.sdc"]
+
+# Scan ports in func: half the core period, as at the partitions' ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/model/sram_fault_pkg.sv", "tb/model/fakeram_256x128.sv"]
+
+[[macro]]
+name = "dde_bank"
+lef = "build/dde_bank/views/dde_bank.lef"
+gds = "build/dde_bank/final.gds"
+lib = { slow = "build/dde_bank/views/dde_bank_slow.lib", typical = "build/dde_bank/views/dde_bank_typical.lib", fast = "build/dde_bank/views/dde_bank_fast.lib" }
+
+[[macro]]
+name = "dde_verify"
+lef = "build/dde_verify/views/dde_verify.lef"
+gds = "build/dde_verify/final.gds"
+lib = { slow = "build/dde_verify/views/dde_verify_slow.lib", typical = "build/dde_verify/views/dde_verify_typical.lib", fast = "build/dde_verify/views/dde_verify_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the port and reaches only the core clock's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+modes = ["func"]
+reason = "the register reset is asynchronous at the port and reaches only the register clock's two-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow; functional mode holds scan_en low"

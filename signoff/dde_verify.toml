@@ -1,0 +1,49 @@
+include = "signoff/dde_verify.limits.toml"
+design = "designs/dde_verify.json"
+
+[files]
+synth = "build/dde_verify/synth.v"
+def = "build/dde_verify/final.def"
+gds = "build/dde_verify/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dde_verify.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dde_verify_shift.sdc"]
+
+[[timing.port]]
+name = "rb_ar*"
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "rb_r*"
+modes = ["func"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3703]
+output_ns = [0.0, 0.3703]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/model/sram_fault_pkg.sv", "tb/model/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow; functional mode holds scan_en low"
