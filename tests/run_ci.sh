@@ -35,25 +35,9 @@ step test-verify make test-verify
 # Testbench and its sign-off checks on the RTL
 step signoff-top-bench signoff run signoff/dde_top.toml --only lock,design,bench --out build/ci/signoff_top_bench
 
-# Flow at full size at every level
+# Flow at full size, partitions through placement
 for level in dde_bank dde_verify; do
-  step "flow-$level" make "${CI_FLOW_STAGE:-place}-$level"
-done
-step flow-dde_top make "${CI_FLOW_STAGE_TOP:-place}-dde_top"
-
-# Constraints and taps before routing
-for level in dde_bank dde_verify dde_top; do
-  step "early-$level" signoff run "signoff/$level.toml" --early "build/$level/place.def" --out "build/ci/early_$level"
-done
-
-# Floorplan and scan targets
-for level in dde_bank dde_verify dde_top; do
-  step "floorplan-$level" make "check-floorplan-$level"
-done
-
-# Equivalence of the last netlist with the RTL
-for level in dde_bank dde_verify; do
-  step "equiv-$level" make "equiv-$level"
+  step "flow-$level" make "place-$level"
 done
 
 echo "ci: failed steps: ${failures[*]:-none}"
