@@ -68,7 +68,9 @@
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",

@@ -92,7 +92,11 @@
   },
   "spec": "doc/plan.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "fakeram_256x128",
+    "dde_bank",
+    "dde_verify"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
