@@ -14,15 +14,10 @@ Tree on the placed views
 
 Each bank's ``clk`` pin carries the whole ideal clock net of the bank
 (``capacitance : 2475.2830`` fF) and an insertion delay of 0. The tree
-builder made a tree of 75 levels::
-
-    [INFO CTS-0901]  Latency 1313.2 - 3161.9 ps, skew 1848.7 ps, largest slew
-    at a register 8822.2 ps, wire 26835 um
-    [ERROR RSZ-0060] Max buffer count reached.
-
-Setup read -1,240 ps and hold repair stopped after 17,026 buffers. The top's
-tree therefore waits for views written from the partitions' routed
-databases.
+builder made a tree of 75 levels, with latencies from 1,313 to 3,162 ps and
+a slew of 8.8 ns at one register. Setup read -1,240 ps, and hold repair
+stopped at its buffer limit after 17,026 buffers. The top's tree therefore
+waits for views written from the partitions' routed databases.
 
 Tree on routed views
 --------------------
@@ -37,18 +32,19 @@ buffers at the ``axil_clk`` port::
     clock balance: clk 458.6 ps, axil_clk 102.3 ps at the slow corner
     clock balance: 15 buffers, axil_clk 464.3 ps, -5.6 ps behind clk
 
-After the tree, setup failed on 157 clock gates of the pass-through FIFO
+After the tree, setup fails on 157 clock gates of the pass-through FIFO
 (``u_pass.u_beats``), whose enables follow ``pass_tready``. The gates see
 the clock about 145 ps before their registers, and the port's budget counts
-from the registers' mean. Useful skew on the tree (``repair_clock_tree
--useful_skew 60``) took back part of it.
+from the registers' mean. Useful skew on those gates took the worst path to
+-31.2 ps in a trial, but needs a command outside OpenROAD's, so the flow
+leaves it out. Registering ``pass_tready`` in the RTL would remove the path.
 
 =============================== ========== ========== ===============
 Tree                            Setup WNS  Setup TNS  Hold WNS at FF
 =============================== ========== ========== ===============
-placed views                    -1,240 ps  n/a        stopped
+placed views                    -1,240 ps  n/a        n/a
 routed views, no balance        -42.4 ps   -3,351 ps  10.0 ps
-routed views, balance and skew  -31.2 ps   -1,861 ps  10.3 ps
+routed views, balanced          -41.2 ps   -3,207 ps  10.3 ps
 =============================== ========== ========== ===============
 
 Routing
@@ -60,30 +56,32 @@ an end-of-line spacing to the notch, which the router takes for an
 obstruction. Those pins now stop 0.1 um inside the die. With verify 10 um
 west of C the next route kept 1,175 markers, 1,056 of them in the gap
 between verify and bank3 (x 240 to 260 um, y 240 to 300 um). With verify
-30 um west of C the route closed::
-
-    Total wire length = 1178577 um.
-    [INFO ANT-0002] Found 0 net violations.
+30 um west of C the route closed with no marker and no antenna fault, on
+1,178,577 um of wire.
 
 Timed with extracted parasitics at SS (``make timing-dde_top
 TOP_STAGE=route``), that layout reads setup -375.4 ps and TNS -48,755 ps,
 and hold -9.7 ps at FF. The worst paths run from ``u_bank1`` through
 ``buf_read_data`` to ``u_crossbar.link_read_data``. Repair left 17 buffers
 on such a net that hop between the north channel and the elbow, about
-1.3 mm of wire for a distance of 150 um. After extraction the register
-tree's mean lies 40 ps after the core tree's at SS (459 against 419 ps) and
-6 ps at FF, against 6 ps at the tree.
+1.3 mm of wire for a distance of 150 um. The register tree's mean lies
+40 ps after the core tree's at SS (459 against 419 ps) and 6 ps at FF.
 
-Faults in the views
--------------------
+Faults in the views and scripts
+-------------------------------
 
-``extract_parasitics`` without ``-for_timing`` keeps the estimates, and a
-design without estimates is then timed without wires. The view script
-extracts that way for routed stages, so views written from routed databases
-leave out the partitions' own wires. The top's first timing script did the
-same and read +12.0 ps where the extracted figure is -375.4 ps. The top's
-timing script now passes ``-for_timing``.
+Extraction alone leaves the timer on its estimates until the values come
+back as SPEF, and a design without estimates is then timed without wires.
+The view script extracts that way for routed stages, so views written from
+routed databases leave out the partitions' own wires. The top's first
+timing script did the same and read +12.0 ps where the extracted figure is
+-375.4 ps. It now writes and reads the SPEF.
+
+With the clock tree script's newer reading of both modes, the shift mode's
+corners hold the kit's libraries alone, so the top's tree stage stops on
+``dde_bank`` having no library there. Those corners need the partitions'
+views at the top.
 
 Not done: the official clock tree and routing, which wait for the
-partitions' routed views with a typical corner, and sign-off beyond the
-early run.
+partitions' routed views with a typical corner and for the shift corners
+above, and sign-off beyond the early run.

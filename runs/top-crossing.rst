@@ -22,14 +22,12 @@ registers fenced into the strip (see below)::
     nets crossing 2347
     overflow at the crossing 106, in the whole die 368
 
-    [WARNING GRT-9014] 3 gcell edges have more wires than free tracks.
-    Detailed routing has to find their way.
-
-The overflow is against the derated capacity. Only 3 gcell edges in the
-die lack real tracks, so the strip stays at 60.21 um. The 2,347 nets are
-more than the 1,622 of the estimate, because repair puts some repeaters
-for the wires over bank3 into the elbow, and each net so buffered crosses
-twice.
+The overflow is against the derated capacity. The router found only 3
+gcell edges in the whole die with more wires than real tracks, and a trial
+detailed route of this floorplan closed (see the clock and routing record),
+so the strip stays at 60.21 um. The 2,347 nets are more than the 1,622 of
+the estimate, because repair puts some repeaters for the wires over bank3
+into the elbow, and each net so buffered crosses twice.
 
 Decisions
 ---------
@@ -37,9 +35,9 @@ Decisions
 With verify's north-east corner 10 um from C, as first planned, verify's
 M1 to M5 blockage covered the strip's mouth from y 229 to 319 um. The wires
 into the strip then had only M6 over verify, the 10 um band above it and
-the 10 um gap beside it, and global routing reported real overflow (GRT-9012:
-"3% of the die asks for more than detailed routing can fill, up to 241% near
-(259.9, 266.8) um"). Each row below is one placement and global route.
+the 10 um gap beside it, and the global router reported 3% of the die over
+what detailed routing can fill, up to 241% at (259.9, 266.8) um. Each row
+below is one placement and global route.
 
 ================================== ============= ======== =========
 Variant                            Nets crossing Crossing Whole die
