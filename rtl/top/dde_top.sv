@@ -388,9 +388,9 @@ module dde_top
     .rb_arvalid(rb_arvalid),
     .rb_arready(rb_arready),
     .rb_araddr(rb_araddr),
-    .rb_arlen(rb_arlen),
-    .rb_arsize(rb_arsize),
-    .rb_arburst(rb_arburst),
+    .rb_arlen(),
+    .rb_arsize(),
+    .rb_arburst(),
     .rb_rvalid(rb_rvalid),
     .rb_rready(rb_rready),
     .rb_rdata(rb_rdata),
@@ -398,6 +398,13 @@ module dde_top
     .rb_rlast(rb_rlast),
     .idle(verify_idle)
   );
+
+  // Read-back bursts are always 128 beats of 32 bytes, incrementing.
+  // The top drives these fields itself, because constant outputs of the
+  // verify partition have no timing arcs in its views.
+  assign rb_arlen = 8'd127;
+  assign rb_arsize = 3'd5;
+  assign rb_arburst = 2'b01;
 
   // Ingest and slot table
   ingest u_ingest (

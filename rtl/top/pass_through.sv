@@ -42,10 +42,11 @@ module pass_through
   output logic         idle
 );
 
-  // Beats that may be on their way or waiting. A credit returns three
-  // cycles after its data (output register, handshake, count), and this
-  // many credits keep the port at full rate.
-  localparam int CREDITS = BUF_LATENCY + 3;
+  // Beats that may be on their way or waiting. A credit returns four
+  // cycles after its data (FIFO, output register, handshake, count), and
+  // this many credits keep the port at full rate. Every beat passes through
+  // the FIFO, so that the FIFO's write enables never wait for pass_tready.
+  localparam int CREDITS = BUF_LATENCY + 4;
   localparam logic [3:0] CREDIT_LIMIT = 4'(CREDITS);
 
   // Beat in the FIFO: block entry, last, data
@@ -106,10 +107,8 @@ module pass_through
   logic                  fifo_full;
   logic                  fifo_push;
   logic                  fifo_pop;
-  logic                  bypass;
   logic [ENTRY_BITS-1:0] fifo_head;
   logic [ENTRY_BITS-1:0] arrival;
-  logic [ENTRY_BITS-1:0] out_next;
   logic                  out_entry;
 
   // Queue the slots that verify passes through
@@ -300,8 +299,7 @@ module pass_through
   assign pop = pass_tvalid && pass_tready;
   assign out_load = !pass_tvalid || pass_tready;
   assign fifo_pop = out_load && !fifo_empty;
-  assign bypass = arrive_valid && fifo_empty && out_load;
-  assign fifo_push = arrive_valid && !bypass;
+  assign fifo_push = arrive_valid;
   assign arrival = {arrive_entry, arrive_last, read_data};
 
   fifo #(
@@ -319,20 +317,18 @@ module pass_through
   );
 
   // Output registers
-  assign out_next = fifo_empty ? arrival : fifo_head;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_tvalid <= 1'b0;
     end else if (out_load) begin
-      pass_tvalid <= fifo_pop || bypass;
+      pass_tvalid <= fifo_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_pop || bypass) begin
-      {out_entry, pass_tlast, pass_tdata} <= out_next;
-      pass_tuser <= entry_user[out_next[ENTRY_BITS-1]];
+    if (fifo_pop) begin
+      {out_entry, pass_tlast, pass_tdata} <= fifo_head;
+      pass_tuser <= entry_user[fifo_head[ENTRY_BITS-1]];
     end
   end
 
