@@ -78,6 +78,11 @@ proc read_constraints {{modes func}} {
         lappend libs {*}[kit_libs $platform $tag $vt]
       }
       lappend libs $platform/lib/NLDM/fakeram_256x128.lib
+      if {$level eq "dde_top"} {
+        foreach partition $::partitions {
+          lappend libs build/$partition/views/${partition}_$corner.lib
+        }
+      }
       define_scene shift_$corner -mode shift -liberty $libs
     }
     set_mode func

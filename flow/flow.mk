@@ -18,6 +18,11 @@ FINISH_SCRIPTS := flow/finish.tcl
 GDS_SCRIPTS := flow/gds.py flow/picture.tcl
 VIEW_SCRIPTS := flow/views.tcl
 
+# Scripts that one level's stages add
+LEVEL_SCRIPTS_dde_bank :=
+LEVEL_SCRIPTS_dde_verify :=
+LEVEL_SCRIPTS_dde_top := $(sort $(wildcard flow/top_*.tcl))
+
 # Stage that the partition views are written from
 VIEW_STAGE ?= place
 
@@ -65,31 +70,31 @@ $(FLOW_BUILD)/$1/synth.v: $(FLOW_BUILD)/$1/synth.sha
 	$$(call timed,$1,synth,$$(SYNTH_RUN) $1 $(FLOW_BUILD)/$1 $$(RTL_$1))
 
 $(FLOW_BUILD)/$1/floorplan.sha: $(FLOW_BUILD)/$1/synth.v FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(FLOORPLAN_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(FLOORPLAN_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/floorplan.odb: $(FLOW_BUILD)/$1/floorplan.sha
 	$$(call timed,$1,floorplan,LEVEL=$1 $$(PNR_RUN) flow/floorplan.tcl)
 
 $(FLOW_BUILD)/$1/place.sha: $(FLOW_BUILD)/$1/floorplan.odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(PLACE_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(PLACE_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/place.odb: $(FLOW_BUILD)/$1/place.sha
 	$$(call timed,$1,place,LEVEL=$1 $$(PNR_RUN) flow/place.tcl)
 
 $(FLOW_BUILD)/$1/cts.sha: $(FLOW_BUILD)/$1/place.odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(CTS_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(CTS_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/cts.odb: $(FLOW_BUILD)/$1/cts.sha
 	$$(call timed,$1,cts,LEVEL=$1 $$(PNR_RUN) flow/cts.tcl)
 
 $(FLOW_BUILD)/$1/route.sha: $(FLOW_BUILD)/$1/cts.odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(ROUTE_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(ROUTE_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/route.odb: $(FLOW_BUILD)/$1/route.sha
 	$$(call timed,$1,route,LEVEL=$1 $$(PNR_RUN) flow/route.tcl)
 
 $(FLOW_BUILD)/$1/final.sha: $(FLOW_BUILD)/$1/route.odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(FINISH_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(FINISH_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/final.odb: $(FLOW_BUILD)/$1/final.sha
 	$$(call timed,$1,final,LEVEL=$1 $$(PNR_RUN) flow/finish.tcl)
@@ -116,7 +121,7 @@ check-layout-$1: $(FLOW_BUILD)/$1/final.odb
 
 # Abstract and timing views, one session for each corner
 $(FLOW_BUILD)/$1/views.sha: $(FLOW_BUILD)/$1/$(VIEW_STAGE).odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(VIEW_SCRIPTS) $(FLOW_SHARED) constraints/$1.sdc $(SDC_SHARED),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(VIEW_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/views/$1.lef $(FLOW_BUILD)/$1/views/$1_slow.lib $(FLOW_BUILD)/$1/views/$1_fast.lib &: $(FLOW_BUILD)/$1/views.sha
 	$$(call timed,$1,views_slow,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=slow $$(PNR_RUN) flow/views.tcl)
