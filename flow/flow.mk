@@ -24,7 +24,7 @@ LEVEL_SCRIPTS_dde_verify :=
 LEVEL_SCRIPTS_dde_top := $(sort $(wildcard flow/top_*.tcl))
 
 # Stage that the partition views are written from
-VIEW_STAGE ?= place
+VIEW_STAGE ?= final
 
 # Open tools for the GDS merge and the picture
 KLAYOUT ?= klayout
@@ -120,15 +120,22 @@ check-layout-$1: $(FLOW_BUILD)/$1/final.odb
 	python3 tests/check_layout.py $(FLOW_BUILD)/$1/final.def
 
 # Abstract and timing views, one session for each corner
-$(FLOW_BUILD)/$1/views.sha: $(FLOW_BUILD)/$1/$(VIEW_STAGE).odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(VIEW_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED),$$(PNR_VERSION))
+# The stamp holds the sums of the stage's database and of every script and
+# constraint that the views are written from, and names the stage, so the
+# views are written again whenever one of them changes.
+VIEWS_OUT_$1 := $(addprefix $(FLOW_BUILD)/$1/views/,$1.lef $1_slow.lib $1_typical.lib $1_fast.lib)
 
-$(FLOW_BUILD)/$1/views/$1.lef $(FLOW_BUILD)/$1/views/$1_slow.lib $(FLOW_BUILD)/$1/views/$1_fast.lib &: $(FLOW_BUILD)/$1/views.sha
+$(FLOW_BUILD)/$1/views.sha: $(FLOW_BUILD)/$1/$(VIEW_STAGE).odb FORCE
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(VIEW_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED),echo "stage $(VIEW_STAGE)"; $$(PNR_VERSION))
+
+$$(VIEWS_OUT_$1) &: $(FLOW_BUILD)/$1/views.sha
 	$$(call timed,$1,views_slow,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=slow $$(PNR_RUN) flow/views.tcl)
+	$$(call timed,$1,views_typical,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=typical $$(PNR_RUN) flow/views.tcl)
 	$$(call timed,$1,views_fast,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=fast $$(PNR_RUN) flow/views.tcl)
+	@cat $(FLOW_BUILD)/$1/views/$1_*_clock.txt
 
 .PHONY: views-$1
-views-$1: $(FLOW_BUILD)/$1/views/$1.lef $(FLOW_BUILD)/$1/views/$1_slow.lib $(FLOW_BUILD)/$1/views/$1_fast.lib
+views-$1: $$(VIEWS_OUT_$1)
 
 # Prove the placed netlist, scan chains and all, against the RTL
 equiv-$1: $(FLOW_BUILD)/$1/place.odb

@@ -8,9 +8,9 @@ set views $build/views
 file mkdir $views
 
 # Read one corner's libraries
-# Each corner gets a session of its own, because with both loaded the fast
+# Each corner gets a session of its own, because with several loaded the fast
 # model takes the slow corner's clock-to-output and hides hold at the top.
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {L SL} {
   foreach lib [kit_libs $platform $tag $vt] {
     read_liberty $lib
@@ -39,6 +39,15 @@ set channel [open $view_sdc w]
 inline_without_drivers constraints/$level.sdc $channel
 close $channel
 
+# Extract the wires before the constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which is then chosen on the extracted tree, as sign-off chooses it.
+if {$stage in {route final}} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/${level}_$corner.spef
+  read_spef $views/${level}_$corner.spef
+}
+
 # Time the stage as built
 if {$stage ni {floorplan place}} {
   set ::clock_tree_built 1
@@ -48,13 +57,29 @@ source $platform/setRC.tcl
 if {$stage ni {floorplan place}} {
   set_propagated_clock [all_clocks]
 }
-if {$stage in {route final}} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/${level}_$corner.spef
-  read_spef $views/${level}_$corner.spef
-} else {
+if {$stage ni {route final}} {
   estimate_parasitics -placement
 }
+
+# Record the clock insertion delay at the registers
+# The range carries the 5% derates, early and late, and the mean is the one
+# that the port budgets count from.
+set early {}
+set late {}
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+  if {[get_property [$pin instance] is_macro]} {
+    continue
+  }
+  lappend early [get_property $pin arrival_min_rise]
+  lappend late [get_property $pin arrival_max_rise]
+}
+set line [format "clock clk %s %s: registers %d, insertion min %.1f mean %.1f max %.1f ps" \
+  $level $corner [llength $early] [tcl::mathfunc::min {*}$early] \
+  [mean_clock_arrival clk] [tcl::mathfunc::max {*}$late]]
+set report [open $views/${level}_${corner}_clock.txt w]
+puts $report $line
+close $report
+puts "views: $line"
 
 # Write the views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
