@@ -32,6 +32,9 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
+# Verdict of a job that found a difference
+EQUIV_DIFFERENCE = Verdict: NOT-EQUIVALENT
+
 # $(call equiv_run,LEVEL,JOB_DIR,NETLIST,SOURCES,HINTS_DIR)
 define equiv_run
 rm -rf $2 && mkdir -p $2/inputs
