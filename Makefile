@@ -11,6 +11,7 @@ include model/model.mk
 include tests/bank/bank.mk
 include tests/verify/verify.mk
 include tests/netlist.mk
+include tests/checks.mk
 include tb/bench.mk
 
 LEVELS := dde_bank dde_verify dde_top
