@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Own checks on bad inputs
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flow_build=${FLOW_BUILD:-build}
+cases=$flow_build/cases
+rm -rf "$cases"
+mkdir -p "$cases"
+detected=0
+missed=0
+
+# Run a check that must fail and find its message in the log
+expect_failure() {
+  local name=$1
+  local pattern=$2
+  shift 2
+  local log=$cases/$name.log
+  local start=$(date +%s)
+  echo "cases: $name"
+  if "$@" > "$log" 2>&1; then
+    missed=$((missed + 1))
+    tail -n 20 "$log"
+    echo "cases: $name MISSED, the check passed on a bad input, see $log"
+  elif ! grep -q -E -- "$pattern" "$log"; then
+    missed=$((missed + 1))
+    tail -n 20 "$log"
+    echo "cases: $name MISSED, the check failed without '$pattern', see $log"
+  else
+    detected=$((detected + 1))
+    grep -E -- "$pattern" "$log" | head -n 3 | sed 's/^/  /'
+    echo "cases: $name detected in $(( $(date +%s) - start )) s"
+  fi
+}
+
+# Layout targets on a small L with every fault
+layout=(python3 tests/check_layout.py tests/cases/layout_bad.def --lef tests/cases/layout_bad.lef)
+expect_failure layout-utilization 'FAIL utilization .* outside' "${layout[@]}"
+expect_failure layout-slvt 'FAIL SLVT share' "${layout[@]}"
+expect_failure layout-channel 'FAIL channel u_bank0 to u_bank1' "${layout[@]}"
+expect_failure layout-layers 'FAIL net clk is routed on M8' "${layout[@]}"
+
+# Layout targets on a DEF cut short
+head -n 14 tests/cases/layout_bad.def > "$cases/layout_cut.def"
+expect_failure layout-cut 'cannot run' \
+  python3 tests/check_layout.py "$cases/layout_cut.def" --lef tests/cases/layout_bad.lef
+
+# Flat timing of a two-level case whose crossing misses its clock
+flat=(make --no-print-directory flat-timing FLOW_BUILD="$flow_build" FLAT_TOP=case_top
+  FLAT_TOP_NETLIST=tests/cases/flat/case_top.v FLAT_TOP_SPEF=tests/cases/flat/case_top.spef
+  FLAT_PARTITIONS=case_part:u_part0,u_part1 FLAT_case_part=tests/cases/flat/case_part
+  FLAT_SDC_func=tests/cases/flat/func.sdc)
+expect_failure flat-setup 'FAIL setup misses by .* in func at slow' \
+  "${flat[@]}" FLAT_DIR="$cases/flat" FLAT_SDC_shift=tests/cases/flat/shift.sdc
+
+# Flat timing with the shift mode's constraints missing
+expect_failure flat-section 'FAIL cannot read shift slow' \
+  "${flat[@]}" FLAT_DIR="$cases/flat_section" FLAT_SDC_shift="$cases/missing.sdc"
+
+# Flat timing without a routed top
+expect_failure flat-missing 'cannot run, missing' \
+  make --no-print-directory flat-timing FLOW_BUILD="$flow_build" FLAT_DIR="$cases/flat_missing" \
+  FLAT_TOP_NETLIST="$cases/missing.v"
+
+# Link latency with bank 1's probe response one cycle late
+expect_failure latency-late-probe 'FAIL +index probe latency equal' \
+  make --no-print-directory case-latency-late-probe FLOW_BUILD="$flow_build" NETLIST_BUILD="$cases/netlist"
+
+# Link latency without the final top netlist
+expect_failure latency-final-missing 'no netlist of dde_top' \
+  make --no-print-directory check-latency-final FLOW_BUILD="$flow_build" NETLIST_BUILD="$cases/netlist" \
+  LATENCY_FINAL_TOP="$cases/missing.v"
+
+# Four-state reset on a bank whose ready flop has no reset
+expect_failure xcheck-unreset 'idx_ready' \
+  make --no-print-directory check-x-dde_bank FLOW_BUILD="$flow_build" NETLIST_BUILD="$cases/netlist" \
+  XCHECK_STAGES=layout NETLIST_dde_bank=tests/cases/xcheck_bank_unreset.v
+
+# Equivalence of a netlist with one wrong gate
+expect_failure equiv-gate "${EQUIV_DIFFERENCE:?the equivalence verdict pattern is not set}" \
+  make --no-print-directory case-equiv-gate FLOW_BUILD="$flow_build"
+
+echo "cases: $detected detected, $missed missed"
+[ "$missed" -eq 0 ]
