@@ -33,6 +33,10 @@ expect_failure() {
   fi
 }
 
+# Floorplan of a bank whose SRAM pair faces one way
+expect_failure floorplan-orientation 'is N and N, not FN and N' \
+  python3 tests/check_floorplan.py dde_bank --def tests/cases/floorplan_bad_bank.def
+
 # Layout targets on a small L with every fault
 layout=(python3 tests/check_layout.py tests/cases/layout_bad.def --lef tests/cases/layout_bad.lef)
 expect_failure layout-utilization 'FAIL utilization .* outside' "${layout[@]}"

@@ -374,9 +374,10 @@ def check_orientation(level, design):
             row.sort()
             if len(row) % 2:
                 problems.append(f"an SRAM row of {len(row)} has one without a pair")
+            # Face both pin edges into the channel, the pair upright or upside down
             for (_x1, left, first), (_x2, right, second) in zip(row[0::2], row[1::2]):
-                if (left, right) != ("FN", "N"):
-                    problems.append(f"pair {first} and {second} is {left} and {right}, not FN and N")
+                if (left, right) not in (("FN", "N"), ("S", "FS")):
+                    problems.append(f"pair {first} and {second} is {left} and {right}, not FN and N or S and FS")
         print(f"check: {len(rams)} SRAMs in {len(rows)} row(s)")
     return problems
 
