@@ -8,7 +8,7 @@
 # routed one, unless FLAT_TOP_NETLIST and FLAT_TOP_SPEF name files.
 FLAT_DIR ?= $(FLOW_BUILD)/dde_top/flat
 FLAT_TOP ?= dde_top
-FLAT_TOP_STAGE ?= $(firstword $(foreach stage,final route,$(if $(wildcard $(FLOW_BUILD)/dde_top/$(stage).spef),$(stage))) final)
+FLAT_TOP_STAGE ?= $(firstword $(foreach stage,final route,$(if $(and $(wildcard $(FLOW_BUILD)/dde_top/$(stage).v),$(wildcard $(FLOW_BUILD)/dde_top/$(stage).spef)),$(stage))) final)
 FLAT_TOP_NETLIST ?= $(FLOW_BUILD)/dde_top/$(FLAT_TOP_STAGE).v
 FLAT_TOP_SPEF ?= $(FLOW_BUILD)/dde_top/$(FLAT_TOP_STAGE).spef
 FLAT_PARTITIONS ?= dde_bank:u_bank0,u_bank1,u_bank2,u_bank3 dde_verify:u_verify
