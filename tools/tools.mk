@@ -15,7 +15,9 @@ SYNTH_VERSION = $(SYNTH) --version
 # A stage script runs from the project root, with LEVEL naming the level.
 PNR ?= laypnr
 PNR_THREADS ?= 4
-PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+# The stages read the router's own settings from PNR_SETTINGS.
+PNR_SETTINGS_FILE := tools/pnr_settings.tcl
+PNR_RUN = PNR_SETTINGS=$(PNR_SETTINGS_FILE) $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_VERSION = $(PNR) --version
 
 # Equivalence
