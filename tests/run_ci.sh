@@ -10,10 +10,16 @@ log_dir=build/ci
 mkdir -p "$log_dir"
 
 # Run one step and count it
+# CI_SKIP names steps to leave out, such as lock in a clone that has no
+# ../shared beside it.
 step() {
   local name=$1
   shift
   local start=$(date +%s)
+  if [[ " ${CI_SKIP:-} " == *" $name "* ]]; then
+    echo "ci: $name skipped"
+    return
+  fi
   echo "ci: $name started"
   if "$@" > "$log_dir/$name.log" 2>&1; then
     passed=$((passed + 1))
@@ -35,10 +41,44 @@ step test-verify make test-verify
 # Testbench and its sign-off checks on the RTL
 step signoff-top-bench signoff run signoff/dde_top.toml --only lock,design,bench --out build/ci/signoff_top_bench
 
-# Flow at full size, partitions through placement
+# Early sign-off of a placed level
+# Its best verdict is PARTIAL, and no check may fail.
+early_signoff() {
+  local output
+  local status
+  output=$(signoff run "signoff/$1.toml" -j 4 --early "build/$1/place.def" --out "build/ci/early_$1" 2>&1)
+  status=$?
+  echo "$output"
+  [ "$status" -eq 0 ] && [[ "$(tail -n 1 <<< "$output")" == "SIGNOFF PARTIAL"* ]] && ! grep -q '^FAIL' <<< "$output"
+}
+
+# Flow at full size, partitions to GDS
 for level in dde_bank dde_verify; do
-  step "flow-$level" make "place-$level"
+  step "flow-$level" make "gds-$level"
 done
+
+# Floorplan and scan targets of the placed partitions
+for level in dde_bank dde_verify; do
+  step "floorplan-$level" make "check-floorplan-$level"
+done
+
+# Constraints and taps of the placed partitions
+for level in dde_bank dde_verify; do
+  step "early-$level" early_signoff "$level"
+done
+
+# Layout targets of the routed partitions
+for level in dde_bank dde_verify; do
+  step "layout-$level" make "check-layout-$level"
+done
+
+# Final netlists against the RTL
+for level in dde_bank dde_verify; do
+  step "equiv-$level" make "equiv-final-$level"
+done
+
+# Own checks on their bad inputs
+step cases make check-cases
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
