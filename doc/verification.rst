@@ -1,16 +1,268 @@
-Trochus-DDE netlist checks
-==========================
+Trochus-DDE own checks
+======================
 
-Every level of Trochus-DDE has full scan with 8 chains, resets that are
-synchronous to their clocks, and fixed link latencies between ``u_verify``
-and the four banks. These properties are shown in the netlists by three
-simulations of the team's own, apart from sign-off: a scan shift through
-every chain, a four-state reset from an unknown start, and a measurement of
-both link latencies for every bank.
+Trochus-DDE is built in three levels: four copies of ``dde_bank``, one
+``dde_verify`` and the top ``dde_top`` on an L-shaped die. The sign-off
+command judges each level alone. The team's own checks cover what it leaves
+out: the layout targets of the specification, timing across the levels with
+extracted parasitics, the equivalence of the last netlist of the flow, and
+three simulations of the netlists (a scan shift through every chain, a
+four-state reset from an unknown start, and both link latencies for every
+bank).
+
+Every check fails when a target is missed and when it cannot run, for
+example on a missing file, a line that it cannot read or a missing section.
+It never passes in silence. Each check has a bad input of its own in
+``tests/cases/``, and ``make check-cases`` shows that every one of them
+fails.
 
 
-Running the checks
-------------------
+Layout targets
+--------------
+
+``make check-layout-LEVEL`` reads the final DEF of a level
+(``build/LEVEL/final.def``) with the kit's LEFs, and at the top the
+partitions' LEF views. It is ``tests/check_layout.py``, which finds the level
+from the DEF's design name.
+
+.. list-table:: Layout targets
+   :header-rows: 1
+   :widths: 18 50 22
+
+   * - Check
+     - Measured as
+     - Limit
+   * - utilization
+     - cells, taps and macros (partitions at their outline), without fill,
+       over the core. The core is the die outline cut to the box around the
+       rows and macros, so the top keeps its notch
+     - partitions 60% to 78%, top 57% to 65%
+   * - SLVT share
+     - SLVT cells over all logic cells of the level, taps and fill left out
+     - at most 35%
+   * - channels
+     - the gap between the two banks of each arm. Every other gap between
+       facing partitions is printed
+     - at most 12 um
+   * - routing layers
+     - the layers of every routed wire and pin, and of the supply grid,
+       against ``[routing]`` of the level's limits file. A layout with no
+       routed net fails
+     - bank M1 to M6, verify M1 to M5, top signals to M7 and supply to M9
+
+The utilization bands are those of the floorplan check
+(``tests/check_floorplan.py``), which holds the placed database to 63% at the
+start. The specification gives no limit after routing, so the same bands
+apply.
+
+.. list-table:: Layout results
+   :header-rows: 1
+   :widths: 22 16 12 16 24
+
+   * - Layout
+     - Utilization
+     - SLVT
+     - Channels
+     - Layers
+   * - ``dde_bank`` final
+     - 64.7% of 32,643 um2
+     - 0.8%
+     - none
+     - M1 to M6
+   * - ``dde_verify`` final
+     - 69.8% of 9,448 um2
+     - 0.4%
+     - none
+     - M1 to M5
+   * - ``dde_top`` routed
+     - 63.4% of 241,497 um2
+     - 11.3%
+     - 11.88 and 11.88 um
+     - signals M1 to M7, supply M1 to M9
+
+The partition figures come from a CI run on a clean clone (commit
+``d1c54ed``, with the CI steps of the next commit). The top has no final
+layout yet, so its figures come from the script run by hand on the routed
+top (``build/dde_top/route.def``). The gaps from ``u_verify`` to ``u_bank3``
+(30.18 um) and to ``u_bank0`` (72.36 um) are printed and not judged.
+Unrouted nets are not counted here, since the router and sign-off report
+them.
+
+
+Flat timing
+-----------
+
+``make flat-timing`` times the whole engine flat: the top netlist and the
+partitions' final netlists (``final.v``) are linked as one design, the top's
+SPEF is read, and every partition's SPEF is read with ``read_spef -path`` for
+each of its instances. Each mode (``func`` and ``shift``) is timed at each
+corner (SS and FF) in a session of its own, with the top's constraints of
+that mode (``constraints/dde_top.sdc`` or ``dde_top_shift.sdc``), the kit's
+LVT and SLVT libraries of the corner and propagated clocks. The script is
+``flow/flat_timing.tcl`` and uses OpenROAD's commands alone. The inputs are
+copied to ``build/dde_top/flat/inputs/`` first, with their sums in
+``inputs.sha``, because the partitions can be rebuilt during a run.
+
+The top is its final stage, else its routed stage. You can name other files
+with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF``, and other partition files
+with ``FLAT_dde_bank`` and ``FLAT_dde_verify`` (a path without ``.v`` or
+``.spef``).
+
+For each corner and mode the session writes the worst setup and hold slack,
+the total negative slack, and, for every port of every partition instance,
+the worst setup and hold path through the port. The time at the partition's
+edge is taken at the first pin inside the partition for an input and the last
+one for an output. ``tests/flat_timing.py`` then judges the four summaries.
+The check fails on negative setup or hold slack in any corner and mode, on a
+net with loads that no SPEF reaches, and on a missing or unreadable summary.
+
+.. list-table:: Outputs in ``build/dde_top/flat/``
+   :header-rows: 1
+   :widths: 28 50
+
+   * - File
+     - Holds
+   * - ``MODE_CORNER.txt``
+     - the session's summary
+   * - ``MODE_CORNER_setup.rpt``, ``_hold.rpt``
+     - the 10 worst paths of each path group
+   * - ``MODE_CORNER_annotation.rpt``
+     - every driver that no SPEF reached
+   * - ``ports.txt``
+     - the worst path through each partition port over all instances,
+       corners and modes: slack, time at the edge, start and end. The port
+       budgets of the partitions are rebudgeted from this table
+
+.. list-table:: Flat timing of the routed trial top, in ps
+   :header-rows: 1
+   :widths: 12 12 14 14 14 14
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - func
+     - SS
+     - -1,149.5
+     - -110,408.1
+     - -22.1
+     - -297.8
+   * - func
+     - FF
+     - -370.5
+     - -2,070.8
+     - -9.7
+     - -25.4
+   * - shift
+     - SS
+     - 1,751.3
+     - 0.0
+     - -22.1
+     - -297.8
+   * - shift
+     - FF
+     - 2,050.3
+     - 0.0
+     - -9.7
+     - -25.4
+
+These figures come from the routed trial top of the run record "Top clock
+tree and routing trials" (section Routing), whose netlist predates the
+committed top RTL, with the partitions' final netlists and SPEF of the flow
+at the time. The four sessions took 7 to 10 s each. Every net with loads had
+parasitics.
+
+The flow's own routed top (``build/dde_top/route.v``) fails the check for
+another reason: 3,616 nets with loads have no parasitics, all at the hold
+buffers (``hold*``) of the last repair. The routing script writes
+``route.spef`` before that repair and saves the netlist after it, so the two
+do not match. Its figures (setup -1,821.0 ps in func at SS and -733.9 ps at
+FF, hold +28.4 and +9.5 ps) leave those wires out. The finishing stage
+extracts after it saves, so the top's ``final.spef`` will match its netlist.
+
+.. list-table:: Worst setup through a partition port, func at SS
+   :header-rows: 1
+   :widths: 26 12 16 46
+
+   * - Port
+     - Slack
+     - At the edge
+     - Path
+   * - ``u_bank2/scan_in``
+     - -1,149.5
+     - 2,181.6
+     - ``u_bank1`` flop to an ``SI`` pin of ``u_bank2``
+   * - ``u_bank1/buf_read_data``
+     - -452.5
+     - 779.6
+     - ``u_bank1/u_buffer`` to ``u_crossbar.link_read_data``
+   * - ``u_bank1/idx_rsp_block``
+     - -352.1
+     - 826.4
+     - ``u_bank1/u_index`` to ``u_router.link_response``
+   * - ``u_verify/rb_rdata``
+     - -288.2
+     - 1,278.9
+     - port ``rb_rdata[38]`` to ``u_verify/rdata_q``
+   * - ``u_verify/scan_in``
+     - -211.1
+     - 1,229.8
+     - ``u_bank3`` flop to an ``SI`` pin of ``u_verify``
+   * - ``u_bank2/buf_write_data``
+     - -203.3
+     - 1,231.9
+     - ``u_crossbar.arm_write_data`` to ``u_bank2/u_buffer``
+   * - ``u_bank1/idx_ready``
+     - -90.4
+     - 810.8
+     - ``u_bank1/u_clear`` to ``u_router.link_ready``
+
+The worst path of the functional mode is a scan path. A chain runs from
+``u_bank1`` to ``u_bank2`` across the die, and the ``SI`` pin of a scan flop
+keeps its setup check in the functional mode although ``scan_en`` is held
+low. The top's functional constraints cut only the chain ends at the ports,
+so the paths between partitions stay timed there. Timed alone, the top does
+not see them, because each partition's timing view has no check at its
+``scan_in`` pins. The other misses are those of the top's own routing, which the
+run record above describes, and the worst crossing hold (+3.1 ps into
+``u_bank0/buf_write_data``) is met. The hold misses lie at the top's outputs
+(``desc_data``, ``place_ready``) and in ``u_csr``.
+
+Flat timing leaves out signal integrity, the typical corner and the clock
+slew limit.
+
+
+Equivalence of the final netlists
+---------------------------------
+
+``make equiv-final-LEVEL`` proves the final netlist of a level
+(``build/LEVEL/final.v``) equal to the RTL, with the same job as
+``equiv-LEVEL`` on the placed netlist: ``scan_en`` held low and the scan
+outputs taken off both sides. Fill and tap cells have no function and are
+dropped from the copy that is proved.
+
+.. list-table:: Equivalence results
+   :header-rows: 1
+   :widths: 24 30 14
+
+   * - Level
+     - Run
+     - Result
+   * - ``dde_bank``
+     - CI on a clean clone, 8 s
+     - equal
+   * - ``dde_verify``
+     - CI on a clean clone, 12 s
+     - equal
+
+The top is not run yet, because it has no final netlist. With ``scan_en``
+held low the chains themselves are not proved, which the scan shift covers.
+
+
+Running the netlist simulations
+-------------------------------
 
 The targets are defined in ``tests/netlist.mk``. Each check takes the latest
 netlist of a level from ``build/LEVEL/`` (``final.v``, then ``route.v``,
@@ -30,6 +282,9 @@ netlist of a level from ``build/LEVEL/`` (``final.v``, then ``route.v``,
    * - ``check-latency``
      - latency measurement on the top RTL, or on the netlists with
        ``LATENCY_SOURCE=netlist``
+   * - ``check-latency-final``
+     - latency measurement on the final netlists of all three levels
+       (``LATENCY_FINAL_TOP`` names another top netlist)
    * - ``check-netlist``
      - all of the above
 
@@ -220,6 +475,16 @@ reads that all find their data within 32 cycles. It prints a table of bank
 against latency and the lines ``FIGURE buffer_read_latency`` and
 ``FIGURE probe_latency``.
 
+``make check-latency-final`` runs the same testbench on the final netlists of
+all three levels: ``build/dde_top/final.v`` with the final netlists of
+``dde_bank`` and ``dde_verify``. No earlier stage stands in for a missing
+one, so the check fails until the top has a final netlist. On the routed
+trial top of the run record "Top clock tree and routing trials" (its
+``route.v``, given as ``LATENCY_FINAL_TOP``) with the partitions' final
+netlists, all 15 checks passed in 3 s, and again in 5 s on the flow's own
+routed top (``build/dde_top/route.v``). The buffer read took 8 cycles and the
+index probe 11 in each of the four banks, as on the RTL.
+
 
 Results
 -------
@@ -328,8 +593,59 @@ Two faults were found and are open.
 Failures on bad inputs
 ----------------------
 
-Each check was run once on a broken scratch copy under ``build/netlist/bad/``
-to show that it fails.
+``make check-cases`` (``tests/check_cases.sh``) runs every check on a bad
+input kept in ``tests/cases/`` and passes only when each check fails with
+the expected message. CI runs it.
+
+.. list-table:: Cases
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Bad input
+     - Expected failure
+   * - ``floorplan-orientation``
+     - ``floorplan_bad_bank.def``, a bank with an SRAM pair that faces one
+       way
+     - pair orientation N and N
+   * - ``layout-utilization``, ``-slvt``, ``-channel``, ``-layers``
+     - ``layout_bad.def``, an L-shaped top with partitions of
+       ``layout_bad.lef``, 3 of 4 cells SLVT, a 14 um channel in the north
+       arm and a signal wire and pin on M8
+     - utilization 24.3%, SLVT share 75.0%, channel of 14.00 um, net on M8
+   * - ``layout-cut``
+     - the same DEF cut after 14 lines
+     - cannot run, no COMPONENTS section
+   * - ``flat-setup``
+     - ``flat/``, a top with two copies of a partition, their SPEF and a
+       30 ps clock
+     - setup misses in func at SS
+   * - ``flat-section``
+     - the same case without the shift mode's constraints
+     - no summary of shift at SS
+   * - ``flat-missing``
+     - no top netlist
+     - cannot run
+   * - ``latency-late-probe``
+     - ``latency_late_probe.patch`` on a copy of the RTL, one more register
+       on bank 1's probe response
+     - probe latency unequal across the banks
+   * - ``latency-final-missing``
+     - no final top netlist
+     - no netlist of ``dde_top``
+   * - ``xcheck-unreset``
+     - ``xcheck_bank_unreset.v``, a bank whose ``idx_ready`` flop has no
+       reset
+     - ``idx_ready`` unknown after reset
+   * - ``equiv-gate``
+     - ``equiv/``, a register fed by an AND in the RTL and an OR in the
+       netlist
+     - a difference at ``z``
+
+All 13 cases were detected, in 6 s, in the CI run on a clean clone.
+
+Before these cases existed, each netlist simulation was run once on a broken
+scratch copy under ``build/netlist/bad/`` to show that it fails.
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +683,54 @@ to show that it fails.
 The extra read register of bank 2 does not show up as 9 cycles, because the
 crossbar takes each bank's data in its own phase of the rotation and misses
 the late beat.
+
+
+Checks in CI
+------------
+
+``make ci`` runs the partitions' flow to GDS and then these checks on both
+partitions. The top's flow, its early sign-off run, flat timing and
+``check-latency-final`` join once the top routes in the flow. The times come
+from one run on a clean clone, which took 505 s in all with the steps before
+them (unit tests and the testbench's sign-off checks).
+
+.. list-table:: CI steps
+   :header-rows: 1
+   :widths: 22 40 12 12
+
+   * - Step
+     - Runs
+     - ``dde_bank``
+     - ``dde_verify``
+   * - ``flow-LEVEL``
+     - ``make gds-LEVEL``
+     - 80 s
+     - 91 s
+   * - ``floorplan-LEVEL``
+     - ``make check-floorplan-LEVEL`` on the placed DEF
+     - 1 s
+     - 1 s
+   * - ``early-LEVEL``
+     - the sign-off command's early run on the placed DEF, which must end
+       ``SIGNOFF PARTIAL`` with no failed check
+     - 67 s
+     - 162 s
+   * - ``layout-LEVEL``
+     - ``make check-layout-LEVEL``
+     - 5 s
+     - 5 s
+   * - ``equiv-LEVEL``
+     - ``make equiv-final-LEVEL``
+     - 8 s
+     - 12 s
+   * - ``cases``
+     - ``make check-cases``
+     - 6 s
+     -
+
+The ``lock`` step compares the limits with ``../shared`` and needs that
+folder beside the checkout. In a clone without it, ``CI_SKIP=lock make ci``
+leaves that step out, as the run above did.
 
 
 What the checks leave out
