@@ -37,10 +37,16 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/
 # Verdict of a job that found a difference
 EQUIV_DIFFERENCE = Verdict: NOT-EQUIVALENT
 
+# A level's hardened partitions (EQUIV_BOXES_<level>) are black boxes on
+# both sides and are proved on their own. A level with several clocks
+# (EQUIV_CLOCKS_<level>) lists them all and turns the control rule off, which
+# leaves glitches and crossings unchecked.
+equiv_clocks = $(or $(EQUIV_CLOCKS_$1),clk)
+
 # $(call equiv_run,LEVEL,JOB_DIR,NETLIST,SOURCES,HINTS_DIR)
 define equiv_run
 rm -rf $2 && mkdir -p $2/inputs
-$(SYNTH) ref --top $1 $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+$(SYNTH) ref --top $1 $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out $(addprefix --blackbox ,$(EQUIV_BOXES_$1)) \
   -o $2/inputs/reference.v --findings $2/inputs/reference.findings $4
 perl -0pe '$(EQUIV_DROP_SCAN_OUT)' $3 > $2/inputs/netlist.v
 cp -r $5 $2/inputs/hints
@@ -54,7 +60,8 @@ printf '%s\n' \
   "mode: replace" \
   "golden_x: free" \
   "coarse_cells: true" \
-  "clock: ['clk']" \
+  "clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(call equiv_clocks,$1),'$(clock)'))]" \
+  $(if $(word 2,$(call equiv_clocks,$1)),"control_rule: off") \
   "constants: {scan_en: 0}" \
   "hints: ['inputs/hints']" \
   "threads: $(EQUIV_THREADS)" \
