@@ -56,7 +56,10 @@ check-latency-final:
 
 # Prove the final netlist of a level against its RTL
 # Fill and tap cells have no function and are left out of the copy that is
-# proved.
+# proved. The top's partitions are boxes there, proved on their own.
+EQUIV_BOXES_dde_top := dde_bank dde_verify
+EQUIV_CLOCKS_dde_top := clk axil_clk
+
 define equiv_final_rule
 equiv-final-$1: $(FLOW_BUILD)/$1/final.odb
 	grep -v -E '^\s*(FILLER|TAPCELL|DECAP)\w* ' $(FLOW_BUILD)/$1/final.v > $(FLOW_BUILD)/$1/final_logic.v
