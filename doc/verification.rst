@@ -257,8 +257,15 @@ dropped from the copy that is proved.
      - CI on a clean clone, 12 s
      - equal
 
-The top is not run yet, because it has no final netlist. With ``scan_en``
-held low the chains themselves are not proved, which the scan shift covers.
+At the top the five partition instances are black boxes on both sides,
+because each partition's final netlist is proved on its own. The top has two
+clocks, so its job lists ``clk`` and ``axil_clk`` and leaves glitches and
+clock crossings unchecked. The top has no final netlist yet. Its routed
+netlist (``build/dde_top/route.v``, copied in place of ``final.v``) was
+proved equal in 30 s, with 5 boxes compared at their pins.
+
+With ``scan_en`` held low the chains themselves are not proved, which the
+scan shift covers.
 
 
 Running the netlist simulations
