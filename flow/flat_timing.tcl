@@ -38,8 +38,8 @@ read_verilog $inputs/$top.v
 link_design $top
 
 # Apply the top's constraints of the mode
-# The clocks are propagated before the budgets are set, because the port
-# budgets count from the tree's mean arrival.
+# The tree is marked as built before the constraints are read, so that the
+# port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
