@@ -168,6 +168,7 @@ package dde_ref_pkg;
     int         gap_permille;
     bit         fixed_block;
     bit [31:0]  block;
+    bit         bucket_alone;
   } item_t;
 
   typedef struct {
@@ -180,6 +181,7 @@ package dde_ref_pkg;
   record_t records [int];
   int seq_owner [bit [15:0]];
   int inflight_crc [bit [31:0]];
+  int inflight_bucket [bit [9:0]];
   int pending_crc [bit [31:0]];
   group_t groups [bit [31:0]];
   int next_idx = 0;
@@ -569,6 +571,11 @@ package dde_ref_pkg;
       source_queue.push_back(item);
     endfunction
 
+    // Bank and bucket of a block still in flight
+    static function bit bucket_busy(bit [31:0] crc);
+      return inflight_bucket.exists(crc[9:0]) && inflight_bucket[crc[9:0]] > 0;
+    endfunction
+
     static function bit crc_busy(bit [31:0] crc);
       if (inflight_crc.exists(crc) && inflight_crc[crc] > 0)
         return 1;
@@ -712,6 +719,10 @@ package dde_ref_pkg;
           inflight_crc[record.content.crc]++;
         else
           inflight_crc[record.content.crc] = 1;
+        if (inflight_bucket.exists(record.content.crc[9:0]))
+          inflight_bucket[record.content.crc[9:0]]++;
+        else
+          inflight_bucket[record.content.crc[9:0]] = 1;
       end
       if (record.passes)
         passes_expected++;
@@ -779,6 +790,7 @@ package dde_ref_pkg;
           inflight_crc.delete(record.content.crc);
           groups.delete(record.content.crc);
         end
+        inflight_bucket[record.content.crc[9:0]]--;
       end
       next_desc_idx++;
       descriptors_done++;
@@ -789,6 +801,7 @@ package dde_ref_pkg;
       records.delete();
       seq_owner.delete();
       inflight_crc.delete();
+      inflight_bucket.delete();
       groups.delete();
       read_expect.delete();
       pass_done_idx.delete();
@@ -958,6 +971,10 @@ package dde_ref_pkg;
 
   function automatic item_t make_item(content_t content);
     return ref_model::make_item(content);
+  endfunction
+
+  function automatic bit bucket_busy(bit [31:0] crc);
+    return ref_model::bucket_busy(crc);
   endfunction
 
   function automatic bit engine_quiet();

@@ -53,6 +53,8 @@ module dde_stream_source
     if (item.kind != KIND_NORMAL)
       return 1;
     crc = item.content.crc;
+    if (item.bucket_alone && bucket_busy(crc))
+      return 0;
     if (inflight_crc.exists(crc) && inflight_crc[crc] > 0) begin
       if (!item.group_ok)
         return 0;

@@ -1002,62 +1002,124 @@ module dde_top_tb;
     return crc;
   endfunction
 
+  // Queue a block that waits for every earlier block of its bucket
+  task automatic send_in_bucket(content_t content, bit fixed, bit [31:0] block);
+    item_t item;
+    item = make_item(content);
+    item.bucket_alone = 1;
+    item.fixed_block = fixed;
+    item.block = block;
+    send(item);
+  endtask
+
+  task automatic expect_range(int first, int count, bit [15:0] flags, string what);
+    for (int idx = first; idx < first + count; idx++)
+      expect_outcome(records[idx], flags, 32'hFFFF_FFFF, what);
+  endtask
+
   task automatic run_aging();
-    record_t record;
-    record_t x_record;
-    content_t x;
-    content_t fill [16];
-    content_t extra [16];
-    int tag_base;
-    watchdog_cycles = 40000;
+    content_t fill [4][2][WAYS];
+    bit [31:0] number [4][2][WAYS];
+    content_t extra [4][WAYS];
+    bit [21:0] tags [4][WAYS];
+    int bucket [4][2];
+    int touched [4][3];
+    bit [21:0] tag;
+    bit [31:0] value;
+    int first;
+    int position;
+    int count;
+    watchdog_cycles = 90000;
     rb_latency_min = 8;
     rb_latency_max = 24;
     place_latency_min = 1;
     place_latency_max = 4;
     power_up();
     start_engine(40'h00_0800_0000);
-    tag_base = rand_range(0, 1 << 20);
 
-    // X then 15 others fill bucket 0x5C of bank 2
-    note("bank 2 bucket 0x5C: X then 15 other tags");
-    x = forge_content(rand32(), bucket_crc(2, 8'h5C, tag_base));
-    send_alone(make_item(x), x_record);
-    for (int index = 1; index < WAYS; index++) begin
-      fill[index] = forge_content(rand32(), bucket_crc(2, 8'h5C, tag_base + index));
-      send_alone(make_item(fill[index]), record);
-      expect_outcome(record, 16'h0, 32'hFFFF_FFFF, "filling the bucket");
-    end
-    send_alone(make_item(x), record);
-    expect_outcome(record, FLAG_DUPLICATE, x_record.block, "X after 15 other inserts");
-    extra[0] = forge_content(rand32(), bucket_crc(2, 8'h5C, tag_base + 100));
-    send_alone(make_item(extra[0]), record);
-    send_alone(make_item(x), record);
-    expect_outcome(record, 16'h0, 32'hFFFF_FFFF, "X after the 17th insert");
-
-    // A touched way outlives the ways inserted after it
-    note("bank 1 bucket 0xA3: P0, X, P2 to P15, then inserts with X touched");
-    tag_base = rand_range(0, 1 << 20);
-    x = forge_content(rand32(), bucket_crc(1, 8'hA3, tag_base + 1));
-    for (int index = 0; index < WAYS; index++) begin
-      if (index == 1) begin
-        send_alone(make_item(x), x_record);
-      end else begin
-        fill[index] = forge_content(rand32(), bucket_crc(1, 8'hA3, tag_base + index));
-        send_alone(make_item(fill[index]), record);
+    // Two buckets per bank. Way k of the second holds the complement of the
+    // first one's tag and block number, so every bit of every way is seen at
+    // both values.
+    for (int bank = 0; bank < 4; bank++) begin
+      bucket[bank][0] = rand_range(0, 255);
+      bucket[bank][1] = (bucket[bank][0] + rand_range(1, 255)) % 256;
+      for (int way = 0; way < WAYS; way++) begin
+        value = rand32();
+        tag = {value[17:0], 4'(way)};
+        tags[bank][way] = tag;
+        fill[bank][0][way] = forge_content(rand32(), bucket_crc(bank, bucket[bank][0], tag));
+        fill[bank][1][way] = forge_content(rand32(), bucket_crc(bank, bucket[bank][1], ~tag));
+        value = rand32();
+        number[bank][0][way] = {value[31:28], 28'(rand_range(28'h100_0000, 28'hEFF_FFFF))};
+        number[bank][1][way] = ~number[bank][0][way];
       end
     end
-    extra[1] = forge_content(rand32(), bucket_crc(1, 8'hA3, tag_base + 101));
-    send_alone(make_item(extra[1]), record);
-    send_alone(make_item(x), record);
-    expect_outcome(record, FLAG_DUPLICATE, x_record.block, "touch of X");
-    for (int index = 2; index < 15; index++) begin
-      extra[index] = forge_content(rand32(), bucket_crc(1, 8'hA3, tag_base + 100 + index));
-      send_alone(make_item(extra[index]), record);
+
+    // Fill every way, the first tag of a bucket in way 0
+    note("every way of two buckets in each bank, filled in way order");
+    first = next_idx;
+    for (int way = 0; way < WAYS; way++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int half = 0; half < 2; half++)
+          send_in_bucket(fill[bank][half][way], 1, number[bank][half][way]);
+    drain("filling the buckets", 30000);
+    expect_range(first, 8 * WAYS, 16'h0, "filling the buckets");
+
+    // A hit on every way, the first tag after 15 other inserts included
+    note("a copy of every way, so every way hits and is touched");
+    first = next_idx;
+    for (int way = 0; way < WAYS; way++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int half = 0; half < 2; half++)
+          send_in_bucket(fill[bank][half][way], 0, 0);
+    drain("copies of every way", 30000);
+    for (int way = 0; way < WAYS; way++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int half = 0; half < 2; half++) begin
+          position = first + way * 8 + bank * 2 + half;
+          expect_outcome(records[position], FLAG_DUPLICATE, number[bank][half][way], "copy of a filled way");
+        end
+
+    // One more insert ages the bucket and replaces way 0. Touched ways then
+    // outlive the inserts that follow, and untouched ones leave in way order.
+    note("first bucket of each bank: one insert, three touches, 12 inserts, then a copy of every first tag");
+    for (int bank = 0; bank < 4; bank++) begin
+      touched[bank][0] = 1;
+      touched[bank][1] = rand_range(2, 8);
+      touched[bank][2] = rand_range(9, 15);
+      for (int index = 0; index < WAYS; index++) begin
+        tag = tags[bank][index] ^ 22'h30_0000;
+        extra[bank][index] = forge_content(rand32(), bucket_crc(bank, bucket[bank][0], tag));
+      end
     end
-    send_alone(make_item(x), record);
-    expect_outcome(record, FLAG_DUPLICATE, x_record.block, "touched X after 13 more inserts");
-    send_alone(make_item(fill[2]), record);
-    expect_outcome(record, 16'h0, 32'hFFFF_FFFF, "untouched P2");
+    first = next_idx + 4 * 16;
+    for (int bank = 0; bank < 4; bank++)
+      send_in_bucket(extra[bank][0], 0, 0);
+    for (int index = 0; index < 3; index++)
+      for (int bank = 0; bank < 4; bank++)
+        send_in_bucket(fill[bank][0][touched[bank][index]], 0, 0);
+    for (int index = 1; index < 13; index++)
+      for (int bank = 0; bank < 4; bank++)
+        send_in_bucket(extra[bank][index], 0, 0);
+    for (int way = 0; way < WAYS; way++)
+      for (int bank = 0; bank < 4; bank++)
+        send_in_bucket(fill[bank][0][way], 0, 0);
+    drain("aging the buckets", 40000);
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_outcome(records[first + bank], 16'h0, 32'hFFFF_FFFF, "first tag after 16 other inserts");
+      count = 0;
+      for (int way = 1; way < WAYS; way++) begin
+        position = first + way * 4 + bank;
+        if (way == touched[bank][0] || way == touched[bank][1] || way == touched[bank][2]) begin
+          expect_outcome(records[position], FLAG_DUPLICATE, number[bank][0][way], "touched way after 12 inserts");
+          count++;
+        end
+      end
+      if (count != 3)
+        bench_fail("stimulus: touched ways not found");
+    end
+    expect_outcome(records[first + 4 * 2 + 0], touched[0][1] == 2 ? FLAG_DUPLICATE : 16'h0, 32'hFFFF_FFFF,
+                   "untouched way 2");
     finish_run("aging");
   endtask
 
@@ -1092,14 +1154,38 @@ module dde_top_tb;
     send_alone(make_item(forge_content(seed, bucket_crc(bank, other, tag))), record);
   endtask
 
+  // Flip the same bits of every way of one bucket in all four banks. The
+  // request reaches each bank at its next index access.
+  task automatic flip_every_way(int bucket, int bits);
+    logic [127:0] mask;
+    int position;
+    mask = '0;
+    wait_cycles(64);
+    for (int half = 0; half < 2; half++)
+      while ($countones(mask[half*64 +: 64]) < bits) begin
+        position = rand_range(0, 63);
+        mask[half * 64 + position] = 1'b1;
+      end
+    sram_fault_pkg::fault_path = "g_index_ram[";
+    sram_fault_pkg::fault_row = bucket;
+    sram_fault_pkg::fault_mask = mask;
+    sram_fault_pkg::fault_request = sram_fault_pkg::fault_request + 1;
+    for (int bank = 0; bank < 4; bank++)
+      for (int way = 0; way < WAYS; way++)
+        index_ways[bank][bucket][way].flips = index_ways[bank][bucket][way].flips + bits;
+    note($sformatf("flipped %0d bit(s) of every way of bucket %h in every bank", bits, bucket));
+  endtask
+
   task automatic run_ecc();
     record_t stored [10];
     record_t record;
     content_t contents [10];
+    content_t wide [4][WAYS];
+    int first;
     int tag_base;
     int bank;
     int bucket;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     rb_latency_min = 8;
     rb_latency_max = 24;
     place_latency_min = 1;
@@ -1150,6 +1236,40 @@ module dde_top_tb;
     expect_outcome(record, FLAG_DUPLICATE, stored[5].block, "corrected odd way");
     send_alone(make_item(contents[8]), stored[8]);
     send_alone(make_item(contents[9]), stored[9]);
+
+    // Every way of one bucket in each bank, first with one flipped bit each
+    note("one bucket filled in every bank, one flipped bit in every way, then a copy of every way");
+    bucket = 8'h71;
+    for (int way = 0; way < WAYS; way++)
+      for (int index = 0; index < 4; index++) begin
+        tag_base = rand32();
+        wide[index][way] = forge_content(rand32(), bucket_crc(index, bucket, {tag_base[17:0], 4'(way)}));
+        send_in_bucket(wide[index][way], 0, 0);
+      end
+    drain("filled bucket 71 of every bank", 30000);
+    flip_every_way(bucket, 1);
+    first = next_idx;
+    for (int way = 0; way < WAYS; way++)
+      for (int index = 0; index < 4; index++)
+        send_in_bucket(wide[index][way], 0, 0);
+    drain("copies of corrected ways", 30000);
+    expect_range(first, 4 * WAYS, FLAG_DUPLICATE, "copy of a corrected way");
+
+    // Then two flipped bits in every way. A new tag takes way 0 and the
+    // bucket is written back with ways 1 to 15 as read.
+    note("two flipped bits in every way, then a new tag and its copy");
+    flip_every_way(bucket, 2);
+    first = next_idx;
+    for (int index = 0; index < 4; index++) begin
+      tag_base = rand32();
+      wide[index][0] = forge_content(rand32(), bucket_crc(index, bucket, tag_base[21:0]));
+      send_in_bucket(wide[index][0], 0, 0);
+    end
+    for (int index = 0; index < 4; index++)
+      send_in_bucket(wide[index][0], 0, 0);
+    drain("new tags among uncorrectable ways", 20000);
+    expect_range(first, 4, 16'h0, "new tag among uncorrectable ways");
+    expect_range(first + 4, 4, FLAG_DUPLICATE, "copy of the new tag");
     finish_run("ecc");
   endtask
 
