@@ -1576,6 +1576,35 @@ module dde_top_tb;
     csr_write(REG_ERROR, 32'h1);
   endtask
 
+  // Unique blocks whose insert was sent, at most two in each bank
+  task automatic keep_stored(output content_t kept [$]);
+    int per_bank [4];
+    bit [31:0] crc;
+    bit seen [bit [31:0]];
+    per_bank = '{0, 0, 0, 0};
+    kept.delete();
+    foreach (records[idx]) begin
+      crc = records[idx].content.crc;
+      if (records[idx].described && records[idx].passes && !records[idx].framing && !seen.exists(crc)
+          && per_bank[crc[1:0]] < 2) begin
+        kept.push_back(records[idx].content);
+        seen[crc] = 1;
+        per_bank[crc[1:0]]++;
+      end
+    end
+  endtask
+
+  // The index was cleared, so copies of blocks stored before the reset miss
+  task automatic send_kept(content_t kept [$], string what);
+    int first;
+    first = next_idx;
+    foreach (kept[index])
+      send(make_item(kept[index]));
+    drain({what, ": copies of blocks stored before the reset"}, 20000);
+    note($sformatf("%s: %0d copies of blocks stored before the reset are new", what, kept.size()));
+    expect_range(first, kept.size(), 16'h0, {what, ": copy of a block stored before the reset"});
+  endtask
+
   task automatic traffic(int blocks);
     item_t item;
     for (int count = 0; count < blocks; count++) begin
@@ -1641,6 +1670,7 @@ module dde_top_tb;
   endtask
 
   task automatic run_resets();
+    content_t kept [$];
     int span;
     int start;
     int status;
@@ -1671,6 +1701,7 @@ module dde_top_tb;
     #(rand_range(0, 999) * period_ns / 1000.0);
     source_queue.delete();
     pending_crc.delete();
+    keep_stored(kept);
     fork
       pulse_reset(1, 0);
       begin
@@ -1680,6 +1711,7 @@ module dde_top_tb;
     join
     note("rst_n released");
     first_cycle_accesses("rst_n alone");
+    send_kept(kept, "rst_n alone");
 
     // axil_rst_n alone in mid-traffic while registers are read
     note("axil_rst_n alone in mid-traffic");
@@ -1712,6 +1744,7 @@ module dde_top_tb;
     #(rand_range(0, 999) * period_ns / 1000.0);
     source_queue.delete();
     pending_crc.delete();
+    keep_stored(kept);
     fork
       pulse_reset(1, 1);
       begin
@@ -1720,6 +1753,7 @@ module dde_top_tb;
       end
     join
     first_cycle_accesses("both resets");
+    send_kept(kept, "both resets");
 
     // A reset in every cycle of a register transfer
     csr_write(REG_CTRL, 32'h0);
