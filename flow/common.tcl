@@ -138,6 +138,15 @@ proc load_stage {stage {modes func}} {
   read_constraints $modes
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   bar_cells
+  apply_tool_settings
+}
+
+# Apply the router's own settings
+# The tool include names a file of settings that only this router takes.
+proc apply_tool_settings {} {
+  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+  }
 }
 
 proc save_stage {stage} {

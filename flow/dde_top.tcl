@@ -103,9 +103,10 @@ set place_density 0.60
 # Registers that the top keeps next to each bank, by name and number of
 # copies. Copy k of a fourfold register serves bank k, copy k of a twofold
 # one both banks of arm k, and the reset pipeline's copies 0 to 3 go to the
-# banks. The east arm's copies are fenced into the strip, from C to this far
-# east of the banks' last pin, so that wires to bank2 cross bank3 on M7
-# rather than crowd its channel.
+# banks. Bank1's copies are fenced into the north channel and bank2's into
+# the east arm's channel, next to their ports, and bank3's and the east
+# arm's write bus into the strip. The fences reach this far past the banks'
+# last pin.
 set link_registers {
   u_crossbar.bank_valid 4
   u_crossbar.bank_write 4
@@ -121,7 +122,11 @@ set link_registers {
   reset_stage1 6
   reset_stage2 6
 }
-set strip_fence_margin 20.0
+set fence_margin 20.0
+
+# Wires across the banks
+# Each is driven by one buffer of this cell and left out of repair.
+set crossing_buffer BUFx12f_ASAP7_75t_L
 
 # Clock tree and routing
 # The partitions' clock pins are sinks that the tree balances by the
@@ -141,3 +146,7 @@ set clock_delay_cell BUFx4_ASAP7_75t_L
 
 # Global routing derates
 set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+
+# Routing repairs
+# Slew and wire length are not repaired after global routing at the top.
+set route_design_repair 0

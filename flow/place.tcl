@@ -26,6 +26,15 @@ stitch_scan_chains $scan_chains $scan_sync_pattern
 # cut their paths, which repair would otherwise chase.
 if {$::env(LEVEL) eq "dde_top"} {
   read_constraints
+  apply_tool_settings
+}
+
+# Drive the top's wires across the banks
+# Legal places come first, since a cell that global placement left over a
+# bank would split a crossing into parts that each look short.
+if {$::env(LEVEL) eq "dde_top"} {
+  detailed_placement
+  source flow/top_links.tcl
 }
 
 # Repair slew, load and fanout, scan_en's tree among them

@@ -19,12 +19,22 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # Repair on the routed wires
-repair_design
+# The top skips the repair of slew and wire length here. On the wires
+# around and across the banks it put in over 12,000 buffers for edges
+# that no limit asks for, and lost 100 ps by them.
+if {![info exists route_design_repair]} {
+  set route_design_repair 1
+}
+if {$route_design_repair} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 bar_cells
-repair_design
+if {$route_design_repair} {
+  repair_design
+}
 detailed_placement
 check_placement
 
@@ -52,7 +62,9 @@ report_stage detailed_route
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 bar_cells
-repair_design
+if {$route_design_repair} {
+  repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_eco.rpt

@@ -28,3 +28,57 @@ while {$core_arrival - $register_arrival > $clock_balance && $added < 64} {
 }
 puts [format "clock balance: %d buffers, axil_clk %.1f ps, %.1f ps behind clk" \
   $added $register_arrival [expr {$core_arrival - $register_arrival}]]
+
+# Delay early partitions to the core tree
+# A partition's registers see the clock at its clock pin plus the insertion
+# delay that its slow view gives. The tree builder left verify about 60 ps
+# ahead of the top's registers, which takes that much from the read-back
+# ports' budget, so each partition whose registers come more than
+# clock_balance early gets delay buffers at its clock pin.
+proc view_insertion {partition} {
+  set text [read_file build/$partition/views/${partition}_slow.lib]
+  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"\)} $text -> values]} {
+    error "cts: no insertion delay in the slow view of $partition"
+  }
+  # Take the value at 20 ps of clock slew
+  return [lindex [split $values ,] 3]
+}
+
+proc pin_clock_arrival {pin_name} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop} [$path tag] -> corner] && [string match *slow* $corner]} {
+      set arrival [$path arrival]
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "cts: no clock arrival at $pin_name"
+  }
+  expr {$arrival * 1e12}
+}
+
+set core_arrival [mean_clock_arrival clk slow]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set partition [[$inst getMaster] getName]
+  set insertion [view_insertion $partition]
+  set target [expr {$core_arrival - $insertion}]
+  set arrival [pin_clock_arrival $name/clk]
+  set added 0
+  while {$target - $arrival > $clock_balance && $added < 16} {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $name/clk] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    incr added
+    estimate_parasitics -placement
+    set arrival [pin_clock_arrival $name/clk]
+  }
+  puts [format "clock balance: %s pin %.1f ps, insertion %.1f ps, registers %.1f ps behind the core mean, %d buffers" \
+    $name $arrival $insertion [expr {$core_arrival - $arrival - $insertion}] $added]
+}

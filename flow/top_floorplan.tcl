@@ -150,22 +150,57 @@ tapcell -distance $tap_distance \
   -halo_width_x [lindex $partition_halo 0] \
   -halo_width_y [lindex $partition_halo 1]
 
-# Keep the channels between banks for repeaters
-# Placement leaves soft blockages empty, while repair may still buffer there.
-foreach {lower upper} $banks {
-  set low [[$block findInst $lower] getBBox]
-  set high [[$block findInst $upper] getBBox]
-  set region [list [expr {double([$low xMin]) / $dbu}] [expr {double([$low yMax]) / $dbu}] \
-    [expr {double([$low xMax]) / $dbu}] [expr {double([$high yMin]) / $dbu}]]
-  create_blockage -region $region -soft
-  puts [format "floorplan: channel %s to %s, %.2f um wide" $lower $upper \
-    [expr {[lindex $region 3] - [lindex $region 1]}]]
+# Find how far the banks' pins reach from their port end
+set pin_reach 0
+foreach mterm [[$db findMaster dde_bank] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    set pin_reach [expr {max($pin_reach, $bank_width - double([[$mterm getBBox] xMin]) / $dbu)}]
+  }
 }
 
-# Fence the east arm's link registers into the strip
+# Fences for the far banks' link registers
+# Bank0's link registers stay free next to its ports at C. Bank1's go into
+# the north channel and bank2's into the east arm's channel, beside their
+# ports, so that the long wires across bank0 and bank3 run between
+# registers with a whole cycle. Bank3's, and the east arm's shared write
+# bus, go into the strip.
+proc box_of {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
+}
+lassign $partition_halo halo_x halo_y
+lassign [box_of [lindex $banks 0]] - - - bank0_top
+lassign [box_of [lindex $banks 1]] - bank1_bottom - -
+lassign [box_of [lindex $banks 2]] - - - bank2_top
+lassign [box_of [lindex $banks 3]] - bank3_bottom - bank3_top
+set fences [dict create \
+  north_links [list [expr {$bank_width - $pin_reach - $fence_margin}] [expr {$bank0_top + $halo_y}] \
+    [expr {$bank_width - $halo_x}] [expr {$bank1_bottom - $halo_y}]] \
+  channel_links [list [expr {$corner_x + $halo_x}] [expr {$bank2_top + $halo_y}] \
+    [expr {$corner_x + $pin_reach + $fence_margin}] [expr {$bank3_bottom - $halo_y}]] \
+  east_links [list [expr {$corner_x + $halo_x}] [expr {$bank3_top + $halo_y}] \
+    [expr {$corner_x + $pin_reach + $fence_margin}] $strip_top]]
+set fence_of_copy [dict create \
+  4 {1 north_links 2 channel_links 3 east_links} \
+  6 {1 north_links 2 channel_links 3 east_links} \
+  2 {1 east_links}]
+
+# Keep the rest of each channel for repeaters
+# Placement leaves soft blockages empty, while repair may still buffer there.
+set channel_blockages [list \
+  [list 0 $bank0_top [lindex [dict get $fences north_links] 0] $bank1_bottom] \
+  [list [lindex [dict get $fences channel_links] 2] $bank2_top $die_x $bank3_bottom]]
+foreach region $channel_blockages {
+  create_blockage -region $region -soft
+  puts [format "floorplan: channel blockage x %.2f to %.2f, y %.2f to %.2f um" \
+    [lindex $region 0] [lindex $region 2] [lindex $region 1] [lindex $region 3]]
+}
+
+# Sort the link registers into their fences
 # A register's copy follows from its bit index, since each copy holds an
-# equal share of the bits. The region binds its members alone, so repeaters
-# and other cells may still use the strip.
+# equal share of the bits. A region binds its members alone, so repeaters
+# and other cells may still use it.
 set bits [dict create]
 set members [dict create]
 foreach inst [$block getInsts] {
@@ -178,8 +213,7 @@ foreach inst [$block getInsts] {
     dict set bits $base [expr {max($bit + 1, [dict exists $bits $base] ? [dict get $bits $base] : 0)}]
   }
 }
-set east_copies [dict create 4 {2 3} 2 {1} 6 {2 3}]
-set fenced {}
+set fenced [dict create]
 dict for {base copies} $link_registers {
   if {![dict exists $members $base]} {
     error "floorplan: no link register $base"
@@ -187,33 +221,65 @@ dict for {base copies} $link_registers {
   set share [expr {[dict get $bits $base] / $copies}]
   foreach entry [dict get $members $base] {
     lassign $entry bit inst
-    if {[expr {$bit / $share}] in [dict get $east_copies $copies]} {
-      lappend fenced $inst
+    set copy [expr {$bit / $share}]
+    if {[dict exists $fence_of_copy $copies $copy]} {
+      dict lappend fenced [dict get $fence_of_copy $copies $copy] $inst
     }
   }
 }
-set pin_reach 0
-foreach mterm [[$db findMaster dde_bank] getMTerms] {
-  if {[$mterm getSigType] ni {POWER GROUND}} {
-    set pin_reach [expr {max($pin_reach, $bank_width - double([[$mterm getBBox] xMin]) / $dbu)}]
+
+# Fence the clock gates whose registers all share one fence
+# A gate left outside would put its enable and its gated clock across the
+# bank that the fence sits beyond.
+set fence_of [dict create]
+dict for {fence insts} $fenced {
+  foreach inst $insts {
+    dict set fence_of [$inst getName] $fence
   }
 }
-set bank3_top [expr {double([[[$block findInst [lindex $banks 3]] getBBox] yMax]) / $dbu}]
-set fence_box [list \
-  [expr {round(($corner_x + [lindex $partition_halo 0]) * $dbu)}] \
-  [expr {round(($bank3_top + [lindex $partition_halo 1]) * $dbu)}] \
-  [expr {round(($corner_x + $pin_reach + $strip_fence_margin) * $dbu)}] \
-  [expr {round($strip_top * $dbu)}]]
-set region [odb::dbRegion_create $block east_links]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}$fence_box
-set group [odb::dbGroup_create $region east_links]
-foreach inst $fenced {
-  $group addInst $inst
+set gates [dict create]
+dict for {fence insts} $fenced {
+  foreach inst $insts {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict set gates [[$driver getInst] getName] [$driver getInst]
+    }
+  }
 }
-puts [format "floorplan: %d link registers of the east arm fenced into x %.2f to %.2f, y %.2f to %.2f um" \
-  [llength $fenced] {*}[lmap value [list [lindex $fence_box 0] [lindex $fence_box 2] [lindex $fence_box 1] [lindex $fence_box 3]] \
-  { expr {double($value) / $dbu} }]]
+dict for {name gate} $gates {
+  set fences_fed {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set load [[$iterm getInst] getName]
+    if {$load eq $name} {
+      continue
+    }
+    lappend fences_fed [expr {[dict exists $fence_of $load] ? [dict get $fence_of $load] : "none"}]
+  }
+  set fences_fed [lsort -unique $fences_fed]
+  if {[llength $fences_fed] == 1 && $fences_fed ne "none"} {
+    dict lappend fenced $fences_fed $gate
+  }
+}
+
+dict for {fence box} $fences {
+  set region [odb::dbRegion_create $block $fence]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $fence]
+  set count 0
+  if {[dict exists $fenced $fence]} {
+    foreach inst [dict get $fenced $fence] {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts [format "floorplan: %d link registers and clock gates fenced into %s, x %.2f to %.2f, y %.2f to %.2f um" \
+    $count $fence [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]]
+}
 
 # Place the ports
 source flow/top_pins.tcl
