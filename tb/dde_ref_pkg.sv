@@ -173,6 +173,8 @@ package dde_ref_pkg;
 
   typedef struct {
     bit         hit_started;
+    bit         miss_started;
+    content_t   first_content;
     bit [31:0]  first_block;
     int         first_way;
     bit         has_unique;
@@ -613,11 +615,12 @@ package dde_ref_pkg;
     endfunction
 
     // Outcome of a block without a framing error.
-    // Same-CRC blocks in flight together must start with a hit, and their
+    // Same-CRC blocks in flight together start with a hit, and their
     // read-backs must be long enough that every first probe of the group comes
     // before the first insert of the group. Each first probe then sees the
     // entry that the group started with, and each failed compare re-probes when
-    // an older member has turned unique.
+    // an older member has turned unique. A group that starts with a miss holds
+    // only copies of its first block, which probe after its insert.
     static function void predict(ref record_t record, input item_t item);
       bit [31:0] crc;
       group_t group;
@@ -632,14 +635,33 @@ package dde_ref_pkg;
         index_probe(crc, hit, way, block);
         record.probes = 1;
         group.hit_started = hit;
+        group.miss_started = !hit;
+        group.first_content = record.content;
         group.first_block = block;
         group.first_way = way;
         group.has_unique = 0;
         if (!hit) begin
           make_unique(record, item);
+          group.first_block = record.block;
+          group.first_way = index_find(crc);
           groups[crc] = group;
           return;
         end
+      end else if (groups.exists(crc) && groups[crc].miss_started) begin
+        // Held until the first block's insert, then a hit on its entry
+        group = groups[crc];
+        if (!item.group_ok || item.fault != 0 || record.content != group.first_content)
+          bench_fail($sformatf("stimulus: block %0d joins CRC %h behind a miss with other data or a fault",
+                               record.idx, crc));
+        index_probe(crc, hit, way, block);
+        if (!hit || block != group.first_block)
+          bench_fail($sformatf("model: block %0d finds no entry of the block it was held behind", record.idx));
+        record.probes = 1;
+        expect_read(block, 0);
+        record.flags = FLAG_DUPLICATE;
+        record.block = block;
+        index_touch(crc, way);
+        return;
       end else begin
         if (!groups.exists(crc) || !groups[crc].hit_started || !item.group_ok)
           bench_fail($sformatf("stimulus: block %0d joins CRC %h in flight without a hit", record.idx, crc));

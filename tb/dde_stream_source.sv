@@ -58,7 +58,7 @@ module dde_stream_source
     if (inflight_crc.exists(crc) && inflight_crc[crc] > 0) begin
       if (!item.group_ok)
         return 0;
-      if (!groups.exists(crc) || !groups[crc].hit_started)
+      if (!groups.exists(crc) || !(groups[crc].hit_started || groups[crc].miss_started))
         return 0;
     end
     return 1;

@@ -652,7 +652,9 @@ module dde_top_tb;
   // unique: every block new
   task automatic run_unique();
     item_t item;
-    watchdog_cycles = 20000;
+    int first;
+    int idx;
+    watchdog_cycles = 30000;
     place_latency_min = 1;
     place_latency_max = 200;
     rb_latency_min = 40;
@@ -677,6 +679,55 @@ module dde_top_tb;
       bench_fail("the placement with a wrong seq was not returned");
     check_registers("unique stream");
     csr_write(REG_ERROR, 32'h1);
+    error_place_seq = 0;
+
+    // Hold pass_tready low until every slot waits. The pass-through must
+    // then take the waiting blocks oldest first.
+    note("pass_tready low while 16 blocks wait, then released");
+    pass_ready_permille = 0;
+    first = next_idx;
+    for (int count = 0; count < 16; count++)
+      send(unique_item());
+    while (next_idx < first + 16)
+      @(posedge clk);
+    wait_cycles(400);
+    pass_ready_permille = 1000;
+    drain("blocks behind a stalled pass-through", 20000);
+
+    // Again with the lowest slot younger than the blocks in the pass-through
+    note("pass_tready low again, with slot 0 taken after the two blocks that the pass-through holds");
+    pass_ready_permille = 0;
+    desc_hold = 1;
+    idx = next_idx;
+    send(framing_item(KIND_SHORT, 1));
+    send(unique_item());
+    send(unique_item());
+    while (next_idx < idx + 3)
+      @(posedge clk);
+    desc_hold = 0;
+    for (int count = 0; count < 14; count++)
+      send(unique_item());
+    while (next_idx < idx + 17)
+      @(posedge clk);
+    wait_cycles(400);
+    pass_ready_permille = 1000;
+    drain("second stalled pass-through", 20000);
+
+    // The index holds every block of the first stall. Held descriptors keep
+    // the copies in all 16 slots, so each compare runs while younger blocks
+    // arrive.
+    note("a copy of each block of the first stall, with descriptors held");
+    desc_hold = 1;
+    idx = next_idx;
+    for (int count = 0; count < 16; count++)
+      send(copy_of(records[first + count]));
+    while (next_idx < idx + 16)
+      @(posedge clk);
+    wait_cycles(600);
+    desc_hold = 0;
+    drain("copies", 20000);
+    for (int count = 0; count < 16; count++)
+      expect_outcome(records[idx + count], FLAG_DUPLICATE, records[first + count].block, "copy of a stalled block");
     finish_run("unique");
   endtask
 
@@ -687,6 +738,7 @@ module dde_top_tb;
     item_t previous;
     bit found;
     int roll;
+    int idx;
     watchdog_cycles = 40000;
     rb_latency_min = 48;
     rb_latency_max = 600;
@@ -721,6 +773,25 @@ module dde_top_tb;
     drain("duplicate stream", 30000);
     if (counts[CNT_DUPLICATES] != 64)
       bench_fail($sformatf("%0d of 64 duplicates predicted", counts[CNT_DUPLICATES]));
+
+    // Copies right behind a new block are held until its insert
+    note("six new blocks, each followed at once by two copies");
+    idx = next_idx;
+    for (int count = 0; count < 6; count++) begin
+      item = unique_item();
+      send(item);
+      item.group_ok = 1;
+      send(item);
+      send(item);
+    end
+    drain("copies behind new blocks", 20000);
+    for (int count = 0; count < 6; count++) begin
+      expect_outcome(records[idx + 3 * count], 16'h0, 32'hFFFF_FFFF, "new block");
+      expect_outcome(records[idx + 3 * count + 1], FLAG_DUPLICATE, records[idx + 3 * count].block,
+                     "copy held behind a new block");
+      expect_outcome(records[idx + 3 * count + 2], FLAG_DUPLICATE, records[idx + 3 * count].block,
+                     "second copy");
+    end
     finish_run("duplicate");
   endtask
 
@@ -739,13 +810,27 @@ module dde_top_tb;
     drain("group", 30000);
   endtask
 
+  // Let a number of held descriptors go, then hold the rest again
+  task automatic release_descriptors(int count);
+    int target;
+    target = descriptors_done + count;
+    desc_hold = 0;
+    while (descriptors_done < target)
+      @(posedge clk);
+    desc_hold = 1;
+    if (descriptors_done != target)
+      bench_fail("stimulus: more descriptors left than were released");
+  endtask
+
   task automatic run_stale_run();
     record_t stored [3];
+    record_t pair_base [15];
     record_t record;
     record_t first;
     content_t contents [$];
+    item_t item;
     int idx;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     rb_exact = 1;
     rb_latency_min = 1500;
     rb_latency_max = 1500;
@@ -791,6 +876,109 @@ module dde_top_tb;
     expect_outcome(records[idx + 1], FLAG_DUPLICATE, stored[2].block, "C");
     expect_outcome(records[idx + 2], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, records[idx].block,
                    "second C'");
+
+    // Pairs against stale entries with descriptors held, so that the pairs
+    // take every slot. Placements come late, so each second block waits for
+    // its first block's insert before it probes again. A last block, two
+    // cycles late and so in another start bank, arrives before the last
+    // second probe.
+    note("pairs of equal blocks against stale entries, one pass on even and one on odd first slots");
+    rb_exact = 0;
+    rb_latency_min = 200;
+    rb_latency_max = 300;
+    place_latency_min = 300;
+    place_latency_max = 300;
+    for (int index = 0; index < 15; index++)
+      send(unique_item());
+    drain("stored blocks for the pairs", 20000);
+    for (int index = 0; index < 15; index++)
+      pair_base[index] = records[next_idx - 15 + index];
+    for (int pass = 0; pass < 2; pass++) begin
+      desc_hold = 1;
+      idx = next_idx;
+      if (pass == 1)
+        send(unique_item());
+      for (int pair = pass * 8; pair < pass * 7 + 8; pair++) begin
+        contents.delete();
+        contents.push_back(differ_last(pair_base[pair].content));
+        contents.push_back(differ_last(pair_base[pair].content));
+        foreach (contents[index]) begin
+          item = make_item(contents[index]);
+          item.group_ok = 1;
+          queue_item(item);
+        end
+      end
+      if (pass == 1) begin
+        while (next_idx < idx + 15 || source_busy)
+          @(posedge clk);
+        wait_cycles(2);
+        send(unique_item());
+      end
+      while (source_queue.size() > 0 || source_busy || placements_done < passes_expected)
+        @(posedge clk);
+      desc_hold = 0;
+      drain("pairs", 30000);
+      for (int pair = 0; pair < 8 - pass; pair++) begin
+        first = records[idx + pass + 2 * pair];
+        expect_outcome(first, FLAG_MISMATCH, 32'hFFFF_FFFF, "first of a pair");
+        expect_outcome(records[idx + pass + 2 * pair + 1], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED,
+                       first.block, "second of a pair");
+      end
+    end
+
+    // A copy whose first probe leaves after the older block has turned
+    // unique but before that block's insert hits the stale entry too
+    note("a late copy whose first probe falls between the older block's outcome and its insert");
+    rb_latency_min = 40;
+    rb_latency_max = 40;
+    place_latency_min = 400;
+    place_latency_max = 400;
+    send_alone(unique_item(), record);
+    idx = next_idx;
+    item = make_item(differ_last(record.content));
+    item.group_ok = 1;
+    queue_item(item);
+    send(unique_item());
+    queue_item(item);
+    drain("late copy", 20000);
+    expect_outcome(records[idx], FLAG_MISMATCH, 32'hFFFF_FFFF, "older block");
+    expect_outcome(records[idx + 2], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, records[idx].block,
+                   "late copy");
+
+    // Slot numbers need not follow age. Fill slots 0 to 14, free 0 to 8 and
+    // refill them, put the older block of a pair in slot 15, then free slot 9
+    // for the younger one.
+    note("a pair whose older block is in slot 15 and whose younger block is in slot 9");
+    rb_latency_min = 600;
+    rb_latency_max = 600;
+    place_latency_min = 64;
+    place_latency_max = 64;
+    send_alone(unique_item(), record);
+    desc_hold = 1;
+    idx = next_idx;
+    for (int index = 0; index < 15; index++)
+      send(unique_item());
+    while (next_idx < idx + 15 || placements_done < passes_expected)
+      @(posedge clk);
+    release_descriptors(9);
+    for (int index = 0; index < 9; index++)
+      send(unique_item());
+    while (next_idx < idx + 24)
+      @(posedge clk);
+    item = make_item(differ_last(record.content));
+    item.group_ok = 1;
+    queue_item(item);
+    while (next_idx < idx + 25)
+      @(posedge clk);
+    release_descriptors(1);
+    queue_item(item);
+    while (next_idx < idx + 26)
+      @(posedge clk);
+    desc_hold = 0;
+    drain("pair across slots 15 and 9", 20000);
+    expect_outcome(records[idx + 24], FLAG_MISMATCH, 32'hFFFF_FFFF, "older block in slot 15");
+    expect_outcome(records[idx + 25], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, records[idx + 24].block,
+                   "younger block in slot 9");
     finish_run("stale_run");
   endtask
 
