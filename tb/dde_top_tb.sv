@@ -1575,6 +1575,8 @@ module dde_top_tb;
     csr_expect(REG_CACHE_BASE_LO, 32'hFFFF_F000, "CACHE_BASE_LO field");
     csr_write_full(REG_CACHE_BASE_LO, 32'h1234_5678, 4'b0100, 2);
     csr_expect(REG_CACHE_BASE_LO, reg_base_lo, "CACHE_BASE_LO byte strobe");
+    csr_write_full(REG_CACHE_BASE_LO, 32'h9ABC_DEF0, 4'b1011, 0);
+    csr_expect(REG_CACHE_BASE_LO, reg_base_lo, "CACHE_BASE_LO without byte 2");
     csr_write_full(REG_CACHE_BASE_HI, 32'hFFFF_FFFF, 4'hF, 2);
     csr_expect(REG_CACHE_BASE_HI, 32'hFF, "CACHE_BASE_HI field");
     csr_write_full(REG_CACHE_BASE_HI, 32'h0000_0012, 4'b0010, 1);
