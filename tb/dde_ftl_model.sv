@@ -86,7 +86,7 @@ module dde_ftl_model
       return;
     end
 
-    if (wait_idx.size() > 0 && wait_due[0] <= cycle + 1)
+    if (wait_idx.size() > 0 && wait_due[0] <= cycle + 1 && place_hold_until <= cycle + 1)
       offer(wait_idx[0]);
   endfunction
 

@@ -72,6 +72,7 @@ package dde_ref_pkg;
   int place_latency_min = 8;
   int place_latency_max = 8;
   bit place_corrupt_seq = 0;
+  int place_hold_until = 0;
   int rb_latency_min = 64;
   int rb_latency_max = 64;
   bit rb_exact = 0;

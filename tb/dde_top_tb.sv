@@ -1205,6 +1205,10 @@ module dde_top_tb;
       expect_outcome(records[idx], flags, 32'hFFFF_FFFF, what);
   endtask
 
+  // Return the first held placement this many cycles before the probed
+  // copy's last beat. It puts seven of the fourteen inserts ahead of the probe.
+  localparam int PLACE_LEAD = 3;
+
   task automatic run_aging();
     content_t fill [4][2][WAYS];
     bit [31:0] number [4][2][WAYS];
@@ -1212,6 +1216,9 @@ module dde_top_tb;
     bit [21:0] tags [4][WAYS];
     int bucket [4][2];
     int touched [4][3];
+    content_t near [5];
+    int probe_bucket;
+    int idx;
     bit [21:0] tag;
     bit [31:0] value;
     int first;
@@ -1308,6 +1315,38 @@ module dde_top_tb;
     end
     expect_outcome(records[first + 4 * 2 + 0], touched[0][1] == 2 ? FLAG_DUPLICATE : 16'h0, 32'hFFFF_FFFF,
                    "untouched way 2");
+
+    // A probe between two inserts of its bank. Fourteen placements are held
+    // and then returned in consecutive cycles around the last beat of a copy
+    // whose entry is in way 4. The inserts take the bank one at a time, and
+    // the probe goes between two of them in consecutive cycles.
+    for (int bank = 0; bank < 4; bank++) begin
+      note($sformatf("bank %0d: a probe of way 4 between inserts of other buckets", bank));
+      probe_bucket = (bucket[bank][0] + 128) % 256;
+      if (probe_bucket == bucket[bank][1])
+        probe_bucket = (probe_bucket + 64) % 256;
+      for (int way = 0; way < 5; way++) begin
+        tag = tags[bank][way] ^ 22'h15_5555;
+        near[way] = forge_content(rand32(), bucket_crc(bank, probe_bucket, tag));
+        send_in_bucket(near[way], 0, 0);
+      end
+      drain("entries of the probed bucket", 20000);
+      idx = next_idx;
+      for (int count = 0; count < 14; count++) begin
+        value = rand32();
+        send(make_item(forge_content(rand32(), bucket_crc(bank, (probe_bucket + 1 + count) % 256, value[21:0]))));
+      end
+      place_hold_until = 1 << 30;
+      while (next_idx < idx + 14 || source_busy)
+        @(posedge clk);
+      send(make_item(near[4]));
+      while (next_idx < idx + 15)
+        @(posedge clk);
+      place_hold_until = accept_times[accept_times.size() - 1] + BEATS - 1 - PLACE_LEAD;
+      drain("probe between inserts", 20000);
+      place_hold_until = 0;
+      expect_outcome(records[idx + 14], FLAG_DUPLICATE, records[idx - 1].block, "probe between inserts");
+    end
     finish_run("aging");
   endtask
 
