@@ -103,10 +103,9 @@ set place_density 0.60
 # Registers that the top keeps next to each bank, by name and number of
 # copies. Copy k of a fourfold register serves bank k, copy k of a twofold
 # one both banks of arm k, and the reset pipeline's copies 0 to 3 go to the
-# banks. Bank1's copies are fenced into the north channel and bank2's into
-# the east arm's channel, next to their ports, and bank3's and the east
-# arm's write bus into the strip. The fences reach this far past the banks'
-# last pin.
+# banks. The east arm's copies are fenced into the strip, from C to this far
+# east of the banks' last pin, so that wires to bank2 cross bank3 on M7
+# rather than crowd its channel.
 set link_registers {
   u_crossbar.bank_valid 4
   u_crossbar.bank_write 4

@@ -48,10 +48,23 @@ repair_antennas -ratio_margin 30
 check_placement
 
 # Route in detail
+# A further call goes on from the wires of the last one, so a route that
+# ends with markers gets up to two more.
 set top_layer [lindex [split $signal_layers -] 1]
-detailed_route -output_drc $reports/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -droute_end_iter 64 -verbose 1
+proc route_in_detail {report} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    file delete -force $report
+    detailed_route -output_drc $report \
+      -bottom_routing_layer M2 -top_routing_layer $::top_layer \
+      -droute_end_iter 64 -verbose 1
+    set markers [expr {[file exists $report] ? [regexp -all {violation type} [read_file $report]] : 0}]
+    puts "route: pass $pass ends with $markers markers"
+    if {$markers == 0} {
+      return
+    }
+  }
+}
+route_in_detail $reports/route_drc.rpt
 
 # Repair hold on the extracted wires
 # The estimates of global routing miss hold by a few ps where the clock runs
@@ -68,9 +81,7 @@ if {$route_design_repair} {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_eco.rpt
-detailed_route -output_drc $reports/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -droute_end_iter 64 -verbose 1
+route_in_detail $reports/route_drc.rpt
 check_antennas -report_file $reports/route_antennas.rpt
 
 save_stage route

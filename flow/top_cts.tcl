@@ -37,11 +37,17 @@ puts [format "clock balance: %d buffers, axil_clk %.1f ps, %.1f ps behind clk" \
 # clock_balance early gets delay buffers at its clock pin.
 proc view_insertion {partition} {
   set text [read_file build/$partition/views/${partition}_slow.lib]
-  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"\)} $text -> values]} {
-    error "cts: no insertion delay in the slow view of $partition"
+  set ends {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {%s;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"\)} $type]
+    if {![regexp $pattern $text -> values]} {
+      error "cts: no $type in the slow view of $partition"
+    }
+    # Take the value at 20 ps of clock slew
+    lappend ends [lindex [split $values ,] 3]
   }
-  # Take the value at 20 ps of clock slew
-  return [lindex [split $values ,] 3]
+  # The registers' mean lies near the middle of the two
+  expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0}
 }
 
 proc pin_clock_arrival {pin_name} {

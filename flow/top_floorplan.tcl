@@ -158,43 +158,36 @@ foreach mterm [[$db findMaster dde_bank] getMTerms] {
   }
 }
 
-# Fences for the far banks' link registers
-# Bank0's link registers stay free next to its ports at C. Bank1's go into
-# the north channel and bank2's into the east arm's channel, beside their
-# ports, so that the long wires across bank0 and bank3 run between
-# registers with a whole cycle. Bank3's, and the east arm's shared write
-# bus, go into the strip.
+# Fence the east arm's link registers into the strip
+# Bank2's and bank3's link registers, and the east arm's shared write bus,
+# stand in the strip next to bank3's ports. Wires to bank2 cross bank3 on M7
+# from there, as wires to bank1 cross bank0 from the elbow. Fenced in the
+# channels beside the far banks' ports, the registers and the wires that
+# drop to them left the detailed router with shorts at the channels' mouths
+# after 25 minutes.
 proc box_of {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
 }
 lassign $partition_halo halo_x halo_y
-lassign [box_of [lindex $banks 0]] - - - bank0_top
-lassign [box_of [lindex $banks 1]] - bank1_bottom - -
-lassign [box_of [lindex $banks 2]] - - - bank2_top
-lassign [box_of [lindex $banks 3]] - bank3_bottom - bank3_top
+lassign [box_of [lindex $banks 3]] - - - bank3_top
 set fences [dict create \
-  north_links [list [expr {$bank_width - $pin_reach - $fence_margin}] [expr {$bank0_top + $halo_y}] \
-    [expr {$bank_width - $halo_x}] [expr {$bank1_bottom - $halo_y}]] \
-  channel_links [list [expr {$corner_x + $halo_x}] [expr {$bank2_top + $halo_y}] \
-    [expr {$corner_x + $pin_reach + $fence_margin}] [expr {$bank3_bottom - $halo_y}]] \
   east_links [list [expr {$corner_x + $halo_x}] [expr {$bank3_top + $halo_y}] \
     [expr {$corner_x + $pin_reach + $fence_margin}] $strip_top]]
 set fence_of_copy [dict create \
-  4 {1 north_links 2 channel_links 3 east_links} \
-  6 {1 north_links 2 channel_links 3 east_links} \
+  4 {2 east_links 3 east_links} \
+  6 {2 east_links 3 east_links} \
   2 {1 east_links}]
 
-# Keep the rest of each channel for repeaters
+# Keep the channels between banks for repeaters
 # Placement leaves soft blockages empty, while repair may still buffer there.
-set channel_blockages [list \
-  [list 0 $bank0_top [lindex [dict get $fences north_links] 0] $bank1_bottom] \
-  [list [lindex [dict get $fences channel_links] 2] $bank2_top $die_x $bank3_bottom]]
-foreach region $channel_blockages {
+foreach {lower upper} $banks {
+  lassign [box_of $lower] left - right low_top
+  lassign [box_of $upper] - high_bottom - -
+  set region [list $left $low_top $right $high_bottom]
   create_blockage -region $region -soft
-  puts [format "floorplan: channel blockage x %.2f to %.2f, y %.2f to %.2f um" \
-    [lindex $region 0] [lindex $region 2] [lindex $region 1] [lindex $region 3]]
+  puts [format "floorplan: channel %s to %s, %.2f um wide" $lower $upper [expr {$high_bottom - $low_top}]]
 }
 
 # Sort the link registers into their fences

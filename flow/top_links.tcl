@@ -11,10 +11,15 @@ foreach inst [$block getInsts] {
 }
 
 # Tell whether a net's pins lie on both sides of a bank
+# Scan inputs do not count, because the chains need hold buffers, and their
+# shift timing has room for any repeaters.
 proc crosses_bank {net bank_boxes} {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     if {$found} {
       lappend xs $x
@@ -33,12 +38,14 @@ proc crosses_bank {net bank_boxes} {
   set x_high [tcl::mathfunc::max {*}$xs]
   set y_low [tcl::mathfunc::min {*}$ys]
   set y_high [tcl::mathfunc::max {*}$ys]
+  # Pins on a bank's own edge count as beyond it
+  set reach 1000
   foreach box $bank_boxes {
     lassign $box left bottom right top
-    if {$y_low < $bottom && $y_high > $top && $x_high > $left && $x_low < $right} {
+    if {$y_low < $bottom + $reach && $y_high > $top - $reach && $x_high > $left && $x_low < $right} {
       return 1
     }
-    if {$x_low < $left && $x_high > $right && $y_high > $bottom && $y_low < $top} {
+    if {$x_low < $left + $reach && $x_high > $right - $reach && $y_high > $bottom && $y_low < $top} {
       return 1
     }
   }
