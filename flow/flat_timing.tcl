@@ -44,6 +44,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Cut the partitions' scan ports in the functional mode
+# Each partition's own functional constraints cut its scan_in and scan_out
+# ports, as scan_en is held low there, and the flat netlist keeps the same
+# cuts. Without them the chain segments between partitions, which only
+# shift, are timed at the core clock.
+if {$mode eq "func"} {
+  foreach {module instances} $partitions {
+    foreach instance $instances {
+      set_false_path -through [get_pins $instance/scan_in*]
+      set_false_path -through [get_pins $instance/scan_out*]
+    }
+  }
+}
+
 # Read the extracted wires of every level
 read_spef $inputs/$top.spef
 foreach {module instances} $partitions {
