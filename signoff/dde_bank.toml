@@ -26,6 +26,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# SRAM power: 5 mW at an access every cycle, scaled by the busiest SRAM's
+# access rate in the workload (buffer rank 0, 29.9% of cycles). The key takes
+# one figure for every instance, so the index SRAMs (1.6%) are overstated.
+[power]
+macro_mw.fakeram_256x128 = 1.5
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/model/sram_fault_pkg.sv", "tb/model/fakeram_256x128.sv"]
