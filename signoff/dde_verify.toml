@@ -47,3 +47,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow; functional mode holds scan_en low"
+
+[[allow]]
+what = "constant_output"
+names = ["rb_arlen", "rb_arsize", "rb_arburst"]
+reason = "every read-back is one INCR burst of 128 beats of 32 bytes, so the burst fields are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["blk_beats", "idx_rsp_ecc"]
+reason = "the beat count is read only by the assertion that a block without a framing error brought 128 beats, and the banks' correction flags are counted by the registers at the top"
