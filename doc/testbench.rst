@@ -32,7 +32,8 @@ Structure
      - Sink on ``pass_`` with random ``pass_tready``, checks every beat
    * - ``tb/dde_ftl_model.sv``
      - FTL placement model on ``place_``: stores each passed block, then
-       returns its number after a set latency
+       returns its number after a set latency, or holds the returns until a
+       chosen cycle and then returns them back to back
    * - ``tb/dde_readback_memory.sv``
      - AXI4 read-back memory on ``rb_``, with latency, ``rb_rvalid`` gaps,
        error responses, corrupted beats and a late burst tail
@@ -83,17 +84,25 @@ block, and the outcome follows from the stored data, the response the memory
 will give and the Block outcome rules. A unique block gets its block number
 from the FTL model at once, and the model enters it in the index.
 
-Blocks with one CRC in flight together form a group. The bench starts a group
-only on a stored entry (a hit), and only where the read-back latency keeps
-every first probe of the group ahead of the group's first insert. Every
-member's first probe then hits the entry the group started with. A member
-whose compare fails re-probes when an older member has turned unique, and the
-re-probe hits the youngest such member's block. The source holds back any
-other block whose CRC is in flight until its descriptor has been accepted, so
-that all other outcomes are independent of timing. The order of index
-operations of different blocks on one bucket is free, so in ``aging`` and
-``ecc`` each block starts only after the previous descriptor has been
-accepted.
+Blocks with one CRC in flight together form a group. A group that starts on a
+stored entry (a hit) is used only where the read-back latency keeps every
+first probe of the group ahead of the group's first insert. Every member's
+first probe then hits the entry the group started with. A member whose compare
+fails re-probes when an older member has turned unique, and the re-probe hits
+the youngest such member's block. A group that starts with a miss contains
+only copies of its first block. Each copy is held until the insert of that
+block, or probes after it, so it is a duplicate of the first block's
+placement. The source holds back any other block whose CRC is in flight until
+its descriptor has been accepted, so that all other outcomes are independent
+of timing.
+
+The order of index operations of different blocks on one bucket is free. A
+block can therefore be marked to wait at the source while another block of
+its bank and bucket is in flight. Its descriptor leaves only after its index
+operation has been sent, so the operations of one bucket then reach the bank
+in seq order, while blocks of other buckets keep the stream full. ``aging``
+and ``ecc`` use this mark, or send each block only after the previous
+descriptor has been accepted.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -150,20 +159,32 @@ Runs
      - Throughput, DR-3, DR-4
    * - ``unique``
      - 48 new blocks, placements after 1 to 200 cycles, LBAs of all zeros and
-       all ones, one placement with a wrong seq
-     - Pass-through, placement order, ERROR.PLACE_SEQ
+       all ones, one placement with a wrong seq. Then ``pass_tready`` held
+       low while 16 new blocks fill every slot, and again with slot 0 taken
+       after the two blocks that the pass-through holds. Last, a copy of each
+       of the first 16 with descriptors held, so the copies take all slots
+     - Pass-through, placement order, ERROR.PLACE_SEQ, pass-through order
+       by age in every slot
    * - ``duplicate``
      - 16 stored blocks, then 64 duplicates, a quarter of them copies of the
        block before and so in flight together. Read-backs of 48 to 600
        cycles, 15% ``rb_rvalid`` gaps, 70% ``rb_arready``, a cache base near
-       2\ :sup:`40` so that the address wraps
+       2\ :sup:`40` so that the address wraps. Then six new blocks, each
+       followed at once by two copies, which are held until its insert
      - DR-3, hold of equal blocks, address formula
    * - ``stale_run``
      - Eight equal blocks whose CRC hits a stored block with other data.
        Three blocks P, Q and Q against a stored block. C', C and C' against
-       a stored C. Read-backs at 1,500 cycles
+       a stored C. Read-backs at 1,500 cycles. Then 15 pairs of equal blocks
+       against stale entries in two passes with descriptors held, so that
+       every slot holds a re-probing block, with placements 300 cycles late
+       so that each second block waits for the first one's insert. A copy
+       whose first probe falls between the older block's outcome and its
+       insert. A pair whose older block is in slot 15 and whose younger
+       block is in slot 9
      - DR-5: one pass-through and seven duplicates of its placement, the
-       re-probe rule with the youngest unique block
+       re-probe rule with the youngest unique block, in every slot and with
+       slot numbers out of age order
    * - ``rb_errors``
      - SLVERR on beat 0 and a difference in beat 0, each with beats 1 to 127
        1,400 cycles late while 24 more blocks turn slots over. SLVERR on beat
@@ -183,15 +204,26 @@ Runs
        400 cycles, descriptors held for 600 cycles and then released
      - Ordering under stalls
    * - ``aging``
-     - One bucket: X and 15 other tags, X must hit, one more insert removes
-       X. Another bucket: P0, X, P2 to P15, one more insert, a touch of X,
-       13 more inserts, then X must hit and P2 must miss
-     - DR-1
+     - Two buckets in each bank, filled in way order. Way k of the second
+       bucket holds the complement of the first one's tag and block number,
+       so every bit of every way is seen at both values. A copy of every way,
+       so every way hits and is touched, the first tag after 15 other
+       inserts included. Then in the first bucket of each bank one more
+       insert, which must remove the first tag, touches of way 1 and two
+       random ways, 12 inserts, and a copy of every first tag: the touched
+       ways must hit and the others miss. Last, in each bank 14 placements
+       held and then returned in consecutive cycles around the last beat of
+       a copy whose entry is in way 4, so that its probe goes between two
+       inserts of other buckets in consecutive cycles
+     - DR-1, every way of every bank, back-to-back operations on one bank
    * - ``ecc``
      - Flips of one and two bits in chosen ways of one bucket through the
        SRAM model's fault request: a corrected hit and its rewrite, an
        uncorrectable way that misses and is replaced first, both kinds in one
-       bucket, an invalid way made uncorrectable, an odd way
+       bucket, an invalid way made uncorrectable, an odd way. Then one
+       bucket filled in all four banks, one flipped bit in every way and a
+       copy of every way, then two flipped bits in every way, a new tag that
+       takes way 0 while ways 1 to 15 are written back as read, and its copy
      - ECC_CORRECTED, ECC_UNCORRECTABLE, ERROR.ECC_FATAL
    * - ``csr``
      - Reset values of every register and unmapped addresses, field widths,
@@ -207,8 +239,10 @@ Runs
        ``axil_rst_n`` alone and both together at random points of random
        traffic, each at its minimum length. After each, a block, a
        placement no block waits for and a register access in the first
-       cycle. A reset in each cycle of a register write (each reset alone
-       and both) and of a register read
+       cycle. After each core reset, copies of up to two blocks per bank
+       that were stored before it, which must be new because the reset
+       clears the index. A reset in each cycle of a register write (each
+       reset alone and both) and of a register read
      - Resets section of the interface specification
    * - ``reuse``
      - A number reused after 16 descriptors, one reused once STATUS.IDLE with
@@ -228,7 +262,10 @@ From the project root, ``make bench`` runs every run in the simulator and
 into ``build/bench/verilator`` and runs every run. Both fail if any run fails
 and leave one log per run in ``build/bench``. To repeat one run, pass its
 plusargs to the binary, for example ``+test=rb_errors +seed=7
-+period_ns=0.7407``. The workload takes ``+blocks=N``.
++period_ns=0.7407``. The workload takes ``+blocks=N``. The twelve runs take
+about 12 s together in the sign-off command's Verilator build, within its
+limit of 40 s, and no run takes more than 2.5 s. The longest are ``aging``
+(66,000 cycles) and ``stale_run`` (39,000 cycles).
 
 What the bench does not check
 -----------------------------
@@ -240,3 +277,10 @@ write response kept and events long before it cleared. A design in which the
 clear wins over a same-cycle event shows the same threshold one cycle later.
 The seq and counter wrap, read data presented in the first cycle after
 ``rst_n`` (no read-back can be outstanding then) and scan are not exercised.
+
+The probe between two inserts of one bank in ``aging`` is placed by the
+cycle in which the held placements return, counted from the copy's last
+beat. That count rests on the engine's present internal latencies, which the
+specification does not fix, and it puts seven inserts ahead of the probe and
+seven behind it. If those latencies change by more than about seven cycles,
+the run still passes but no longer places the probe between two inserts.

@@ -8,7 +8,8 @@ out: the layout targets of the specification, timing across the levels with
 extracted parasitics, the equivalence of the last netlist of the flow, and
 three simulations of the netlists (a scan shift through every chain, a
 four-state reset from an unknown start, and both link latencies for every
-bank).
+bank). The scores that the sign-off command gives the top testbench are kept
+here too.
 
 Every check fails when a target is missed and when it cannot run, for
 example on a missing file, a line that it cannot read or a missing section.
@@ -690,6 +691,149 @@ scratch copy under ``build/netlist/bad/`` to show that it fails.
 The extra read register of bank 2 does not show up as 9 cycles, because the
 crossbar takes each bank's data in its own phase of the rotation and misses
 the late beat.
+
+
+Testbench coverage and mutants
+------------------------------
+
+The sign-off command also scores the top testbench (see the Top-level
+testbench document) on the RTL. Coverage counts the lines and branches that
+the twelve runs reach together, with every instance of a module counted as
+one, and needs 90% of each. The mutant check draws 30 single faults over all
+logic and 20 more in control logic, simulates every run with each of them,
+and needs 26 and 14 of them caught. A mutant is caught when a run fails or
+hangs. You run both from the project root:
+
+.. code-block:: sh
+
+   signoff run signoff/dde_top.toml --only coverage --out build/signoff_top_cov
+   signoff run signoff/dde_top.toml --only mutants --out build/signoff_top_mutants3
+
+The mutant run takes about 8 minutes at ``-j 4`` and the coverage run about
+1.5 minutes.
+
+.. list-table:: Scores of the top testbench
+   :header-rows: 1
+   :widths: 24 30 30
+
+   * - Item
+     - Before
+     - Now
+   * - mutants, all logic
+     - 21 of 30 (70%)
+     - 30 of 30 (100%)
+   * - mutants, control logic
+     - 15 of 20 (75%)
+     - 20 of 20 (100%)
+   * - lines
+     - 1,424 of 1,435 (99.2%)
+     - 1,429 of 1,435 (99.6%)
+   * - branches
+     - 562 of 572 (98.3%)
+     - 568 of 572 (99.3%)
+
+The mutant figures before come from ``build/signoff_top_mutants`` and those
+now from ``build/signoff_top_mutants3``. The coverage figures now come from
+``build/signoff_top_cov``, which replaced the folder of the first coverage
+run.
+
+The first mutant run was made on the RTL before the pass-through change that
+moved two lines of ``pass_through.sv``. The draw is taken from each
+expression's own text, so both runs drew the same mutants. One mutant of
+the control draw (``csr.sv:149``, the read address register loaded on every
+cycle instead of at the address handshake) was proved to change no output
+and was replaced, and one of the other draw (an enable at an SRAM pin while
+the SRAM is idle) was set aside by the command's rule and replaced.
+
+Each survivor of the first run breaks a rule of the interface specification
+that no run exercised in the place where the mutant sits. The table gives the
+rule and the stimulus that now catches it.
+
+.. list-table:: Survivors of the first run
+   :header-rows: 1
+   :widths: 28 34 34
+
+   * - Mutant
+     - Rule it breaks
+     - Run that catches it, and the stimulus
+   * - ``dde_bank_index.sv:348``, a check bit of way 11 of ``u_bank2``
+       inverted when the row is written back
+     - an uncorrectable way is written back as read and stays
+       uncorrectable (ECC counters)
+     - ``ecc``, two flipped bits in every way and then a new tag
+   * - ``dde_bank_first_set.sv:15``, way 14 never the first hit in
+       ``u_bank3``
+     - a probe returns the way and block number that it hit
+     - ``ecc``, a copy of every way of one bucket in every bank (``aging``
+       also catches it)
+   * - ``secded_decode.sv:57``, block bit 26 of way 14 of ``u_bank2``
+       flipped whenever a bit is corrected
+     - a single flipped bit is corrected
+     - ``ecc``, one flipped bit in every way
+   * - ``secded_encode.sv:38``, tag bit 8 left out of a check bit of way 9
+       of ``u_bank3``
+     - a written way reads back without error
+     - ``ecc``, a copy of every way of one bucket in every bank (``aging``
+       also catches it, in the bucket with complemented tags)
+   * - ``dde_bank_victim.sv:63``, the touch target of way 11 of ``u_bank1``
+       inverted
+     - a touch sets the age of the touched way only
+     - ``aging``, touches and 12 inserts in every bank
+   * - ``dde_bank_index.sv:214``, tag bit 8 of way 7 of ``u_bank0`` compared
+       as 0
+     - a probe hits a way that holds its tag
+     - ``ecc``, as above (``aging`` also catches it, in the bucket with
+       complemented tags)
+   * - ``dde_bank_clear.sv:19``, the clear of ``u_bank0`` ends after row 0
+     - ``rst_n`` clears the index
+     - ``resets``, copies of blocks stored before each core reset
+   * - ``clock_gate.sv:10``, the clock gate of one index SRAM of ``u_bank2``
+       clocked on the falling edge
+     - a probe followed in the next cycle by another operation on its bank
+       returns its own bucket
+     - ``aging``, a probe between two inserts of its bank
+   * - ``verify_reprobe.sv:53``, the mark of slot 5 by slot 4 always cleared
+     - re-probe after a failed compare when an older block with the same CRC
+       is unique
+     - ``stale_run``, pairs in every slot
+   * - ``verify_outcome.sv:140``, the re-probe wait of slot 9 ends at once
+     - the re-probe waits for the older block's insert
+     - ``stale_run``, pairs with late placements
+   * - ``verify_hold_check.sv:66``, the start bank of slot 14 reloaded in
+       every cycle
+     - a re-probe compares against the block's own data
+     - ``stale_run``, a block that arrives in another start bank before the
+       last re-probe
+   * - ``verify_hold_check.sv:94``, the same-CRC link of slot 9 to slot 15
+       loaded by other blocks' checks
+     - the re-probe rule follows age, not slot numbers
+     - ``stale_run``, the pair in slots 15 and 9
+   * - ``verify_slot_table.sv:81``, the age of slot 2 and of slot 0 against
+       one other slot cleared in every cycle
+     - unique blocks pass through one at a time, each with its own data
+     - ``resets``, the mixed traffic between the resets, in which two decided
+       blocks wait for the pass-through in these slots. The stalls of
+       ``unique`` do not reach these pairs of slots, so the catch rests on
+       the traffic that the seed of ``resets`` gives
+
+Coverage leaves out the following lines and branches. None is excluded in
+the configuration, because the figures are well above the bar.
+
+.. list-table:: Code that no run reaches
+   :header-rows: 1
+   :widths: 34 56
+
+   * - Place
+     - Reason
+   * - ``dde_bank_index.sv:232`` and ``:234``, a lowest age of 1 or 2
+     - An age is only ever 0 or 3 (interface specification, Index
+       behaviour), so these arms cannot be reached
+   * - ``csr.sv:252``, the carry into the upper 16 bits of a counter
+     - It needs 65,536 events of one counter, and the counter wrap is not
+       exercised
+   * - ``verify_outcome.sv:172``, a slot waiting in its check state
+     - The hold decision arrives in the first cycle of that state, so the
+       waiting arm cannot be reached
 
 
 Checks in CI
