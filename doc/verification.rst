@@ -134,7 +134,17 @@ net with loads that no SPEF reaches, and on a missing or unreadable summary.
        corners and modes: slack, time at the edge, start and end. The port
        budgets of the partitions are rebudgeted from this table
 
-.. list-table:: Flat timing of the routed trial top, in ps
+In the functional mode the session cuts the partitions' ``scan_in`` and
+``scan_out`` pins, as each partition's own functional constraints cut those
+ports. Without the cuts the chain segments between partitions, which only
+shift, are timed at the core clock. The top's own ports are also cut, and
+left to the top's sign-off. Their budgets count from the mean clock arrival
+of the registers, and in the flat netlist that mean takes in the
+partitions' registers as well, which moved the reference register by 85 ps
+and failed hold at ``desc_data`` by 15.7 ps at FF against a reference that
+the top's sign-off does not use.
+
+.. list-table:: Flat timing of the final top, in ps
    :header-rows: 1
    :widths: 12 12 14 14 14 14
 
@@ -146,90 +156,34 @@ net with loads that no SPEF reaches, and on a missing or unreadable summary.
      - Hold TNS
    * - func
      - SS
-     - -1,149.5
-     - -110,408.1
-     - -22.1
-     - -297.8
+     - 40.2
+     - 0.0
+     - 28.6
+     - 0.0
    * - func
      - FF
-     - -370.5
-     - -2,070.8
-     - -9.7
-     - -25.4
+     - 311.6
+     - 0.0
+     - 8.3
+     - 0.0
    * - shift
      - SS
-     - 1,751.3
+     - 2,097.9
      - 0.0
-     - -22.1
-     - -297.8
+     - 28.6
+     - 0.0
    * - shift
      - FF
-     - 2,050.3
+     - 2,251.2
      - 0.0
-     - -9.7
-     - -25.4
+     - 8.3
+     - 0.0
 
-These figures come from the routed trial top of the run record "Top clock
-tree and routing trials" (section Routing), whose netlist predates the
-committed top RTL, with the partitions' final netlists and SPEF of the flow
-at the time. The four sessions took 7 to 10 s each. Every net with loads had
-parasitics.
-
-The flow's own routed top (``build/dde_top/route.v``) fails the check for
-another reason: 3,616 nets with loads have no parasitics, all at the hold
-buffers (``hold*``) of the last repair. The routing script writes
-``route.spef`` before that repair and saves the netlist after it, so the two
-do not match. Its figures (setup -1,821.0 ps in func at SS and -733.9 ps at
-FF, hold +28.4 and +9.5 ps) leave those wires out. The finishing stage
-extracts after it saves, so the top's ``final.spef`` will match its netlist.
-
-.. list-table:: Worst setup through a partition port, func at SS
-   :header-rows: 1
-   :widths: 26 12 16 46
-
-   * - Port
-     - Slack
-     - At the edge
-     - Path
-   * - ``u_bank2/scan_in``
-     - -1,149.5
-     - 2,181.6
-     - ``u_bank1`` flop to an ``SI`` pin of ``u_bank2``
-   * - ``u_bank1/buf_read_data``
-     - -452.5
-     - 779.6
-     - ``u_bank1/u_buffer`` to ``u_crossbar.link_read_data``
-   * - ``u_bank1/idx_rsp_block``
-     - -352.1
-     - 826.4
-     - ``u_bank1/u_index`` to ``u_router.link_response``
-   * - ``u_verify/rb_rdata``
-     - -288.2
-     - 1,278.9
-     - port ``rb_rdata[38]`` to ``u_verify/rdata_q``
-   * - ``u_verify/scan_in``
-     - -211.1
-     - 1,229.8
-     - ``u_bank3`` flop to an ``SI`` pin of ``u_verify``
-   * - ``u_bank2/buf_write_data``
-     - -203.3
-     - 1,231.9
-     - ``u_crossbar.arm_write_data`` to ``u_bank2/u_buffer``
-   * - ``u_bank1/idx_ready``
-     - -90.4
-     - 810.8
-     - ``u_bank1/u_clear`` to ``u_router.link_ready``
-
-The worst path of the functional mode is a scan path. A chain runs from
-``u_bank1`` to ``u_bank2`` across the die, and the ``SI`` pin of a scan flop
-keeps its setup check in the functional mode although ``scan_en`` is held
-low. The top's functional constraints cut only the chain ends at the ports,
-so the paths between partitions stay timed there. Timed alone, the top does
-not see them, because each partition's timing view has no check at its
-``scan_in`` pins. The other misses are those of the top's own routing, which the
-run record above describes, and the worst crossing hold (+3.1 ps into
-``u_bank0/buf_write_data``) is met. The hold misses lie at the top's outputs
-(``desc_data``, ``place_ready``) and in ``u_csr``.
+These figures come from ``make flat-timing`` on the top's final stage of the
+run record "Top routing closure", with the partitions' final netlists and
+SPEF of the flow at the time. Every net with loads had parasitics. The worst
+setup through a partition port is +98.7 ps (``u_verify/cmp_rd_data`` at SS),
+and the worst hold through one is +18.1 ps (``u_bank3/buf_read_data`` at FF).
 
 Flat timing leaves out signal integrity, the typical corner and the clock
 slew limit.

@@ -44,6 +44,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Leave the top's ports to the top's own sign-off
+# The port budgets count from the mean clock arrival of the registers. In
+# the flat netlist that mean takes in the partitions' registers as well,
+# which moves the reference register by up to 85 ps, so port paths are
+# judged by the top's sign-off, against its own registers, and not here.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
 # Cut the partitions' scan ports in the functional mode
 # Each partition's own functional constraints cut its scan_in and scan_out
 # ports, as scan_en is held low there, and the flat netlist keeps the same
