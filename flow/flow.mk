@@ -18,6 +18,11 @@ FINISH_SCRIPTS := flow/finish.tcl
 GDS_SCRIPTS := flow/gds.py flow/picture.tcl
 VIEW_SCRIPTS := flow/views.tcl
 
+# Partition layouts that the top's GDS takes in
+LAYOUTS_dde_bank :=
+LAYOUTS_dde_verify :=
+LAYOUTS_dde_top := $(FLOW_BUILD)/dde_bank/final.gds $(FLOW_BUILD)/dde_verify/final.gds
+
 # Scripts that one level's stages add
 LEVEL_SCRIPTS_dde_bank :=
 LEVEL_SCRIPTS_dde_verify :=
@@ -100,7 +105,7 @@ $(FLOW_BUILD)/$1/final.odb: $(FLOW_BUILD)/$1/final.sha
 	$$(call timed,$1,final,LEVEL=$1 $$(PNR_RUN) flow/finish.tcl)
 
 $(FLOW_BUILD)/$1/gds.sha: $(FLOW_BUILD)/$1/final.odb FORCE
-	$$(call content_stamp,$$@,$(FLOW_BUILD)/$1/final.def $(GDS_SCRIPTS),$$(KLAYOUT_VERSION))
+	$$(call content_stamp,$$@,$(FLOW_BUILD)/$1/final.def $(GDS_SCRIPTS) $$(LAYOUTS_$1),$$(KLAYOUT_VERSION))
 
 $(FLOW_BUILD)/$1/final.gds: $(FLOW_BUILD)/$1/gds.sha
 	$$(call timed,$1,gds,LEVEL=$1 $$(KLAYOUT) -zz -r flow/gds.py)

@@ -1,6 +1,8 @@
 # GDS merge
 
 import os
+import sys
+
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -19,16 +21,24 @@ lefdef = options.lefdef_config
 # The SRAM macro has no layout in the platform, so it keeps its LEF pins and
 # stays a black box for the decks.
 lef_dir = os.path.join(platform, "lef")
-lefdef.lef_files = [
+lef_files = [
     os.path.join(lef_dir, "asap7_tech_1x_201209.lef"),
     os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"),
     os.path.join(lef_dir, "asap7sc7p5t_28_SL_1x_220121a.lef"),
     os.path.join(lef_dir, "fakeram_256x128.lef"),
 ]
-lefdef.macro_layout_files = [
+layout_files = [
     os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
     os.path.join(platform, "gds", "asap7sc7p5t_28_SL_220121a.gds"),
 ]
+
+# Take the partitions' abstracts and layouts at the top
+if level == "dde_top":
+    for partition in ("dde_bank", "dde_verify"):
+        lef_files.append(os.path.abspath(os.path.join("build", partition, "views", partition + ".lef")))
+        layout_files.append(os.path.abspath(os.path.join("build", partition, "final.gds")))
+lefdef.lef_files = lef_files
+lefdef.macro_layout_files = layout_files
 lefdef.read_lef_with_def = False
 options.lefdef_config = lefdef
 
@@ -37,7 +47,8 @@ layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.top_cell()
 if top.name != level:
-    raise SystemExit(f"gds: top cell is {top.name}, not {level}")
+    print(f"gds: top cell is {top.name}, not {level}")
+    sys.exit(1)
 
 # Check that every instance found its layout
 empty = sorted(
@@ -45,7 +56,8 @@ empty = sorted(
     if cell.cell_index() != top.cell_index() and cell.is_empty() and not cell.name.startswith("fakeram")
 )
 if empty:
-    raise SystemExit(f"gds: {len(empty)} cells have no layout, {', '.join(empty[:10])}")
+    print(f"gds: {len(empty)} cells have no layout, {', '.join(empty[:10])}")
+    sys.exit(1)
 
 # Copy the port shapes onto drawn metal
 # The reader puts pins on datatype 251, which the DRC deck and the next level

@@ -8,7 +8,16 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
+if {$level eq "dde_top"} {
+  foreach partition {dde_bank dde_verify} {
+    read_lef build/$partition/views/$partition.lef
+  }
+}
 read_def $build/final.def
 
 # Draw the die at a width that keeps the file small
-save_image -width 900 $build/reports/final.png
+save_image -width 900 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Misc/Instances/Names} true} \
+  $build/reports/final.png
