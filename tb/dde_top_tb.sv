@@ -557,6 +557,18 @@ module dde_top_tb;
     $finish;
   endtask
 
+  // Let a number of held descriptors go, then hold the rest again
+  task automatic release_descriptors(int count);
+    int target;
+    target = descriptors_done + count;
+    desc_hold = 0;
+    while (descriptors_done < target)
+      @(posedge clk);
+    desc_hold = 1;
+    if (descriptors_done != target)
+      bench_fail("stimulus: more descriptors left than were released");
+  endtask
+
   // Mixed traffic, for runs that do not measure
   function automatic item_t mixed_item(int unique_pct, int duplicate_pct, int differ_pct, int framing_pct,
                                        int fault_pct);
@@ -654,7 +666,7 @@ module dde_top_tb;
     item_t item;
     int first;
     int idx;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     place_latency_min = 1;
     place_latency_max = 200;
     rb_latency_min = 40;
@@ -728,6 +740,39 @@ module dde_top_tb;
     drain("copies", 20000);
     for (int count = 0; count < 16; count++)
       expect_outcome(records[idx + count], FLAG_DUPLICATE, records[first + count].block, "copy of a stalled block");
+
+    // Two blocks that turn unique after a failed compare wait behind two
+    // blocks that the stalled pass-through holds, and the older must leave
+    // first. Only the oldest waiting block tells the second oldest apart, so
+    // each stall tests one pair of slots: 0 before 2, then 2 before 4.
+    note("two late unique blocks waiting, in slots 0 and 2, then in slots 2 and 4");
+    rb_latency_min = 1000;
+    rb_latency_max = 1000;
+    for (int count = 0; count < 4; count++)
+      send(unique_item());
+    drain("stored blocks", 20000);
+    first = next_idx - 4;
+    for (int pair = 0; pair < 2; pair++) begin
+      pass_ready_permille = 0;
+      desc_hold = 1;
+      idx = next_idx;
+      if (pair == 1) begin
+        send(framing_item(KIND_SHORT, 1));
+        send(framing_item(KIND_SHORT, 1));
+      end
+      send(make_item(differ_last(records[first + 2 * pair].content)));
+      send(unique_item());
+      send(make_item(differ_last(records[first + 2 * pair + 1].content)));
+      send(unique_item());
+      while (next_idx < idx + 4 + 2 * pair)
+        @(posedge clk);
+      wait_cycles(1600);
+      desc_hold = 0;
+      pass_ready_permille = 1000;
+      drain("late unique blocks", 20000);
+      expect_outcome(records[idx + 2 * pair], FLAG_MISMATCH, 32'hFFFF_FFFF, "older late unique block");
+      expect_outcome(records[idx + 2 * pair + 2], FLAG_MISMATCH, 32'hFFFF_FFFF, "younger late unique block");
+    end
     finish_run("unique");
   endtask
 
@@ -808,18 +853,6 @@ module dde_top_tb;
       queue_item(item);
     end
     drain("group", 30000);
-  endtask
-
-  // Let a number of held descriptors go, then hold the rest again
-  task automatic release_descriptors(int count);
-    int target;
-    target = descriptors_done + count;
-    desc_hold = 0;
-    while (descriptors_done < target)
-      @(posedge clk);
-    desc_hold = 1;
-    if (descriptors_done != target)
-      bench_fail("stimulus: more descriptors left than were released");
   endtask
 
   task automatic run_stale_run();
