@@ -6,7 +6,6 @@
     "rtl/common/reset_sync.sv",
     "rtl/common/secded_decode.sv",
     "rtl/common/secded_encode.sv",
-    "rtl/common/sram_256x128.sv",
     "rtl/verify/dde_verify.sv",
     "rtl/verify/verify_compare.sv",
     "rtl/verify/verify_hold_check.sv",
