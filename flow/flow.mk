@@ -40,7 +40,7 @@ OPENROAD ?= openroad
 VIEWS_dde_bank :=
 VIEWS_dde_verify :=
 VIEWS_dde_top := $(foreach partition,dde_bank dde_verify,$(addprefix $(FLOW_BUILD)/$(partition)/views/, \
-  $(partition).lef $(partition)_slow.lib $(partition)_fast.lib))
+  $(partition).lef $(partition)_slow.lib $(partition)_typical.lib $(partition)_fast.lib))
 
 .PHONY: FORCE
 
@@ -68,7 +68,7 @@ define timed
 endef
 
 define level_rules
-$(FLOW_BUILD)/$1/synth.sha: FORCE
+$(FLOW_BUILD)/$1/synth.sha: FORCE $$(VIEWS_$1)
 	$$(call content_stamp,$$@,$$(RTL_$1) tools/synth.tcl constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(SYNTH_VERSION))
 
 $(FLOW_BUILD)/$1/synth.v: $(FLOW_BUILD)/$1/synth.sha
@@ -104,7 +104,7 @@ $(FLOW_BUILD)/$1/final.sha: $(FLOW_BUILD)/$1/route.odb FORCE
 $(FLOW_BUILD)/$1/final.odb: $(FLOW_BUILD)/$1/final.sha
 	$$(call timed,$1,final,LEVEL=$1 $$(PNR_RUN) flow/finish.tcl)
 
-$(FLOW_BUILD)/$1/gds.sha: $(FLOW_BUILD)/$1/final.odb FORCE
+$(FLOW_BUILD)/$1/gds.sha: $(FLOW_BUILD)/$1/final.odb FORCE $$(LAYOUTS_$1)
 	$$(call content_stamp,$$@,$(FLOW_BUILD)/$1/final.def $(GDS_SCRIPTS) $$(LAYOUTS_$1),$$(KLAYOUT_VERSION))
 
 $(FLOW_BUILD)/$1/final.gds: $(FLOW_BUILD)/$1/gds.sha
