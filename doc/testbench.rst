@@ -161,8 +161,11 @@ Runs
      - 48 new blocks, placements after 1 to 200 cycles, LBAs of all zeros and
        all ones, one placement with a wrong seq. Then ``pass_tready`` held
        low while 16 new blocks fill every slot, and again with slot 0 taken
-       after the two blocks that the pass-through holds. Last, a copy of each
-       of the first 16 with descriptors held, so the copies take all slots
+       after the two blocks that the pass-through holds. A copy of each of
+       the first 16 with descriptors held, so the copies take all slots.
+       Last, two blocks that turn unique after a failed compare wait behind
+       two blocks in the stalled pass-through, in slots 0 and 2 and then in
+       slots 2 and 4
      - Pass-through, placement order, ERROR.PLACE_SEQ, pass-through order
        by age in every slot
    * - ``duplicate``
@@ -263,9 +266,9 @@ into ``build/bench/verilator`` and runs every run. Both fail if any run fails
 and leave one log per run in ``build/bench``. To repeat one run, pass its
 plusargs to the binary, for example ``+test=rb_errors +seed=7
 +period_ns=0.7407``. The workload takes ``+blocks=N``. The twelve runs take
-about 12 s together in the sign-off command's Verilator build, within its
-limit of 40 s, and no run takes more than 2.5 s. The longest are ``aging``
-(66,000 cycles) and ``stale_run`` (39,000 cycles).
+about 11 s together in the sign-off command's Verilator build, within its
+limit of 40 s, and no run takes more than about 3 s. The longest are
+``aging`` (66,000 cycles) and ``stale_run`` (39,000 cycles).
 
 What the bench does not check
 -----------------------------

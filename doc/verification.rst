@@ -661,10 +661,10 @@ hangs. You run both from the project root:
 .. code-block:: sh
 
    signoff run signoff/dde_top.toml --only coverage --out build/signoff_top_cov
-   signoff run signoff/dde_top.toml --only mutants --out build/signoff_top_mutants3
+   signoff run signoff/dde_top.toml --only mutants --out build/signoff_top_mutants4
 
-The mutant run takes about 8 minutes at ``-j 4`` and the coverage run about
-1.5 minutes.
+The mutant run takes about 9 minutes at ``-j 4`` and the coverage run about
+3 minutes.
 
 .. list-table:: Scores of the top testbench
    :header-rows: 1
@@ -687,7 +687,7 @@ The mutant run takes about 8 minutes at ``-j 4`` and the coverage run about
      - 568 of 572 (99.3%)
 
 The mutant figures before come from ``build/signoff_top_mutants`` and those
-now from ``build/signoff_top_mutants3``. The coverage figures now come from
+now from ``build/signoff_top_mutants4``. The coverage figures now come from
 ``build/signoff_top_cov``, which replaced the folder of the first coverage
 run.
 
@@ -762,13 +762,14 @@ rule and the stimulus that now catches it.
        loaded by other blocks' checks
      - the re-probe rule follows age, not slot numbers
      - ``stale_run``, the pair in slots 15 and 9
-   * - ``verify_slot_table.sv:81``, the age of slot 2 and of slot 0 against
-       one other slot cleared in every cycle
-     - unique blocks pass through one at a time, each with its own data
-     - ``resets``, the mixed traffic between the resets, in which two decided
-       blocks wait for the pass-through in these slots. The stalls of
-       ``unique`` do not reach these pairs of slots, so the catch rests on
-       the traffic that the seed of ``resets`` gives
+   * - ``verify_slot_table.sv:81``, slot 2 never older than slot 4, and
+       slot 0 never older than slot 2 (two mutants)
+     - unique blocks pass through one at a time and oldest first
+     - ``unique``, two blocks that turn unique late wait behind a stalled
+       pass-through in slots 0 and 2, then in slots 2 and 4. Only the oldest
+       waiting block tells the second oldest apart, so each stall tests one
+       pair of slots. The mixed traffic of ``resets`` also catches both, and
+       the sign-off run lists that run
 
 Coverage leaves out the following lines and branches. None is excluded in
 the configuration, because the figures are well above the bar.
