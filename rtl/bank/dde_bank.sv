@@ -134,15 +134,38 @@ module dde_bank
     );
   end
 
+  // Check only once a reset has acted
+  // A random start state breaks the rules below until a reset of eight
+  // cycles has reached every level. Synthesis drops this count, which
+  // drives no logic.
+  int unsigned reset_cycles;
+  bit          reset_seen;
+
+  initial begin
+    reset_cycles = 0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+
   // Operation rules of the index port
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) idx_req_valid |-> idx_ready)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) idx_req_valid |-> idx_ready)
     else $error("index operation before the index is cleared");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) idx_req_valid |-> idx_req_op != 2'd3)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) idx_req_valid |-> idx_req_op != 2'd3)
     else $error("index operation code 3");
 
   for (genvar distance = 1; distance < IDX_RMW_GAP; distance++) begin : g_rmw_gap
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
                      idx_req_valid |-> !$past(idx_req_valid && idx_req_op != OP_PROBE, distance))
       else $error("index operation %0d cycles after an insert or touch", distance);
   end

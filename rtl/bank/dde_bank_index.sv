@@ -390,8 +390,31 @@ module dde_bank_index
     end
   end
 
+  // Check only once a reset has acted
+  // A random start state breaks the rules below until a reset of eight
+  // cycles has reached every level. Synthesis drops this count, which
+  // drives no logic.
+  int unsigned reset_cycles;
+  bit          reset_seen;
+
+  initial begin
+    reset_cycles = 0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+
   // Reads and writes never meet at the port
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(request_valid && write_valid))
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(request_valid && write_valid))
     else $error("index read and write in one cycle");
 
 endmodule

@@ -73,10 +73,33 @@ module fifo #(
   assign empty = count == 5'd0;
   assign full = count == 5'(DEPTH);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full && !pop))
+  // Check only once a reset has acted
+  // A random start state breaks the rules below until a reset of eight
+  // cycles has reached every level. Synthesis drops this count, which
+  // drives no logic.
+  int unsigned reset_cycles;
+  bit          reset_seen;
+
+  initial begin
+    reset_cycles = 0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && full && !pop))
     else $error("push into a full FIFO");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pop && empty))
     else $error("pop from an empty FIFO");
 
 endmodule

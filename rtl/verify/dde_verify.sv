@@ -404,7 +404,30 @@ module dde_verify
     .res_block(res_block)
   );
 
+  // Check only once a reset has acted
+  // A random start state breaks the rules below until a reset of eight
+  // cycles has reached every level. Synthesis drops this count, which
+  // drives no logic.
+  int unsigned reset_cycles;
+  bit          reset_seen;
+
+  initial begin
+    reset_cycles = 0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+
   // Check the block hand-off
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) blk_valid && blk_ferr == 2'd0 |-> blk_beats == 8'(BEATS));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) blk_valid && blk_ferr == 2'd0 |-> blk_beats == 8'(BEATS));
 
 endmodule

@@ -249,9 +249,32 @@ module verify_compare
     end
   end
 
+  // Check only once a reset has acted
+  // A random start state breaks the rules below until a reset of eight
+  // cycles has reached every level. Synthesis drops this count, which
+  // drives no logic.
+  int unsigned reset_cycles;
+  bit          reset_seen;
+
+  initial begin
+    reset_cycles = 0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+
   // Check the burst length and the buffer room
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) go |-> skid_last[skid_read] == (beat_index == 7'(BEATS - 1)));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) skid_count + 5'(beat_valid) <= 5'(SKID_DEPTH));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(burst_decided && go && beat_index == 7'(CLOSE_BEAT)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) go |-> skid_last[skid_read] == (beat_index == 7'(BEATS - 1)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) skid_count + 5'(beat_valid) <= 5'(SKID_DEPTH));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(burst_decided && go && beat_index == 7'(CLOSE_BEAT)));
 
 endmodule

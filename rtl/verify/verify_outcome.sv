@@ -523,18 +523,41 @@ module verify_outcome
     res_block <= result_number;
   end
 
+  // Check only once a reset has acted
+  // A random start state breaks the rules below until a reset of eight
+  // cycles has reached every level. Synthesis drops this count, which
+  // drives no logic.
+  int unsigned reset_cycles;
+  bit          reset_seen;
+
+  initial begin
+    reset_cycles = 0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+
   // Check that every event meets the state that expects it
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_checks
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) freed[slot] |-> state[slot] == DONE);
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) result[slot] |-> state[slot] == PROBING);
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) outcome[slot] |-> state[slot] == READ);
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) placed[slot] |-> state[slot] == PASS);
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) arriving[slot] |-> state[slot] == INGEST);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) freed[slot] |-> state[slot] == DONE);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) result[slot] |-> state[slot] == PROBING);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) outcome[slot] |-> state[slot] == READ);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) placed[slot] |-> state[slot] == PASS);
+    assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) arriving[slot] |-> state[slot] == INGEST);
   end
 
   // Check the pass requests in flight
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 3'(requests) + 3'(pt_req_valid) <= 3'd2);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) |pass_ended |-> requests != 2'd0);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(pass_pick));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) 3'(requests) + 3'(pt_req_valid) <= 3'd2);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) |pass_ended |-> requests != 2'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) $onehot0(pass_pick));
 
 endmodule

@@ -244,10 +244,33 @@ module verify_scheduler
     result_block <= rsp_block;
   end
 
+  // Check only once a reset has acted
+  // A random start state breaks the rules below until a reset of eight
+  // cycles has reached every level. Synthesis drops this count, which
+  // drives no logic.
+  int unsigned reset_cycles;
+  bit          reset_seen;
+
+  initial begin
+    reset_cycles = 0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+
   // Check the window at the port
   for (genvar bank = 0; bank < 4; bank++) begin : g_window_check
     for (genvar distance = 1; distance < IDX_RMW_GAP; distance++) begin : g_distance
-      assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
         idx_req_valid && idx_req_bank == 2'(bank)
         |-> !$past(idx_req_valid && idx_req_op != OP_PROBE && idx_req_bank == 2'(bank), distance));
     end
