@@ -77,6 +77,17 @@ for level in dde_bank dde_verify; do
   step "equiv-$level" make "equiv-final-$level"
 done
 
+# Top to GDS on the partitions' views and layouts
+step flow-dde_top make gds-dde_top
+step floorplan-dde_top make check-floorplan-dde_top
+step early-dde_top early_signoff dde_top
+step layout-dde_top make check-layout-dde_top
+step equiv-dde_top make equiv-final-dde_top
+
+# Latency of the routed top and flat timing across the levels
+step latency make check-latency-final
+step flat-timing make flat-timing
+
 # Own checks on their bad inputs
 step cases make check-cases
 
