@@ -1420,6 +1420,9 @@ module dde_top_tb;
     logic [127:0] mask;
     int position;
     mask = '0;
+
+    // Wait out the write-back of the last insert, which can follow its
+    // descriptor and would overwrite the flipped row
     wait_cycles(64);
     for (int half = 0; half < 2; half++)
       while ($countones(mask[half*64 +: 64]) < bits) begin
