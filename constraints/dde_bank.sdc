@@ -17,36 +17,32 @@ source constraints/derates.sdc
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Partition budget
-# Every port meets a flop on both sides, with the top's link flop placed at
-# the pin, so the link cycle is split evenly: half for the top's flop and
-# wire, half for the pin-to-flop path inside.
+# Port budgets
+# The functional ports take the time that flat timing of the assembled
+# engine measured outside each of them, in a generated file. The scan ports
+# keep the first even split of the cycle.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.5 * $period}]
+source constraints/dde_bank_budgets.sdc
 
 # Reset
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Index requests
 set index_in [get_ports {idx_req_valid idx_req_op* idx_req_bucket* idx_req_tag* idx_req_block* idx_req_way*}]
-set_input_delay {*}$outside -max $budget $index_in
 set_input_delay {*}$outside -min 0 $index_in
 
 # Index responses
 set index_out [get_ports {idx_rsp_valid idx_rsp_hit idx_rsp_way* idx_rsp_block* idx_rsp_ecc* idx_ready}]
-set_output_delay {*}$outside -max $budget $index_out
 set_output_delay {*}$outside -min 0 $index_out
 
 # Buffer accesses
 set buffer_in [get_ports {buf_valid buf_write buf_row* buf_write_data*}]
-set_input_delay {*}$outside -max $budget $buffer_in
 set_input_delay {*}$outside -min 0 $buffer_in
 
 # Buffer read data
 set buffer_out [get_ports {buf_read_valid buf_read_data*}]
-set_output_delay {*}$outside -max $budget $buffer_out
 set_output_delay {*}$outside -min 0 $buffer_out
 
 # Scan ports

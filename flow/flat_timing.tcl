@@ -105,6 +105,41 @@ foreach {check delay} {setup max hold min} {
   puts $summary [format "%s_wns_ps %.1f" $check [sta::time_sta_ui [sta::worst_slack_cmd $delay]]]
   puts $summary [format "%s_tns_ps %.1f" $check [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
 }
+puts $summary [format "period_ps %.1f" [get_property [get_clocks clk] period]]
+
+# Report each partition's mean clock arrival at its registers
+# The partitions' port budgets count from this mean, as in their own
+# constraints, so the times at their edges are measured against it.
+proc mean_register_clock {instance} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -quiet $instance/*/CLK] {
+    set times {}
+    foreach side {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[string match "*clk ^ (clock prop*" [$path tag]]} {
+          lappend times [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    if {[llength $times]} {
+      set total [expr {$total + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "flat: no clocked register in $instance"
+  }
+  sta::time_sta_ui [expr {$total / $count}]
+}
+foreach {module instances} $partitions {
+  foreach instance $instances {
+    puts $summary [format "clock %s %.1f" $instance [mean_register_clock $instance]]
+  }
+}
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $out/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $out/${name}_hold.rpt
 

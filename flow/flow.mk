@@ -69,37 +69,37 @@ endef
 
 define level_rules
 $(FLOW_BUILD)/$1/synth.sha: FORCE $$(VIEWS_$1)
-	$$(call content_stamp,$$@,$$(RTL_$1) tools/synth.tcl constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(SYNTH_VERSION))
+	$$(call content_stamp,$$@,$$(RTL_$1) tools/synth.tcl $$(wildcard constraints/$1*.sdc) $(SDC_SHARED) $$(VIEWS_$1),$$(SYNTH_VERSION))
 
 $(FLOW_BUILD)/$1/synth.v: $(FLOW_BUILD)/$1/synth.sha
 	$$(call timed,$1,synth,$$(SYNTH_RUN) $1 $(FLOW_BUILD)/$1 $$(RTL_$1))
 
 $(FLOW_BUILD)/$1/floorplan.sha: $(FLOW_BUILD)/$1/synth.v FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(FLOORPLAN_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(FLOORPLAN_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) $$(wildcard constraints/$1*.sdc) $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/floorplan.odb: $(FLOW_BUILD)/$1/floorplan.sha
 	$$(call timed,$1,floorplan,LEVEL=$1 $$(PNR_RUN) flow/floorplan.tcl)
 
 $(FLOW_BUILD)/$1/place.sha: $(FLOW_BUILD)/$1/floorplan.odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(PLACE_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(PLACE_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) $$(wildcard constraints/$1*.sdc) $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/place.odb: $(FLOW_BUILD)/$1/place.sha
 	$$(call timed,$1,place,LEVEL=$1 $$(PNR_RUN) flow/place.tcl)
 
 $(FLOW_BUILD)/$1/cts.sha: $(FLOW_BUILD)/$1/place.odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(CTS_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(CTS_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) $$(wildcard constraints/$1*.sdc) $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/cts.odb: $(FLOW_BUILD)/$1/cts.sha
 	$$(call timed,$1,cts,LEVEL=$1 $$(PNR_RUN) flow/cts.tcl)
 
 $(FLOW_BUILD)/$1/route.sha: $(FLOW_BUILD)/$1/cts.odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(ROUTE_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(ROUTE_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) $$(wildcard constraints/$1*.sdc) $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/route.odb: $(FLOW_BUILD)/$1/route.sha
 	$$(call timed,$1,route,LEVEL=$1 $$(PNR_RUN) flow/route.tcl)
 
 $(FLOW_BUILD)/$1/final.sha: $(FLOW_BUILD)/$1/route.odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(FINISH_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(FINISH_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) $$(wildcard constraints/$1*.sdc) $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
 $(FLOW_BUILD)/$1/final.odb: $(FLOW_BUILD)/$1/final.sha
 	$$(call timed,$1,final,LEVEL=$1 $$(PNR_RUN) flow/finish.tcl)
@@ -131,7 +131,7 @@ check-layout-$1: $(FLOW_BUILD)/$1/final.odb
 VIEWS_OUT_$1 := $(addprefix $(FLOW_BUILD)/$1/views/,$1.lef $1_slow.lib $1_typical.lib $1_fast.lib)
 
 $(FLOW_BUILD)/$1/views.sha: $(FLOW_BUILD)/$1/$(VIEW_STAGE).odb FORCE
-	$$(call content_stamp,$$@,$$< flow/$1.tcl $(VIEW_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) constraints/$1.sdc $(SDC_SHARED),echo "stage $(VIEW_STAGE)"; $$(PNR_VERSION))
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(VIEW_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) $$(wildcard constraints/$1*.sdc) $(SDC_SHARED),echo "stage $(VIEW_STAGE)"; $$(PNR_VERSION))
 
 $$(VIEWS_OUT_$1) &: $(FLOW_BUILD)/$1/views.sha
 	$$(call timed,$1,views_slow,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=slow $$(PNR_RUN) flow/views.tcl)

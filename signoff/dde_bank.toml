@@ -1,4 +1,4 @@
-include = "signoff/dde_bank.limits.toml"
+include = ["signoff/dde_bank.limits.toml", "signoff/dde_bank.budgets.toml"]
 design = "designs/dde_bank.json"
 
 [files]
@@ -14,8 +14,10 @@ sdc = ["constraints/dde_bank.sdc"]
 name = "shift"
 sdc = ["constraints/dde_bank_shift.sdc"]
 
+# Scan ports in func keep the first even split; the other functional
+# ports' budgets come from flat timing, in the included budgets file.
 [[timing.port]]
-name = "*"
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.3703]
 output_ns = [0.0, 0.3703]

@@ -1,4 +1,4 @@
-include = "signoff/dde_verify.limits.toml"
+include = ["signoff/dde_verify.limits.toml", "signoff/dde_verify.budgets.toml"]
 design = "designs/dde_verify.json"
 
 [files]
@@ -17,17 +17,19 @@ sdc = ["constraints/dde_verify_shift.sdc"]
 [[timing.port]]
 name = "rb_ar*"
 modes = ["func"]
-input_ns = [0.0, 0.34]
-output_ns = [0.0, 0.34]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = "rb_r*"
 modes = ["func"]
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.41]
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.49]
 
+# Scan ports in func keep the first even split; the other functional
+# ports' budgets come from flat timing, in the included budgets file.
 [[timing.port]]
-name = "*"
+name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.3703]
 output_ns = [0.0, 0.3703]

@@ -10,6 +10,8 @@ import sys
 SECTIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
 FIGURE = re.compile(r"^(setup|hold)_(wns|tns)_ps (-?\d+(?:\.\d+)?)$")
 UNANNOTATED = re.compile(r"^unannotated_nets (\d+)(.*)$")
+CLOCK = re.compile(r"^clock (\S+) (-?\d+(?:\.\d+)?)$")
+PERIOD = re.compile(r"^period_ps (\d+(?:\.\d+)?)$")
 PORT = re.compile(r"^port (\S+) (\S+) (input|output|inout) (setup|hold) "
                   r"(?:none|(-?\d+(?:\.\d+)?) (-?\d+(?:\.\d+)?|nan) (\S+) (\S+))$")
 
@@ -34,7 +36,13 @@ def read_section(path, mode, corner):
         figure = FIGURE.match(line)
         port = PORT.match(line)
         unannotated = UNANNOTATED.match(line)
-        if unannotated:
+        clock = CLOCK.match(line)
+        period = PERIOD.match(line)
+        if clock:
+            figures.setdefault("clocks", {})[clock.group(1)] = float(clock.group(2))
+        elif period:
+            figures["period"] = float(period.group(1))
+        elif unannotated:
             figures["unannotated"] = int(unannotated.group(1))
             figures["unannotated_names"] = unannotated.group(2).strip()
         elif figure:
@@ -47,7 +55,7 @@ def read_section(path, mode, corner):
                               "start": start, "end": end, "mode": mode, "corner": corner})
         else:
             raise SummaryError(f"{path} line {number} is not understood: {line[:100]}")
-    missing = {"setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated"} - figures.keys()
+    missing = {"setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated", "clocks", "period"} - figures.keys()
     if missing:
         raise SummaryError(f"{path} has no {', '.join(sorted(missing))}")
     if not ports:
@@ -105,6 +113,33 @@ def main():
     for path in crossing[:5]:
         print(f"flat: {path['slack']:8.1f} ps  {path['instance']}/{path['port']} ({path['mode']} {path['corner']}) "
               f"{path['start']} -> {path['end']}")
+
+    # Measure the time that the top takes at each partition port
+    # An input's delay outside is its arrival at the edge after the
+    # partition's mean register clock. An output's is what is left of the
+    # period after its time at the edge, less the slack that the flat path
+    # has. Both are the largest over the instances, at SS in func.
+    budgets = {}
+    for path in ports:
+        if path["mode"] != "func" or path["corner"] != "slow" or path["check"] != "setup" or math.isnan(path["edge"]):
+            continue
+        section = figures[("func", "slow")]
+        mean = section["clocks"].get(path["instance"])
+        if mean is None:
+            failures.append(f"no mean register clock for {path['instance']}")
+            continue
+        if path["direction"] == "input":
+            outside = path["edge"] - mean
+        else:
+            outside = mean + section["period"] - path["edge"] - path["slack"]
+        key = (path["instance"].rstrip("0123456789") + "*", path["port"], path["direction"])
+        budgets[key] = max(outside, budgets.get(key, -math.inf))
+    budget_table = os.path.join(args.folder, "budgets.txt")
+    with open(budget_table, "w", encoding="utf-8") as handle:
+        handle.write("partition port direction outside_ps\n")
+        for (module, port, direction), outside in sorted(budgets.items()):
+            handle.write(f"{module} {port} {direction} {outside:.1f}\n")
+    print(f"flat: time outside each partition port at SS in {budget_table}")
 
     for failure in failures:
         print(f"flat: FAIL {failure}")
