@@ -44,67 +44,55 @@ SRAM paths are estimates.
 Port budgets of the partitions
 ------------------------------
 
-The budgets below are the initial budgets, taken from the stage table in the
-Trochus-DDE design specification, section Latency budgets. They are
-rebudgeted from flat timing across the levels once the top has routed
-(planned). A budget is the input or output delay at the partition pin
-against ``clk`` at that pin, in functional mode. Every partition input goes
-straight into a flop and every output comes straight from a flop, so the
-partition side of each path is short.
+A budget is the input or output delay at a partition pin, counted from the
+mean clock arrival of the partition's own registers, in functional mode.
+Every partition input goes straight into a flop and every output comes
+straight from a flop, so the partition side of each path is short.
 
-.. list-table:: ``dde_bank``
+The first budgets split the cycle evenly, 370 ps on each side of every port.
+Once the top had routed, flat timing of the assembled engine (``make
+flat-timing``) measured the time that the top takes outside each partition
+port at SS: for an input, the arrival at the pin after the partition's mean
+register clock, and for an output, what is left of the period after the
+pin, less the slack of the flat path. ``flow/budgets.py`` rounds each figure
+up to 10 ps and writes it into ``constraints/<partition>_budgets.sdc`` and
+``signoff/<partition>.budgets.toml``, which the partitions' constraints and
+sign-off configurations read. The scan ports keep 370 ps in functional mode,
+and 2.0 ns in scan shift.
+
+.. list-table:: Rebudgeted ports, the largest changes
    :header-rows: 1
-   :widths: 36 14 14 30
+   :widths: 34 16 16 34
 
-   * - Ports
-     - Input delay
-     - Output delay
-     - Basis
-   * - ``idx_req_*``, ``buf_valid``, ``buf_write``, ``buf_row``,
-       ``buf_write_data``, ``rst_n``
-     - 440 ps
-     - 
-     - link register and up to 125 um of top wire
-   * - ``idx_rsp_*``, ``idx_ready``, ``buf_read_*``
-     - 
-     - 440 ps
-     - up to 125 um of top wire to the link register
+   * - Port
+     - First budget
+     - Budget
+     - Why
+   * - ``dde_bank`` ``buf_write_data``
+     - 370 ps
+     - 430 ps
+     - the east arm's shared write bus crosses ``u_bank3`` to ``u_bank2``
+   * - ``dde_verify`` ``rb_r*``
+     - 410 ps
+     - 490 ps
+     - 370 ps at the top port and 121 ps of the top's buffers and wire
+   * - ``dde_verify`` ``rb_ar*``
+     - 340 ps
+     - 420 ps
+     - 300 ps at the top port and the same wire
+   * - ``dde_verify`` ``idx_rsp_block``
+     - 370 ps
+     - 420 ps
+     - the router's response register lies near C
+   * - ``dde_verify`` ``blk_*``, ``pt_done_*``
+     - 370 ps
+     - 100 to 200 ps
+     - the ingest and pass-through registers lie beside ``u_verify``
 
-.. list-table:: ``dde_verify``
-   :header-rows: 1
-   :widths: 36 14 14 30
-
-   * - Ports
-     - Input delay
-     - Output delay
-     - Basis
-   * - ``rb_rvalid``, ``rb_rdata``, ``rb_rresp``, ``rb_rlast``
-     - 480 ps
-     - 
-     - 370 ps at the top port and about 110 um of top wire
-   * - ``rb_rready``
-     - 
-     - 480 ps
-     - the same path in the other direction
-   * - ``rb_ar*``
-     - 
-     - 400 ps
-     - 300 ps at the top port and about 100 ps of top wire
-   * - ``rb_arready``
-     - 400 ps
-     - 
-     - the same path in the other direction
-   * - all other inputs
-     - 440 ps
-     - 
-     - router, crossbar or top unit register beside ``u_verify``
-   * - all other outputs
-     - 
-     - 440 ps
-     - as above
-
-In scan shift every partition port has a budget of 2.0 ns. Drivers and loads
-are those of the top ports.
+The read-back ports pass straight from the top's ports to ``u_verify``, so
+flat timing, which leaves the top's ports to the top's sign-off, does not
+measure them. Their budgets are set in ``constraints/dde_verify.sdc`` from
+the top's routed path instead.
 
 
 Pin orders
