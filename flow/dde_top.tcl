@@ -149,3 +149,6 @@ set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # Routing repairs
 # Slew and wire length are not repaired after global routing at the top.
 set route_design_repair 0
+
+# Setup is repaired again on the extracted wires before the last hold repair.
+set routed_setup_repair 1

@@ -16,7 +16,7 @@ if {$level eq "dde_top"} {
 read_def $build/final.def
 
 # Draw the die at a width that keeps the file small
-save_image -width 900 \
+save_image -width 600 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Misc/Instances/Names} true} \

@@ -72,6 +72,13 @@ route_in_detail $reports/route_drc.rpt
 # changed nets are routed again.
 read_extracted route
 report_stage detailed_route
+
+# Repair setup on the extracted wires where the level asks for it
+# At the top, hold buffers put in after global routing have cost up to
+# 20 ps of setup on port paths that the routed wires then show.
+if {[info exists routed_setup_repair] && $routed_setup_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 bar_cells
