@@ -3,3 +3,5 @@ date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
 2026-12-24,dde_top,global_route,,,,368,,149109,top-crossing
 2026-12-24,dde_top,cts,-31.2,-1861.1,10.3,,,,top-clock-route
 2026-12-24,dde_top,route,-375.4,-48754.5,-9.7,,0,,top-clock-route
+2026-12-24,dde_bank,signoff,83.1,0.0,12.2,,0,33485,bank-signoff
+2026-12-24,dde_bank,signoff,46.6,0.0,10.2,,0,33485,bank-signoff
