@@ -62,8 +62,20 @@
     "data": [],
     "instance": "dut.u_verify",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=unique",
+      "+test=duplicate",
+      "+test=stale_run",
+      "+test=rb_errors",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=aging",
+      "+test=ecc",
+      "+test=csr",
+      "+test=resets",
+      "+test=reuse"
+    ],
+    "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": null,
