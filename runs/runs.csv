@@ -5,3 +5,5 @@ date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
 2026-12-24,dde_top,route,-375.4,-48754.5,-9.7,,0,,top-clock-route
 2026-12-24,dde_bank,signoff,83.1,0.0,12.2,,0,33485,bank-signoff
 2026-12-24,dde_bank,signoff,46.6,0.0,10.2,,0,33485,bank-signoff
+2026-12-24,dde_verify,signoff,105.2,0.0,9.7,,0,9899,verify-signoff
+2026-12-24,dde_verify,signoff,25.5,0.0,9.6,,0,9899,verify-signoff

@@ -1,0 +1,101 @@
+Verify partition sign-off
+=========================
+
+The whole sign-off ran on the final layout of ``dde_verify``, on 4 cores.
+``build/signoff_verify_r2`` judged the layout built for the first port
+budgets, which split the cycle evenly at every port.
+``build/signoff_verify_r4`` judged the layout rebuilt for the budgets that
+flat timing of the assembled engine gave, and wrote its figures to
+runs/signoff.csv. Every layout check passed in both, DRC and LVS among them,
+which had not been run on this partition before. The mutant check and branch
+coverage fail on the top testbench and stand in signoff/pending. Gate-level
+simulation failed in the first run on the RTL's assertions, which are now
+armed only after a reset, and passed in the second.
+
+GDS and database
+----------------
+
+A first run of DRC and LVS failed on every cell and wire::
+
+    fail gds/wires: 753497 wires, vias or pins of the database are missing from the GDS
+    fail gds/cells: 245505 cells differ between the GDS and the database
+
+The layout had been rebuilt while the GDS stayed from the build before, so
+the two described different layouts. The GDS was streamed again from the
+final DEF, and both checks then passed, with 16,835 markers in the ten rules
+that stock blocks break too.
+
+Hold at FF
+----------
+
+The flow repairs hold with 10 ps of margin. On the first budgets sign-off
+read 9.7 ps at FF in both modes, on a scan shift between two entries of the
+compare unit's skid buffer::
+
+    Startpoint: u_compare.skid_data[9][43]$_DFFE_PP_
+    Endpoint: u_compare.skid_data[12][43]$_DFFE_PP_
+
+On the layout for the new budgets it reads 9.6 ps in both modes. Flat timing at the
+top reads hold inside a block 4 to 6 ps worse, which leaves at least
+3.6 ps here.
+
+Structure
+---------
+
+The structure check found 13 constant outputs (``rb_arlen``,
+``rb_arsize``, ``rb_arburst``) and 10 unread inputs (``blk_beats``,
+``idx_rsp_ecc``). The burst fields are fixed for every read-back, the beat
+count is read only by an assertion, and the banks' correction flags are
+counted at the top. The configuration now lists them with these reasons,
+and the check passes.
+
+Power, IR drop and views
+------------------------
+
+The partition has no SRAM. The workload gives 18.1 mW, and the static drop
+is 0.44% of the supply (3.10 mV), with the 18 M5 pin shapes of each net as
+its sources. A floorplan of the top on the new views lays 324 vias from its
+M6 straps onto the M5 pins and finds every supply shape connected. The LEF
+has its signal pins on M4 and M5, VDD and VSS on M5, and obstructions on M1
+to M5 only, so the top keeps M6 and M7 over the partition.
+
+The insertion delay of ``clk`` at the 11,313 register clock pins of the
+current layout is the mean and the range with the 5% derates. The Liberty
+view gives the underated range as its clock tree paths.
+
+========= ========== ================== =============================
+Corner    Mean       Derated range      Liberty clock tree path
+========= ========== ================== =============================
+slow      196.6 ps   173.5 to 222.6 ps  182.7 to 212.0 ps
+typical   150.0 ps   131.6 to 172.2 ps  138.5 to 164.0 ps
+fast      124.0 ps   107.1 to 144.2 ps  112.7 to 137.3 ps
+========= ========== ================== =============================
+
+Sign-off reads a mean of 204.3 ps at SS and 128.1 ps at FF,
+because its constraints drive the clock port from a BUFx4.
+
+Results
+-------
+
+=============================== =========== ============= =============
+Item                            Earlier run First budgets New budgets
+=============================== =========== ============= =============
+hold at FF (ps)                 9.3         9.7           9.6
+setup at SS (ps)                94.6        105.2         25.5
+IR drop                         0.39%       0.38%         0.44%
+DRC                             not run     passed        passed
+LVS                             not run     passed        passed
+router violations               0           0             0
+=============================== =========== ============= =============
+
+The new budgets give the read-back data 490 ps outside, against 410 ps
+before, which costs setup inside.
+
+Open
+----
+
+The mutant check caught 12 of 30 (40.0%, against at least 85%) and 10 of 20
+control mutants (50%, against 70%). Branch coverage reaches 87.8% (259 of
+295, against at least 90%), and 10 of the misses lie in the SEC-DED coder's
+constant functions. Both stand in signoff/pending. The DRC deck ran on 36 of
+the die's 100 windows, with 16,678 markers in the stock rules.
