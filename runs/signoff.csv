@@ -1,0 +1,33 @@
+name,figure,value
+dde_bank,bench_cycles_per_block,128
+dde_bank,bench_readback_cycles,1500
+dde_bank,bench_sustained_end_ns,18329.7
+dde_bank,bench_sustained_start_ns,3255
+dde_bank,cell_area_um2,4166.8
+dde_bank,core_area_um2,10440.7
+dde_bank,die_area_um2,33485.4
+dde_bank,excepted_endpoints,16
+dde_bank,exceptions,4
+dde_bank,hold_slack_ns,0.01022
+dde_bank,period_ns,0.7407
+dde_bank,power_mw,37.8386
+dde_bank,setup_slack_ns,0.046571
+dde_bank,synth_cells,20117
+dde_bank,timed_endpoints,28372
+dde_bank,wire_length_um,373478
+dde_verify,bench_cycles_per_block,128
+dde_verify,bench_readback_cycles,1500
+dde_verify,bench_sustained_end_ns,18329.7
+dde_verify,bench_sustained_start_ns,3255
+dde_verify,cell_area_um2,6587.04
+dde_verify,core_area_um2,9474.08
+dde_verify,die_area_um2,9899.24
+dde_verify,excepted_endpoints,16
+dde_verify,exceptions,4
+dde_verify,hold_slack_ns,0.009576
+dde_verify,period_ns,0.7407
+dde_verify,power_mw,18.0651
+dde_verify,setup_slack_ns,0.025494
+dde_verify,synth_cells,28930
+dde_verify,timed_endpoints,46840
+dde_verify,wire_length_um,218891
