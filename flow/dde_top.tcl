@@ -152,3 +152,7 @@ set route_design_repair 0
 
 # Setup is repaired again on the extracted wires before the last hold repair.
 set routed_setup_repair 1
+
+# Edges are aimed at 180 ps after routing, well under the 320 ps limit,
+# because sign-off's extraction reads long nets' edges slower.
+set routed_slew_aim 180
