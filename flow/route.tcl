@@ -104,7 +104,7 @@ proc strengthen_slow_drivers {aim} {
     if {[llength $driver] == 1} {
       set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
     }
-    if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![string match bank_cross* [$inst getName]])} {
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
       incr skipped
       continue
     }
@@ -129,16 +129,7 @@ proc strengthen_slow_drivers {aim} {
       incr skipped
       continue
     }
-    # The top's drivers across the banks stay out of repair, so they are
-    # freed for the swap alone.
-    set kept [$inst isDoNotTouch]
-    if {$kept} {
-      unset_dont_touch [get_cells [$inst getName]]
-    }
     replace_cell [$inst getName] $larger
-    if {$kept} {
-      set_dont_touch [get_cells [$inst getName]]
-    }
     incr resized
   }
   puts "route: $resized drivers strengthened for edges over $aim ps, $skipped left"

@@ -11,15 +11,13 @@ foreach inst [$block getInsts] {
 }
 
 # Tell whether a net's pins lie on both sides of a bank
-# Scan pins do not count, neither the flops' scan inputs nor the
-# partitions' scan ports, because the chains need hold buffers, and their
+# Scan inputs do not count, because the chains need hold buffers, and their
 # shift timing has room for any repeaters.
 proc crosses_bank {net bank_boxes} {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" || [string match scan_in* $pin] || [string match scan_out* $pin]} {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
