@@ -55,3 +55,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow; functional mode holds scan_en low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches join each chain's core clock segment to its register clock segment in scan shift, and functional mode cuts their paths"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp", "rb_arlen", "rb_arsize", "rb_arburst"]
+reason = "every register access answers OKAY, and every read-back is one INCR burst of 128 beats of 32 bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]"]
+reason = "registers are 32-bit words at word addresses, and no register holds bits 8 to 11"
