@@ -121,3 +121,32 @@ The mutant check caught 8 of 30 (26.7%, against at least 85%), and the
 survivors lie in the index pipeline's correction, victim choice and touch
 logic, where the top testbench's checks do not see the change. Its control
 mutants pass at 90%. The DRC deck ran on 68 of the die's 338 windows.
+
+Final run with every testbench run
+----------------------------------
+
+The partition's design description first gave its bench only the workload
+run, so the mutants were judged by that run alone. With all twelve runs,
+the whole sign-off in ``build/signoff/dde_bank`` (6 jobs), on the same
+layout, caught 22 of 30 mutants and 18 of 20 control mutants, and passed
+every other check but gate-level simulation::
+
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  gatesim      22 of 24 items passed
+            fail synth/test=ecc: fails from seed1, seed2, seed3, ones: BENCH FAIL ecc: unexpected read-back of block number 0000100 (araddr 0004100000), after: [4369]
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    SIGNOFF FAIL dde_bank (not signed off): 25 passed; failed: gatesim; open: mutants
+
+The ecc run fails on both the synthesized and the final netlist, from every
+start state, while it passes on the RTL, and the equivalence check proves
+both netlists equal to the RTL. The bench's SRAM model finds the SRAM that a
+fault targets by its instance name, which the netlist flattens into escaped
+names. Dropping the backslashes and spaces from the name did not cure it in
+a rerun of the synthesized netlist, so the cause is still open. The eight
+surviving mutants lie in the SEC-DED decoders of single ways, the touch
+target, the read-modify-write block of back-to-back requests and the clear
+row counter. Both stand in ``signoff/pending``.
+
