@@ -99,3 +99,22 @@ control mutants (50%, against 70%). Branch coverage reaches 87.8% (259 of
 295, against at least 90%), and 10 of the misses lie in the SEC-DED coder's
 constant functions. Both stand in signoff/pending. The DRC deck ran on 36 of
 the die's 100 windows, with 16,678 markers in the stock rules.
+
+Mutants and coverage with every testbench run
+---------------------------------------------
+
+The partition's design description first gave its bench only the workload
+run. With all twelve runs, a run of the mutant and coverage checks alone
+(``build/signoff_verify_mut``) on the same sources met coverage and caught
+20 of 30 mutants (66.7%, against at least 85%) and 11 of 20 control mutants
+(55%, against at least 70%)::
+
+    fail all: 66.667 % (at least 85), 20 of 30 caught (1 others proved equivalent)
+    fail control: 55 % (at least 70), 11 of 20 caught (0 others proved equivalent)
+
+The survivors lie in the hold and re-probe order between particular pairs
+of slots, the scheduler's arrival order and the outcome unit's framing and
+release state. The twelve runs do not reach every pair of slots there, so
+better tests are open, and ``signoff/pending`` lists the figure. The whole
+run on the final layout was not repeated with all twelve runs.
+
