@@ -7,3 +7,8 @@ date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
 2026-12-24,dde_bank,signoff,46.6,0.0,10.2,,0,33485,bank-signoff
 2026-12-24,dde_verify,signoff,105.2,0.0,9.7,,0,9899,verify-signoff
 2026-12-24,dde_verify,signoff,25.5,0.0,9.6,,0,9899,verify-signoff
+2026-12-24,dde_top,route,-430.7,-44402.9,,,153,,top-route
+2026-12-24,dde_top,final,22.3,0.0,14.8,,0,,top-route
+2026-12-24,dde_top,final,12.6,0.0,13.0,,0,,top-signoff
+2026-12-24,dde_top,signoff,9.6,0.0,9.1,,,311560,top-signoff
+2026-12-24,dde_bank,signoff,46.6,0.0,10.2,,0,33485,bank-signoff
