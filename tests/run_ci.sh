@@ -40,6 +40,7 @@ step test-verify make test-verify
 
 # Testbench and its sign-off checks on the RTL
 step signoff-top-bench signoff run signoff/dde_top.toml --only lock,design,bench --out build/ci/signoff_top_bench
+step signoff-top-mutants signoff run signoff/dde_top.toml --only mutants -j 4 --out build/ci/signoff_top_mutants
 
 # Early sign-off of a placed level
 # Its best verdict is PARTIAL, and no check may fail.
