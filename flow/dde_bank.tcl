@@ -39,8 +39,10 @@ set pin_groups {
 
 # Power grid
 set pdn_pin_layers M6
+# The M5 offset keeps every strap 0.76 um or more from the SRAMs' pin
+# edges. A strap at an edge puts its M4 via 33 nm from a pin's wire (M4.S.2).
 set pdn_straps {
-  {M5 0.12 0.072 5.4 0.3}
+  {M5 0.12 0.072 5.4 1.596}
   {M6 0.288 0.096 5.4 0.513}
 }
 
