@@ -1,9 +1,13 @@
 # Verify partition settings
 
 # Outline
-# A square at 63% utilization.
+# A fixed square at 63% utilization of the cell area that the routed
+# partition needed at RTL freeze (6,587 um2), since the synthesized area
+# alone gives a smaller one.
 set utilization 0.63
 set core_margin 1.08
+set die_width 102.3
+set die_height 102.3
 
 # Routing
 # M6 and M7 stay free for the top's wires across the inside corner.

@@ -59,8 +59,11 @@ if {$macro_area > 0} {
   set core_height [expr {max($core_height, $macro_height + [lindex $macro_halo 1] + $logic_band_min)}]
 }
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {[info exists die_height]} {
+  set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+}
 set die_x [expr {[info exists die_width] ? $die_width : $core_width + 2 * $core_margin}]
-set die_y [expr {$core_height + 2 * $core_margin}]
+set die_y [expr {[info exists die_height] ? $die_height : $core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height $die_x $die_y]
 
