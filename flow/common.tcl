@@ -105,7 +105,9 @@ proc propagate_clocks {} {
 
 # Keep the port buffers
 # Repair takes out buffers on paths that it does not time, such as the scan
-# inputs in the functional mode, and every switching port must keep one.
+# inputs in the functional mode, and every switching port must keep one. The
+# port's own net is held, so the buffer can still be resized but never taken
+# out or bypassed.
 proc keep_port_buffers {} {
   set kept 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -113,12 +115,15 @@ proc keep_port_buffers {} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
+    set buffered 0
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match BUFx* [[$inst getMaster] getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
-        incr kept
+      if {[string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
       }
+    }
+    if {$buffered} {
+      set_dont_touch [get_nets [$net getName]]
+      incr kept
     }
   }
   puts "ports: $kept port buffers kept"

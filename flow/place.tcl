@@ -29,6 +29,9 @@ if {$::env(LEVEL) eq "dde_top"} {
   apply_tool_settings
 }
 
+# Keep the port buffers from here on
+keep_port_buffers
+
 # Drive the top's wires across the banks
 # Legal places come first, since a cell that global placement left over a
 # bank would split a crossing into parts that each look short.
