@@ -1,15 +1,14 @@
 # Fill and final views
 
 source flow/common.tcl
+source flow/routing.tcl
 
 set ::clock_tree_built 1
 load_stage route {func shift}
 propagate_clocks
 
 # Fill the rows
-# Plain fillers alone, since decap cells put in after routing can break the
-# spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fill_cells
 global_connect
 check_placement
 

@@ -13,15 +13,16 @@ FLOW_SHARED := flow/common.tcl flow/scan.tcl $(PNR_SETTINGS_FILE)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/place.tcl
 CTS_SCRIPTS := flow/cts.tcl
-ROUTE_SCRIPTS := flow/route.tcl
-FINISH_SCRIPTS := flow/finish.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/routing.tcl
+FINISH_SCRIPTS := flow/finish.tcl flow/routing.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/routing.tcl
 GDS_SCRIPTS := flow/gds.py flow/picture.tcl
 VIEW_SCRIPTS := flow/views.tcl
 
 # Partition layouts that the top's GDS takes in
 LAYOUTS_dde_bank :=
 LAYOUTS_dde_verify :=
-LAYOUTS_dde_top := $(FLOW_BUILD)/dde_bank/final.gds $(FLOW_BUILD)/dde_verify/final.gds
+LAYOUTS_dde_top := $(FLOW_BUILD)/dde_bank/eco.gds $(FLOW_BUILD)/dde_verify/eco.gds
 
 # Scripts that one level's stages add
 LEVEL_SCRIPTS_dde_bank :=
@@ -29,7 +30,7 @@ LEVEL_SCRIPTS_dde_verify :=
 LEVEL_SCRIPTS_dde_top := $(sort $(wildcard flow/top_*.tcl))
 
 # Stage that the partition views are written from
-VIEW_STAGE ?= final
+VIEW_STAGE ?= eco
 
 # Open tools for the GDS merge and the picture
 KLAYOUT ?= klayout
@@ -104,25 +105,32 @@ $(FLOW_BUILD)/$1/final.sha: $(FLOW_BUILD)/$1/route.odb FORCE
 $(FLOW_BUILD)/$1/final.odb: $(FLOW_BUILD)/$1/final.sha
 	$$(call timed,$1,final,LEVEL=$1 $$(PNR_RUN) flow/finish.tcl)
 
-$(FLOW_BUILD)/$1/gds.sha: $(FLOW_BUILD)/$1/final.odb FORCE $$(LAYOUTS_$1)
-	$$(call content_stamp,$$@,$(FLOW_BUILD)/$1/final.def $(GDS_SCRIPTS) $$(LAYOUTS_$1),$$(KLAYOUT_VERSION))
+$(FLOW_BUILD)/$1/eco.sha: $(FLOW_BUILD)/$1/final.odb FORCE
+	$$(call content_stamp,$$@,$$< flow/$1.tcl $(ECO_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) $$(wildcard constraints/$1*.sdc) $(SDC_SHARED) $$(VIEWS_$1),$$(PNR_VERSION))
 
-$(FLOW_BUILD)/$1/final.gds: $(FLOW_BUILD)/$1/gds.sha
+$(FLOW_BUILD)/$1/eco.odb: $(FLOW_BUILD)/$1/eco.sha
+	$$(call timed,$1,eco,LEVEL=$1 $$(PNR_RUN) flow/eco.tcl)
+
+$(FLOW_BUILD)/$1/gds.sha: $(FLOW_BUILD)/$1/eco.odb FORCE $$(LAYOUTS_$1)
+	$$(call content_stamp,$$@,$(FLOW_BUILD)/$1/eco.def $(GDS_SCRIPTS) $$(LAYOUTS_$1),$$(KLAYOUT_VERSION))
+
+$(FLOW_BUILD)/$1/eco.gds: $(FLOW_BUILD)/$1/gds.sha
 	$$(call timed,$1,gds,LEVEL=$1 $$(KLAYOUT) -zz -r flow/gds.py)
 	$$(call timed,$1,picture,LEVEL=$1 QT_QPA_PLATFORM=offscreen $$(OPENROAD) -exit -no_init -no_splash flow/picture.tcl)
 
-.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 gds-$1 check-layout-$1 equiv-$1
+.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 final-$1 eco-$1 gds-$1 check-layout-$1 equiv-$1
 synth-$1: $(FLOW_BUILD)/$1/synth.v
 floorplan-$1: $(FLOW_BUILD)/$1/floorplan.odb
 place-$1: $(FLOW_BUILD)/$1/place.odb
 cts-$1: $(FLOW_BUILD)/$1/cts.odb
 route-$1: $(FLOW_BUILD)/$1/route.odb
 final-$1: $(FLOW_BUILD)/$1/final.odb
-gds-$1: $(FLOW_BUILD)/$1/final.gds
+eco-$1: $(FLOW_BUILD)/$1/eco.odb
+gds-$1: $(FLOW_BUILD)/$1/eco.gds
 
 # Hold the final layout to the SLVT share and utilization targets
-check-layout-$1: $(FLOW_BUILD)/$1/final.odb
-	python3 tests/check_layout.py $(FLOW_BUILD)/$1/final.def
+check-layout-$1: $(FLOW_BUILD)/$1/eco.odb
+	python3 tests/check_layout.py $(FLOW_BUILD)/$1/eco.def
 
 # Abstract and timing views, one session for each corner
 # The stamp holds the sums of the stage's database and of every script and

@@ -8,8 +8,8 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 level = os.environ["LEVEL"]
 build = os.environ.get("BUILD_DIR", os.path.join("build", level))
-def_path = os.path.join(build, "final.def")
-gds_path = os.path.join(build, "final.gds")
+def_path = os.path.join(build, "eco.def")
+gds_path = os.path.join(build, "eco.gds")
 
 # Read the technology's layer map and reader settings
 technology = pya.Technology()
@@ -36,7 +36,7 @@ layout_files = [
 if level == "dde_top":
     for partition in ("dde_bank", "dde_verify"):
         lef_files.append(os.path.abspath(os.path.join("build", partition, "views", partition + ".lef")))
-        layout_files.append(os.path.abspath(os.path.join("build", partition, "final.gds")))
+        layout_files.append(os.path.abspath(os.path.join("build", partition, "eco.gds")))
 lefdef.lef_files = lef_files
 lefdef.macro_layout_files = layout_files
 lefdef.read_lef_with_def = False

@@ -13,7 +13,7 @@ if {$level eq "dde_top"} {
     read_lef build/$partition/views/$partition.lef
   }
 }
-read_def $build/final.def
+read_def $build/eco.def
 
 # Draw the die at a width that keeps the file small
 save_image -width 600 \

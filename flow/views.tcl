@@ -42,7 +42,7 @@ close $channel
 # Extract the wires before the constraints
 # The port budgets count from the register nearest the mean clock arrival,
 # which is then chosen on the extracted tree, as sign-off chooses it.
-if {$stage in {route final}} {
+if {$stage in {route final eco}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/${level}_$corner.spef
   read_spef $views/${level}_$corner.spef
@@ -57,7 +57,7 @@ source $platform/setRC.tcl
 if {$stage ni {floorplan place}} {
   set_propagated_clock [all_clocks]
 }
-if {$stage ni {route final}} {
+if {$stage ni {route final eco}} {
   estimate_parasitics -placement
 }
 

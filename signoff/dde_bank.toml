@@ -3,8 +3,8 @@ design = "designs/dde_bank.json"
 
 [files]
 synth = "build/dde_bank/synth.v"
-def = "build/dde_bank/final.def"
-gds = "build/dde_bank/final.gds"
+def = "build/dde_bank/eco.def"
+gds = "build/dde_bank/eco.gds"
 
 [[mode]]
 name = "func"

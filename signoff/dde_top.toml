@@ -4,8 +4,8 @@ related_clocks = [["clk", "axil_clk"]]
 
 [files]
 synth = "build/dde_top/synth.v"
-def = "build/dde_top/final.def"
-gds = "build/dde_top/final.gds"
+def = "build/dde_top/eco.def"
+gds = "build/dde_top/eco.gds"
 
 [[mode]]
 name = "func"
@@ -29,13 +29,13 @@ model = ["tb/model/sram_fault_pkg.sv", "tb/model/fakeram_256x128.sv"]
 [[macro]]
 name = "dde_bank"
 lef = "build/dde_bank/views/dde_bank.lef"
-gds = "build/dde_bank/final.gds"
+gds = "build/dde_bank/eco.gds"
 lib = { slow = "build/dde_bank/views/dde_bank_slow.lib", typical = "build/dde_bank/views/dde_bank_typical.lib", fast = "build/dde_bank/views/dde_bank_fast.lib" }
 
 [[macro]]
 name = "dde_verify"
 lef = "build/dde_verify/views/dde_verify.lef"
-gds = "build/dde_verify/final.gds"
+gds = "build/dde_verify/eco.gds"
 lib = { slow = "build/dde_verify/views/dde_verify_slow.lib", typical = "build/dde_verify/views/dde_verify_typical.lib", fast = "build/dde_verify/views/dde_verify_fast.lib" }
 
 [[crossing]]

@@ -3,8 +3,8 @@ design = "designs/dde_verify.json"
 
 [files]
 synth = "build/dde_verify/synth.v"
-def = "build/dde_verify/final.def"
-gds = "build/dde_verify/final.gds"
+def = "build/dde_verify/eco.def"
+gds = "build/dde_verify/eco.gds"
 
 [[mode]]
 name = "func"

@@ -13,7 +13,7 @@ NETLIST_MODELS := tb/model/sram_fault_pkg.sv tb/model/fakeram_256x128.sv
 NETLIST_CLOCK_TO_Q ?= 0.05
 
 # Stages whose netlists have scan chains, latest first
-NETLIST_LAYOUT_STAGES ?= final route cts place
+NETLIST_LAYOUT_STAGES ?= eco final route cts place
 NETLIST_PARTITIONS_dde_top := dde_bank dde_verify
 
 # Latest layout netlist of a level, unless NETLIST_<level> names one
