@@ -73,11 +73,13 @@ set pin_groups {
 # Power grid
 # M1 and M2 rails in the top's rows, M5 and M6 straps over them, M7 over the
 # whole L to reach the banks' M6 pins, and M8 and M9 for the supply. Verify's
-# M5 pins take the M6 straps that cross it.
+# M5 pins take the M6 straps that cross it. M5 and M6 repeat every 5.4 um,
+# as in the banks, since at 10.8 um the clock buffers north of verify saw a
+# static drop over the top's 2% share.
 set pdn_rails {M1 M2}
 set pdn_straps {
-  {M5 0.12 0.072 10.8 2.0}
-  {M6 0.288 0.096 10.8 2.0}
+  {M5 0.12 0.072 5.4 2.0}
+  {M6 0.288 0.096 5.4 2.0}
   {M7 0.544 0.128 10.8 5.4}
   {M8 1.6 1.0 21.6 4.0}
   {M9 1.6 1.0 21.6 4.0}
@@ -124,8 +126,11 @@ set link_registers {
 set fence_margin 20.0
 
 # Wires across the banks
-# Each is driven by one buffer of this cell and left out of repair.
+# Each is driven by one buffer of this cell and left out of repair. A wire
+# that bends by more than corner_reach um both ways gets a second one where
+# it turns.
 set crossing_buffer BUFx12f_ASAP7_75t_L
+set corner_reach 60
 
 # Clock tree and routing
 # The partitions' clock pins are sinks that the tree balances by the

@@ -1,25 +1,30 @@
 # Wires across the banks
 
-# Find the banks' outlines
+# Find the partitions' outlines and the rows
 set block [ord::get_db_block]
 set bank_boxes {}
+set partition_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "dde_bank"} {
+  if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend partition_boxes $outline
+    if {[[$inst getMaster] getName] eq "dde_bank"} {
+      lappend bank_boxes $outline
+    }
   }
+}
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # Tell whether a net's pins lie on both sides of a bank
-# Scan inputs do not count, because the chains need hold buffers, and their
-# shift timing has room for any repeaters.
 proc crosses_bank {net bank_boxes} {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      continue
-    }
     lassign [$iterm getAvgXY] found x y
     if {$found} {
       lappend xs $x
@@ -52,11 +57,11 @@ proc crosses_bank {net bank_boxes} {
   return 0
 }
 
-# Drive each wire across a bank from one strong buffer
+# Find the wires across a bank
 # The banks cover the rows under these wires, so repair would put its
 # repeaters into the channels and the elbow, and a net so buffered runs to
 # and fro across the bank. Such a net instead gets one strong buffer beside
-# its driver, and both stay out of later repair. Routed on M7 over the bank,
+# its driver, which stays out of later repair. Routed on M7 over the bank,
 # a wire of 150 um adds about 20 ps.
 set crossing {}
 foreach net [$block getNets] {
@@ -68,21 +73,124 @@ foreach net [$block getNets] {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
+
+# Tell whether a point lies on a row and clear of every partition
+proc free_site {x y} {
+  global partition_boxes row_boxes
+  foreach box $partition_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 0
+    }
+  }
+  foreach box $row_boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Repeat a long bent crossing at its corner
+# A wire that runs along a channel and then over a bank is too long for one
+# driver once extracted (358 ps at the end of 260 um). The second buffer
+# stands where the wire turns, in the channel or beside the bank, so each
+# leg is straight and under 150 um.
+proc repeat_at_corner {buffer} {
+  global crossing_buffer corner_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set output [$buffer findITerm Y]
+  set wire [$output getNet]
+  lassign [$output getAvgXY] found x y
+  set xs {}
+  set ys {}
+  foreach iterm [$wire getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    lappend xs $load_x
+    lappend ys $load_y
+  }
+  foreach bterm [$wire getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] != 1} {
+    return ""
+  }
+  set load_x [lindex $xs 0]
+  set load_y [lindex $ys 0]
+  set reach [expr {$corner_reach * $dbu}]
+  if {abs($load_x - $x) < $reach || abs($load_y - $y) < $reach} {
+    return ""
+  }
+  set corner {}
+  foreach point [list [list $load_x $y] [list $x $load_y]] {
+    if {[free_site {*}$point]} {
+      set corner $point
+      break
+    }
+  }
+  if {![llength $corner]} {
+    return ""
+  }
+  lassign $corner corner_x corner_y
+  set repeater [insert_buffer -buffer_cell $crossing_buffer -net [$wire getName] \
+    -location [list [expr {double($corner_x) / $dbu}] [expr {double($corner_y) / $dbu}]] \
+    -buffer_name bank_corner -net_name bank_corner]
+  return [$block findInst [get_full_name $repeater]]
+}
+
+# Tell whether a net feeds a scan input
+proc feeds_scan {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tell whether a net has more than one load
+proc fans_out {net} {
+  expr {[$net getITermCount] + [$net getBTermCount] > 2}
+}
+
+# Drive each crossing
+# A chain segment keeps its last leg free, so that hold repair can put its
+# delay buffers after the strong driver, beside the scan input. So does a
+# net of several loads, which repair then buffers as a tree behind the
+# strong driver.
 set driven 0
+set cornered 0
 foreach net $crossing {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     continue
   }
+  set scan [feeds_scan $net]
   lassign [$driver getAvgXY] found x y
   set buffer [insert_buffer -buffer_cell $crossing_buffer -net [$net getName] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name bank_cross -net_name bank_cross]
   set buffer [$block findInst [get_full_name $buffer]]
+  set leg [[$buffer findITerm Y] getNet]
+  set repeater [repeat_at_corner $buffer]
   set_dont_touch [get_cells [get_full_name $buffer]]
-  foreach pin {A Y} {
-    set_dont_touch [get_nets [[[$buffer findITerm $pin] getNet] getName]]
+  set_dont_touch [get_nets [[[$buffer findITerm A] getNet] getName]]
+  if {$repeater ne ""} {
+    set_dont_touch [get_cells [$repeater getName]]
+    set_dont_touch [get_nets [$leg getName]]
+    set leg [[$repeater findITerm Y] getNet]
+    incr cornered
+  }
+  if {!$scan && ![fans_out $leg]} {
+    set_dont_touch [get_nets [$leg getName]]
   }
   incr driven
 }
-puts "links: [llength $crossing] nets cross a bank, $driven driven by $crossing_buffer"
+puts "links: [llength $crossing] nets cross a bank, $driven driven by $crossing_buffer, $cornered repeated at a corner"
