@@ -1,18 +1,19 @@
-# Flat timing, final netlist and bad input checks
+# Flow gate, flat timing, final netlist and bad input checks
 
-.PHONY: flat-timing check-latency-final check-cases case-latency-late-probe case-equiv-gate $(addprefix equiv-final-,$(FLOW_LEVELS))
+.PHONY: flat-timing check-latency-final check-cases case-latency-late-probe case-equiv-gate check-cases-flow \
+  $(addprefix equiv-final-,$(FLOW_LEVELS)) $(addprefix check-flow-,$(FLOW_LEVELS))
 
 # Flat timing of the routed top with the partitions' final netlists
 # The inputs are copied first, because another run may rewrite a level's
-# build folder during the sessions. The top is its final stage, else its
-# routed one, unless FLAT_TOP_NETLIST and FLAT_TOP_SPEF name files.
+# build folder during the sessions. The top is its ECO stage, else its
+# final or routed one, unless FLAT_TOP_NETLIST and FLAT_TOP_SPEF name files.
 FLAT_DIR ?= $(FLOW_BUILD)/dde_top/flat
 FLAT_TOP ?= dde_top
-FLAT_TOP_STAGE ?= $(firstword $(foreach stage,final route,$(if $(and $(wildcard $(FLOW_BUILD)/dde_top/$(stage).v),$(wildcard $(FLOW_BUILD)/dde_top/$(stage).spef)),$(stage))) final)
+FLAT_TOP_STAGE ?= $(firstword $(foreach stage,eco final route,$(if $(and $(wildcard $(FLOW_BUILD)/dde_top/$(stage).v),$(wildcard $(FLOW_BUILD)/dde_top/$(stage).spef)),$(stage))) eco)
 FLAT_TOP_NETLIST ?= $(FLOW_BUILD)/dde_top/$(FLAT_TOP_STAGE).v
 FLAT_TOP_SPEF ?= $(FLOW_BUILD)/dde_top/$(FLAT_TOP_STAGE).spef
 FLAT_PARTITIONS ?= dde_bank:u_bank0,u_bank1,u_bank2,u_bank3 dde_verify:u_verify
-FLAT_PARTITION_STAGE ?= final
+FLAT_PARTITION_STAGE ?= eco
 FLAT_SDC_func ?= constraints/$(FLAT_TOP).sdc
 FLAT_SDC_shift ?= constraints/$(FLAT_TOP)_shift.sdc
 flat_module = $(firstword $(subst :, ,$1))
@@ -47,22 +48,22 @@ flat-timing:
 	done
 	@python3 tests/flat_timing.py $(FLAT_DIR)
 
-# Link latencies on the final netlists of every level
-LATENCY_FINAL_TOP ?= $(FLOW_BUILD)/dde_top/final.v
+# Link latencies on the last netlists of every level, after the ECO stage
+LATENCY_FINAL_TOP ?= $(FLOW_BUILD)/dde_top/eco.v
 
 check-latency-final:
-	@$(MAKE) --no-print-directory check-latency LATENCY_SOURCE=netlist NETLIST_LAYOUT_STAGES=final \
+	@$(MAKE) --no-print-directory check-latency LATENCY_SOURCE=netlist NETLIST_LAYOUT_STAGES=eco \
 	  NETLIST_dde_top=$(LATENCY_FINAL_TOP)
 
-# Prove the final netlist of a level against its RTL
+# Prove the last netlist of a level, after the ECO stage, against its RTL
 # Fill and tap cells have no function and are left out of the copy that is
 # proved. The top's partitions are boxes there, proved on their own.
 EQUIV_BOXES_dde_top := dde_bank dde_verify
 EQUIV_CLOCKS_dde_top := clk axil_clk
 
 define equiv_final_rule
-equiv-final-$1: $(FLOW_BUILD)/$1/final.odb
-	grep -v -E '^\s*(FILLER|TAPCELL|DECAP)\w* ' $(FLOW_BUILD)/$1/final.v > $(FLOW_BUILD)/$1/final_logic.v
+equiv-final-$1: $(FLOW_BUILD)/$1/eco.odb
+	grep -v -E '^\s*(FILLER|TAPCELL|DECAP)\w* ' $(FLOW_BUILD)/$1/eco.v > $(FLOW_BUILD)/$1/final_logic.v
 	$$(call equiv_run,$1,$(FLOW_BUILD)/$1/equiv_final,$(FLOW_BUILD)/$1/final_logic.v,$$(RTL_$1),$(FLOW_BUILD)/$1/hints)
 endef
 
@@ -83,6 +84,51 @@ case-equiv-gate:
 	@rm -rf $(EQUIV_CASE_DIR) && mkdir -p $(EQUIV_CASE_DIR)/hints
 	$(call equiv_run,case_equiv,$(EQUIV_CASE_DIR)/job,tests/cases/equiv/case_equiv.v,tests/cases/equiv/case_equiv.sv,$(EQUIV_CASE_DIR)/hints)
 
+# Gate a level's last layout
+# The target reads what the level's build holds and builds nothing, so CI
+# names it after gds-LEVEL. A miss fails unless signoff/pending lists it.
+# The stage is the one that the GDS is built from.
+FLOW_GATE_DIR ?= $(FLOW_BUILD)/gate
+FLOW_GATE_STAGE ?= eco
+
+define flow_gate_rule
+check-flow-$1:
+	@mkdir -p $(FLOW_GATE_DIR) && rm -f $(FLOW_GATE_DIR)/$1.txt
+	@echo "flow: gating $(FLOW_BUILD)/$1/$(FLOW_GATE_STAGE).odb"
+	@start=$$$$(date +%s); \
+	  if LEVEL=$1 BUILD_DIR=$(FLOW_BUILD)/$1 FLOW_GATE_DIR=$(FLOW_GATE_DIR) FLOW_GATE_STAGE=$(FLOW_GATE_STAGE) \
+	    $$(PNR_RUN) tests/flow_gate.tcl \
+	    > $(FLOW_GATE_DIR)/$1.log 2>&1; then \
+	    echo "flow: $1 gated in $$$$(( $$$$(date +%s) - start )) s, see $(FLOW_GATE_DIR)/$1.log"; \
+	  else \
+	    tail -n 20 $(FLOW_GATE_DIR)/$1.log; echo "flow: $1 gate failed, see $(FLOW_GATE_DIR)/$1.log"; echo FAIL; exit 1; \
+	  fi
+	@python3 tests/check_flow.py $(FLOW_GATE_DIR)/$1.txt --level $1
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gate_rule,$(level))))
+
+# Judge each bad gate report and expect it to fail with its message
+# tests/cases/flow_expected.txt pairs each report with that message. The
+# good report must pass first, so that a judge that fails everything is
+# caught too.
+check-cases-flow:
+	@python3 tests/check_flow.py tests/cases/flow_good.txt --level dde_bank --pending tests/cases/flow_pending \
+	  > /dev/null || { echo "cases: flow_good.txt failed, the judge rejects a good report"; exit 1; }
+	@echo "cases: flow_good.txt passed"
+	@detected=0; missed=0; \
+	  while IFS=$$'\t' read -r report pattern; do \
+	    output=$$(python3 tests/check_flow.py tests/cases/$$report --level dde_bank \
+	      --pending tests/cases/flow_pending 2>&1); status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q -E -- "$$pattern" <<< "$$output"; then \
+	      detected=$$((detected + 1)); echo "cases: $$report detected, $$(grep -m 1 -E -- "$$pattern" <<< "$$output")"; \
+	    else \
+	      missed=$$((missed + 1)); echo "$$output" | tail -n 5; echo "cases: $$report MISSED, expected '$$pattern'"; \
+	    fi; \
+	  done < tests/cases/flow_expected.txt; \
+	  echo "cases: flow gate $$detected detected, $$missed missed"; \
+	  [ $$missed -eq 0 ] && [ $$detected -gt 0 ]
+
 # Run every check on its bad inputs and expect each to fail
-check-cases:
+check-cases: check-cases-flow
 	@FLOW_BUILD=$(FLOW_BUILD) EQUIV_DIFFERENCE='$(EQUIV_DIFFERENCE)' tests/check_cases.sh
