@@ -4,8 +4,9 @@ Trochus-DDE own checks
 Trochus-DDE is built in three levels: four copies of ``dde_bank``, one
 ``dde_verify`` and the top ``dde_top`` on an L-shaped die. The sign-off
 command judges each level alone. The team's own checks cover what it leaves
-out: the layout targets of the specification, timing across the levels with
-extracted parasitics, the equivalence of the last netlist of the flow, and
+out: a gate on the flow's final layout of each level, the layout targets of
+the specification, timing across the levels with extracted parasitics, the
+equivalence of the last netlist of the flow, and
 three simulations of the netlists (a scan shift through every chain, a
 four-state reset from an unknown start, and both link latencies for every
 bank). The scores that the sign-off command gives the top testbench are kept
@@ -88,6 +89,118 @@ top (``build/dde_top/route.def``). The gaps from ``u_verify`` to ``u_bank3``
 (30.18 um) and to ``u_bank0`` (72.36 um) are printed and not judged.
 Unrouted nets are not counted here, since the router and sign-off report
 them.
+
+
+Flow gate
+---------
+
+``make check-flow-LEVEL`` judges the last layout that the flow left in
+``build/LEVEL/``, which is the ECO stage that the GDS is built from
+(``FLOW_GATE_STAGE=final`` names the final stage instead). It builds
+nothing, so CI runs it after ``gds-LEVEL`` in the same step.
+``tests/flow_gate.tcl`` loads ``eco.odb`` with the flow's own procedures, so
+the libraries of both corners, the constraints of both modes and the
+propagated clocks are exactly those of the last stages. It then reads
+``eco.spef`` and writes a plain report to ``build/gate/LEVEL.txt``.
+``tests/check_flow.py`` judges that report. The session takes 4 s for a bank,
+5 s for verify and 8 s for the top, with 4 threads.
+
+.. list-table:: Items of the flow gate
+   :header-rows: 1
+   :widths: 16 50 24
+
+   * - Item
+     - Measured as
+     - Fails when
+   * - ``setup_func``, ``setup_shift``
+     - worst setup slack of the mode at the slow corner, over every path
+       group
+     - below 0 ps
+   * - ``hold_func``, ``hold_shift``
+     - worst hold slack of the mode at the fast corner
+     - below 0 ps
+   * - ``unconstrained``
+     - endpoints that ``check_setup -unconstrained_endpoints`` lists in every
+       mode. An input port that drives nothing ends no path and is printed
+       apart as an unread input
+     - any
+   * - ``unmatched``
+     - warnings of the constraint reader for an object not found or a
+       command that does nothing, collected in
+       ``build/gate/LEVEL_unmatched.txt``
+     - any
+   * - ``unrouted``
+     - signal nets with two or more pins and no wire
+     - any
+   * - ``supply``
+     - supply pins of instances that are not on a supply net of their own
+       kind (a power pin on the ground net counts)
+     - any
+   * - ``drc``
+     - the router's markers, in the database's DRC category and in
+       ``reports/route_drc.rpt`` of the route stage, with
+       ``reports/eco_drc.rpt`` when the ECO stage routed after it
+     - any in either
+
+An endpoint counts only when no mode times it, because the functional mode
+cuts the chain ends from ``scan_in`` that the shift mode times. In ``func``
+the bank and verify leave the first scan input of each of their 8 chains
+unconstrained. The top leaves one scan input and the first stages of both
+reset synchronizers, which the functional mode bounds only by a maximum
+delay from the unclocked reset ports. No endpoint is unconstrained in
+``shift``. The 8 unread inputs of the top are the address and data bits
+that the sign-off configuration lists as unread.
+
+A miss fails unless ``signoff/pending`` has a row for it under the key
+``flow_LEVEL_ITEM`` (``flow_dde_top_drc``, for example), without a colon, as
+the requirements ask of the project's own scripts. A row with no miss under
+it is printed as a note. The judge fails without a verdict when the
+report is missing, has a line that it cannot read, lacks an item, repeats
+one, names another level or has no ``end`` line, which is the case when the
+session stopped. A level with a shift constraint file
+(``constraints/LEVEL_shift.sdc``) must report both modes.
+
+.. list-table:: Flow gate on the current builds
+   :header-rows: 1
+   :widths: 14 14 14 14 14 12 12
+
+   * - Level
+     - Setup func
+     - Hold func
+     - Setup shift
+     - Hold shift
+     - Unread inputs
+     - Other items
+   * - ``dde_bank``
+     - 74.8 ps
+     - 12.8 ps
+     - 2,722.5 ps
+     - 12.8 ps
+     - 0
+     - 0
+   * - ``dde_verify``
+     - 41.2 ps
+     - 10.1 ps
+     - 2,726.9 ps
+     - 10.1 ps
+     - 0
+     - 0
+   * - ``dde_top``
+     - 5.7 ps
+     - 10.9 ps
+     - 2,114.5 ps
+     - 10.9 ps
+     - 8
+     - 0
+
+The figures come from the ECO stage's layouts in ``build/`` when the gate
+was added, and the final stage gives the same but for the bank's setup
+(75.0 ps). Every level passes with no row in ``signoff/pending``. The router left no
+marker at any level. The 22 M4 spacing markers of the top are found by the
+DRC deck of the sign-off command in the GDS, not by the router, so the gate
+does not see them. The top's worst hold (10.9 ps at ``u_crossbar``) is lower
+than the 14.5 ps in the ECO stage's summary, whose per-corner lines take the
+first path group and not the worst.
 
 
 Flat timing
@@ -557,7 +670,8 @@ Failures on bad inputs
 
 ``make check-cases`` (``tests/check_cases.sh``) runs every check on a bad
 input kept in ``tests/cases/`` and passes only when each check fails with
-the expected message. CI runs it.
+the expected message. It runs ``check-cases-flow`` first, which does the same
+for the flow gate's judge. CI runs both.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -605,6 +719,57 @@ the expected message. CI runs it.
      - a difference at ``z``
 
 All 13 cases were detected, in 6 s, in the CI run on a clean clone.
+
+The flow gate's cases are reports of a bank in ``tests/cases/flow_*.txt``,
+each with one fault, judged against their own pending list
+``tests/cases/flow_pending``, which holds one row for
+``dde_bank:flow:hold_shift``. ``tests/cases/flow_expected.txt`` pairs each
+report with the message that it must give. ``flow_good.txt``, the bank's
+report without a fault, must pass first, so that a judge that fails
+everything is caught as well.
+
+.. list-table:: Flow gate cases
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Report
+     - Fault
+     - Expected failure
+   * - ``flow_setup.txt``, ``flow_hold.txt``
+     - setup in ``func`` at -3.2 ps, hold in ``func`` at -1.4 ps
+     - ``FAIL dde_bank:flow:setup_func``, ``hold_func``
+   * - ``flow_unconstrained.txt``
+     - one endpoint unconstrained in both modes
+     - ``FAIL dde_bank:flow:unconstrained``
+   * - ``flow_unmatched.txt``, ``flow_unrouted.txt``, ``flow_supply.txt``
+     - two unmatched constraints, one unrouted net, one tap off VDD
+     - ``FAIL`` of that item
+   * - ``flow_drc.txt``
+     - three markers in the route report and none in the database
+     - ``FAIL dde_bank:flow:drc``
+   * - ``flow_pending_other.txt``
+     - a pending hold miss in ``shift`` and one marker in the database
+     - ``PENDING`` for the hold and ``FAIL`` for the marker
+   * - ``flow_no_shift.txt``
+     - the shift mode's lines left out
+     - cannot be judged, no ``slack setup shift slow``
+   * - ``flow_no_path.txt``
+     - ``none`` in place of a slack
+     - cannot be judged, line 7 not understood
+   * - ``flow_cut.txt``
+     - cut after 13 lines, as by a crash
+     - cannot be judged, no end line
+   * - ``flow_repeated.txt``, ``flow_level.txt``
+     - the ``unrouted`` line twice, the level named ``dde_verify``
+     - cannot be judged, a repeated item or another level
+
+All 13 flow cases were detected in 1 s. The gate itself was run once on a
+scratch copy of the bank's final database with the wires of two nets
+removed, one VDD pin disconnected and two markers written to the route
+report, and it reported 2 unrouted nets, 1 supply pin and 2 markers.
+A scratch copy of the constraints with a missing pin in ``func`` and a
+missing port in ``shift`` gave 4 unmatched warnings, and a missing
+database stopped the session, which fails the target.
 
 Before these cases existed, each netlist simulation was run once on a broken
 scratch copy under ``build/netlist/bad/`` to show that it fails.
@@ -794,9 +959,9 @@ the configuration, because the figures are well above the bar.
 Checks in CI
 ------------
 
-``make ci`` runs the partitions' flow to GDS and then these checks on both
-partitions. The top's flow, its early sign-off run, flat timing and
-``check-latency-final`` join once the top routes in the flow. The times come
+``make ci`` runs the partitions' flow to GDS with its gate and then these
+checks on both partitions, and then the same steps for the top, followed by
+``check-latency-final`` and flat timing. The partitions' times come
 from one run on a clean clone, which took 505 s in all with the steps before
 them (unit tests and the testbench's sign-off checks).
 
@@ -809,7 +974,7 @@ them (unit tests and the testbench's sign-off checks).
      - ``dde_bank``
      - ``dde_verify``
    * - ``flow-LEVEL``
-     - ``make gds-LEVEL``
+     - ``make gds-LEVEL check-flow-LEVEL``
      - 80 s
      - 91 s
    * - ``floorplan-LEVEL``
@@ -834,9 +999,11 @@ them (unit tests and the testbench's sign-off checks).
      - 6 s
      -
 
-The ``lock`` step compares the limits with ``../shared`` and needs that
-folder beside the checkout. In a clone without it, ``CI_SKIP=lock make ci``
-leaves that step out, as the run above did.
+The times of ``flow-LEVEL`` were taken before the flow gate joined the
+step, which adds about 5 s. The testbench step runs the sign-off command
+with ``--only design,bench,coverage``, since the RTL is frozen. The
+sign-off command's whole run compares the locked limits itself, so CI has no
+step of its own for them. ``CI_SKIP`` names steps to leave out.
 
 
 What the checks leave out

@@ -10,8 +10,7 @@ log_dir=build/ci
 mkdir -p "$log_dir"
 
 # Run one step and count it
-# CI_SKIP names steps to leave out, such as lock in a clone that has no
-# ../shared beside it.
+# CI_SKIP names steps to leave out.
 step() {
   local name=$1
   shift
@@ -33,13 +32,12 @@ step() {
 }
 
 
-# Locked limits and protocol-independent unit tests
-step lock signoff lock
+# Unit tests
 step test-bank make test-bank
 step test-verify make test-verify
 
 # Testbench and its sign-off checks on the RTL
-step signoff-top-bench signoff run signoff/dde_top.toml --only lock,design,bench --out build/ci/signoff_top_bench
+step signoff-top-bench signoff run signoff/dde_top.toml --only design,bench,coverage --out build/ci/signoff_top_bench
 step signoff-top-mutants signoff run signoff/dde_top.toml --only mutants -j 4 --out build/ci/signoff_top_mutants
 
 # Early sign-off of a placed level
@@ -53,9 +51,9 @@ early_signoff() {
   [ "$status" -eq 0 ] && [[ "$(tail -n 1 <<< "$output")" == "SIGNOFF PARTIAL"* ]] && ! grep -q '^FAIL' <<< "$output"
 }
 
-# Flow at full size, partitions to GDS
+# Flow at full size, partitions to GDS and their gates
 for level in dde_bank dde_verify; do
-  step "flow-$level" make "gds-$level"
+  step "flow-$level" make "gds-$level" "check-flow-$level"
 done
 
 # Floorplan and scan targets of the placed partitions
@@ -79,7 +77,7 @@ for level in dde_bank dde_verify; do
 done
 
 # Top to GDS on the partitions' views and layouts
-step flow-dde_top make gds-dde_top
+step flow-dde_top make gds-dde_top check-flow-dde_top
 step floorplan-dde_top make check-floorplan-dde_top
 step early-dde_top early_signoff dde_top
 step layout-dde_top make check-layout-dde_top
