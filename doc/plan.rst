@@ -34,11 +34,12 @@ levels.
      - 16 block slots, hold check, index scheduler, read-back and compare
 
 The size parameter is ``WAYS``, the ways per bucket of ``dde_bank``. It is 16,
-and the bank accepts 8 to 16. At 16 ways the engine has about 260,000 cells
-and 48 SRAM macros, and the index has entries for 64 MB. At 8 ways it drops
-to about 175,000 cells and 32 macros and entries for 32 MB. Every SRAM is a
+and the bank accepts 8 to 16. At 16 ways the engine has about 134,000
+synthesized cells and 48 SRAM macros, and the index has entries for 64 MB.
+At 8 ways a bank has 10,752 cells and 8 macros, which brings the engine to
+about 97,000 cells and 32 macros and entries for 32 MB. Every SRAM is a
 ``fakeram_256x128`` of the ASAP7 platform behind the wrapper
-``sram_256x128``.
+``sram_256x128``. The counts are measured in Sizes below.
 
 
 Units
@@ -881,20 +882,137 @@ Floorplan
 Sizes
 ~~~~~
 
-Each SRAM is 16.72 x 84 um (1,404.5 um\ :sup:`2`). A bank holds 12 SRAMs
-(8 index and 4 buffer), 16,854 um\ :sup:`2`, and about 50,000 cells of about
-7,000 um\ :sup:`2`. At 63% utilization it needs
-(16,854 + 7,000) / 0.63 = 37,900 um\ :sup:`2`, so the bank is 260 x 146 um.
-``dde_verify`` has no SRAM and about 30,000 cells, 4,200 um\ :sup:`2`, so it
-needs 6,700 um\ :sup:`2` and is 82 x 82 um. These sizes are estimates and
-are redone at the first synthesis.
+Each SRAM is 16.72 x 84 um (1,404.5 um\ :sup:`2`). The outlines were first
+planned from estimates of 50,000 cells in each bank, 30,000 in
+``dde_verify`` and 30,000 of top logic, about 260,000 in all. Synthesis at
+16 ways gives about half of that. The table counts every instance in each
+level's synthesized netlist (``build/LEVEL/synth.v``), with SRAMs and
+partitions apart. The figures come from the builds of commit 3464a53, whose
+RTL is that of the freeze (a8de154). The top's count moves by a few dozen
+cells whenever the partitions' timing views change, because its synthesis
+times the paths into them (24,997 and 25,036 in the last two builds).
 
-The die is an L of 520 x 668 um with the north-east notch at x > 260,
-y > 364. The notch is 260 x 304 um (79,040 um\ :sup:`2`, 23% of the bounding
-box) and holds the DRAM controller. The L covers 268,320 um\ :sup:`2`.
-C = (260, 364) is the inside corner. With the partitions counted at their
-outlines, the L is 61% used, because the notch and the two banks in each arm
-make the elbow as large as an arm.
+.. list-table:: Synthesized cells at 16 ways
+   :header-rows: 1
+   :widths: 24 14 14 14 24
+
+   * - Level
+     - Cells
+     - Registers
+     - Clock gates
+     - Macros
+   * - ``dde_bank``, each of 4
+     - 20,117
+     - 6,036
+     - 160
+     - 12 SRAMs
+   * - ``dde_verify``
+     - 28,930
+     - 11,313
+     - 623
+     - none
+   * - ``dde_top`` logic
+     - 25,036
+     - 11,230
+     - 750
+     - 4 banks, 1 verify
+   * - engine
+     - 134,434
+     - 46,687
+     - 2,013
+     - 48 SRAMs
+
+Synthesis flattens each level, so the bank's netlist names only its
+registers by unit. To split the combinational cells as well, the bank was
+synthesized once more with the same script settings and every module kept
+apart. That netlist has 21,237 cells, 1,120 more than the flat one, because
+no logic is shared across the module borders. Its registers equal those of
+the flat netlist unit by unit (5,499 in the index, 526 in the buffer, 10 in
+the clear sequencer and the reset register of the bank).
+
+.. list-table:: Cells of one bank, modules kept apart
+   :header-rows: 1
+   :widths: 28 12 12 14 14
+
+   * - Unit
+     - Copies
+     - Cells
+     - Registers
+     - Clock gates
+   * - ``dde_bank_index``, its own logic
+     - 1
+     - 13,741
+     - 5,499
+     - 195
+   * - ``secded_decode``
+     - 16
+     - 4,338
+     - 
+     - 
+   * - ``secded_encode``
+     - 16
+     - 1,589
+     - 
+     - 
+   * - ``dde_bank_buffer``
+     - 1
+     - 1,332
+     - 526
+     - 16
+   * - ``dde_bank_first_set``
+     - 3
+     - 105
+     - 
+     - 
+   * - ``dde_bank_victim``
+     - 1
+     - 62
+     - 
+     - 
+   * - ``dde_bank_clear``
+     - 1
+     - 45
+     - 10
+     - 1
+   * - ``clock_gate`` in ``sram_256x128``
+     - 12
+     - 12
+     - 
+     - 12
+   * - ``dde_bank`` itself
+     - 1
+     - 13
+     - 1
+     - 
+   * - total
+     - 
+     - 21,237
+     - 6,036
+     - 224
+
+The flat bank has 148 clock gates on register enables and the 12 of the SRAM
+wrappers. Kept apart, each module gates its own registers, which gives 224.
+The index, with the decoders, encoders and victim choice below it, holds
+about 93% of a bank's cells, and the buffer about 6%.
+
+The floorplan sizes each partition from its synthesized cell area, with
+every flop at its scan twin's size. A bank has 3,680 um\ :sup:`2` of cells
+and 16,854 um\ :sup:`2` of SRAM. At 63% utilization it needs
+(3,680 + 16,854) / 0.63 = 32,594 um\ :sup:`2` of core, and the SRAM row
+fixes the width at 260 um, so the bank is 260 x 128.79 um. ``dde_verify``
+has no SRAM and 5,958 um\ :sup:`2` of cells. Its outline is a square of
+102.3 um, 63% of which is the 6,587 um\ :sup:`2` of cells that the routed
+partition needed at RTL freeze, because the synthesized area alone gives a
+square too small for the cells that repair adds.
+
+The die is an L of 520.02 x 599.13 um with the north-east notch at
+x > 260.008, y > 329.67. Its sizes follow from the partitions' outlines,
+with channels of 11.88 um and a strip of 60.21 um, each a whole number of
+rows. The notch is 260.012 x 269.46 um (70,063 um\ :sup:`2`, 22.5% of the
+bounding box) and holds the DRAM controller. The L covers
+241,497 um\ :sup:`2`. C = (260.008, 329.67) is the inside corner. The
+partitions take 144,407 um\ :sup:`2` at their outlines, and with the top's
+cells and taps the L is 62.2% used.
 
 Placement
 ~~~~~~~~~
@@ -908,48 +1026,48 @@ Placement
      - Orientation
      - Notes
    * - elbow, top logic
-     - x 0 to 260, y 0 to 364
+     - x 0 to 260, y 0 to 329.67
      - 
      - ingest and registers at the west edge, pass-through, placement and
        sequencer at the south edge, crossbar and router at C
    * - ``u_verify``
-     - x 168 to 250, y 272 to 354
+     - x 127.44 to 229.74, y 155.52 to 257.82
      - N
-     - north-east corner 10 um from C
+     - east edge 30 um west of C, north edge 11.64 um under the strip
    * - ``u_bank0``
-     - x 0 to 260, y 364 to 510
+     - x 0 to 260, y 329.67 to 458.46
      - N
      - ports south, at the east end
    * - ``u_bank1``
-     - x 0 to 260, y 522 to 668
+     - x 0 to 260, y 470.34 to 599.13
      - N
      - ports south, at the east end
    * - ``u_bank3``
-     - x 260 to 520, y 158 to 304
+     - x 260 to 520, y 140.67 to 269.46
      - S (R180)
      - ports north, at the west end
    * - ``u_bank2``
-     - x 260 to 520, y 0 to 146
+     - x 260 to 520, y 0 to 128.79
      - S (R180)
      - ports north, at the west end
    * - strip
-     - x 260 to 520, y 304 to 364
+     - x 260 to 520, y 269.46 to 329.67
      - 
      - top area with the east arm's link registers, ``rb_`` pins on its
        notch edge next to C
 
-The channels between the two banks of an arm are 12 um (y 510 to 522 and
-146 to 158). Wires to ``u_bank1`` cross ``u_bank0`` on M7. Wires to
-``u_bank2`` reach it through its channel and across ``u_bank3`` on M7. Every
-bank's ports then lie within about 250 um of C. The crossbar and router sit
-in the elbow beside ``u_verify`` and in the west end of the strip. The link
-registers of the north arm sit in the elbow below ``u_bank0``, and those of
-the east arm in the strip.
+The channels between the two banks of an arm are 11.88 um (y 458.46 to
+470.34 and 128.79 to 140.67). Wires to ``u_bank1`` cross ``u_bank0`` on M7.
+Wires to ``u_bank2`` reach it through its channel and across ``u_bank3`` on
+M7. Every bank's ports then lie within about 250 um of C. The crossbar and
+router sit in the elbow beside ``u_verify`` and in the west end of the strip.
+The link registers of the north arm sit in the elbow below ``u_bank0``, and
+those of the east arm in the strip.
 
 Inside a bank the 12 SRAMs stand in one row along the back edge as six
 mirrored pairs. The two SRAMs of a pair face each other with their pin edges
 across an 8 um channel, so a pair is 41.4 um wide and the row 248.6 um of the
-260 um. The logic band, about 60 um, runs along the port edge. The ports are
+260 um. The logic band, about 40 um, runs along the port edge. The ports are
 gathered at one end of it, and the two buffer pairs stand at that end.
 
 Pins
@@ -966,7 +1084,7 @@ Pins
        ``axil_rst_n``, ``scan_``
    * - south
      - ``pass_``, ``desc_``, ``place_``
-   * - notch, strip edge at y = 364 next to C
+   * - notch, strip edge at y = 329.67 next to C
      - ``rb_`` only, 316 pins facing the DRAM controller
 
 The pin orders of the partitions are given in the Trochus-DDE integration
@@ -1054,7 +1172,8 @@ Budgets
      - Figure
    * - cells
      - ``dde_bank`` 50,000, ``dde_verify`` 30,000, top logic 30,000
-       (estimates). The sign-off ceilings are twice these
+       (planning estimates, whose double is the sign-off ceiling).
+       Synthesis gives 20,117, 28,930 and 25,036 (see Sizes)
    * - SLVT share
      - at most 35% of cells at every level, LVT unrestricted
    * - utilization
