@@ -16,7 +16,7 @@ include tb/bench.mk
 
 LEVELS := dde_bank dde_verify dde_top
 
-.PHONY: all rtl-list test ci synth place
+.PHONY: all rtl-list test ci signoff synth place
 
 all: place
 
@@ -31,3 +31,8 @@ place: $(addprefix place-,$(LEVELS))
 # Continuous integration: every step runs, and the summary counts them
 ci:
 	tests/run_ci.sh
+
+# Sign-off from an empty build/: every level to GDS, the sign-off command on
+# each, then the own checks, with one summary
+signoff:
+	tests/signoff.sh
