@@ -3,8 +3,8 @@ Trochus-DDE integration notes
 
 Trochus-DDE is delivered as one hard macro, ``dde_top``, built from four
 instances of the hardened index bank ``dde_bank`` and one hardened
-``dde_verify``. It is an L-shaped block of 520 x 668 um whose north-east
-notch holds the DRAM controller. You connect it by its ports as specified in
+``dde_verify``. It is an L-shaped block of 520.02 x 599.13 um whose
+north-east notch holds the DRAM controller. You connect it by its ports as specified in
 the Trochus-DDE interface specification. The floorplan, clocking and power of
 the engine are described in the Trochus-DDE design specification.
 

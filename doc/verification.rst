@@ -22,8 +22,8 @@ fails.
 Layout targets
 --------------
 
-``make check-layout-LEVEL`` reads the final DEF of a level
-(``build/LEVEL/final.def``) with the kit's LEFs, and at the top the
+``make check-layout-LEVEL`` reads the last DEF of a level, after the ECO
+stage (``build/LEVEL/eco.def``), with the kit's LEFs, and at the top the
 partitions' LEF views. It is ``tests/check_layout.py``, which finds the level
 from the DEF's design name.
 
@@ -217,7 +217,7 @@ LVT and SLVT libraries of the corner and propagated clocks. The script is
 copied to ``build/dde_top/flat/inputs/`` first, with their sums in
 ``inputs.sha``, because the partitions can be rebuilt during a run.
 
-The top is its final stage, else its routed stage. You can name other files
+The top is its ECO stage, else its final or routed stage. You can name other files
 with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF``, and other partition files
 with ``FLAT_dde_bank`` and ``FLAT_dde_verify`` (a path without ``.v`` or
 ``.spef``).
