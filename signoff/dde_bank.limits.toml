@@ -28,3 +28,10 @@ uncertainty_ns = [0.008, 0.022]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Outline fixed at RTL freeze: 12 SRAMs (16,853.8 um2) and cells (4,166.8 um2)
+# at 63% utilization give 33,366 um2, 260.0 um wide; within 1.5% for the row grid
+[[goal]]
+figure = "die_area_um2"
+min = 32870
+max = 33870

@@ -87,3 +87,12 @@ max = 128
 [[goal]]
 figure = "bench_readback_cycles"
 min = 1500
+
+# Outline fixed at RTL freeze: the partitions at their outlines (143,920 um2)
+# and the top's cells (7,608.9 um2) at 63% utilization give an L of 240,521
+# um2 in a bounding box of 520.0 x 596.8 um (310,340 um2); the figure is the
+# bounding box, within 1.5% for the row grid
+[[goal]]
+figure = "die_area_um2"
+min = 305700
+max = 315000

@@ -28,3 +28,10 @@ uncertainty_ns = [0.008, 0.022]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Outline fixed at RTL freeze: cells (6,587.0 um2) at 63% utilization give
+# 10,456 um2, about 102.3 um square; within 1.5% for the row grid
+[[goal]]
+figure = "die_area_um2"
+min = 10300
+max = 10610
