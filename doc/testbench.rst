@@ -220,13 +220,18 @@ Runs
        inserts of other buckets in consecutive cycles
      - DR-1, every way of every bank, back-to-back operations on one bank
    * - ``ecc``
-     - Flips of one and two bits in chosen ways of one bucket through the
-       SRAM model's fault request: a corrected hit and its rewrite, an
-       uncorrectable way that misses and is replaced first, both kinds in one
-       bucket, an invalid way made uncorrectable, an odd way. Then one
-       bucket filled in all four banks, one flipped bit in every way and a
-       copy of every way, then two flipped bits in every way, a new tag that
-       takes way 0 while ways 1 to 15 are written back as read, and its copy
+     - One bucket filled in all four banks first, and each index SRAM
+       model takes the bank and SRAM number whose row it holds, so that a
+       flip finds its SRAM alike in the RTL and in a netlist; a flip that no
+       SRAM takes fails the run. Flips of one and two bits in chosen ways of
+       one bucket: a corrected hit and its rewrite, an uncorrectable way that
+       misses and is replaced first, both kinds in one bucket, an invalid
+       way made uncorrectable, an odd way. Every tag bit of every way flipped
+       once, with the other ways one bit from way 15's tag, so that a missed
+       correction hits the wrong way; two flipped bits in every way; a touch
+       while a lower way gains the same tag; inserts into a full bucket with
+       planted ages; a new tag that takes way 0 while ways 1 to 15 are
+       written back as read, and its copy
      - ECC_CORRECTED, ECC_UNCORRECTABLE, ERROR.ECC_FATAL
    * - ``csr``
      - Reset values of every register and unmapped addresses, field widths,

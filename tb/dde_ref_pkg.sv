@@ -538,6 +538,37 @@ package dde_ref_pkg;
       block = hit ? index_ways[bank][bucket][way].block : 32'h0;
     endfunction
 
+    // Stored form of a way (design specification, Index format)
+    static function bit [63:0] index_codeword(way_t entry);
+      bit [56:0] data;
+      bit [63:0] codeword;
+      int position;
+      data = {entry.valid, entry.age, entry.block, entry.tag};
+      codeword = '0;
+      codeword[56:0] = data;
+      position = 3;
+      for (int index = 0; index < 57; index++) begin
+        while ((position & (position - 1)) == 0)
+          position++;
+        for (int check = 0; check < 6; check++)
+          if (position[check])
+            codeword[57 + check] = codeword[57 + check] ^ data[index];
+        position++;
+      end
+      codeword[63] = ^codeword[62:0];
+      return codeword;
+    endfunction
+
+    // Row of one index SRAM: way 2i in the low half, way 2i + 1 in the high
+    static function bit [127:0] index_row(int bank, int bucket, int ram);
+      bit [127:0] row;
+      row = '0;
+      for (int half = 0; half < 2; half++)
+        if (2 * ram + half < WAYS)
+          row[half*64 +: 64] = index_codeword(index_ways[bank][bucket][2 * ram + half]);
+      return row;
+    endfunction
+
     static function bit [31:0] allocate_block();
       bit [31:0] block;
       bit [31:0] upper;
@@ -982,6 +1013,14 @@ package dde_ref_pkg;
 
   function automatic void ref_descriptor(bit [95:0] data, int at);
     ref_model::ref_descriptor(data, at);
+  endfunction
+
+  function automatic bit [63:0] index_codeword(way_t entry);
+    return ref_model::index_codeword(entry);
+  endfunction
+
+  function automatic bit [127:0] index_row(int bank, int bucket, int ram);
+    return ref_model::index_row(bank, bucket, ram);
   endfunction
 
   function automatic void ref_reset();

@@ -1385,58 +1385,290 @@ module dde_top_tb;
 
   //--------------------------------------------------------------------------
   // ecc: soft errors in the index macros
-  task automatic flip_bits(int bank, int bucket, int way, int bits);
-    logic [127:0] mask;
-    int position;
-    int other;
-    int tag;
-    bit [31:0] seed;
-    record_t record;
-    mask = '0;
-    while ($countones(mask) < bits) begin
-      position = rand_range(0, 63);
-      mask[(way % 2) * 64 + position] = 1'b1;
-    end
+  // The SRAM model takes no instance name. Each index SRAM learns its bank
+  // and number from a survey of one filled bucket, whose rows the model
+  // index predicts, so a request finds the same SRAM in the RTL and in a
+  // netlist.
+  task automatic survey_index_rams(int bucket);
+    way_t entry;
+    int identity;
     wait_cycles(64);
-    sram_fault_pkg::fault_path = $sformatf("u_bank%0d.g_index_ram[%0d]", bank, way / 2);
-    sram_fault_pkg::fault_row = bucket;
-    sram_fault_pkg::fault_mask = mask;
-    sram_fault_pkg::fault_request = sram_fault_pkg::fault_request + 1;
-    index_ways[bank][bucket][way].flips = index_ways[bank][bucket][way].flips + bits;
-    note($sformatf("flipped %0d bit(s) of bank %0d bucket %h way %0d", bits, bank, bucket, way));
-
-    // The macro model applies a request at its next access, and its clock
-    // runs only when accessed, so probe another bucket of the same bank
-    // before the next request can replace this one.
-    other = (bucket + 1 + rand_range(0, 200)) % 256;
-    tag = rand_range(0, (1 << 22) - 1);
-    seed = rand32();
-    send_alone(make_item(forge_content(seed, bucket_crc(bank, other, tag))), record);
+    sram_fault_pkg::survey_row = bucket;
+    sram_fault_pkg::survey_words.delete();
+    sram_fault_pkg::survey_hits.delete();
+    for (int bank = 0; bank < 4; bank++)
+      for (int ram = 0; ram < INDEX_RAMS; ram++) begin
+        for (int half = 0; half < 2; half++) begin
+          entry = index_ways[bank][bucket][2 * ram + half];
+          if (!entry.valid || entry.flips != 0)
+            bench_fail($sformatf("stimulus: bank %0d bucket %h way %0d is not a clean entry for the survey", bank,
+                                 bucket, 2 * ram + half));
+        end
+        sram_fault_pkg::survey_words.push_back(index_row(bank, bucket, ram));
+        sram_fault_pkg::survey_hits.push_back(0);
+      end
+    to_drive();
+    -> sram_fault_pkg::survey_event;
+    #(drive_ns);
+    for (int bank = 0; bank < 4; bank++)
+      for (int ram = 0; ram < INDEX_RAMS; ram++) begin
+        identity = bank * INDEX_RAMS + ram;
+        if (sram_fault_pkg::survey_hits[identity] != 1)
+          bench_fail($sformatf("survey of bucket %h: %0d SRAMs hold the row of bank %0d index SRAM %0d", bucket,
+                               sram_fault_pkg::survey_hits[identity], bank, ram));
+      end
+    note($sformatf("%0d index SRAMs identified by their rows of bucket %h", 4 * INDEX_RAMS, bucket));
   endtask
 
-  // Flip the same bits of every way of one bucket in all four banks. The
-  // request reaches each bank at its next index access.
-  task automatic flip_every_way(int bucket, int bits);
+  // Flip bits of one way at once. A request that no SRAM takes fails the
+  // run, so a lost injection cannot pass as a missed error.
+  task automatic flip_way(int bank, int bucket, int way, bit [63:0] pattern);
     logic [127:0] mask;
-    int position;
+    int unsigned taken;
+    int flips;
     mask = '0;
+    mask[(way % 2) * 64 +: 64] = pattern;
+    to_drive();
+    taken = sram_fault_pkg::fault_taken;
+    sram_fault_pkg::fault_target = bank * INDEX_RAMS + way / 2;
+    sram_fault_pkg::fault_row = bucket;
+    sram_fault_pkg::fault_mask = mask;
+    -> sram_fault_pkg::fault_event;
+    #(drive_ns);
+    if (sram_fault_pkg::fault_taken != taken + 1)
+      bench_fail($sformatf("soft error for bank %0d index SRAM %0d row %h was taken by %0d SRAMs", bank, way / 2,
+                           bucket, sram_fault_pkg::fault_taken - taken));
+    flips = index_ways[bank][bucket][way].flips + $countones(pattern);
+    index_ways[bank][bucket][way].flips = flips > 3 ? 2'd3 : 2'(flips);
+  endtask
+
+  task automatic flip_bits(int bank, int bucket, int way, int bits);
+    bit [63:0] pattern;
+    pattern = '0;
+    while ($countones(pattern) < bits)
+      pattern[rand_range(0, 63)] = 1'b1;
+    wait_cycles(64);
+    flip_way(bank, bucket, way, pattern);
+    note($sformatf("flipped %0d bit(s) of bank %0d bucket %h way %0d", bits, bank, bucket, way));
+  endtask
+
+  // Flip the same bits of every way of one bucket in all four banks
+  task automatic flip_every_way(int bucket, int bits);
+    bit [63:0] pattern [2];
 
     // Wait out the write-back of the last insert, which can follow its
     // descriptor and would overwrite the flipped row
     wait_cycles(64);
-    for (int half = 0; half < 2; half++)
-      while ($countones(mask[half*64 +: 64]) < bits) begin
-        position = rand_range(0, 63);
-        mask[half * 64 + position] = 1'b1;
-      end
-    sram_fault_pkg::fault_path = "g_index_ram[";
-    sram_fault_pkg::fault_row = bucket;
-    sram_fault_pkg::fault_mask = mask;
-    sram_fault_pkg::fault_request = sram_fault_pkg::fault_request + 1;
+    for (int half = 0; half < 2; half++) begin
+      pattern[half] = '0;
+      while ($countones(pattern[half]) < bits)
+        pattern[half][rand_range(0, 63)] = 1'b1;
+    end
     for (int bank = 0; bank < 4; bank++)
       for (int way = 0; way < WAYS; way++)
-        index_ways[bank][bucket][way].flips = index_ways[bank][bucket][way].flips + bits;
+        flip_way(bank, bucket, way, pattern[way % 2]);
     note($sformatf("flipped %0d bit(s) of every way of bucket %h in every bank", bits, bucket));
+  endtask
+
+  // Replace a clean way by another valid codeword, as a multi-bit upset
+  // that the code cannot see
+  task automatic plant_way(int bank, int bucket, int way, way_t entry);
+    way_t old;
+    old = index_ways[bank][bucket][way];
+    if (old.flips != 0)
+      bench_fail($sformatf("stimulus: bank %0d bucket %h way %0d is not clean before a plant", bank, bucket, way));
+    entry.flips = 0;
+    flip_way(bank, bucket, way, index_codeword(old) ^ index_codeword(entry));
+    index_ways[bank][bucket][way] = entry;
+  endtask
+
+  // Fill one bucket in every bank, way k of bank b at position 4k + b
+  task automatic fill_every_bank(int bucket, output content_t contents [4][WAYS], output int first);
+    bit [31:0] value;
+    first = next_idx;
+    for (int way = 0; way < WAYS; way++)
+      for (int bank = 0; bank < 4; bank++) begin
+        value = rand32();
+        contents[bank][way] = forge_content(rand32(), bucket_crc(bank, bucket, {value[17:0], 4'(way)}));
+        send_in_bucket(contents[bank][way], 0, 0);
+      end
+    drain($sformatf("filled bucket %h of every bank", bucket), 30000);
+    expect_range(first, 4 * WAYS, 16'h0, $sformatf("fill of bucket %h", bucket));
+  endtask
+
+  // Send one content per bank and check the outcomes
+  task automatic send_per_bank(content_t contents [4], bit [15:0] flags, bit [31:0] blocks [4], string what);
+    int first;
+    first = next_idx;
+    for (int bank = 0; bank < 4; bank++)
+      send_in_bucket(contents[bank], 0, 0);
+    drain(what, 20000);
+    for (int bank = 0; bank < 4; bank++)
+      expect_outcome(records[first + bank], flags, blocks[bank], $sformatf("%s in bank %0d", what, bank));
+  endtask
+
+  // Every tag bit of every way must be corrected. Ways 0 to 14 are planted
+  // with tags one bit away from the tag of way 15, and that bit is flipped
+  // back, so a way whose correction fails turns into an earlier hit of the
+  // copy of way 15. Way 15 gets a flipped tag bit of its own.
+  task automatic tag_correction(int bucket);
+    content_t contents [4][WAYS];
+    content_t copies [4];
+    bit [31:0] blocks [4];
+    bit [31:0] any [4];
+    bit [63:0] pattern;
+    bit [21:0] target;
+    way_t entry;
+    int first;
+    int position;
+    any = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    note($sformatf("bucket %h of every bank: each tag bit of each way flipped, near tags of way 15 planted",
+                   bucket));
+    fill_every_bank(bucket, contents, first);
+    for (int bank = 0; bank < 4; bank++) begin
+      copies[bank] = contents[bank][WAYS - 1];
+      blocks[bank] = index_ways[bank][bucket][WAYS - 1].block;
+    end
+
+    // One flipped bit per way in six rounds, 24 positions per way over the banks
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(64);
+      for (int bank = 0; bank < 4; bank++) begin
+        target = index_ways[bank][bucket][WAYS - 1].tag;
+        for (int way = 0; way < WAYS; way++) begin
+          position = (way + 4 * round + bank) % 22;
+          if (way < WAYS - 1) begin
+            entry = index_ways[bank][bucket][way];
+            entry.tag = target ^ (22'h1 << position);
+            plant_way(bank, bucket, way, entry);
+          end
+          flip_way(bank, bucket, way, 64'h1 << position);
+        end
+      end
+      send_per_bank(copies, FLAG_DUPLICATE, blocks, $sformatf("copy of way 15 among near tags, round %0d", round));
+    end
+
+    // Two flipped bits in every way. Ways 0 to 14 read as the tag of way 15
+    // unless the error is seen, and way 15 keeps its tag, so the copy must
+    // miss.
+    wait_cycles(64);
+    for (int bank = 0; bank < 4; bank++) begin
+      target = index_ways[bank][bucket][WAYS - 1].tag;
+      for (int way = 0; way < WAYS - 1; way++) begin
+        pattern = '0;
+        pattern[(way + bank) % 22] = 1'b1;
+        pattern[(way + bank + 11) % 22] = 1'b1;
+        entry = index_ways[bank][bucket][way];
+        entry.tag = target ^ pattern[21:0];
+        plant_way(bank, bucket, way, entry);
+        flip_way(bank, bucket, way, pattern);
+      end
+      pattern = '0;
+      pattern[22 + bank] = 1'b1;
+      pattern[40 + bank] = 1'b1;
+      flip_way(bank, bucket, WAYS - 1, pattern);
+    end
+    send_per_bank(copies, 16'h0, any, "copy of way 15 among uncorrectable near tags");
+    check_registers("after the flips of every tag bit");
+  endtask
+
+  // A touch sets the age of the named way only. Another way gains the same
+  // tag between the probe and the touch, and must then leave with the
+  // untouched ways.
+  task automatic touch_beside_same_tag(int bucket);
+    int touched [4];
+    int gains [4];
+    content_t newest [4];
+    content_t copies [4];
+    bit [31:0] blocks [4];
+    bit [31:0] any [4];
+    bit [31:0] value;
+    way_t entry;
+    int first;
+    int latency_min;
+    int latency_max;
+    touched = '{14, 13, 14, 15};
+    gains = '{12, 12, 10, 7};
+    any = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    note($sformatf("bucket %h of every bank: a touch while a lower way gains the touched tag", bucket));
+
+    // Age the full bucket: way 0 gets a new tag, every other way age 0
+    for (int bank = 0; bank < 4; bank++) begin
+      value = rand32();
+      newest[bank] = forge_content(rand32(), bucket_crc(bank, bucket, value[21:0] ^ 22'h2A_AAAA));
+    end
+    send_per_bank(newest, 16'h0, any, "new tag into the full bucket");
+    for (int bank = 0; bank < 4; bank++)
+      blocks[bank] = records[next_idx - 4 + bank].block;
+
+    // Copies of the touched ways, with read-backs long enough to plant the
+    // tag after every probe and before every touch
+    latency_min = rb_latency_min;
+    latency_max = rb_latency_max;
+    rb_latency_min = 1500;
+    rb_latency_max = 1500;
+    first = next_idx;
+    for (int bank = 0; bank < 4; bank++) begin
+      entry = index_ways[bank][bucket][touched[bank]];
+      for (int idx = 0; idx < next_idx; idx++)
+        if (records.exists(idx) && records[idx].block == entry.block)
+          copies[bank] = records[idx].content;
+      send_in_bucket(copies[bank], 0, 0);
+    end
+    while (next_idx < first + 4 || read_expect.size() != 0)
+      @(posedge clk);
+    for (int bank = 0; bank < 4; bank++) begin
+      entry = index_ways[bank][bucket][gains[bank]];
+      entry.tag = index_ways[bank][bucket][touched[bank]].tag;
+      plant_way(bank, bucket, gains[bank], entry);
+    end
+    drain("touches beside a planted tag", 20000);
+    for (int bank = 0; bank < 4; bank++)
+      expect_outcome(records[first + bank], FLAG_DUPLICATE, index_ways[bank][bucket][touched[bank]].block,
+                     "copy of the touched way");
+    rb_latency_min = latency_min;
+    rb_latency_max = latency_max;
+
+    // Fourteen inserts take every way of age 0, then the newest tag must
+    // still hit
+    first = next_idx;
+    for (int count = 0; count < 14; count++)
+      for (int bank = 0; bank < 4; bank++) begin
+        value = rand32();
+        send_in_bucket(forge_content(rand32(), bucket_crc(bank, bucket, value[21:0] ^ 22'h15_5555)), 0, 0);
+      end
+    drain("inserts after the touch", 30000);
+    expect_range(first, 56, 16'h0, "insert after the touch");
+    send_per_bank(newest, FLAG_DUPLICATE, blocks, "copy of the newest tag after 14 inserts");
+  endtask
+
+  // An age of 2 or 1 exists only after an upset. An insert into the full
+  // bucket lowers every age by the lowest and takes that way.
+  task automatic planted_ages(int bucket);
+    content_t newest [4];
+    bit [31:0] blocks [4];
+    bit [31:0] any [4];
+    bit [31:0] value;
+    way_t entry;
+    int way;
+    any = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    note($sformatf("bucket %h of every bank: a planted age of 2 or 1, then an insert and its copy", bucket));
+    wait_cycles(64);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < WAYS; index++)
+        if (index_ways[bank][bucket][index].age != 3)
+          bench_fail($sformatf("stimulus: bank %0d bucket %h way %0d is not of age 3", bank, bucket, index));
+      way = rand_range(1, WAYS - 1);
+      entry = index_ways[bank][bucket][way];
+      entry.age = bank % 2 ? 2'd1 : 2'd2;
+      plant_way(bank, bucket, way, entry);
+      value = rand32();
+      newest[bank] = forge_content(rand32(), bucket_crc(bank, bucket, value[21:0] ^ 22'h3C_3C3C));
+    end
+    send_per_bank(newest, 16'h0, any, "insert over a planted age");
+    for (int bank = 0; bank < 4; bank++)
+      blocks[bank] = records[next_idx - 4 + bank].block;
+    send_per_bank(newest, FLAG_DUPLICATE, blocks, "copy of the insert over a planted age");
   endtask
 
   task automatic run_ecc();
@@ -1448,15 +1680,21 @@ module dde_top_tb;
     int tag_base;
     int bank;
     int bucket;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 140000;
     rb_latency_min = 8;
     rb_latency_max = 24;
     place_latency_min = 1;
     place_latency_max = 4;
-    bank = 3;
-    bucket = 8'h2A;
     power_up();
     start_engine(40'h00_0400_0000);
+
+    // Fill one bucket in each bank, then identify the index SRAMs by it
+    note("one bucket filled in every bank, which identifies the index SRAMs");
+    fill_every_bank(8'h71, wide, first);
+    survey_index_rams(8'h71);
+
+    bank = 3;
+    bucket = 8'h2A;
     tag_base = rand_range(0, 1 << 20);
     for (int index = 0; index < 10; index++)
       contents[index] = forge_content(rand32(), bucket_crc(bank, bucket, tag_base + index));
@@ -1500,16 +1738,9 @@ module dde_top_tb;
     send_alone(make_item(contents[8]), stored[8]);
     send_alone(make_item(contents[9]), stored[9]);
 
-    // Every way of one bucket in each bank, first with one flipped bit each
-    note("one bucket filled in every bank, one flipped bit in every way, then a copy of every way");
+    // Every way of the surveyed bucket, first with one flipped bit each
+    note("one flipped bit in every way of bucket 71, then a copy of every way");
     bucket = 8'h71;
-    for (int way = 0; way < WAYS; way++)
-      for (int index = 0; index < 4; index++) begin
-        tag_base = rand32();
-        wide[index][way] = forge_content(rand32(), bucket_crc(index, bucket, {tag_base[17:0], 4'(way)}));
-        send_in_bucket(wide[index][way], 0, 0);
-      end
-    drain("filled bucket 71 of every bank", 30000);
     flip_every_way(bucket, 1);
     first = next_idx;
     for (int way = 0; way < WAYS; way++)
@@ -1533,6 +1764,15 @@ module dde_top_tb;
     drain("new tags among uncorrectable ways", 20000);
     expect_range(first, 4, 16'h0, "new tag among uncorrectable ways");
     expect_range(first + 4, 4, FLAG_DUPLICATE, "copy of the new tag");
+
+    // Every tag bit of every way, then a touch beside its own tag and
+    // planted ages in a freshly filled bucket
+    tag_correction(8'h9D);
+    bucket = 8'hC6;
+    note($sformatf("bucket %h filled in every bank", bucket));
+    fill_every_bank(bucket, wide, first);
+    touch_beside_same_tag(bucket);
+    planted_ages(bucket);
     finish_run("ecc");
   endtask
 

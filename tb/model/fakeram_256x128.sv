@@ -10,37 +10,28 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [256];
-  int unsigned  fault_seen;
-  string        own_path;
+  int           identity = -1;
 
-  // Return whether part occurs in text
-  function automatic bit contains(string text, string part);
-    bit found;
-    found = 1'b0;
-    if (part.len() > 0) begin
-      for (int start = 0; start + part.len() <= text.len(); start++) begin
-        if (text.substr(start, start + part.len() - 1) == part) begin
-          found = 1'b1;
-        end
+  // Take an identity from the survey by the contents of one row
+  always @(sram_fault_pkg::survey_event) begin
+    identity = -1;
+    foreach (sram_fault_pkg::survey_words[index]) begin
+      if (mem[sram_fault_pkg::survey_row] === sram_fault_pkg::survey_words[index]) begin
+        identity = index;
+        sram_fault_pkg::survey_hits[index]++;
       end
     end
-    return found;
-  endfunction
+  end
 
-  initial begin
-    fault_seen = 0;
-    own_path = $sformatf("%m");
+  // Apply a soft error addressed to this identity
+  always @(sram_fault_pkg::fault_event) begin
+    if (identity >= 0 && identity == sram_fault_pkg::fault_target) begin
+      mem[sram_fault_pkg::fault_row] = mem[sram_fault_pkg::fault_row] ^ sram_fault_pkg::fault_mask;
+      sram_fault_pkg::fault_taken++;
+    end
   end
 
   always @(posedge clk) begin
-    // Apply a new soft-error request before the access
-    if (sram_fault_pkg::fault_request != fault_seen) begin
-      fault_seen = sram_fault_pkg::fault_request;
-      if (contains(own_path, sram_fault_pkg::fault_path)) begin
-        mem[sram_fault_pkg::fault_row] = mem[sram_fault_pkg::fault_row] ^ sram_fault_pkg::fault_mask;
-      end
-    end
-
     // Lose every word on an access with unknown controls
     if (ce_in !== 1'b0 && (ce_in !== 1'b1 || $isunknown(we_in) || $isunknown(addr_in))) begin
       for (int word = 0; word < 256; word++) begin
