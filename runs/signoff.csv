@@ -3,18 +3,18 @@ dde_bank,bench_cycles_per_block,128
 dde_bank,bench_readback_cycles,1500
 dde_bank,bench_sustained_end_ns,18329.7
 dde_bank,bench_sustained_start_ns,3255
-dde_bank,cell_area_um2,4166.8
+dde_bank,cell_area_um2,4243.22
 dde_bank,core_area_um2,10440.7
 dde_bank,die_area_um2,33485.4
 dde_bank,excepted_endpoints,16
 dde_bank,exceptions,4
-dde_bank,hold_slack_ns,0.01022
+dde_bank,hold_slack_ns,0.01273
 dde_bank,period_ns,0.7407
-dde_bank,power_mw,37.8386
-dde_bank,setup_slack_ns,0.046571
+dde_bank,power_mw,37.6552
+dde_bank,setup_slack_ns,0.065392
 dde_bank,synth_cells,20117
 dde_bank,timed_endpoints,28372
-dde_bank,wire_length_um,373478
+dde_bank,wire_length_um,371948
 dde_verify,bench_cycles_per_block,128
 dde_verify,bench_readback_cycles,1500
 dde_verify,bench_sustained_end_ns,18329.7
