@@ -208,7 +208,7 @@ proc report_stage {stage} {
   puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
   foreach corner {slow fast} {
     foreach {check delay} {setup max hold min} {
-      set path [lindex [find_timing_paths -path_delay $delay -corner $corner] 0]
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
       puts $summary [format "%s_wns_%s_ps %.1f" $check $corner [get_property $path slack]]
     }
   }

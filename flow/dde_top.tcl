@@ -73,15 +73,16 @@ set pin_groups {
 # Power grid
 # M1 and M2 rails in the top's rows, M5 and M6 straps over them, M7 over the
 # whole L to reach the banks' M6 pins, and M8 and M9 for the supply. Verify's
-# M5 pins take the M6 straps that cross it. M5 and M6 repeat every 5.4 um,
-# as in the banks, since at 10.8 um the clock buffers north of verify saw a
-# static drop over the top's 2% share.
+# M5 pins take the M6 straps that cross it. M5 to M7 repeat every 5.4 um,
+# as in the banks, and M8 at its widest every 10.8 um. With M5 to M7 at
+# 10.8 um and M8 as M9, the clock buffers north of verify and the banks'
+# supply pins saw a static drop over the top's 2% share.
 set pdn_rails {M1 M2}
 set pdn_straps {
   {M5 0.12 0.072 5.4 2.0}
   {M6 0.288 0.096 5.4 2.0}
-  {M7 0.544 0.128 10.8 5.4}
-  {M8 1.6 1.0 21.6 4.0}
+  {M7 0.544 0.128 5.4 2.7}
+  {M8 2.0 1.0 10.8 4.0}
   {M9 1.6 1.0 21.6 4.0}
 }
 set pdn_pin_layers M9
@@ -131,6 +132,11 @@ set fence_margin 20.0
 # it turns.
 set crossing_buffer BUFx12f_ASAP7_75t_L
 set corner_reach 60
+
+# Fill
+# Decap cells fill the wide gaps, since half the top's rows are empty and
+# the smallest fillers alone came to 2.9 million cells.
+set fill_decaps 1
 
 # Clock tree and routing
 # The partitions' clock pins are sinks that the tree balances by the

@@ -25,8 +25,82 @@ proc eco_misses {} {
   expr {($setup < 0) + ($hold < 0) + ($slow_edges > 0)}
 }
 
-# Note each cell's master and place
+# Tell whether a point lies on a row and clear of every macro
 set block [ord::get_db_block]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc free_site {x y} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 0
+    }
+  }
+  foreach box $::row_boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Split held wires whose edges are slow
+# Strengthening passes held drivers by, such as the strong buffers of the
+# top's wires across a bank. Such a wire of one load gets a repeater
+# halfway, or level with one end where halfway lies over a macro.
+proc split_held_wires {aim} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach pin_name [slow_edge_pins $aim] {
+    set load [$block findITerm $pin_name]
+    if {$load eq "NULL"} {
+      continue
+    }
+    set net [$load getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[$driver getInst] isDoNotTouch] || [$net getITermCount] != 2} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$load getAvgXY] found x1 y1
+    set middle_x [expr {($x0 + $x1) / 2}]
+    set middle_y [expr {($y0 + $y1) / 2}]
+    set place {}
+    foreach point [list [list $middle_x $middle_y] [list $x0 $middle_y] [list $x1 $middle_y] \
+                       [list $middle_x $y0] [list $middle_x $y1]] {
+      if {[free_site {*}$point]} {
+        set place $point
+        break
+      }
+    }
+    if {![llength $place]} {
+      continue
+    }
+    unset_dont_touch [get_nets [$net getName]]
+    set repeater [insert_buffer -buffer_cell $::eco_repeater \
+      -load_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] \
+      -buffer_name eco_repeater -net_name eco_repeater]
+    set repeater [$block findInst [get_full_name $repeater]]
+    $repeater setLocation {*}$place
+    $repeater setPlacementStatus PLACED
+    incr split
+  }
+  puts "eco: $split held wires split"
+}
+set eco_repeater BUFx12f_ASAP7_75t_L
+
+# Note each cell's master and place
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -39,6 +113,7 @@ if {[eco_misses] == 0} {
   # Mend on the routed wires
   remove_fillers
   global_route -start_incremental
+  split_held_wires $eco_slew_aim
   for {set round 0} {$round < 3} {incr round} {
     strengthen_slow_drivers $eco_slew_aim
   }
@@ -70,13 +145,10 @@ if {[eco_misses] == 0} {
   }
   puts "eco: wires of $cleared nets taken up"
 
-  # Route the mended nets
+  # Fill the rows again and route the mended nets
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  fill_rows
   route_in_detail $reports/eco_drc.rpt
-
-  # Fill the rows again
-  filler_placement $fill_cells
-  global_connect
   check_placement
 
   read_extracted eco

@@ -8,8 +8,10 @@ load_stage route {func shift}
 propagate_clocks
 
 # Fill the rows
-filler_placement $fill_cells
-global_connect
+fill_rows
+if {[info exists fill_decaps] && $fill_decaps} {
+  route_in_detail $reports/final_drc.rpt
+}
 check_placement
 
 save_stage final

@@ -1,9 +1,20 @@
 # Routing and repair steps of the route and ECO stages
 
-# Fill cells
-# Plain fillers alone, since decap cells put in after routing can break the
-# spacing to wires.
+# Fill the rows
+# A level that sets fill_decaps takes decap cells first in its wide gaps,
+# which cuts the count of fill cells that sign-off reads. Their M1 shapes
+# can break the spacing to wires already routed, so the caller routes in
+# detail after the fill.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+proc fill_rows {} {
+  if {[info exists ::fill_decaps] && $::fill_decaps} {
+    filler_placement [concat $::decap_cells $::fill_cells]
+  } else {
+    filler_placement $::fill_cells
+  }
+  global_connect
+}
 
 # Route in detail
 # A further call goes on from the wires of the last one, so a route that

@@ -160,16 +160,21 @@ proc fans_out {net} {
   expr {[$net getITermCount] + [$net getBTermCount] > 2}
 }
 
-# Drive each crossing
+# Drive each crossing of one load
 # A chain segment keeps its last leg free, so that hold repair can put its
-# delay buffers after the strong driver, beside the scan input. So does a
-# net of several loads, which repair then buffers as a tree behind the
-# strong driver.
+# delay buffers after the strong driver, beside the scan input. A net of
+# several loads is left to repair, which does not buffer behind a held
+# driver, and a single strong driver left 670 ps edges on a 550 um tree.
 set driven 0
 set cornered 0
+set spread 0
 foreach net $crossing {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
+    continue
+  }
+  if {[fans_out $net]} {
+    incr spread
     continue
   }
   set scan [feeds_scan $net]
@@ -188,9 +193,9 @@ foreach net $crossing {
     set leg [[$repeater findITerm Y] getNet]
     incr cornered
   }
-  if {!$scan && ![fans_out $leg]} {
+  if {!$scan} {
     set_dont_touch [get_nets [$leg getName]]
   }
   incr driven
 }
-puts "links: [llength $crossing] nets cross a bank, $driven driven by $crossing_buffer, $cornered repeated at a corner"
+puts "links: [llength $crossing] nets cross a bank, $driven driven by $crossing_buffer, $cornered repeated at a corner, $spread of several loads left to repair"
