@@ -129,6 +129,39 @@ proc keep_port_buffers {} {
   puts "ports: $kept port buffers kept"
 }
 
+# Tell whether a point lies on a row and clear of every macro
+# The outlines are read once, at the first call.
+proc free_site {x y} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    set ::row_boxes {}
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      lappend ::row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 0
+    }
+  }
+  foreach box $::row_boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Bar cells from repair
 # Flops and clock gates stay LVT, and the small and scan-less cells stay out
 # as in synthesis.

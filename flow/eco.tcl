@@ -25,36 +25,6 @@ proc eco_misses {} {
   expr {($setup < 0) + ($hold < 0) + ($slow_edges > 0)}
 }
 
-# Tell whether a point lies on a row and clear of every macro
-set block [ord::get_db_block]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set row_boxes {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc free_site {x y} {
-  foreach box $::macro_boxes {
-    lassign $box left bottom right top
-    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      return 0
-    }
-  }
-  foreach box $::row_boxes {
-    lassign $box left bottom right top
-    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Split held wires whose edges are slow
 # Strengthening passes held drivers by, such as the strong buffers of the
 # top's wires across a bank. Such a wire of one load gets a repeater
@@ -101,6 +71,7 @@ proc split_held_wires {aim} {
 set eco_repeater BUFx12f_ASAP7_75t_L
 
 # Note each cell's master and place
+set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]

@@ -1,23 +1,13 @@
 # Wires across the banks
 
-# Find the partitions' outlines and the rows
+# Find the banks' outlines
 set block [ord::get_db_block]
 set bank_boxes {}
-set partition_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] eq "dde_bank"} {
     set box [$inst getBBox]
-    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    lappend partition_boxes $outline
-    if {[[$inst getMaster] getName] eq "dde_bank"} {
-      lappend bank_boxes $outline
-    }
+    lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-}
-set row_boxes {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # Tell whether a net's pins lie on both sides of a bank
@@ -73,24 +63,6 @@ foreach net [$block getNets] {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-
-# Tell whether a point lies on a row and clear of every partition
-proc free_site {x y} {
-  global partition_boxes row_boxes
-  foreach box $partition_boxes {
-    lassign $box left bottom right top
-    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      return 0
-    }
-  }
-  foreach box $row_boxes {
-    lassign $box left bottom right top
-    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # Repeat a long bent crossing at its corner
 # A wire that runs along a channel and then over a bank is too long for one
