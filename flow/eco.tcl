@@ -17,12 +17,105 @@ read_spef $::build/final.spef
 if {![info exists eco_slew_aim]} {
   set eco_slew_aim 280
 }
+
+# Clock pins over the clock slew aim
+# Sign-off limits clock-pin slew to 60 ps at the typical corner. Its
+# extraction read 64 ps where the flow read 69 ps at SS, so the aim at SS
+# sits under 60 ps.
+if {![info exists eco_clock_slew_aim]} {
+  set eco_clock_slew_aim 56
+}
+proc slow_clock_pins {aim} {
+  set_max_transition -clock_path $aim [all_clocks]
+  set report [file join $::reports clock_slew_aim.rpt]
+  report_check_types -max_slew -violators > $report
+  set_max_transition -clock_path 320 [all_clocks]
+  set pins {}
+  foreach line [split [read_file $report] "\n"] {
+    if {[regexp {^(\S+)/(CLK)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin]} {
+      lappend pins $inst_name/$pin
+    }
+  }
+  lsort -unique $pins
+}
+
+# Hold under this many ps counts as a miss, to leave room for sign-off's
+# extraction
+if {![info exists eco_hold_aim]} {
+  set eco_hold_aim 5
+}
 proc eco_misses {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slow_edges [llength [slow_edge_pins $::eco_slew_aim]]
-  puts [format "eco: setup %.1f ps, hold %.1f ps, %d edges over %d ps" $setup $hold $slow_edges $::eco_slew_aim]
-  expr {($setup < 0) + ($hold < 0) + ($slow_edges > 0)}
+  set slow_clocks [llength [slow_clock_pins $::eco_clock_slew_aim]]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d edges over %d ps, %d clock pins over %d ps" \
+    $setup $hold $slow_edges $::eco_slew_aim $slow_clocks $::eco_clock_slew_aim]
+  expr {($setup < 0) + ($hold < $::eco_hold_aim) + ($slow_edges > 0) + ($slow_clocks > 0)}
+}
+
+# Split the clock leaves that reach pins over the aim
+# The far half of the leaf's sinks, along its longer side, moves to a copy
+# of its buffer placed amid them and fed from the same net.
+proc split_slow_clock_leaves {aim} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach pin_name [slow_clock_pins $aim] {
+    set sink [$block findITerm $pin_name]
+    if {$sink eq "NULL"} {
+      continue
+    }
+    set net [$sink getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && $net ni $leaves} {
+      lappend leaves $net
+    }
+  }
+  set split 0
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    set buffer [$driver getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+    if {abs([lindex $sorted end $axis] - $driver_at) < abs([lindex $sorted 0 $axis] - $driver_at)} {
+      set far [lrange $sorted 0 [expr {$half - 1}]]
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $copy_net
+      set sum_x [expr {$sum_x + [lindex $sink 0]}]
+      set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    lappend ::touched_nets $net
+    incr split
+  }
+  puts "eco: $split clock leaves split"
 }
 
 # Split held wires whose edges are slow
@@ -70,21 +163,22 @@ proc split_held_wires {aim} {
 }
 set eco_repeater BUFx12f_ASAP7_75t_L
 
-# Note each cell's master and place
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+# Mend one round on the routed wires
+# Every cell's master and place is noted first, so that the wires of each
+# changed or moved cell can be taken up and routed again.
+proc mend {} {
+  global eco_slew_aim eco_clock_slew_aim hold_margin reports touched_nets
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set touched_nets {}
 
-if {[eco_misses] == 0} {
-  puts "eco: nothing to mend"
-  file copy -force $::build/final.spef $::build/eco.spef
-} else {
-  # Mend on the routed wires
   remove_fillers
   global_route -start_incremental
   split_held_wires $eco_slew_aim
+  split_slow_clock_leaves $eco_clock_slew_aim
   for {set round 0} {$round < 3} {incr round} {
     strengthen_slow_drivers $eco_slew_aim
   }
@@ -95,7 +189,15 @@ if {[eco_misses] == 0} {
   detailed_placement
 
   # Take up the wires of every net on a changed or moved cell
+  # A split clock leaf keeps its driver, so its net is named here.
   set cleared 0
+  foreach net $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -121,9 +223,21 @@ if {[eco_misses] == 0} {
   fill_rows
   route_in_detail $reports/eco_drc.rpt
   check_placement
-
   read_extracted eco
-  eco_misses
+}
+
+# Mend in up to two rounds
+# A split clock leaf is timed on estimated wires until it is routed, so the
+# second round repairs hold on what the first one routed.
+set rounds 0
+while {[eco_misses] > 0 && $rounds < 2} {
+  incr rounds
+  puts "eco: round $rounds"
+  mend
+}
+if {$rounds == 0} {
+  puts "eco: nothing to mend"
+  file copy -force $::build/final.spef $::build/eco.spef
 }
 
 report_stage eco
