@@ -40,14 +40,15 @@ step() {
 }
 
 # Run the sign-off command on one level and note its verdict
-# SIGNOFF OPEN exits 0, since every check that failed is pending.
+# SIGNOFF OPEN exits 0, since every check that failed is pending. The run
+# writes its figures to runs/signoff.csv, which a release commits.
 judge() {
   local level=$1
   shift
   local start=$(date +%s)
   local log=$log_dir/signoff_$level.log
   echo "signoff: $level judged"
-  signoff run "signoff/$level.toml" "$@" > "$log" 2>&1
+  signoff run "signoff/$level.toml" "$@" --record > "$log" 2>&1
   local status=$?
   local verdict=$(tail -n 1 "$log")
   if [ "$status" -ne 0 ]; then
