@@ -1,0 +1,113 @@
+Closure of the layout misses
+============================
+
+The first full pass left four layout misses at the top: M4 spacing markers
+inside ``u_bank0``, a slow edge at the end of a chain segment across
+``u_bank0``, a port that lost its buffer to repair, and a static drop over
+the top's 2% share. Verify was also below the outline that the locked
+limits now set. This record gives the cause and fix of each, in the order
+they were found.
+
+M4 spacing inside the bank
+--------------------------
+
+The 22 markers of the last top run repeated every 2.304 um at x = 17.77 um
+of ``u_bank0``. That is the pin edge of ``g_index_ram[0]``, the only SRAM
+whose pins face a bank M5 strap (x = 17.772 um). The SRAM grid puts an M4
+via where the strap crosses the SRAM's supply rails, which end 24 nm short
+of the pin edge, so the via's M4 lay 33 nm from each pin wire::
+
+    40/0 (17.8,52.752;17.976,52.776)    pin wire of the SRAM
+    40/0 (17.721,52.764;17.767,52.788)  VIA45 of the SRAM grid
+
+The bank's M5 straps now start at 1.596 um instead of 0.3 um, which keeps
+every strap 0.76 um or more from all twelve SRAM pin edges. The bank's own
+sign-off samples its windows, so the M4 rules of the kit's deck were run
+over the whole bank GDS by hand as a diagnosis (not a project check): the
+old bank cell gave 66 M4.S.2 markers, the new one none. The bank's whole
+run ``build/signoff/dde_bank`` then passed DRC, and the top's DRC on the new
+bank passed in the trial run ``build/exp/so_drc``.
+
+Chain segments and wires across a bank
+--------------------------------------
+
+The slow edge (358 ps at ``rebuffer2857/A``) was at the end of a 259 um wire
+from the strong buffer beside ``u_bank1``'s ``scan_out[7]``, 116 um along
+the channel and 140 um over ``u_bank0``. ASAP7's upper metals are thin, so
+such a wire is slow even from a BUFx12f. The wires across a bank are now
+planned as follows:
+
+* A chain segment counts as a crossing. Its last leg stays free for hold
+  repair, so the hold buffers go after the strong driver.
+* A crossing that bends by 60 um or more both ways gets a second BUFx12f
+  where it turns, on a free row (8 nets).
+* A crossing of several loads is left to repair (235 nets). Held behind one
+  strong driver, a 550 um tree of port buffers had 670 ps edges.
+* The ECO stage splits a held wire of one load whose edge is still over
+  280 ps with a repeater halfway, or level with one end where halfway lies
+  over a bank. On the final top this took three wires of about 210 um
+  (up to 354 ps) under 280 ps.
+
+Port buffers
+------------
+
+Repair removed the buffer of ``ingest_tvalid`` during placement, before the
+buffers were first held. Every port's net is now held from the end of
+placement's scan stitching at every level, so a buffer can still be resized
+but never removed or bypassed (1,211 nets at the top, 652 in the bank).
+
+Static drop
+-----------
+
+The layout-check run ``build/s3/so_top1`` on the first of these layouts
+passed VDD and read 2.0146% on VSS. The worst nodes were the partitions'
+supply pins, not the top's cells (0.77% at most)::
+
+    u_bank0   VSS  M1  129.9780  393.3630  0.014102
+    u_bank1   VSS  M1  129.9780  534.0330  0.014058
+    u_verify  VSS  M1  177.4200  206.5500  0.011353
+
+The banks take their supply from the top's M7 straps over their M6 pins,
+which repeated every 10.8 um, and M7 from M8 straps as narrow as M9. M7 now
+repeats every 5.4 um and M8 is 2.0 um wide every 10.8 um. M5 and M6 repeat
+every 5.4 um as in the banks, for the clock buffers north of verify that
+failed the earlier run t1.
+
+Fill
+----
+
+Half the top's rows are empty, and the smallest fillers alone came to 2.9
+million cells, which made the grid check take 40 minutes. Decap cells now
+fill the wide gaps first (0.43 million cells in all), and the router goes
+over the wires again after the fill, ending with no marker. The grid check
+took 395 s on that layout, and the deck found nothing.
+
+Verify outline
+--------------
+
+Verify is now a fixed 102.3 um square (10,465 um2), the outline that 63%
+utilization of its routed cell area gives, inside the locked band of 10,300
+to 10,610 um2. Its layout checks passed again in ``build/s3/so_verify1``
+(setup +39.6 ps, hold +9.3 ps).
+
+Results
+-------
+
+.. list-table:: Top after the ECO stage (flow's reports)
+   :header-rows: 1
+
+   * - Item
+     - First full pass
+     - Now
+   * - setup at SS
+     - +12.6 ps
+     - +25.0 ps
+   * - hold at FF
+     - +13.0 ps
+     - +10.7 ps
+   * - edges over 280 ps
+     - not measured
+     - 0
+   * - taps and fill
+     - 2,930,648
+     - 425,092
