@@ -955,6 +955,38 @@ the configuration, because the figures are well above the bar.
      - The hold decision arrives in the first cycle of that state, so the
        waiting arm cannot be reached
 
+Note that the ``ecc`` run now plants ages of 1 and 2 as SRAM upsets, so the
+two arms of ``dde_bank_index.sv`` are reached in the partition's own draw.
+
+Partition mutants
+~~~~~~~~~~~~~~~~~
+
+Each partition draws its own 30 and 20 mutants and is scored by the same
+twelve runs of the top testbench. The bank's whole run
+``build/signoff/dde_bank`` caught 28 of 30 and 18 of 20. The six survivors
+of the run before were caught by new cases of the ``ecc`` run (every tag bit
+of every way flipped with the other ways one bit from way 15's tag, two bits
+in every way, a touch while a lower way gains the same tag, and inserts into
+full buckets with planted ages). The four that survive change nothing at the
+top's ports:
+
+.. list-table:: Bank mutants that survive
+   :header-rows: 1
+   :widths: 34 56
+
+   * - Mutant
+     - Reason
+   * - ``dde_bank_index.sv:131``, three mutants of when the
+       read-modify-write operands load
+     - The scheduler keeps ``IDX_RMW_GAP`` (8 cycles) between an insert or
+       touch and the next request to the bank, which an assertion checks,
+       so the registers reload the same values until the write-back
+   * - ``dde_bank_clear.sv``, bit 1 of the clear row inverted
+     - The clear still writes every row exactly once and raises
+       ``idx_ready`` after the same 256 writes; only their order changes
+
+Verify's draw stands at 20 of 30 and 11 of 20 and is open.
+
 
 Checks in CI
 ------------
