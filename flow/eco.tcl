@@ -57,6 +57,7 @@ proc eco_misses {} {
 # Split the clock leaves that reach pins over the aim
 # The far half of the leaf's sinks, along its longer side, moves to a copy
 # of its buffer placed amid them and fed from the same net.
+set clock_splits 0
 proc split_slow_clock_leaves {aim} {
   set block [ord::get_db_block]
   set leaves {}
@@ -97,8 +98,9 @@ proc split_slow_clock_leaves {aim} {
     if {abs([lindex $sorted end $axis] - $driver_at) < abs([lindex $sorted 0 $axis] - $driver_at)} {
       set far [lrange $sorted 0 [expr {$half - 1}]]
     }
-    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    incr ::clock_splits
+    set copy [odb::dbInst_create $block [$buffer getMaster] "eco_clock_split_$::clock_splits"]
+    set copy_net [odb::dbNet_create $block "eco_clock_split_$::clock_splits"]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$buffer findITerm A] getNet]
     [$copy findITerm Y] connect $copy_net
@@ -226,11 +228,11 @@ proc mend {} {
   read_extracted eco
 }
 
-# Mend in up to two rounds
+# Mend in up to three rounds
 # A split clock leaf is timed on estimated wires until it is routed, so the
 # second round repairs hold on what the first one routed.
 set rounds 0
-while {[eco_misses] > 0 && $rounds < 2} {
+while {[eco_misses] > 0 && $rounds < 3} {
   incr rounds
   puts "eco: round $rounds"
   mend

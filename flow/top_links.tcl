@@ -1,7 +1,32 @@
-# Wires across the banks
+# Port buffers and wires across the banks
+
+# Put each port buffer at its pin
+# The port's net is held from here on, so its wire must stay short. Global
+# placement had pulled some read-back buffers 150 um towards verify, and
+# their port wires cost 20 ps of setup that repair could not win back.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set master [$buffer getMaster]
+  if {![string match BUFx* [$master getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "links: $moved port buffers put at their pins"
 
 # Find the banks' outlines
-set block [ord::get_db_block]
 set bank_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "dde_bank"} {
