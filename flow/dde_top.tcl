@@ -133,6 +133,11 @@ set fence_margin 20.0
 set crossing_buffer BUFx12f_ASAP7_75t_L
 set corner_reach 60
 
+# ECO
+# The ECO stage splits slow nets of many loads, which the top's scan enable
+# tree left after the route stage, since that skips repair_design here.
+set eco_split_fanouts 1
+
 # Fill
 # Decap cells fill the wide gaps, since half the top's rows are empty and
 # the smallest fillers alone came to 2.9 million cells.

@@ -54,10 +54,60 @@ proc eco_misses {} {
   expr {($setup < 0) + ($hold < $::eco_hold_aim) + ($slow_edges > 0) + ($slow_clocks > 0)}
 }
 
+# Hand the far half of a net's sinks, along its longer side, to a copy of
+# its buffer placed amid them and fed from the same net
+proc split_sinks {net prefix} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  if {$input eq "NULL" || [$input isDoNotTouch] || [$net isDoNotTouch]} {
+    return 0
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set far [lrange $sorted $half end]
+  if {abs([lindex $sorted end $axis] - $driver_at) < abs([lindex $sorted 0 $axis] - $driver_at)} {
+    set far [lrange $sorted 0 [expr {$half - 1}]]
+  }
+  dict incr ::splits $prefix
+  set name ${prefix}_[dict get $::splits $prefix]
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  set copy_net [odb::dbNet_create $block $name]
+  $copy_net setSigType [expr {$prefix eq "eco_clock_split" ? "CLOCK" : [$net getSigType]}]
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    [lindex $sink 2] disconnect
+    [lindex $sink 2] connect $copy_net
+    set sum_x [expr {$sum_x + [lindex $sink 0]}]
+    set sum_y [expr {$sum_y + [lindex $sink 1]}]
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  lappend ::touched_nets $net
+  return 1
+}
+set splits [dict create]
+
 # Split the clock leaves that reach pins over the aim
-# The far half of the leaf's sinks, along its longer side, moves to a copy
-# of its buffer placed amid them and fed from the same net.
-set clock_splits 0
 proc split_slow_clock_leaves {aim} {
   set block [ord::get_db_block]
   set leaves {}
@@ -74,50 +124,37 @@ proc split_slow_clock_leaves {aim} {
   }
   set split 0
   foreach net $leaves {
-    set driver [$net getFirstOutput]
-    set buffer [$driver getInst]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver} {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $x $y $iterm]
-      }
-    }
-    if {[llength $sinks] < 2} {
-      continue
-    }
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
-    set sorted [lsort -real -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set near [lrange $sorted 0 [expr {$half - 1}]]
-    set far [lrange $sorted $half end]
-    if {abs([lindex $sorted end $axis] - $driver_at) < abs([lindex $sorted 0 $axis] - $driver_at)} {
-      set far [lrange $sorted 0 [expr {$half - 1}]]
-    }
-    incr ::clock_splits
-    set copy [odb::dbInst_create $block [$buffer getMaster] "eco_clock_split_$::clock_splits"]
-    set copy_net [odb::dbNet_create $block "eco_clock_split_$::clock_splits"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far {
-      [lindex $sink 2] disconnect
-      [lindex $sink 2] connect $copy_net
-      set sum_x [expr {$sum_x + [lindex $sink 0]}]
-      set sum_y [expr {$sum_y + [lindex $sink 1]}]
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    lappend ::touched_nets $net
-    incr split
+    incr split [split_sinks $net eco_clock_split]
   }
   puts "eco: $split clock leaves split"
+}
+
+# Split the slow nets of many loads where the level asks for it
+# A buffer that drives eight or more sinks with edges over the aim, such as
+# a branch of the scan enable tree, gets a copy for half its sinks. A
+# branch of 360 um and 65 loads was at 517 ps from the largest buffer.
+proc split_slow_fanouts {aim} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin_name [slow_edge_pins $aim] {
+    set sink [$block findITerm $pin_name]
+    if {$sink eq "NULL"} {
+      continue
+    }
+    set net [$sink getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch] || [$net getITermCount] < 9} {
+      continue
+    }
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]] && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  set split 0
+  foreach net $nets {
+    incr split [split_sinks $net eco_fanout_split]
+  }
+  puts "eco: $split nets of many loads split"
 }
 
 # Split held wires whose edges are slow
@@ -169,7 +206,7 @@ set eco_repeater BUFx12f_ASAP7_75t_L
 # Every cell's master and place is noted first, so that the wires of each
 # changed or moved cell can be taken up and routed again.
 proc mend {} {
-  global eco_slew_aim eco_clock_slew_aim hold_margin reports touched_nets
+  global eco_slew_aim eco_clock_slew_aim eco_split_fanouts hold_margin reports touched_nets
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -181,6 +218,9 @@ proc mend {} {
   global_route -start_incremental
   split_held_wires $eco_slew_aim
   split_slow_clock_leaves $eco_clock_slew_aim
+  if {[info exists eco_split_fanouts] && $eco_split_fanouts} {
+    split_slow_fanouts $eco_slew_aim
+  }
   for {set round 0} {$round < 3} {incr round} {
     strengthen_slow_drivers $eco_slew_aim
   }
@@ -191,7 +231,7 @@ proc mend {} {
   detailed_placement
 
   # Take up the wires of every net on a changed or moved cell
-  # A split clock leaf keeps its driver, so its net is named here.
+  # A split net keeps its driver, so it is named here.
   set cleared 0
   foreach net $touched_nets {
     set wire [$net getWire]
