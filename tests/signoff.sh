@@ -64,9 +64,16 @@ step build-partitions make -j 2 gds-dde_bank views-dde_bank gds-dde_verify views
 step build-dde_top make gds-dde_top
 
 # Judge each level, one whole run at a time
-judge dde_bank -j 4
-judge dde_verify -j 4
-judge dde_top -j 8
+# SIGNOFF_LEVELS names fewer levels, to judge again only what a change
+# touched in a build that is kept.
+levels=${SIGNOFF_LEVELS:-dde_bank dde_verify dde_top}
+for level in $levels; do
+  if [ "$level" = dde_top ]; then
+    judge "$level" -j 8
+  else
+    judge "$level" -j 4
+  fi
+done
 
 # Own checks on the built layouts
 for level in dde_bank dde_verify dde_top; do
