@@ -56,6 +56,8 @@ proc eco_misses {} {
 
 # Hand the far half of a net's sinks, along its longer side, to a copy of
 # its buffer placed amid them and fed from the same net
+# The new net's name differs from the buffer's, since an extraction that
+# names both alike leaves the net without parasitics in sign-off.
 proc split_sinks {net prefix} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
@@ -86,9 +88,9 @@ proc split_sinks {net prefix} {
     set far [lrange $sorted 0 [expr {$half - 1}]]
   }
   dict incr ::splits $prefix
-  set name ${prefix}_[dict get $::splits $prefix]
-  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-  set copy_net [odb::dbNet_create $block $name]
+  set number [dict get $::splits $prefix]
+  set copy [odb::dbInst_create $block [$buffer getMaster] ${prefix}_$number]
+  set copy_net [odb::dbNet_create $block ${prefix}_net_$number]
   $copy_net setSigType [expr {$prefix eq "eco_clock_split" ? "CLOCK" : [$net getSigType]}]
   [$copy findITerm A] connect $input
   [$copy findITerm Y] connect $copy_net
