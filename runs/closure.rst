@@ -56,6 +56,33 @@ buffers were first held. Every port's net is now held from the end of
 placement's scan stitching at every level, so a buffer can still be resized
 but never removed or bypassed (1,211 nets at the top, 652 in the bank).
 
+Held port wires must be short. In the first clean rebuild the read-back
+inputs missed setup by 20.9 ps, because global placement had pulled their
+buffers towards verify and their port wires (28 to 36 fF) could no longer be
+repaired. The top now puts each port buffer at its pin before the nets are
+held. The same build then read setup +17.0 ps.
+
+Clock pins and nets of many loads
+---------------------------------
+
+The top's whole run on the decap-filled layout failed clock-pin slew at the
+typical corner on four pins (64.1 ps against 60 ps), where the flow read
+69.5 ps at SS. The ECO stage now takes every leaf that reaches a clock pin
+over 56 ps at SS and hands the far half of its sinks to a copy of its
+buffer placed amid them. The split leaves are timed on estimated wires
+until routed, so the stage mends in up to three rounds, and hold under 5 ps
+counts as a miss.
+
+A later clean rebuild left 58 scan-enable pins over the 320 ps limit (up to
+517 ps), on a branch of 360 um and 65 loads behind the largest buffer, since
+the top's route stage skips repair_design. At the top the ECO stage splits
+such nets the same way. The partitions do not take this step, and their ECO
+results stayed byte for byte the same.
+
+The first split nets carried their buffer's name, and sign-off's extraction
+then gave them no parasitics (the bank's run failed ``parasitics`` on two
+nets). Split nets now have names of their own.
+
 Static drop
 -----------
 
