@@ -33,8 +33,9 @@ $(NETLIST_BUILD)/cells_%.v: $(NETLIST_KIT_FILES)
 netlist_start = rm -rf $(NETLIST_BUILD)/$1 && mkdir -p $(NETLIST_BUILD)/$1 && : > $(NETLIST_BUILD)/$1/counts
 
 # Run one simulation into its log and add its counts to the check's list
-# A run that exits non-zero or ends without PASS counts at least one failure,
-# and a run with no closing count line counts as one failure.
+# A run that exits non-zero or whose last verdict line is not PASS counts at
+# least one failure, and a run with no closing count line counts as one
+# failure. The simulator's notices after the verdict are not the check's.
 # $(call netlist_sim,CHECK,RUN,ARGUMENTS)
 netlist_sim = \
   log=$(NETLIST_BUILD)/$1/$2.log; start=$$(date +%s); \
@@ -42,7 +43,7 @@ netlist_sim = \
   $(SIM) $(NETLIST_SIM_FLAGS) $3 > $$log 2>&1; status=$$?; \
   grep -E '^(scan|xcheck|latency): |^FIGURE ' $$log; \
   counts=$$(sed -nE 's/^(scan|xcheck|latency): ([0-9]+) passed, ([0-9]+) failed$$/\2 \3/p' $$log | tail -n 1); \
-  verdict=$$(tail -n 1 $$log); \
+  verdict=$$(grep -E '^(PASS|FAIL)$$' $$log | tail -n 1); \
   if [ -z "$$counts" ]; then \
     tail -n 20 $$log; counts="0 1"; \
   elif [ $$status -ne 0 ] || [ "$$verdict" != PASS ]; then \
