@@ -3,18 +3,18 @@ dde_bank,bench_cycles_per_block,128
 dde_bank,bench_readback_cycles,1500
 dde_bank,bench_sustained_end_ns,18329.7
 dde_bank,bench_sustained_start_ns,3255
-dde_bank,cell_area_um2,4243.22
+dde_bank,cell_area_um2,4315.97
 dde_bank,core_area_um2,10440.7
 dde_bank,die_area_um2,33485.4
 dde_bank,excepted_endpoints,16
 dde_bank,exceptions,4
 dde_bank,hold_slack_ns,0.01273
 dde_bank,period_ns,0.7407
-dde_bank,power_mw,37.6552
-dde_bank,setup_slack_ns,0.065392
+dde_bank,power_mw,37.7342
+dde_bank,setup_slack_ns,0.059969
 dde_bank,synth_cells,20117
 dde_bank,timed_endpoints,28372
-dde_bank,wire_length_um,371948
+dde_bank,wire_length_um,374275
 dde_top,bench_cycles_per_block,128
 dde_top,bench_readback_cycles,1500
 dde_top,bench_sustained_end_ns,18329.7
@@ -36,15 +36,15 @@ dde_verify,bench_cycles_per_block,128
 dde_verify,bench_readback_cycles,1500
 dde_verify,bench_sustained_end_ns,18329.7
 dde_verify,bench_sustained_start_ns,3255
-dde_verify,cell_area_um2,6587.04
-dde_verify,core_area_um2,9474.08
-dde_verify,die_area_um2,9899.24
+dde_verify,cell_area_um2,6603.6
+dde_verify,core_area_um2,10001.6
+dde_verify,die_area_um2,10465.3
 dde_verify,excepted_endpoints,16
 dde_verify,exceptions,4
-dde_verify,hold_slack_ns,0.009576
+dde_verify,hold_slack_ns,0.009273
 dde_verify,period_ns,0.7407
-dde_verify,power_mw,18.0651
-dde_verify,setup_slack_ns,0.025494
+dde_verify,power_mw,17.1958
+dde_verify,setup_slack_ns,0.039642
 dde_verify,synth_cells,28930
 dde_verify,timed_endpoints,46840
-dde_verify,wire_length_um,218891
+dde_verify,wire_length_um,222965
