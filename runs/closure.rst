@@ -138,3 +138,49 @@ Results
    * - taps and fill
      - 2,930,648
      - 425,092
+
+Release run
+-----------
+
+``make signoff`` ran in a clean clone of commit 61ef815 with an empty
+build/. Three faults came out of it, each mended and committed:
+
+* The bank failed ``parasitics``, ``gatesim``, ``equiv`` and five more on
+  two split clock nets that shared their buffers' names (06c9272).
+* The first top build missed setup by 20.9 ps on the read-back inputs, and
+  a later one left 58 scan-enable pins over 320 ps (61ef815, 7f7ac1e).
+* The bank's four-state reset check counted the simulator's warning summary
+  after its PASS line as a failure (tests/netlist.mk).
+
+The clone then took the fixes, rebuilt, and judged the bank and the top
+again. Verify's DEF and GDS stayed byte for byte the same, so its run at
+61ef815 stands.
+
+.. list-table:: Release run
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - IR drop
+   * - ``dde_bank``
+     - SIGNOFF PASS, 27 checks
+     - +60.0 ps
+     - +12.7 ps
+     - 0.39%
+   * - ``dde_verify``
+     - SIGNOFF OPEN, 25 checks pass, mutants open
+     - +39.6 ps
+     - +9.3 ps
+     - 0.28%
+
+In the top's run, electrical failed on two pins of the scan-enable branch
+that the ECO stage split::
+
+    fail slew/func/SS: 2 pins over; worst eco_fanout_split_1/A 0.3319 ns (at most 0.32),
+         u_router.link_request[118]$_DFFE_PP_/SE 0.3294 ns (at most 0.32)
+
+The flow reads 146 ps at ``eco_fanout_split_1/A``, a BUFx2 driving 14
+loads over 173 um, so its own extraction of the nets that the ECO stage
+rerouted is not to be trusted there. This is open.
