@@ -105,6 +105,16 @@ proc split_sinks {net prefix} {
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
   lappend ::touched_nets $net
+
+  # Drive the feeding net as strongly as the split net
+  # The copy's input doubles the feeding net's buffer load. A BUFx2 that
+  # fed a split scan-enable branch read 332 ps in sign-off, while the flow's
+  # extraction of the rerouted net read 146 ps.
+  set feeder [$input getFirstOutput]
+  if {$prefix ne "eco_clock_split" && $feeder ne "NULL" && ![[$feeder getInst] isDoNotTouch]
+      && [string match BUF* [[[$feeder getInst] getMaster] getName]]} {
+    replace_cell [[$feeder getInst] getName] [[$buffer getMaster] getName]
+  }
   return 1
 }
 set splits [dict create]
