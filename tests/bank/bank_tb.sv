@@ -367,15 +367,30 @@ module bank_tb #(
     check(last_hit == hit, $sformatf("%s: tag %h in bucket %0d %s", what, tag, bucket, hit ? "missing" : "still present"));
   endtask
 
-  // Flip bits of one way in its SRAM at the SRAM's next access
+  // Give each index SRAM its number as its identity
+  // The unit bench runs on the RTL only, so it reaches the SRAM models by
+  // their instance names; the top's bench finds them by their contents.
+  for (genvar ram = 0; ram < (WAYS + 1) / 2; ram++) begin : g_identity
+    initial u_dut.g_index_ram[ram].u_ram.u_macro.identity = ram;
+  end
+
+  // Flip bits of one way in its SRAM at once
+  // A request that no SRAM takes fails the run, so a lost injection cannot
+  // pass as a missed error.
   task automatic flip(input int bucket, input int way, input logic [63:0] way_mask);
     logic [127:0] mask;
+    int unsigned  taken;
     mask = '0;
     mask[(way % 2) * 64 +: 64] = way_mask;
-    sram_fault_pkg::fault_path = $sformatf("g_index_ram[%0d].", way / 2);
+    taken = sram_fault_pkg::fault_taken;
+    sram_fault_pkg::fault_target = way / 2;
     sram_fault_pkg::fault_row = bucket;
     sram_fault_pkg::fault_mask = mask;
-    sram_fault_pkg::fault_request++;
+    -> sram_fault_pkg::fault_event;
+    #0;
+    check(sram_fault_pkg::fault_taken == taken + 1,
+          $sformatf("soft error for SRAM %0d row %0d was taken by %0d SRAMs", way / 2, bucket,
+                    sram_fault_pkg::fault_taken - taken));
     model_errors[bucket][way] += $countones(way_mask);
   endtask
 
