@@ -547,7 +547,645 @@ module dde_top_tb;
                            record.flags, record.block, flags, block));
   endtask
 
+  //--------------------------------------------------------------------------
+  // Directed slot cases, appended to some runs
+
+  // Loop bounds in variables, so that the simulator keeps these loops as
+  // loops instead of copying their checks into every pass
+  int slot_count = SLOTS;
+  int way_count = WAYS;
+
+  // Store fresh blocks and keep their contents
+  task automatic store_fresh(int count, output content_t contents [$]);
+    int first;
+    drain("before the stored blocks", 20000);
+    first = next_idx;
+    for (int index = 0; index < count; index++)
+      send(unique_item());
+    drain("stored blocks", 20000);
+    contents.delete();
+    for (int index = 0; index < count; index++)
+      contents.push_back(records[first + index].content);
+  endtask
+
+  // Copy of a stored block that no block in flight uses, and whose CRC is
+  // not one to be sent later
+  function automatic item_t filler_item(content_t avoid [$] = {});
+    item_t item;
+    bit found;
+    bit clash;
+    repeat (16) begin
+      item = stored_item(0, found);
+      if (!found)
+        bench_fail("stimulus: no stored block free for a filler");
+      clash = 0;
+      foreach (avoid[index])
+        if (avoid[index].crc == item.content.crc)
+          clash = 1;
+      if (!clash)
+        return item;
+    end
+    bench_fail("stimulus: every stored block shares a CRC with the case");
+    return item;
+  endfunction
+
+  // New block whose CRC falls in one bank
+  function automatic item_t bank_item(int bank);
+    bit [31:0] value;
+    value = rand32();
+    return make_item(forge_content(rand32(), bucket_crc(bank, value[7:0], value[29:8])));
+  endfunction
+
+  task automatic wait_accepted(int count);
+    while (next_idx < count || source_queue.size() > 0 || source_busy)
+      @(posedge clk);
+  endtask
+
+  // Throughput of the sustained workload
+  task automatic check_throughput();
+    int window;
+    int blocks;
+    real mean;
+    window = 32;
+    blocks = accept_times.size();
+    if (blocks < window + 2)
+      return;
+    mean = real'(accept_times[blocks - 1] - accept_times[window]) / real'(blocks - 1 - window);
+    note($sformatf("%0.2f cycles per block against 128", mean));
+    if (mean > 128.0)
+      bench_fail($sformatf("sustained workload took %0.2f cycles per block, more than 128", mean));
+  endtask
+
+  // A copy held behind a new block in every slot. The second layout puts
+  // the last new block in slot 15 and its copy in slot 0.
+  task automatic hold_every_slot();
+    item_t item;
+    int idx;
+    int pairs;
+    int position;
+    int news [$];
+    int copies [$];
+    note("copies held behind new blocks in every slot");
+    watchdog_cycles = cycle + 40000;
+    place_latency_min = 600;
+    place_latency_max = 600;
+    rb_latency_min = 40;
+    rb_latency_max = 100;
+    rb_gap_permille = 0;
+    rb_arready_permille = 1000;
+    drain("before the held copies", 20000);
+    for (int layout = 0; layout < 2; layout++) begin
+      desc_hold = 1;
+      idx = next_idx;
+      news.delete();
+      copies.delete();
+      position = idx;
+      if (layout == 1) begin
+        send(filler_item());
+        position++;
+      end
+      pairs = layout == 0 ? 8 : 7;
+      for (int pair = 0; pair < pairs; pair++) begin
+        item = unique_item();
+        send(item);
+        item.group_ok = 1;
+        send(item);
+        news.push_back(position);
+        copies.push_back(position + 1);
+        position += 2;
+      end
+
+      // Last new block in slot 15, its copy in slot 0
+      if (layout == 1) begin
+        item = unique_item();
+        send(item);
+        wait_accepted(idx + 16);
+        release_descriptors(1);
+        item.group_ok = 1;
+        send(item);
+        news.push_back(idx + 15);
+        copies.push_back(idx + 16);
+      end
+      wait_accepted(idx + 16 + layout);
+      desc_hold = 0;
+      drain("held copies", 20000);
+      foreach (news[index]) begin
+        expect_outcome(records[news[index]], 16'h0, 32'hFFFF_FFFF, "new block with a copy behind it");
+        expect_outcome(records[copies[index]], FLAG_DUPLICATE, records[news[index]].block, "held copy");
+      end
+    end
+  endtask
+
+  // Pairs of equal blocks against stale entries, with every slot filled
+  // before the first compare ends. The first layout has pairs from slot 0
+  // and unrelated blocks in slots 14 and 15, the second pairs from slot 1.
+  task automatic reprobe_pairs(ref content_t bases [$]);
+    item_t item;
+    int idx;
+    int first;
+    note("pairs against stale entries, all slots taken before the first compare ends");
+    watchdog_cycles = cycle + 40000;
+    rb_exact = 1;
+    rb_latency_min = 1500;
+    rb_latency_max = 1500;
+    rb_gap_permille = 0;
+    place_latency_min = 600;
+    place_latency_max = 600;
+    for (int layout = 0; layout < 2; layout++) begin
+      drain("before the pairs", 20000);
+      desc_hold = 1;
+      idx = next_idx;
+      if (layout == 1)
+        send(unique_item());
+      for (int pair = 0; pair < slot_count / 2 - 1; pair++) begin
+        bases[pair] = differ_last(bases[pair]);
+        for (int copy = 0; copy < 2; copy++) begin
+          item = make_item(bases[pair]);
+          item.group_ok = 1;
+          queue_item(item);
+        end
+      end
+      for (int count = layout; count < 2; count++)
+        send(unique_item());
+      wait_accepted(idx + 16);
+      desc_hold = 0;
+      drain("pairs with all slots taken", 30000);
+      for (int pair = 0; pair < slot_count / 2 - 1; pair++) begin
+        first = idx + layout + 2 * pair;
+        expect_outcome(records[first], FLAG_MISMATCH, 32'hFFFF_FFFF, "first of a pair");
+        expect_outcome(records[first + 1], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, records[first].block,
+                       "second of a pair");
+      end
+    end
+    rb_exact = 0;
+  endtask
+
+  // One block against a stale entry in slot A and copies of it in every
+  // other slot. Slots below A are taken by fillers first and refilled with
+  // copies once the fillers have left, so those copies are younger. The
+  // compare of the first block ends before most copies probe, and its
+  // insert comes after the last first probe.
+  task automatic reprobe_star(ref content_t bases [$]);
+    item_t item;
+    int idx;
+    int first;
+    note("a block against a stale entry in each slot, with copies in all other slots");
+    watchdog_cycles = cycle + 16 * 12000;
+    rb_exact = 0;
+    rb_latency_min = 200;
+    rb_latency_max = 200;
+    rb_gap_permille = 0;
+    place_latency_min = 2500;
+    place_latency_max = 2500;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      drain("before the star", 20000);
+      desc_hold = 1;
+      idx = next_idx;
+      for (int count = 0; count < slot; count++)
+        send(filler_item(bases));
+      bases[0] = differ_last(bases[0]);
+      for (int count = slot; count < slot_count; count++) begin
+        item = make_item(bases[0]);
+        item.group_ok = 1;
+        queue_item(item);
+      end
+      wait_accepted(idx + SLOTS);
+      release_descriptors(slot);
+      for (int count = 0; count < slot; count++) begin
+        item = make_item(bases[0]);
+        item.group_ok = 1;
+        queue_item(item);
+      end
+      wait_accepted(idx + SLOTS + slot);
+      desc_hold = 0;
+      drain("copies around a stale entry", 30000);
+      first = idx + slot;
+      expect_outcome(records[first], FLAG_MISMATCH, 32'hFFFF_FFFF, $sformatf("first block in slot %0d", slot));
+      for (int copy = first + 1; copy < idx + slot_count + slot; copy++)
+        expect_outcome(records[copy], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, records[first].block,
+                       $sformatf("copy of the block in slot %0d", slot));
+    end
+  endtask
+
+  // Pairs of equal blocks against stale entries in every pair of slots. The
+  // layouts are the rounds of a round-robin pairing of the 16 slots, and
+  // the older block of a pair is in the lower slot.
+  task automatic reprobe_every_pair();
+    content_t bases [$];
+    int partner [SLOTS];
+    int group [SLOTS];
+    item_t item;
+    int groups;
+    int idx;
+    note("pairs against stale entries in every pair of slots, one round-robin round per layout");
+    store_fresh(8, bases);
+    watchdog_cycles = cycle + 15 * 8000;
+    rb_exact = 1;
+    rb_latency_min = 1500;
+    rb_latency_max = 1500;
+    rb_gap_permille = 0;
+    rb_arready_permille = 1000;
+    place_latency_min = 600;
+    place_latency_max = 600;
+    for (int round = 0; round < slot_count - 1; round++) begin
+      partner[SLOTS - 1] = round;
+      partner[round] = SLOTS - 1;
+      for (int step = 1; step < slot_count / 2; step++) begin
+        partner[(round + step) % (SLOTS - 1)] = (round + SLOTS - 1 - step) % (SLOTS - 1);
+        partner[(round + SLOTS - 1 - step) % (SLOTS - 1)] = (round + step) % (SLOTS - 1);
+      end
+      groups = 0;
+      for (int slot = 0; slot < slot_count; slot++)
+        if (partner[slot] > slot) begin
+          group[slot] = groups;
+          bases[groups] = differ_last(bases[groups]);
+          groups++;
+        end else begin
+          group[slot] = group[partner[slot]];
+        end
+      drain("before the round", 20000);
+      desc_hold = 1;
+      idx = next_idx;
+      for (int slot = 0; slot < slot_count; slot++) begin
+        item = make_item(bases[group[slot]]);
+        item.group_ok = 1;
+        queue_item(item);
+      end
+      wait_accepted(idx + SLOTS);
+      desc_hold = 0;
+      drain("pairs in one round", 30000);
+      for (int slot = 0; slot < slot_count; slot++)
+        if (partner[slot] > slot)
+          expect_outcome(records[idx + slot], FLAG_MISMATCH, 32'hFFFF_FFFF,
+                         $sformatf("older block in slot %0d of a pair with slot %0d", slot, partner[slot]));
+        else
+          expect_outcome(records[idx + slot], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED,
+                         records[idx + partner[slot]].block,
+                         $sformatf("younger block in slot %0d of a pair with slot %0d", slot, partner[slot]));
+    end
+    rb_exact = 0;
+  endtask
+
+  // Two unique blocks of one CRC ahead of a copy of the younger one, so the
+  // copy has two possible targets and must wait for the younger. The first
+  // block is in slot A and the second in slot B, for every A below B up to
+  // slot 14. Up to five such triples share a layout, packed greedily. A
+  // triple is left for a later layout when slot A|B holds the second block
+  // or the copy of another triple, so that a copy that waits for slot A|B
+  // instead of slot B probes again before the insert of slot B.
+  task automatic reprobe_two_targets();
+    content_t bases [$];
+    bit covered [SLOTS][SLOTS];
+    bit used [SLOTS];
+    int role [SLOTS];
+    int group [SLOTS];
+    int first [SLOTS];
+    int second [SLOTS];
+    item_t items [SLOTS];
+    int remaining;
+    int triples;
+    int third;
+    int either;
+    bit clash;
+    int idx;
+    int layout;
+    note("a copy with two possible targets, the targets in every pair of slots");
+    store_fresh(5, bases);
+    watchdog_cycles = cycle + 32 * 8000;
+    rb_exact = 0;
+    rb_gap_permille = 0;
+    rb_arready_permille = 1000;
+    place_latency_min = 600;
+    place_latency_max = 600;
+    remaining = (slot_count - 1) * (slot_count - 2) / 2;
+    layout = 0;
+    foreach (covered[row, column])
+      covered[row][column] = 0;
+    while (remaining > 0) begin
+
+      // Pack the triples, latest second slot first
+      triples = 0;
+      foreach (used[slot]) begin
+        used[slot] = 0;
+        role[slot] = -1;
+      end
+      for (int later = slot_count - 2; later >= 1; later--)
+        for (int earlier = 0; earlier < later; earlier++) begin
+          if (covered[earlier][later] || used[earlier] || used[later])
+            continue;
+          either = earlier | later;
+          if (either != later && role[either] >= 1)
+            continue;
+          third = -1;
+          for (int slot = slot_count - 1; slot > later; slot--)
+            if (!used[slot])
+              third = slot;
+          if (third < 0)
+            continue;
+          clash = 0;
+          for (int index = 0; index < triples; index++)
+            if ((first[index] | second[index]) != second[index]
+                && ((first[index] | second[index]) == later || (first[index] | second[index]) == third))
+              clash = 1;
+          if (clash)
+            continue;
+          used[earlier] = 1;
+          used[later] = 1;
+          used[third] = 1;
+          role[earlier] = 0;
+          role[later] = 1;
+          role[third] = 2;
+          group[earlier] = triples;
+          group[later] = triples;
+          group[third] = triples;
+          first[triples] = earlier;
+          second[triples] = later;
+          covered[earlier][later] = 1;
+          remaining--;
+          triples++;
+        end
+
+      // First block and second block differ from the entry and each other
+      for (int slot = 0; slot < slot_count; slot++) begin
+        items[slot] = unique_item();
+        if (role[slot] == 0)
+          items[slot] = make_item(differ_last(bases[group[slot]]));
+        if (role[slot] >= 1)
+          items[slot] = make_item(differ_first(bases[group[slot]]));
+        items[slot].group_ok = role[slot] >= 0;
+      end
+      for (int index = 0; index < triples; index++)
+        bases[index] = differ_first(bases[index]);
+
+      // Long first read-backs, so every first probe comes before an insert
+      drain("before the layout", 20000);
+      rb_latency_min = 1500;
+      rb_latency_max = 1500;
+      desc_hold = 1;
+      idx = next_idx;
+      for (int slot = 0; slot < slot_count; slot++)
+        send(items[slot]);
+      wait_accepted(idx + SLOTS);
+      wait_cycles(200);
+      rb_latency_min = 200;
+      rb_latency_max = 200;
+
+      // Hold the descriptors until every outcome is known. A slot drops out
+      // of the targets once its descriptor leaves, so both targets of a
+      // copy stay possible only while the descriptors wait.
+      while (read_expect.size() > 0 || memory_busy || placements_done < passes_expected || pass_busy)
+        @(posedge clk);
+      wait_cycles(100);
+      desc_hold = 0;
+      drain("copies with two possible targets", 30000);
+      for (int slot = 0; slot < slot_count; slot++)
+        case (role[slot])
+          0: expect_outcome(records[idx + slot], FLAG_MISMATCH, 32'hFFFF_FFFF,
+                            $sformatf("layout %0d, first block in slot %0d", layout, slot));
+          1: expect_outcome(records[idx + slot], FLAG_MISMATCH | FLAG_REPROBED, 32'hFFFF_FFFF,
+                            $sformatf("layout %0d, second block in slot %0d", layout, slot));
+          2: expect_outcome(records[idx + slot], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED,
+                            records[idx + second[group[slot]]].block,
+                            $sformatf("layout %0d, copy in slot %0d with targets in slots %0d and %0d", layout, slot,
+                                      first[group[slot]], second[group[slot]]));
+          default: ;
+        endcase
+      layout++;
+    end
+  endtask
+
+  // Stale-entry cases of the stale run
+  task automatic stale_cases();
+    content_t bases [$];
+    store_fresh(8, bases);
+    reprobe_pairs(bases);
+    reprobe_star(bases);
+  endtask
+
+  // A failed compare with no older block of its CRC is unique at once, also
+  // while unrelated new blocks wait for their inserts. Each layout puts the
+  // failed compares in the slots with one value of one slot number bit, so
+  // every ordered pair of slots has one of each in some layout.
+  task automatic lone_mismatches();
+    content_t bases [$];
+    bit is_stale [SLOTS];
+    item_t items [SLOTS];
+    int used;
+    int idx;
+    note("failed compares beside new blocks, split by each bit of the slot number");
+    store_fresh(8, bases);
+    watchdog_cycles = cycle + 8 * 9000;
+    rb_exact = 0;
+    rb_latency_min = 2200;
+    rb_latency_max = 2200;
+    rb_gap_permille = 0;
+    place_latency_min = 2200;
+    place_latency_max = 2200;
+    pass_ready_permille = 1000;
+    for (int layout = 0; layout < 2 * $clog2(slot_count); layout++) begin
+      drain("before the layout", 20000);
+      used = 0;
+      for (int slot = 0; slot < slot_count; slot++) begin
+        is_stale[slot] = ((slot >> (layout / 2)) & 1) == layout % 2;
+        items[slot] = unique_item();
+        if (is_stale[slot]) begin
+          bases[used] = differ_last(bases[used]);
+          items[slot] = make_item(bases[used]);
+          used++;
+        end
+      end
+      desc_hold = 1;
+      idx = next_idx;
+      for (int slot = 0; slot < slot_count; slot++)
+        send(items[slot]);
+      wait_accepted(idx + SLOTS);
+      desc_hold = 0;
+      drain("failed compares beside new blocks", 30000);
+      for (int slot = 0; slot < slot_count; slot++)
+        expect_outcome(records[idx + slot], is_stale[slot] ? FLAG_MISMATCH : 16'h0, 32'hFFFF_FFFF,
+                       $sformatf("layout %0d, slot %0d", layout, slot));
+    end
+  endtask
+
+  // A block with a framing error in every slot, held before its pass-through
+  // while every other slot is taken again
+  task automatic framing_every_slot();
+    content_t stored [$];
+    item_t item;
+    int idx;
+    int count;
+    note("a block with a framing error in each slot while the other slots turn over");
+    store_fresh(24, stored);
+    watchdog_cycles = cycle + 16 * 6000;
+    rb_latency_min = 40;
+    rb_latency_max = 100;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      drain("before the framing case", 20000);
+      count = rand_range(1, 126);
+      item = framing_item(KIND_SHORT, count);
+      if (slot % 2 == 1) begin
+        item.kind = KIND_OVERLONG;
+        item.beats = BEATS;
+        item.discard = count % 3 + 1;
+      end
+      pass_ready_permille = 0;
+      desc_hold = 1;
+      idx = next_idx;
+      for (int index = 0; index < slot; index++)
+        send(filler_item());
+      send(item);
+      wait_accepted(idx + slot + 1);
+      release_descriptors(slot);
+      for (int index = 0; index < slot_count - 1; index++)
+        send(filler_item());
+      wait_accepted(idx + slot + SLOTS);
+      wait_cycles(200);
+      pass_ready_permille = 1000;
+      desc_hold = 0;
+      drain("framing error with the slots turned over", 20000);
+    end
+  endtask
+
+  // Touches from every slot in an aged bucket. After one insert past a full
+  // bucket only way 0 is young, so a way whose touch is lost is the next one
+  // replaced.
+  task automatic touch_every_slot();
+    content_t fill [WAYS];
+    int bank;
+    int bucket;
+    int first;
+    bit [31:0] value;
+    note("touches of 15 ways of an aged bucket, one from each slot");
+    watchdog_cycles = cycle + 2 * 16000;
+    rb_latency_min = 8;
+    rb_latency_max = 24;
+    place_latency_min = 1;
+    place_latency_max = 4;
+    for (int round = 0; round < 2; round++) begin
+      drain("before the touches", 20000);
+      bank = round;
+      bucket = -1;
+      for (int candidate = 0; candidate < BUCKETS && bucket < 0; candidate++)
+        if (!index_ways[bank][candidate][0].valid)
+          bucket = candidate;
+      if (bucket < 0)
+        bench_fail("stimulus: no empty bucket for the touches");
+      for (int way = 0; way < way_count; way++) begin
+        value = rand32();
+        fill[way] = forge_content(rand32(), bucket_crc(bank, bucket, {value[17:0], 4'(way)}));
+        send_in_bucket(fill[way], 0, 0);
+      end
+      value = rand32();
+      send_in_bucket(forge_content(rand32(), bucket_crc(bank, bucket, {value[17:0], 4'hA} ^ 22'h2A_AAA0)), 0, 0);
+      drain("aged bucket", 20000);
+
+      // One touch per slot, in way order from slot 0, or in reverse from slot 1
+      desc_hold = 1;
+      first = next_idx;
+      if (round == 1)
+        send(unique_item());
+      for (int way = 1; way < way_count; way++)
+        send(make_item(fill[round == 0 ? way : WAYS - way]));
+      wait_accepted(first + WAYS - 1 + round);
+      desc_hold = 0;
+      drain("touches from every slot", 20000);
+
+      // The next insert takes way 0 only if every touch was applied
+      value = rand32();
+      first = next_idx + 1;
+      send_in_bucket(forge_content(rand32(), bucket_crc(bank, bucket, {value[17:0], 4'h5} ^ 22'h15_5550)), 0, 0);
+      for (int way = 1; way < way_count; way++)
+        send_in_bucket(fill[way], 0, 0);
+      drain("copies of the touched ways", 20000);
+      for (int way = 1; way < way_count; way++)
+        expect_outcome(records[first + way - 1], FLAG_DUPLICATE, 32'hFFFF_FFFF, $sformatf("touched way %0d", way));
+    end
+  endtask
+
+  // Two inserts of one bank queued behind a third, the older in slot 0 and
+  // the younger in slot K, so both wait for the same free cycle of the bank
+  task automatic insert_order();
+    item_t first_insert;
+    item_t older_insert;
+    item_t younger_insert;
+    int bank;
+    int idx;
+    int released;
+    int positions [3];
+    note("two inserts of one bank that wait for the same cycle, from slot 0 and from each other slot");
+    watchdog_cycles = cycle + 15 * 9000;
+    pass_ready_permille = 1000;
+    desc_ready_permille = 1000;
+    rb_arready_permille = 1000;
+    rb_gap_permille = 0;
+    rb_latency_min = 40;
+    rb_latency_max = 100;
+    place_latency_min = 1;
+    place_latency_max = 1;
+    for (int slot = 1; slot < slot_count; slot++) begin
+      drain("before the inserts", 20000);
+      bank = rand_range(0, 3);
+      first_insert = bank_item(bank);
+      older_insert = bank_item(bank);
+      younger_insert = bank_item(bank);
+      place_hold_until = 1 << 30;
+      desc_hold = 1;
+      idx = next_idx;
+
+      // Fillers and the first insert, then free slot 0 (and 1)
+      send(filler_item());
+      if (slot == 1)
+        send(filler_item());
+      positions[0] = idx + 1 + (slot == 1);
+      send(first_insert);
+      for (int index = 2; index < slot; index++)
+        send(filler_item());
+      released = slot == 1 ? 2 : 1;
+      wait_accepted(positions[0] + 1 + (slot > 2 ? slot - 2 : 0));
+      release_descriptors(released);
+
+      // Let the freed slots show as free before the next first beat
+      wait_cycles(16);
+      positions[1] = next_idx + source_queue.size();
+      send(older_insert);
+      positions[2] = positions[1] + 1;
+      send(younger_insert);
+      wait_accepted(positions[2] + 1);
+
+      // Return the three placements back to back
+      while (passes_done < passes_expected || pass_busy)
+        @(posedge clk);
+      wait_cycles(20);
+      place_hold_until = 0;
+      desc_hold = 0;
+      drain("inserts in one bank", 20000);
+      idx = next_idx;
+      for (int index = 0; index < 3; index++)
+        send(copy_of(records[positions[index]]));
+      drain("copies of the inserted blocks", 20000);
+      for (int index = 0; index < 3; index++)
+        expect_outcome(records[idx + index], FLAG_DUPLICATE, records[positions[index]].block,
+                       $sformatf("copy of insert %0d with slots 0 and %0d", index, slot));
+    end
+  endtask
+
+  task automatic verify_directed(string what);
+    case (what)
+      "workload": check_throughput();
+      "duplicate": hold_every_slot();
+      "stale_run": stale_cases();
+      "rb_errors": reprobe_every_pair();
+      "reuse": reprobe_two_targets();
+      "unique": lone_mismatches();
+      "framing": framing_every_slot();
+      "aging": touch_every_slot();
+      "backpressure": insert_order();
+      default: ;
+    endcase
+  endtask
+
   task automatic finish_run(string what);
+    verify_directed(what);
     drain(what, 30000);
     check_registers(what);
     note($sformatf("%0d blocks, %0d descriptors, %0d pass-throughs, %0d placements, %0d read-backs", next_idx,
