@@ -103,6 +103,41 @@ proc propagate_clocks {} {
   set_mode func
 }
 
+# Take scan_en's hold off for electrical repairs and checks
+# Both modes hold scan_en by case analysis, which leaves its tree without
+# slews: a held net gets none from its driver, so repair built the tree for
+# its wires alone. Sign-off judges every net's slew with the port switching,
+# and read 329 ps at a scan-enable pin that the flow read under 110 ps with
+# the hold on. Repairs of slew, load and fanout, and the slow-edge counts,
+# run with the hold off; timing repairs run with it on.
+proc set_scan_enable_hold {hold} {
+  set values {func 0 shift 1}
+  if {$::timing_modes eq "func"} {
+    set modes func
+  } else {
+    set modes $::timing_modes
+  }
+  foreach mode $modes {
+    if {$::timing_modes ne "func"} {
+      set_mode $mode
+    }
+    if {$hold} {
+      set_case_analysis [dict get $values $mode] [get_ports scan_en]
+    } else {
+      unset_case_analysis [get_ports scan_en]
+    }
+  }
+  if {$::timing_modes ne "func"} {
+    set_mode func
+  }
+}
+
+proc repair_electrical {} {
+  set_scan_enable_hold 0
+  repair_design
+  set_scan_enable_hold 1
+}
+
 # Keep the port buffers
 # Repair takes out buffers on paths that it does not time, such as the scan
 # inputs in the functional mode, and every switching port must keep one. The

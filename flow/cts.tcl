@@ -72,7 +72,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 bar_cells
-repair_design
+repair_electrical
 
 # Legalize
 detailed_placement

@@ -42,7 +42,7 @@ if {$::env(LEVEL) eq "dde_top"} {
 
 # Repair slew, load and fanout, scan_en's tree among them
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # Repair setup where placement left a miss
 if {[sta::worst_slack_cmd max] < 0} {

@@ -27,14 +27,14 @@ if {![info exists route_design_repair]} {
   set route_design_repair 1
 }
 if {$route_design_repair} {
-  repair_design
+  repair_electrical
 }
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 bar_cells
 if {$route_design_repair} {
-  repair_design
+  repair_electrical
 }
 detailed_placement
 check_placement
@@ -79,7 +79,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 bar_cells
 if {$route_design_repair} {
-  repair_design
+  repair_electrical
 }
 global_route -start_incremental
 detailed_placement

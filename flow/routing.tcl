@@ -36,10 +36,12 @@ proc route_in_detail {report} {
 
 # List the pins whose edges are slower than an aim
 proc slow_edge_pins {aim} {
+  set_scan_enable_hold 0
   set_max_transition $aim [current_design]
   set report [file join $::reports slew_aim.rpt]
   report_check_types -max_slew -violators > $report
   set_max_transition 320 [current_design]
+  set_scan_enable_hold 1
   set pins {}
   foreach line [split [read_file $report] "\n"] {
     if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
