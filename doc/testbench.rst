@@ -258,6 +258,55 @@ Runs
        duplicate whose read-back began before the retire, then done again
      - Rule 2 of the partner requirements, no false duplicate
 
+Directed slot cases
+~~~~~~~~~~~~~~~~~~~
+
+Nine runs end, after their own stimulus and before the final drain, with a
+directed sequence that puts each case in every slot or every pair of slots
+of the verify partition. Each sequence is checked by the same reference
+model as the rest of its run.
+
+.. list-table:: Directed slot cases
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Sequence
+   * - ``workload``
+     - The mean spacing of blocks 32 to 191 must be at most 128 cycles;
+       above it the run fails
+   * - ``duplicate``
+     - A copy held behind a new block in every slot, and a second layout
+       with the last new block in slot 15 and its copy in slot 0
+   * - ``stale_run``
+     - Pairs of equal blocks against stale entries with every slot filled
+       before the first compare ends, from slot 0 and from slot 1; one block
+       against a stale entry in each slot with copies of it in every other
+       slot, the lower slots refilled so that their copies are younger
+   * - ``rb_errors``
+     - Pairs of equal blocks against stale entries in every pair of slots,
+       laid out as the rounds of a round-robin pairing of the 16 slots
+   * - ``reuse``
+     - Two unique blocks of one CRC ahead of a copy of the younger one, for
+       every first slot below every second slot up to slot 14, with the
+       descriptors held until every outcome is known, so that the copy has
+       two possible targets and must wait for the younger
+   * - ``unique``
+     - Failed compares with no older block of their CRC, in the slots with
+       one value of one slot-number bit, so that every ordered pair of slots
+       has one of each in some layout, while unrelated new blocks wait
+   * - ``framing``
+     - A block with a framing error in every slot, held before its
+       pass-through while every other slot is taken again
+   * - ``aging``
+     - Touches from every slot to an aged bucket, in way order from slot 0
+       and in reverse from slot 1; the next insert takes way 0 only if every
+       touch was applied
+   * - ``backpressure``
+     - Two inserts of one bank queued behind a third, the older in slot 0 and
+       the younger in slot K, so that both wait for the same free cycle of
+       the bank, with the three placements returned back to back
+
 Each run has a watchdog and prints its progress every 4,096 cycles. It ends
 with ``BENCH PASS`` or stops at the first failed check with ``BENCH FAIL``,
 the cycle and the check.

@@ -985,7 +985,39 @@ top's ports:
      - The clear still writes every row exactly once and raises
        ``idx_ready`` after the same 256 writes; only their order changes
 
-Verify's draw stands at 20 of 30 and 11 of 20 and is open.
+Verify's draw stood at 20 of 30 and 11 of 20 until the directed slot cases
+of the testbench (see the Top-level testbench document, Directed slot cases)
+joined nine of the runs. The sign-off command's mutant check on the verify
+partition, run alone on the RTL with those cases (``signoff run
+signoff/dde_verify.toml --only mutants``), then caught 28 of 30 and 18 of 20
+(93.3% and 90%, bars 85% and 70%). Four survive. Only the first has an
+argument that it changes nothing at the top's ports; the other three are
+weaknesses of the testbench, and tests aimed at them are open:
+
+.. list-table:: Verify mutants that survive
+   :header-rows: 1
+   :widths: 34 56
+
+   * - Mutant
+     - Reason
+   * - ``verify_outcome.sv:330``, bit 0 of the value that clears a slot's
+       framing flags when the slot is taken
+     - Every arrival loads the slot's framing flags before any read of
+       them, so the value written when the slot is taken is never read
+       (an argument from the RTL, not a proof)
+   * - ``verify_scheduler.sv:153``, slot 12's bank 3 rewrite bit stuck at 1
+     - Not caught: a pick of slot 12 then also marks a rewrite for bank 3,
+       and no run shows a difference at the ports from it
+   * - ``verify_outcome.sv:320``, ``turn_unique`` of slot 1 stuck at 0 where
+       the urgent flag is set
+     - Not caught: a block in slot 1 that turns unique then sends its
+       pass-through as a normal request instead of an urgent one, and no run
+       shows a different order of pass-throughs from it
+   * - ``verify_outcome.sv:400``, the reset term of the wait counter stuck
+       so that the counter never counts
+     - Not reached: no run keeps a normal pass-through request waiting for
+       256 cycles, the point at which it would be sent ahead of the spacing
+       rule
 
 
 Checks in CI
