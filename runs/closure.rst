@@ -181,6 +181,84 @@ that the ECO stage split::
     fail slew/func/SS: 2 pins over; worst eco_fanout_split_1/A 0.3319 ns (at most 0.32),
          u_router.link_request[118]$_DFFE_PP_/SE 0.3294 ns (at most 0.32)
 
-The flow reads 146 ps at ``eco_fanout_split_1/A``, a BUFx2 driving 14
-loads over 173 um, so its own extraction of the nets that the ECO stage
-rerouted is not to be trusted there. This is open.
+The flow read 146 ps at ``eco_fanout_split_1/A``, a BUFx2 driving 14
+loads over 173 um, and the next section shows why that reading was wrong.
+
+Scan-enable slew
+----------------
+
+Report lines, from the release run and from an ``--only electrical,slack``
+run on the same layout after the feeder change of 73c0bd8::
+
+    fail slew/func/SS: 2 pins over; worst eco_fanout_split_1/A 0.3319 ns (at most 0.32)
+    fail slew/shift/SS: 1 pins over; worst u_router.link_request[118]$_DFFE_PP_/SE 0.3294 ns (at most 0.32)
+
+Cause. Both modes hold ``scan_en`` by case analysis (0 in the functional
+mode, 1 in shift). A held net gets no slew from its driver, so the flow's
+``repair_design`` and its slow-edge counts saw only the wires of the
+scan-enable tree, and each stage looked fast. Sign-off judges every net's
+slew with the port switching. Read in the flow with the hold taken off, on
+the same layout and the flow's own extraction, the pin above came to
+335 ps (sign-off's extraction: 328 ps); with the hold on, the flow read
+88 ps. The earlier note that the flow's extraction of rerouted nets reads
+too fast was wrong: the extraction agrees within 7 ps.
+
+Fix (92f467d). ``repair_electrical`` takes the hold off for
+``repair_design`` in the place, tree and route stages and puts it back for
+the timing repairs; the slow-edge counts of the route and ECO stages take it
+off too. The scan-enable tree is then built for its real edges.
+
+Attempts:
+
+* 73c0bd8: the net that feeds a split net of many loads takes the split
+  buffer's cell. It cleared ``eco_fanout_split_1/A`` and left the other pin
+  at 329.4 ps, since the branch was still built for wire slews alone.
+* After the fix, the worst edge at the top is ``rebuffer2712/A`` at the
+  end of 184 um of wire over ``u_bank2`` from a BUFx24 repeater (flow
+  322 ps, sign-off 317.5 ps). A trial let the ECO stage split one-load
+  wires from the largest buffers too; every repeater that it added landed
+  on the driver's own spot, since the whole middle of the wire lies over
+  the bank, and the pin stayed at 324 ps in the flow. The trial was not
+  committed.
+
+.. list-table:: Worst slew at SS, sign-off's --only electrical,slack runs
+   :header-rows: 1
+
+   * - Level
+     - Before (release run)
+     - After the fix
+   * - ``dde_top``
+     - 331.9 ps, 2 pins over 320 ps
+     - 317.5 ps, none over
+   * - ``dde_bank``
+     - under 320 ps
+     - 307.4 ps
+   * - ``dde_verify``
+     - under 320 ps
+     - 214.1 ps
+
+The same runs gave setup +37.8 ps and hold +9.2 ps at the top, +43.7 and
++12.8 ps in the bank, and +39.6 and +9.3 ps in verify. The margin of 2.5 ps
+at ``rebuffer2712/A`` is thin; a repeater for that wire would need a place
+beside the bank, not over it.
+
+Verify mutants
+--------------
+
+The verify partition's mutant score was 20 of 30 and 11 of 20. Directed
+slot cases in nine of the testbench's runs (e206a03) aim at each survivor
+class: hold and re-probe order for every pair of slots, arrival order at the
+scheduler, framing and release state in every slot, and back-to-back inserts
+of one bank. ``signoff run signoff/dde_verify.toml --only mutants`` then
+caught 28 of 30 and 18 of 20. The four survivors are listed in the
+verification document, Partition mutants.
+
+CI unit test
+------------
+
+The last CI run failed ``test-bank``: the bank's unit bench still set the
+SRAM model's old instance-path fields, which the move to finding SRAMs by
+their contents had removed. The unit bench now gives each SRAM model its
+number by hierarchical reference (it runs on the RTL only), and a flip that
+no SRAM takes fails it (137b290). ``make test-bank`` passes at 8, 11 and 16
+ways, and fails with a wrong target.
