@@ -89,6 +89,20 @@ and 2.0 ns in scan shift.
      - 100 to 200 ps
      - the ingest and pass-through registers lie beside ``u_verify``
 
+The budgets in force come from flat timing of the top of commit a8de154.
+Flat timing of the final layouts (``make flat-timing`` on commit 691038d)
+gives every path through a partition port a positive slack at SS and FF in
+both modes: the worst setup across a port is +44.4 ps (``u_bank2``
+``buf_write_data``) and the worst hold +25.0 ps (``u_bank0``
+``buf_read_data``). Budgets written again from that run would move up to
+150 ps (``dde_verify`` ``idx_req_tag`` 210 to 360 ps, whose flat path has
+203 ps of slack). A trial build with them gave the bank +54.6 ps and verify
++42.7 ps of setup in the flow, and the top +1.9 ps instead of +33.1 ps,
+on the ingest logic and the pass-through outputs, which cross no partition
+port; the top's placement had moved with the partitions' new views. The
+trial was not adopted, since the flat slack across every port is positive
+with the budgets in force.
+
 The read-back ports pass straight from the top's ports to ``u_verify``, so
 flat timing, which leaves the top's ports to the top's sign-off, does not
 measure them. Their budgets are set in ``constraints/dde_verify.sdc`` from

@@ -262,3 +262,33 @@ their contents had removed. The unit bench now gives each SRAM model its
 number by hierarchical reference (it runs on the RTL only), and a flip that
 no SRAM takes fails it (137b290). ``make test-bank`` passes at 8, 11 and 16
 ways, and fails with a wrong target.
+
+Port budgets
+------------
+
+The issue of the final layouts asked for budgets written again where the
+boundary timing had moved. ``make flat-timing`` on the build of 691038d
+(4 of 4 corners and modes, setup +32.1 ps at SS, hold +10.1 ps at FF, worst
+port setup +44.4 ps, worst port hold +25.0 ps) fed ``flow/budgets.py``; the
+new budgets moved by up to 150 ps. A trial rebuild of every level on them:
+
+.. list-table:: Budget trial, flow's ECO-stage reports
+   :header-rows: 1
+
+   * - Level
+     - Budgets of a8de154
+     - Budgets of 691038d
+   * - ``dde_bank`` setup / hold
+     - +32.1 / +12.9 ps
+     - +54.6 / +12.6 ps
+   * - ``dde_verify`` setup / hold
+     - +41.2 / +10.1 ps
+     - +42.7 / +10.0 ps
+   * - ``dde_top`` setup / hold
+     - +33.1 / +10.7 ps
+     - +1.9 / +11.5 ps
+
+The top's worst paths in the trial were ``u_ingest.discard`` and the
+pass-through outputs, which cross no partition port: the partitions' new
+views moved the top's placement. The trial was not adopted; the
+integration notes, Port budgets of the partitions, give the reason.
