@@ -266,8 +266,8 @@ ways, and fails with a wrong target.
 Port budgets
 ------------
 
-The issue of the final layouts asked for budgets written again where the
-boundary timing had moved. ``make flat-timing`` on the build of 691038d
+The boundary timing of the final layouts has moved since the budgets were
+written, so budgets written again were tried. ``make flat-timing`` on the build of 691038d
 (4 of 4 corners and modes, setup +32.1 ps at SS, hold +10.1 ps at FF, worst
 port setup +44.4 ps, worst port hold +25.0 ps) fed ``flow/budgets.py``; the
 new budgets moved by up to 150 ps. A trial rebuild of every level on them:
