@@ -82,6 +82,40 @@ corners hold the kit's libraries alone, so the top's tree stage stops on
 ``dde_bank`` having no library there. Those corners need the partitions'
 views at the top.
 
+Insertion delay at each level
+-----------------------------
+
+On the final layouts of commit 78a9a58 (the release run's build), at SS on
+extracted wires:
+
+.. list-table:: Clock insertion at the registers
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Insertion at SS
+     - Source
+   * - ``dde_bank``
+     - 6,048
+     - 117.7 to 208.3 ps, mean 174.2 ps
+     - the bank's view script (``views/dde_bank_slow_clock.txt``)
+   * - ``dde_verify``
+     - 11,313
+     - 171.4 to 223.2 ps, mean 195.8 ps
+     - the verify view script
+   * - ``dde_top``, own registers and clock gates
+     - 11,142 pins
+     - 257.0 to 571.0 ps
+     - a timing session on the top's ECO database (a probe, not part of
+       the repository)
+
+The top's tree has 13 to 17 levels of buffers and clock gates from the
+``clk`` port to its registers (496 pins at 13, 5,115 at 14, 4,722 at 15,
+805 at 16, 5 at 17), and 7 or 8 to the five partition clock pins, which
+then add their own insertion. Not done: shortening the top's tree where the
+spread costs slack. Setup at the top is +37.8 ps in sign-off's
+``--only electrical,slack`` run on that layout.
+
 Not done: the official clock tree and routing, which wait for the
 partitions' routed views with a typical corner and for the shift corners
 above, and sign-off beyond the early run.
