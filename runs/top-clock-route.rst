@@ -103,7 +103,7 @@ extracted wires:
      - 11,313
      - 171.4 to 223.2 ps, mean 195.8 ps
      - the verify view script
-   * - ``dde_top``, own registers and clock gates
+   * - ``dde_top``, its own edge-triggered registers
      - 11,142 pins
      - 257.0 to 571.0 ps
      - a timing session on the top's ECO database (a probe, not part of
