@@ -292,3 +292,40 @@ The top's worst paths in the trial were ``u_ingest.discard`` and the
 pass-through outputs, which cross no partition port: the partitions' new
 views moved the top's placement. The trial was not adopted; the
 integration notes, Port budgets of the partitions, give the reason.
+
+Second release run
+------------------
+
+``make signoff`` in a clean clone of commit 78a9a58, with an empty build/,
+gave SIGNOFF PASS at every level and no miss in the own checks, in 132
+minutes. Its layouts were byte for byte those of the trial build that the
+``--only electrical,slack`` runs above judged.
+
+.. list-table:: Release runs
+   :header-rows: 1
+
+   * - Item
+     - First (61ef815 and 06c9272)
+     - Second (78a9a58)
+   * - ``dde_bank``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 checks
+   * - ``dde_verify``
+     - SIGNOFF OPEN, mutants 20 of 30 and 11 of 20
+     - SIGNOFF PASS, 26 checks, mutants 28 of 30 and 18 of 20
+   * - ``dde_top``
+     - electrical failed (331.9 ps), DRC unfinished, levels open
+     - SIGNOFF PASS, 28 checks, worst slew 317.5 ps
+   * - setup at SS, bank / verify / top
+     - +60.0 / +39.6 / +30.5 ps
+     - +43.7 / +39.6 / +37.8 ps
+   * - hold at FF, bank / verify / top
+     - +12.7 / +9.3 / +10.2 ps
+     - +12.8 / +9.3 / +9.2 ps
+   * - own checks
+     - passed after the netlist-check fix
+     - all passed (13 of 13 bad-input cases detected)
+
+The bank's setup fell from +60.0 to +43.7 ps with the scan-enable fix,
+which changes the bank's repairs from placement on (the cause inside the
+bank was not traced); it stays positive at every corner.

@@ -3,35 +3,35 @@ dde_bank,bench_cycles_per_block,128
 dde_bank,bench_readback_cycles,1500
 dde_bank,bench_sustained_end_ns,18329.7
 dde_bank,bench_sustained_start_ns,3255
-dde_bank,cell_area_um2,4315.97
+dde_bank,cell_area_um2,4318.8
 dde_bank,core_area_um2,10440.7
 dde_bank,die_area_um2,33485.4
 dde_bank,excepted_endpoints,16
 dde_bank,exceptions,4
-dde_bank,hold_slack_ns,0.01273
+dde_bank,hold_slack_ns,0.012776
 dde_bank,period_ns,0.7407
-dde_bank,power_mw,37.7342
-dde_bank,setup_slack_ns,0.059969
+dde_bank,power_mw,37.7353
+dde_bank,setup_slack_ns,0.043673
 dde_bank,synth_cells,20117
 dde_bank,timed_endpoints,28372
-dde_bank,wire_length_um,374275
+dde_bank,wire_length_um,374947
 dde_top,bench_cycles_per_block,128
 dde_top,bench_readback_cycles,1500
 dde_top,bench_sustained_end_ns,18329.7
 dde_top,bench_sustained_start_ns,3255
-dde_top,cell_area_um2,7358.06
+dde_top,cell_area_um2,7547.28
 dde_top,core_area_um2,243463
 dde_top,die_area_um2,311560
 dde_top,excepted_endpoints,17
 dde_top,exceptions,8
-dde_top,hold_slack_ns,0.010595
+dde_top,hold_slack_ns,0.009235
 dde_top,max_delays_ns,5.7407
 dde_top,period_ns,0.7407
-dde_top,power_mw,179.295
-dde_top,setup_slack_ns,0.030583
-dde_top,synth_cells,25036
+dde_top,power_mw,199.474
+dde_top,setup_slack_ns,0.03776
+dde_top,synth_cells,25012
 dde_top,timed_endpoints,51491
-dde_top,wire_length_um,914651
+dde_top,wire_length_um,939272
 dde_verify,bench_cycles_per_block,128
 dde_verify,bench_readback_cycles,1500
 dde_verify,bench_sustained_end_ns,18329.7

@@ -93,3 +93,80 @@ windows and passed, so they are likely the bank's own and are not yet
 traced. The slow edge is the end of the chain segment from ``u_bank1``
 across ``u_bank0``, and ``ingest_tvalid`` meets the gate that repair built
 in place of its buffer. Each stands in ``signoff/pending``.
+
+Release run
+-----------
+
+``make signoff`` in a clean clone of commit 78a9a58 with an empty build/
+judged the top after both partitions had passed (``--record``, 8 jobs,
+3,210 s), with SIGNOFF PASS::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  crossings    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_block=128 bench_readback_cycles=1500 bench_sustained_start_ns=3255 bench_sustained_end_ns=18330 synth_cells=25012 die_area_um2=3.1156e+05 core_area_um2=2.4346e+05 cell_area_um2=7547.3 wire_length_um=9.3927e+05 power_mw=199.47 period_ns=0.7407 setup_slack_ns=0.03776 hold_slack_ns=0.009235 timed_endpoints=51491 exceptions=8 excepted_endpoints=17 max_delays_ns=5.7407
+    SIGNOFF PASS dde_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Selected items of that run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Figure
+   * - setup, func, SS
+     - +37.8 ps, ``u_crossbar.arm_write_data[357]`` to
+       ``u_bank2/buf_write_data[101]``
+   * - hold, func, FF
+     - +9.2 ps
+   * - slew, SS
+     - worst 317.5 ps at ``rebuffer2712/A`` (limit 320 ps), no pin over
+   * - static drop
+     - VDD 1.08% at ``u_verify``, VSS 0.92% at ``u_bank0`` (share 2%)
+   * - clock slew, TT
+     - 45.4 ps (limit 60 ps)
+   * - mutants
+     - 30 of 30, control 20 of 20
+   * - coverage
+     - lines 99.87%, branches 99.67%
+   * - DRC
+     - 636 of the die's 3,180 windows drawn by the command, 258 rules, no
+       judged marker
+   * - power
+     - 199.5 mW on the workload run at TT
+
+The clone's location has no locked limits beside it, so the run's lock
+check was not applicable there; ``signoff run signoff/dde_top.toml --only
+lock`` in the working checkout passed (2 of 2), as did the same run for
+each partition.
