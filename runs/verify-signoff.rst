@@ -118,3 +118,48 @@ release state. The twelve runs do not reach every pair of slots there, so
 better tests are open, and ``signoff/pending`` lists the figure. The whole
 run on the final layout was not repeated with all twelve runs.
 
+
+Release run at 78a9a58
+----------------------
+
+``make signoff`` in a clean clone of commit 78a9a58 with an empty build/
+(``--record``, 4 jobs)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  rtl          5 of 5 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dde_verify: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable in the clone, which has no locked limits
+beside it; ``signoff run signoff/dde_verify.toml --only lock`` in the working
+checkout passed.
