@@ -12,6 +12,7 @@ include tests/bank/bank.mk
 include tests/verify/verify.mk
 include tests/netlist.mk
 include tests/checks.mk
+include flow/handoff.mk
 include tb/bench.mk
 
 LEVELS := dde_bank dde_verify dde_top

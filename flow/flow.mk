@@ -132,7 +132,7 @@ gds-$1: $(FLOW_BUILD)/$1/eco.gds
 check-layout-$1: $(FLOW_BUILD)/$1/eco.odb
 	python3 tests/check_layout.py $(FLOW_BUILD)/$1/eco.def
 
-# Abstract and timing views, one session for each corner
+# Abstract and timing views, one session for the abstract and each corner
 # The stamp holds the sums of the stage's database and of every script and
 # constraint that the views are written from, and names the stage, so the
 # views are written again whenever one of them changes.
@@ -142,6 +142,7 @@ $(FLOW_BUILD)/$1/views.sha: $(FLOW_BUILD)/$1/$(VIEW_STAGE).odb FORCE
 	$$(call content_stamp,$$@,$$< flow/$1.tcl $(VIEW_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) $$(wildcard constraints/$1*.sdc) $(SDC_SHARED),echo "stage $(VIEW_STAGE)"; $$(PNR_VERSION))
 
 $$(VIEWS_OUT_$1) &: $(FLOW_BUILD)/$1/views.sha
+	$$(call timed,$1,views_abstract,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=abstract $$(PNR_RUN) flow/views.tcl)
 	$$(call timed,$1,views_slow,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=slow $$(PNR_RUN) flow/views.tcl)
 	$$(call timed,$1,views_typical,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=typical $$(PNR_RUN) flow/views.tcl)
 	$$(call timed,$1,views_fast,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=fast $$(PNR_RUN) flow/views.tcl)

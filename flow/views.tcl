@@ -7,6 +7,14 @@ set corner $::env(VIEW_CORNER)
 set views $build/views
 file mkdir $views
 
+# Write the abstract in a session of its own
+if {$corner eq "abstract"} {
+  read_db $build/$stage.odb
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  puts "views: $level abstract from $stage"
+  exit
+}
+
 # Read one corner's libraries
 # Each corner gets a session of its own, because with several loaded the fast
 # model takes the slow corner's clock-to-output and hides hold at the top.
@@ -17,6 +25,11 @@ foreach vt {L SL} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+if {$level eq "dde_top"} {
+  foreach partition $partitions {
+    read_liberty build/$partition/views/${partition}_$corner.lib
+  }
+}
 read_db $build/$stage.odb
 
 # Write the constraints without port drivers
@@ -83,7 +96,4 @@ puts "views: $line"
 
 # Write the views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
-}
 puts "views: $level $corner from $stage"
