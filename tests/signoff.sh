@@ -40,15 +40,21 @@ step() {
 }
 
 # Run the sign-off command on one level and note its verdict
-# SIGNOFF OPEN exits 0, since every check that failed is pending. The run
-# writes its figures to runs/signoff.csv, which a release commits.
+# The release bars apply unless SIGNOFF_RELEASE=0, so a pending item fails
+# the level. Without them SIGNOFF OPEN exits 0, since every check that
+# failed is pending. The run writes its figures to runs/signoff.csv, which a
+# release commits.
+release=()
+if [ "${SIGNOFF_RELEASE:-1}" != 0 ]; then
+  release=(--release)
+fi
 judge() {
   local level=$1
   shift
   local start=$(date +%s)
   local log=$log_dir/signoff_$level.log
   echo "signoff: $level judged"
-  signoff run "signoff/$level.toml" "$@" --record > "$log" 2>&1
+  signoff run "signoff/$level.toml" "$@" "${release[@]}" --record > "$log" 2>&1
   local status=$?
   local verdict=$(tail -n 1 "$log")
   if [ "$status" -ne 0 ]; then
@@ -86,6 +92,9 @@ step check-netlist make check-netlist
 step check-latency-final make check-latency-final
 step flat-timing make flat-timing
 step check-cases make check-cases
+
+# Hand-off views of every level
+step views make views
 
 echo
 echo "signoff: summary"
