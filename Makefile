@@ -17,7 +17,7 @@ include tb/bench.mk
 
 LEVELS := dde_bank dde_verify dde_top
 
-.PHONY: all rtl-list test ci signoff synth place
+.PHONY: all rtl-list test ci signoff release synth place
 
 all: place
 
@@ -37,3 +37,7 @@ ci:
 # each, then the own checks, with one summary
 signoff:
 	tests/signoff.sh
+
+# Release runs on the build that make signoff left, against its record
+release:
+	SIGNOFF_KEEP_BUILD=1 SIGNOFF_RELEASE=1 tests/signoff.sh

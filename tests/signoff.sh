@@ -40,13 +40,14 @@ step() {
 }
 
 # Run the sign-off command on one level and note its verdict
-# The release bars apply unless SIGNOFF_RELEASE=0, so a pending item fails
-# the level. Without them SIGNOFF OPEN exits 0, since every check that
-# failed is pending. The run writes its figures to runs/signoff.csv, which a
-# release commits.
-release=()
-if [ "${SIGNOFF_RELEASE:-1}" != 0 ]; then
-  release=(--release)
+# The run writes its figures to runs/signoff.csv, which a release commits.
+# SIGNOFF OPEN exits 0, since every check that failed is pending. With
+# SIGNOFF_RELEASE=1 the release bars apply instead: nothing may be open, and
+# the figures are compared with runs/signoff.csv, which the sign-off command
+# will not write in the same run.
+judge_mode=(--record)
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  judge_mode=(--release)
 fi
 judge() {
   local level=$1
@@ -54,7 +55,7 @@ judge() {
   local start=$(date +%s)
   local log=$log_dir/signoff_$level.log
   echo "signoff: $level judged"
-  signoff run "signoff/$level.toml" "$@" "${release[@]}" --record > "$log" 2>&1
+  signoff run "signoff/$level.toml" "$@" "${judge_mode[@]}" > "$log" 2>&1
   local status=$?
   local verdict=$(tail -n 1 "$log")
   if [ "$status" -ne 0 ]; then
