@@ -3,42 +3,478 @@ Trochus-DDE integration notes
 
 Trochus-DDE is delivered as one hard macro, ``dde_top``, built from four
 instances of the hardened index bank ``dde_bank`` and one hardened
-``dde_verify``. It is an L-shaped block of 520.02 x 599.13 um whose
-north-east notch holds the DRAM controller. You connect it by its ports as specified in
-the Trochus-DDE interface specification. The floorplan, clocking and power of
-the engine are described in the Trochus-DDE design specification.
+``dde_verify``. It is an L-shaped block in a bounding box of 520.02 x
+599.13 um, and its north-east notch is left for the DRAM controller. You
+connect it by its ports as specified in the Trochus-DDE interface
+specification. The floorplan, clocking and power of the engine are described
+in the Trochus-DDE design specification.
 
 
-Views
------
+Hand-off views
+--------------
 
-Every level is handed over with the same set of views. ``make views``
-writes them under ``build/views/LEVEL/``.
+``make views`` writes the hand-off views of every level under
+``build/views/LEVEL/``, each from the level's last layout (the ECO stage).
+The abstract and each corner's Liberty and SPEF come from sessions of their
+own, because a session with several corners loaded gives the fast model the
+slow corner's clock-to-output. make writes a view again when its inputs
+change.
 
-.. list-table::
+.. list-table:: Views of each level
    :header-rows: 1
-   :widths: 16 60
+   :widths: 26 60
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - layout of the level, the top merged with its partitions
-   * - LEF
-     - abstract with pins, supply straps and routing blockages
-   * - Liberty
-     - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner (FF) in functional mode
-   * - netlist
-     - Verilog netlist after routing, with scan stitched
-   * - SPEF
-     - parasitics extracted from the routed layout, per corner
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+   * - ``LEVEL.gds``
+     - layout, the top merged with its partitions
+   * - ``LEVEL.lef``
+     - abstract with the pins on their edges and obstructions on every
+       layer in the die outline (the top's is the L with its notch)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF in the functional mode, written from
+       constraints without port drivers; the top's ports are timed against
+       the budgets of its constraints
+   * - ``LEVEL.v``
+     - netlist of the last layout, scan chains stitched
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of the last layout. The kit has one set of extraction
+       rules, so the three files hold the same values
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as signed off, with their sourced files
+       inlined. They still source the sign-off command's clock-arrival
+       procedures (``sdc.tcl``), which place each budget at the mean clock
+       arrival of the level's registers
+
+.. list-table:: Timing hand-off
+   :header-rows: 1
+   :widths: 26 60
+
+   * - Folder
+     - Contents
+   * - ``build/views/budgets``
+     - the partitions' port budgets, as constraints and as sign-off
+       configuration
+   * - ``build/views/flat_timing``
+     - flat timing of the assembled engine at SS and FF in both modes
+       (``make flat-timing``), with the worst path across each partition
+       port and the time outside each port
+   * - ``build/views/latency``
+     - buffer read and index probe latency of every bank on the routed
+       top (``make check-latency-final``)
 
 The partitions' views are for the top assembly. For chip integration you
 take those of ``dde_top``. The SRAM timing inside every view rests on the
 typical-only model of ``fakeram_256x128``, so the Liberty figures of the
 SRAM paths are estimates.
+
+
+Outline and port edges
+----------------------
+
+The die is the L with corners (0, 0), (520.020, 0), (520.020, 329.670),
+(260.008, 329.670), (260.008, 599.130) and (0, 599.130) um. The inside
+corner of the L is at (260.008, 329.670). The notch takes x 260.008 to
+520.020 um and y 329.670 to 599.130 um, which is 260.012 x 269.460 um
+(70,063 um\ :sup:`2`, 22.5% of the bounding box). It lies outside the die
+polygon, so the engine places no cell, strap or wire there. You place the
+DRAM controller in the notch.
+
+Every signal port is a pin 0.5 um deep on a routing track of its layer, at a
+pitch of 0.144 um. Within a group the ports of each prefix follow in turn,
+single bits first, then every bus in bit order. The groups run from south
+to north on the west edge, from west to east on the south edge, and east
+from the inside corner on the notch edge.
+
+.. list-table:: Port groups on the die edges
+   :header-rows: 1
+   :widths: 22 24 8 8 38
+
+   * - Edge
+     - Span
+     - Layer
+     - Pins
+     - Ports
+   * - west (x = 0)
+     - y 6.59 to 9.04 um
+     - M4
+     - 17
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - west
+     - y 39.56 to 53.67 um
+     - M4
+     - 98
+     - ``csr_``
+   * - west
+     - y 118.68 to 119.26 um
+     - M4
+     - 4
+     - ``axil_rst_n``, ``axil_clk``, ``clk``, ``rst_n``
+   * - west
+     - y 164.84 to 209.04 um
+     - M4
+     - 307
+     - ``ingest_``
+   * - south (y = 0)
+     - x 130.00 to 151.32 um
+     - M5
+     - 148
+     - ``desc_``, then ``place_``
+   * - south
+     - x 192.41 to 240.07 um
+     - M5
+     - 331
+     - ``pass_``
+   * - notch (y = 329.67)
+     - x 262.61 to 308.11 um
+     - M5
+     - 316
+     - ``rb_ar``, then ``rb_r``
+
+The read-back port is the only interface on the notch. Its pins sit on the
+notch's south edge next to the inside corner, facing the DRAM controller,
+and stop 0.1 um inside the die. The notch's west edge (the east side of
+``u_bank0`` and ``u_bank1``) carries no pin. The supply pins are described
+under `Power`_.
+
+
+Clocks
+------
+
+Drive ``clk`` at 1.35 GHz and ``axil_clk`` from a divide-by-2 of the same
+clock, so that every rising edge of ``axil_clk`` falls on a rising edge of
+``clk``. In scan shift the tester drives both ports at 5 ns, in phase.
+
+.. list-table:: Clocks in the constraints
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Declared as
+   * - ``clk``
+     - 740.7 ps
+     - 5 ns
+     - ``create_clock`` on the ``clk`` port
+   * - ``axil_clk``
+     - 1,481.5 ps
+     - 5 ns
+     - ``create_generated_clock -divide_by 2 -source [get_ports clk]`` on
+       the ``axil_clk`` port in functional mode, and its own
+       ``create_clock`` in scan shift
+
+The interface specification requires every rising edge of ``axil_clk`` at
+its port to lie within 50 ps of the matching ``clk`` edge. The constraints
+take the two ports as aligned and widen the uncertainty between the clocks
+by 50 ps for an ``axil_clk`` edge up to 50 ps early or late, in both modes
+(commit 85450c3).
+
+.. list-table:: Clock uncertainty, both modes
+   :header-rows: 1
+   :widths: 24 24 14 14
+
+   * - Launch clock
+     - Capture clock
+     - Setup
+     - Hold
+   * - ``clk``
+     - ``clk``
+     - 22 ps
+     - 8 ps
+   * - ``axil_clk``
+     - ``axil_clk``
+     - 22 ps
+     - 8 ps
+   * - ``axil_clk``
+     - ``clk``
+     - 72 ps
+     - 58 ps
+   * - ``clk``
+     - ``axil_clk``
+     - 72 ps
+     - 58 ps
+
+Every cell and net is derated by 5% early and late for on-chip variation.
+Setup is timed at SS (0.63 V, 100 C) and hold at FF and SS. Paths between
+the two clocks are synchronous and are timed at one core period. Inside the
+engine both trees are built to one insertion delay. Buffers at the
+``axil_clk`` port delay its tree until its mean arrival lies within 10 ps of
+that of ``clk`` at SS.
+
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 12 20 54
+
+   * - Port
+     - Clock
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles (11.9 ns)
+     - the whole core domain, with every block in flight, the
+       configuration registers, the counters and the index
+   * - ``axil_rst_n``
+     - ``axil_clk``
+     - 4 ``axil_clk`` cycles (5.9 ns)
+     - the AXI4-Lite handshake state alone
+
+Both resets are active low and can be asserted without regard to the
+clocks, alone or together. Hold each low for at least its minimum length
+with both clocks running, because every flop in the engine has a
+synchronous reset. Reset the ingest source, the pass-through sink,
+the FTL and the read port of the DRAM controller together with ``rst_n``,
+as AXI4 requires of the read port. After ``rst_n`` rises the engine clears
+its index, and ``STATUS.INDEX_READY`` rises 256 to 300 ``clk`` cycles later.
+Until then the core ports accept nothing. The interface specification,
+section Resets, gives the behaviour of every port in and after reset.
+
+Each reset passes through a two-stage synchronizer on its own clock. The
+constraints bound the path from each reset port to its synchronizer by one
+period (740.7 ps in functional mode, 5 ns in scan shift) without clock
+latency, and check no hold on it, so you need not time the resets against
+the clocks.
+
+Inside the engine the top drives the ``rst_n`` pin of every partition from
+its synchronized core reset through the same two pipeline registers. A
+partition's ``rst_n`` is synchronous to ``clk`` and is timed as an ordinary
+input.
+
+
+Port timing
+-----------
+
+The top's constraints give every interface its budget as the largest input
+and output delay, in both directions of its handshake, and 0 ps as the
+smallest. They drive every input, the clock ports included, from a
+``BUFx4_ASAP7_75t_L`` and load every output with 10 fF.
+
+.. list-table:: Port delays in the top's constraints
+   :header-rows: 1
+   :widths: 12 38 12 16 16
+
+   * - Interface
+     - Ports
+     - Clock
+     - Functional
+     - Scan shift
+   * - ``ingest_``
+     - ``ingest_tvalid``, ``tdata``, ``tlast``, ``tuser`` in,
+       ``ingest_tready`` out
+     - ``clk``
+     - 335 ps
+     - 2,000 ps
+   * - ``pass_``
+     - ``pass_tvalid``, ``tdata``, ``tlast``, ``tuser`` out,
+       ``pass_tready`` in
+     - ``clk``
+     - 300 ps
+     - 2,000 ps
+   * - ``place_``
+     - ``place_valid``, ``place_data`` in, ``place_ready`` out
+     - ``clk``
+     - 260 ps
+     - 2,000 ps
+   * - ``desc_``
+     - ``desc_valid``, ``desc_data`` out, ``desc_ready`` in
+     - ``clk``
+     - 260 ps
+     - 2,000 ps
+   * - ``rb_ar``
+     - ``rb_arvalid``, ``araddr``, ``arlen``, ``arsize``, ``arburst`` out,
+       ``rb_arready`` in
+     - ``clk``
+     - 300 ps
+     - 2,000 ps
+   * - ``rb_r``
+     - ``rb_rvalid``, ``rdata``, ``rresp``, ``rlast`` in, ``rb_rready``
+       out
+     - ``clk``
+     - 370 ps
+     - 2,000 ps
+   * - ``csr_``
+     - every AXI4-Lite port
+     - ``axil_clk``
+     - 740 ps
+     - 2,000 ps
+   * - ``scan_in``, ``scan_out``
+     - both directions
+     - ``clk``
+     - 370 ps, ``scan_out`` cut
+     - 2,000 ps
+   * - ``scan_en``
+     - in
+     - none
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``axil_rst_n``
+     - in
+     - none
+     - 740.7 ps to the synchronizer
+     - 5,000 ps to the synchronizer
+
+Every delay counts from the mean arrival of its clock at the top's
+registers, not from the clock edge at the port. The constraints take as
+reference the register whose arrival lies nearest the mean. Where your chip
+timing counts from the engine's ``clk`` pin, add the insertion delay of the
+engine's tree to the edge from which the delays count. The run record Top
+clock tree and routing trials gives it for each level, in section Insertion
+delay at each level.
+
+In functional mode the scan outputs and the lock-up latches of the chains
+are false paths, because ``scan_en`` is held low. Each ``scan_in`` reaches
+only the scan input of ``u_bank0``. The read-back ports pass straight from
+the top's pins to ``u_verify`` without registers, and their paths include
+about 121 ps of the top's buffers and wire.
+
+
+Power
+-----
+
+The engine's grid takes M8 and M9, the two layers that the design keeps for
+power, and the chip's grid meets it there. Its supply pins, ``VDD`` and
+``VSS``, are its M9 straps, 1.6 um wide with 1.0 um between the two nets
+and a pair every 21.6 um, running north and south across the whole L. The
+M8 straps under them are 2.0 um wide with a pair every 10.8 um. Connect the
+chip's VDD and VSS to the M9 straps, and route no chip signal over the
+engine on M8 or M9.
+
+Below M8 the top has M1 and M2 rails in its rows and M5, M6 and M7 straps
+every 5.4 um. Each ``dde_bank`` has its supply pins on M6, which meet the
+top's M7 straps, and ``dde_verify`` has them on M5, which meet the top's M6
+straps.
+
+The static IR drop is at most 3% per rail, shared out as 2% in the top grid
+and 1% in each partition, because the drops of the levels add. Each level
+was analysed with ideal supplies at its own supply pins, so the chip grid
+must deliver the supply at the engine's M9 straps within its own budget.
+Each 256x128 SRAM was taken as 5 mW at an access every cycle, scaled by its
+access rate in the workload run. The bank's analysis gives every one of its
+twelve SRAMs the rate of the busiest, so its figure is an upper estimate.
+
+.. list-table:: Static IR drop, release run
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Note
+   * - ``dde_top``
+     - 2%
+     - 1.08%
+     - 0.92%
+     - estimate, worst VDD at ``u_verify`` and VSS at ``u_bank0``
+   * - ``dde_bank``
+     - 1%
+     - 0.39%
+     - 0.35%
+     - estimate, SRAM power from the typical-only model
+   * - ``dde_verify``
+     - 1%
+     - 0.26%
+     - 0.28%
+     - no SRAM
+
+The worst drops of the top and of a bank add up to at most 1.47% on VDD,
+against the limit of 3%. The top's sign-off gives 199.5 mW for the whole engine on the workload run at
+TT. That figure is an estimate, since the SRAM power rests on the
+typical-only model.
+
+
+Scan
+----
+
+Connect ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` to the chip's
+scan controller. In scan shift you hold ``scan_en`` high and clock both
+clocks at 5 ns. In functional mode ``scan_en`` must be low. Every level has
+full scan with 8 chains, and the top joins them by index. Chain *i* runs from
+``scan_in[i]`` through ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3`` and
+``u_verify`` to the top's own segment and ``scan_out[i]``.
+
+Each level stitches its chains by flop location in its layout, with the
+flops of ``clk`` ahead of those of ``axil_clk``. A lock-up latch is placed
+where a chain changes clock, which happens once, in the top segment of
+chain 7. The scan flops have only an inverted output, so a chain with an odd
+number of flops inverts.
+
+.. list-table:: Chain lengths in flops, commit 78a9a58
+   :header-rows: 1
+   :widths: 8 16 12 12 12 14 18
+
+   * - Chain
+     - Each bank
+     - Verify
+     - Top
+     - Total
+     - Lock-up latches
+     - Output
+   * - 0
+     - 754
+     - 1,414
+     - 1,403
+     - 5,833
+     - 0
+     - inverted
+   * - 1
+     - 755
+     - 1,414
+     - 1,404
+     - 5,838
+     - 0
+     - as shifted in
+   * - 2
+     - 754
+     - 1,414
+     - 1,404
+     - 5,834
+     - 0
+     - as shifted in
+   * - 3
+     - 755
+     - 1,414
+     - 1,404
+     - 5,838
+     - 0
+     - as shifted in
+   * - 4
+     - 754
+     - 1,414
+     - 1,403
+     - 5,833
+     - 0
+     - inverted
+   * - 5
+     - 755
+     - 1,414
+     - 1,404
+     - 5,838
+     - 0
+     - as shifted in
+   * - 6
+     - 754
+     - 1,414
+     - 1,404
+     - 5,834
+     - 0
+     - as shifted in
+   * - 7
+     - 755
+     - 1,415
+     - 1,404
+     - 5,839
+     - 1
+     - inverted
+
+The 46,687 scan flops give a longest chain of 5,839, so one load takes
+5,839 shifts, or 29.2 us at 5 ns. ``make check-netlist`` traces every chain
+in the netlists and shifts patterns through each of them in simulation.
 
 
 Port budgets of the partitions
@@ -51,11 +487,12 @@ straight from a flop, so the partition side of each path is short.
 
 The first budgets split the cycle evenly, 370 ps on each side of every port.
 Once the top had routed, flat timing of the assembled engine (``make
-flat-timing``) measured the time that the top takes outside each partition
-port at SS: for an input, the arrival at the pin after the partition's mean
-register clock, and for an output, what is left of the period after the
-pin, less the slack of the flat path. ``flow/budgets.py`` rounds each figure
-up to 10 ps and writes it into ``constraints/<partition>_budgets.sdc`` and
+flat-timing``) measured at SS how much time the top takes outside each
+partition port. For an input that is the arrival at the pin after the
+partition's mean register clock. For an output it is what is left of the
+period after the pin, less the slack of the flat path. ``flow/budgets.py``
+rounds each figure up to 10 ps and writes it into
+``constraints/<partition>_budgets.sdc`` and
 ``signoff/<partition>.budgets.toml``, which the partitions' constraints and
 sign-off configurations read. The scan ports keep 370 ps in functional mode,
 and 2.0 ns in scan shift.
@@ -92,16 +529,16 @@ and 2.0 ns in scan shift.
 The budgets in force come from flat timing of the top of commit a8de154.
 Flat timing of the final layouts (``make flat-timing`` on commit 691038d)
 gives every path through a partition port a positive slack at SS and FF in
-both modes: the worst setup across a port is +44.4 ps (``u_bank2``
+both modes. The worst setup across a port is +44.4 ps (``u_bank2``
 ``buf_write_data``) and the worst hold +25.0 ps (``u_bank0``
-``buf_read_data``). Budgets written again from that run would move up to
-150 ps (``dde_verify`` ``idx_req_tag`` 210 to 360 ps, whose flat path has
-203 ps of slack). A trial build with them gave the bank +54.6 ps and verify
-+42.7 ps of setup in the flow, and the top +1.9 ps instead of +33.1 ps,
-on the ingest logic and the pass-through outputs, which cross no partition
-port; the top's placement had moved with the partitions' new views. The
-trial was not adopted, since the flat slack across every port is positive
-with the budgets in force.
+``buf_read_data``). Budgets written again from that run would move by up to
+150 ps (``dde_verify`` ``idx_req_tag`` from 210 to 360 ps, whose flat path
+has 203 ps of slack). A trial build with them gave the bank +54.6 ps and
+verify +42.7 ps of setup in the flow, and the top +1.9 ps instead of
++33.1 ps, on the ingest logic and the pass-through outputs, which cross no
+partition port. The top's placement had moved with the partitions' new
+views. The trial was not adopted, since the flat slack across every port is
+positive with the budgets in force.
 
 The read-back ports pass straight from the top's ports to ``u_verify``, so
 flat timing, which leaves the top's ports to the top's sign-off, does not
@@ -112,99 +549,84 @@ the top's routed path instead.
 Pin orders
 ----------
 
+The tables below are generated from the partitions' last layouts by
+``make pin-tables`` (``flow/pin_table.py`` over the pins that the pin
+scripts placed). Each row is one port or one run of neighbouring bits of a
+bus, in order along its edge, with the span of its pin centres in the
+partition's own coordinates (orientation N).
+
 ``dde_bank``
 ~~~~~~~~~~~~
 
-Every port of the bank sits on its port edge, gathered at one end of it. In
-orientation N the port edge is the south edge and the pins lie at its east
-end, so they face the inside corner in both arms (the east arm's banks are
-placed in R180). From the corner end the order is:
+Every port of the bank sits on the south edge, gathered at its east end, so
+that the pins face the inside corner in both arms (the east arm's banks are
+placed in R180). The buffer pins lie nearest the corner because the two
+buffer SRAM pairs stand at that end of the bank, and the write bus that an
+arm's banks share reaches both banks at the same x.
 
-1. ``buf_read_data[255:0]`` and ``buf_read_valid``,
-2. ``buf_write_data[255:0]``, ``buf_row``, ``buf_write`` and ``buf_valid``,
-3. ``idx_req_*``, then ``idx_rsp_*`` and ``idx_ready``,
-4. ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``.
-
-The buffer pins come first because the two buffer SRAM pairs stand at this
-end of the bank, and the write bus that an arm's banks share reaches both
-banks at the same x. The pins are on M3 and M5.
+.. include:: pins_dde_bank.rst
 
 ``dde_verify``
 ~~~~~~~~~~~~~~
 
-The ``rb_`` pins sit at the north-east corner, on the east half of the north
-edge and the north half of the east edge, facing the notch and the top's
-``rb_`` pins next to the inside corner. The top connects them without
-registers. The ``cmp_rd_*``, ``buf_cmp_bank``, ``idx_req_*`` and
-``idx_rsp_*`` pins fill the rest of the north and east edges, facing the
-crossbar and router. The ``alloc_*``, ``blk_*``, ``pt_*``, ``plc_*``,
-``res_*``, ``cfg_cache_base``, ``idle``, ``clk``, ``rst_n`` and scan pins are
-on the west and south edges, facing the top logic in the elbow.
+The ``rb_`` pins sit at the north-east corner, facing the notch and the
+top's ``rb_`` pins next to the inside corner, and the top connects them
+without registers. The compare, index request and index response pins fill
+the rest of the north and east edges, facing the crossbar and router. The
+allocation, block, pass-through, placement, result, configuration, clock,
+reset and scan pins are on the west and south edges, facing the top logic
+in the elbow.
+
+.. include:: pins_dde_verify.rst
 
 
-Clock and reset hookup
-----------------------
+What the sign-off leaves out
+----------------------------
 
-Drive ``clk`` at 1.35 GHz and ``axil_clk`` from a divide-by-2 of the same
-clock, with every rising edge of ``axil_clk`` within 50 ps of the matching
-``clk`` edge at the engine's ports. Inside the engine both trees are built to
-one insertion delay, which the timing views include.
+The release run of commit 78a9a58 gave SIGNOFF PASS at every level, and
+nothing stands open in ``signoff/pending``. The checks leave out or
+estimate the items in the table.
 
-``rst_n`` and ``axil_rst_n`` are active low and can be asserted without
-regard to the clocks. Keep both clocks running while either reset is
-asserted, and hold each for at least its minimum length. Reset the ingest
-source, the FTL and the read port of the DRAM controller together with
-``rst_n``.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-Inside the engine the top synchronizes each reset on its own clock and
-drives the ``rst_n`` pin of every partition through the same two pipeline
-registers. A partition's ``rst_n`` is synchronous to ``clk`` and is timed as
-an ordinary input.
-
-
-Scan hookup
------------
-
-Connect ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` to the chip's
-scan controller. In shift both clocks run at 5 ns with ``scan_en`` high. In
-functional mode tie ``scan_en`` low through the test controller. Each of the
-eight chains runs through all five partitions and the top's own segment. The
-chain lengths are reported by the scan step of the flow (planned).
-
-
-Power hookup
-------------
-
-The engine's supply grid is on M8 and M9 over the whole L. Connect the
-chip's VDD and VSS to its M9 straps. Under the top grid each ``dde_bank``
-exposes its supply straps on M6 and ``dde_verify`` on M5, and the top reaches
-them through via stacks. The static IR drop is budgeted as 2% in the top grid
-and 1% in each partition, so the chip grid must deliver the supply at the
-engine's M9 straps within its own budget.
+   * - Item
+     - What is left out
+   * - LVS
+     - The ASAP7 kit has no LVS deck. The check holds each cell's layout to
+       its library's and traces the metal and vias of the GDS to every pin,
+       supplies included. No device is extracted.
+   * - DRC
+     - The kit has no sign-off deck, so the flow's KLayout deck runs on a
+       sample of the 10 um windows of each die: 636 of 3,180 at the top,
+       68 of 338 in ``dde_bank`` and 36 of 100 in ``dde_verify``. Markers of
+       the rules that stock blocks break too are counted and not judged.
+   * - Antennas
+     - The kit has no antenna rules, so none are checked.
+   * - SRAM model
+     - ``fakeram_256x128`` has a typical-only model. The timing of paths into
+       and out of the SRAMs at SS and FF, the SRAM power and the IR drop
+       that rests on it are estimates.
+   * - Partitions at the top
+     - The top is timed with the partitions' Liberty views as given, so its
+       slack leaves out the paths inside them, and the views are not checked
+       against the partitions' layouts. The project's own flat timing with
+       extracted parasitics covers both levels (``make flat-timing``, setup
+       +32.1 ps at SS and hold +10.1 ps at FF in the release run, both
+       modes). It does not measure the read-back ports, which pass from the
+       top's pins to ``u_verify`` without registers.
+   * - IR drop
+     - The analysis is static, with ideal supplies at each level's own
+       supply pins. No dynamic drop is computed.
+   * - ``scan_en``
+     - Each mode holds ``scan_en`` constant, so its change between shift and
+       capture is not timed. It must settle before the next clock edge.
 
 
 Rebuilding
 ----------
 
-The Makefile is intended to provide these targets, each run from the root
-of a clean checkout:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 60
-
-   * - Target
-     - Result
-   * - ``make synth``
-     - synthesis of every level, with scan
-   * - ``make place``
-     - floorplan, macro and pin placement, power grid and placement
-   * - ``make route``
-     - clock tree and routing of every level, partitions first
-   * - ``make signoff``
-     - every level rebuilt to GDS and signed off, with the project's own
-       checks
-   * - ``make views``
-     - the views listed under `Views`_ for every level
-
-All outputs go under ``build/``. None of these targets has been run yet.
+``make signoff``, run from the root of a clean checkout, builds every level
+to GDS into ``build/``, runs the sign-off command on each level and then the
+project's own checks. The README lists the stage targets of each level.

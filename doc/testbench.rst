@@ -129,9 +129,12 @@ descriptor has been accepted.
      - OKAY on every response, no response without a request, data held under
        ``csr_rready``, and register values against the model
    * - Resets
-     - Readies and valids low from 4 ``clk`` cycles after ``rst_n`` falls
-       until 256 cycles after it rises, register handshakes low while either
-       reset is asserted, no unknown handshake signal after the first reset
+     - Core readies and valids low from 8 ``clk`` cycles after ``rst_n``
+       falls until 256 cycles after it rises. ``csr_awready``,
+       ``csr_wready`` and ``csr_arready`` low from 8 ``clk`` cycles after
+       ``rst_n`` falls, and every register handshake low from 3
+       ``axil_clk`` cycles after ``axil_rst_n`` falls, while each is
+       asserted. No unknown handshake signal after the first reset
    * - End of run
      - Nothing left in flight or expected, every counter, ERROR, STATUS and
        the other registers against the model
@@ -222,16 +225,16 @@ Runs
    * - ``ecc``
      - One bucket filled in all four banks first, and each index SRAM
        model takes the bank and SRAM number whose row it holds, so that a
-       flip finds its SRAM alike in the RTL and in a netlist; a flip that no
+       flip finds its SRAM alike in the RTL and in a netlist. A flip that no
        SRAM takes fails the run. Flips of one and two bits in chosen ways of
        one bucket: a corrected hit and its rewrite, an uncorrectable way that
        misses and is replaced first, both kinds in one bucket, an invalid
        way made uncorrectable, an odd way. Every tag bit of every way flipped
        once, with the other ways one bit from way 15's tag, so that a missed
-       correction hits the wrong way; two flipped bits in every way; a touch
-       while a lower way gains the same tag; inserts into a full bucket with
-       planted ages; a new tag that takes way 0 while ways 1 to 15 are
-       written back as read, and its copy
+       correction hits the wrong way. Then two flipped bits in every way, a
+       touch while a lower way gains the same tag, inserts into a full
+       bucket with planted ages, and a new tag that takes way 0 while ways 1
+       to 15 are written back as read, with its copy
      - ECC_CORRECTED, ECC_UNCORRECTABLE, ERROR.ECC_FATAL
    * - ``csr``
      - Reset values of every register and unmapped addresses, field widths,
@@ -273,16 +276,16 @@ model as the rest of its run.
    * - Run
      - Sequence
    * - ``workload``
-     - The mean spacing of blocks 32 to 191 must be at most 128 cycles;
-       above it the run fails
+     - The mean spacing of blocks 32 to 191 must be at most 128 cycles, or
+       the run fails
    * - ``duplicate``
      - A copy held behind a new block in every slot, and a second layout
        with the last new block in slot 15 and its copy in slot 0
    * - ``stale_run``
      - Pairs of equal blocks against stale entries with every slot filled
-       before the first compare ends, from slot 0 and from slot 1; one block
-       against a stale entry in each slot with copies of it in every other
-       slot, the lower slots refilled so that their copies are younger
+       before the first compare ends, from slot 0 and from slot 1. Then one
+       block against a stale entry in each slot with copies of it in every
+       other slot, the lower slots refilled so that their copies are younger
    * - ``rb_errors``
      - Pairs of equal blocks against stale entries in every pair of slots,
        laid out as the rounds of a round-robin pairing of the 16 slots
@@ -300,7 +303,7 @@ model as the rest of its run.
        pass-through while every other slot is taken again
    * - ``aging``
      - Touches from every slot to an aged bucket, in way order from slot 0
-       and in reverse from slot 1; the next insert takes way 0 only if every
+       and in reverse from slot 1. The next insert takes way 0 only if every
        touch was applied
    * - ``backpressure``
      - Two inserts of one bank queued behind a third, the older in slot 0 and
@@ -310,6 +313,102 @@ model as the rest of its run.
 Each run has a watchdog and prints its progress every 4,096 cycles. It ends
 with ``BENCH PASS`` or stops at the first failed check with ``BENCH FAIL``,
 the cycle and the check.
+
+Resets and test
+---------------
+
+The table maps each requirement on resets and test to the run or the check
+that covers it. The top testbench runs also go through gate-level
+simulation in the sign-off command. The other checks are the project's own
+(``tests/xcheck``, ``tests/latency`` and ``tests/scan``), which are
+described in Trochus-DDE own checks.
+
+.. list-table:: Reset and test requirements
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Requirement
+     - Run or check
+     - Coverage
+   * - Each reset alone in mid-traffic
+     - ``resets``. ``rst_n`` falls 800 to 2,500 cycles into 24 mixed
+       blocks, at a random phase of ``clk``. ``axil_rst_n`` falls 600 to
+       1,500 cycles into another 24 blocks, during two register reads. The
+       reset monitors check every port in both. After ``rst_n`` the copies of
+       up to two stored blocks per bank must come out new, since the index
+       was cleared. After ``axil_rst_n`` the traffic must drain and every
+       register must match the model
+     - Covered
+   * - An access in the first cycle after each reset ends
+     - ``resets``, after power-up, after ``rst_n`` alone and after both
+       together. A block queued during the reset, a placement that no block
+       waits for and a register write are presented in the first cycle. The
+       block must be taken, and only once the index has cleared. The
+       placement must be taken and set ``ERROR.PLACE_SEQ``. The write must
+       be accepted within 18 ``clk`` cycles. After ``axil_rst_n`` alone a
+       STATUS read is presented in the first cycle and must be accepted
+       within 18 ``clk`` cycles
+     - Partly. No read data is presented on ``rb_r`` in the first cycle
+       after ``rst_n``, because no read-back can be outstanding then
+   * - Minimum reset length
+     - Every reset in ``resets`` and in the four-state checks is held for
+       exactly its minimum length, ``rst_n`` for 16 ``clk`` cycles and
+       ``axil_rst_n`` for 4 ``axil_clk`` cycles. The checks that follow each
+       reset (readies and valids, register values, the cleared index) show
+       that the length is enough
+     - Covered. No run tries a shorter reset
+   * - Both resets together
+     - ``resets``. Power-up with both resets at their minimum lengths, both
+       together in mid-traffic with the first-cycle accesses and the copies
+       of stored blocks, and both together in the register write sweep
+     - Covered
+   * - A random start state
+     - The sign-off command's gate-level simulation runs all twelve runs,
+       ``resets`` among them, on the synthesized and the final netlist from
+       three random start states and from all ones. ``tests/xcheck`` holds
+       both resets for their minimum lengths from an unknown state at every
+       level, on the RTL, the synthesized and the latest layout netlist
+       (``make check-netlist``). No control output, and no data under a
+       valid, may then be unknown, and every index SRAM row must have been
+       written by the clear
+     - Covered
+   * - A reset in each cycle of a transfer between the clocks
+     - ``resets``. A write to CACHE_BASE_LO, from its start to 4 cycles
+       after its response, with a reset starting in one of its ``clk``
+       cycles at a random phase each time: ``axil_rst_n`` alone and
+       ``rst_n`` alone in every cycle, and both together in every second
+       cycle. A read of the same register with each reset alone in every
+       second cycle. The write keeps its response under ``rst_n`` alone,
+       and the register then reads its old or new value (0 or the new value
+       after ``rst_n``). A read under ``rst_n`` returns its data, with the
+       old value or 0
+     - Partly. Both resets together and the read sweeps start only in
+       every second ``clk`` cycle, that is once per ``axil_clk`` cycle.
+       Register accesses are the only transfers between the clocks
+   * - Sustained workload for throughput and power
+     - ``workload``, at the worst cases of the throughput conditions. It
+       prints ``FIGURE cycles_per_block`` over blocks 32 to 191 and fails
+       above 128, ``FIGURE readback_cycles``, and the start and end of that
+       window, which the sign-off command takes for the power activity
+       (3,255 to 18,330 ns)
+     - Covered. 128 cycles per block and 1,500-cycle read-backs in the
+       release run
+   * - Both latencies on every bank instance
+     - ``tests/latency``, by ``make check-latency`` on the RTL and ``make
+       check-latency-final`` on the last netlists of every level. Each bank
+       gets a block and a copy of it, so that the copy is probed and read
+       back. The buffer read and the index probe are measured at the ports
+       of ``u_verify`` for all four banks, and each must be equal in every
+       bank and within 9 and 12 cycles
+     - Covered. 8 and 11 cycles on all four banks in the release run
+   * - Scan shift through every chain
+     - ``tests/scan``, by ``make check-netlist`` at every level.
+       ``chains.py`` traces each of the 8 chains in the layout netlists, the
+       top's through its partitions, and the shift simulation at 5 ns
+       flushes every chain, measures its length and inversion against the
+       trace, and shifts alternating, walking-zero and random patterns
+       through it
+     - Covered for shift. The top testbench does not exercise scan
 
 Running it
 ----------
