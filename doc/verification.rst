@@ -372,7 +372,8 @@ netlist of a level from ``build/LEVEL/`` (``final.v``, then ``route.v``,
    * - ``NETLIST_dde_bank``, ``NETLIST_dde_verify``, ``NETLIST_dde_top``
      - a netlist to use instead of the latest one
    * - ``NETLIST_LAYOUT_STAGES``
-     - stages searched for the latest layout netlist, ``final route cts place``
+     - stages searched for the latest layout netlist, ``eco final route cts
+       place``
    * - ``XCHECK_STAGES``
      - runs of ``check-x-LEVEL``, ``rtl synth layout``
    * - ``LATENCY_SOURCE``
@@ -550,24 +551,19 @@ reads that all find their data within 32 cycles. It prints a table of bank
 against latency and the lines ``FIGURE buffer_read_latency`` and
 ``FIGURE probe_latency``.
 
-``make check-latency-final`` runs the same testbench on the final netlists of
-all three levels: ``build/dde_top/final.v`` with the final netlists of
+``make check-latency-final`` runs the same testbench on the last netlists of
+all three levels, the ECO stage's ``eco.v`` of the top with those of
 ``dde_bank`` and ``dde_verify``. No earlier stage stands in for a missing
-one, so the check fails until the top has a final netlist. On the routed
-trial top of the run record "Top clock tree and routing trials" (its
-``route.v``, given as ``LATENCY_FINAL_TOP``) with the partitions' final
-netlists, all 15 checks passed in 3 s, and again in 5 s on the flow's own
-routed top (``build/dde_top/route.v``). The buffer read took 8 cycles and the
-index probe 11 in each of the four banks, as on the RTL.
+one, so the check fails until the top has its last netlist.
 
 
 Results
 -------
 
-These results come from one run of every target, each on the latest
-netlists then in ``build/``: ``dde_bank/final.v``,
-``dde_verify/final.v``, ``dde_top/place.v`` and, for the synthesized runs,
-each level's ``synth.v``. The times are the simulation times.
+These results come from the release run of commit 78a9a58 (``make
+signoff`` in a clean clone), on the netlists of its ECO stages and, for the
+synthesized runs, each level's ``synth.v``. The times are the simulation
+times.
 
 .. list-table:: Results
    :header-rows: 1
@@ -579,50 +575,51 @@ each level's ``synth.v``. The times are the simulation times.
      - Failed
      - Time
    * - ``check-scan-dde_bank``
-     - ``final.v``
+     - ``eco.v``
      - 32
      - 0
-     - 1 s
+     - 2 s
    * - ``check-scan-dde_verify``
-     - ``final.v``
+     - ``eco.v``
      - 32
      - 0
      - 2 s
    * - ``check-scan-dde_top``
-     - ``place.v``
+     - ``eco.v`` of every level
+     - 32
      - 0
-     - 8
-     - 25 s
+     - 31 s
    * - ``check-x-dde_bank``
-     - RTL, ``synth.v``, ``final.v``
+     - RTL, ``synth.v``, ``eco.v``
      - 27
      - 0
      - 1 s
    * - ``check-x-dde_verify``
-     - RTL, ``synth.v``, ``final.v``
+     - RTL, ``synth.v``, ``eco.v``
      - 63
      - 0
      - 1 s
    * - ``check-x-dde_top``
-     - RTL, ``synth.v``, ``place.v``
-     - 42
-     - 15
-     - 3 s
+     - RTL, ``synth.v``, ``eco.v``
+     - 57
+     - 0
+     - 4 s
    * - ``check-latency``
      - RTL
      - 15
      - 0
-     - under 1 s
-   * - ``check-latency``
-     - ``LATENCY_SOURCE=netlist``
+     - 1 s
+   * - ``check-latency-final``
+     - ``eco.v`` of every level
      - 15
      - 0
      - 3 s
 
-The bank chains hold 754 or 755 flops and the verify chains 1,134 or 1,135.
-A chain inverts when it holds an odd number of flops, because no inverter
-lies between its flops. The latencies
-are the same on the RTL and on the netlists.
+The bank chains hold 754 or 755 flops and the verify chains 1,414 or 1,415.
+At the top each chain runs through one bank and ``u_verify`` and holds
+5,833 to 5,839 flops, and chain 7 has one lock-up latch. A chain inverts
+when it holds an odd number of flops, because no inverter lies between its
+flops. The latencies are the same on the RTL and on the netlists.
 
 .. list-table:: Latencies, with the input register of ``u_verify``
    :header-rows: 1
@@ -644,25 +641,11 @@ are the same on the RTL and on the netlists.
      - 8
      - 11
 
-Two faults were found and are open.
-
-1. The top's chains do not pass through the partitions. In
-   ``dde_top/place.v`` each ``scan_in[i]`` feeds both ``u_bank0`` and a top
-   flop, so the trace reports a fork on all 8 chains, and ``scan_out[i]``
-   sees only the top segment of 1,371 or 1,372 flops. The chain from
-   ``u_bank0`` to ``u_verify`` ends on an unconnected ``scan_out`` pin of
-   ``u_verify``. The ports are buffered before the chains are stitched, so
-   the stitching finds a buffer, not ``u_verify``, behind ``scan_out`` and
-   starts each chain at ``scan_in``. In a scratch copy with the first top
-   flop of each chain moved onto ``u_verify``'s ``scan_out`` pin, the check
-   passes 32 of 32 in 25 s, with chains of 5,521 to 5,527 flops and one
-   lockup latch in chain 7.
-2. ``pass_tvalid``, ``desc_valid``, ``rb_arvalid`` and ``rb_rready`` are
-   unknown in cycles 4 and 5 after power-up, on the RTL and on both
-   netlists. The interface specification wants them low after 4 cycles.
-   Their flops are reset by the pipelined core reset, which reaches them
-   only in the sixth cycle. By the same path they would fall up to 2 cycles
-   late when ``rst_n`` falls in operation, which was not simulated.
+Earlier runs of these checks found two faults: the top's chains did not
+pass through the partitions, and four valid outputs of the top were unknown
+in cycles 4 and 5 after power-up. In the release run every chain is traced
+through its partitions and every check of the four-state reset passes at
+every level.
 
 
 Failures on bad inputs
