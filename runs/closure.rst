@@ -329,3 +329,63 @@ minutes. Its layouts were byte for byte those of the trial build that the
 The bank's setup fell from +60.0 to +43.7 ps with the scan-enable fix,
 which changes the bank's repairs from placement on (the cause inside the
 bank was not traced); it stays positive at every corner.
+
+Clock relation at the ports
+---------------------------
+
+The interface specification puts every ``axil_clk`` edge within 50 ps of
+the matching ``clk`` edge at the ports, either way. The constraints widen
+the uncertainty between the clocks only for a late ``axil_clk``: setup from
+``axil_clk`` to ``clk`` and hold from ``clk`` to ``axil_clk``. An early
+``axil_clk`` shortens the other two, which are timed with the plain 22 ps
+and 8 ps. Commit 85450c3 gave them 72 ps and 58 ps as well, in both modes.
+
+The top rebuilt on those constraints passed ``signoff run --only
+slack,electrical,clocks,sdc,constrained,exceptions`` (setup +24.6 ps, hold
++10.7 ps, worst slew 286.2 ps). Its whole run in the release run at
+753bb7d then failed the static drop::
+
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 3.5121 % (at most 2), 24.6 mV at rebuffer6365 (211.68, 0.54)
+
+``rebuffer6365`` is a repair buffer in the die's south row. The released
+layout reads 0.92% on VSS, so the rebuild placed a cell where the grid
+feeds the bottom row poorly. The cause was not traced, and 748e92a takes
+the constraint change back, so the layouts of 78a9a58 return. On that
+layout the sign-off command's slack check with the constraints of 85450c3
+in place (``--only slack``, a constraint copy in a scratch clone) passed:
+
+.. list-table:: Released layout, both clock offsets constrained
+   :header-rows: 1
+
+   * - Check
+     - Released constraints
+     - Early ``axil_clk`` added
+   * - setup, SS
+     - +37.8 ps
+     - +37.8 ps
+   * - hold, FF
+     - +9.2 ps
+     - +6.9 ps, ``u_csr.write_go`` to ``u_csr.lower_full[2]``
+
+The released layout therefore meets both offsets, while its constraints
+time only the late one. Adding the early edge to the constraints, and the
+drop at the die's south row that the rebuild showed, are open.
+
+Release runs at ea79ac3 and 753bb7d
+-----------------------------------
+
+The run at ea79ac3 judged each level with ``--release`` and ``--record``
+together, which the sign-off command refuses (``SIGNOFF ERROR: CI and
+releases compare figures with the record``). Its builds were byte for byte
+those of 78a9a58, and its own checks and ``make views`` passed. ``make
+signoff`` now records, and ``make release`` judges the kept build with the
+release bars against that record.
+
+The run at 753bb7d passed the bank and verify, and then the disk filled
+(scratch folders of earlier runs) 40 s into the top's run, which stopped
+with a Python error, and the own checks after it failed at once. The
+scratch was removed and the same clone and build were judged again for the
+top (``SIGNOFF_KEEP_BUILD=1 SIGNOFF_LEVELS=dde_top make signoff``), which
+gave the drop failure above. The bank's and verify's recorded figures equal
+those of 78a9a58, since their layouts are the same.
