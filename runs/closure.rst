@@ -387,5 +387,5 @@ The run at 753bb7d passed the bank and verify, and then the disk filled
 with a Python error, and the own checks after it failed at once. The
 scratch was removed and the same clone and build were judged again for the
 top (``SIGNOFF_KEEP_BUILD=1 SIGNOFF_LEVELS=dde_top make signoff``), which
-gave the drop failure above. The bank's and verify's recorded figures equal
+ended ``SIGNOFF FAIL dde_top (not signed off): 27 passed; failed: ir``. The bank's and verify's recorded figures equal
 those of 78a9a58, since their layouts are the same.
