@@ -1,20 +1,21 @@
 Trochus-DDE design review
 =========================
 
-The plan of the engine was reviewed against the requirements before any
-design work, by working concrete cases through it and recomputing its budgets.
-Every fault below was shown with a failing case, and the Trochus-DDE design
-specification and the Trochus-DDE interface specification carry every fix.
-Rows DR-1 to DR-10 come from the review of the architecture plan and rows
-DR-11 to DR-14 from the review of the specification that followed. Rows DR-15
-and DR-16 were found by the Murphi models of the ordering protocol, which are
-described in Ordering protocol models. DR-16 has no fix in this release, and
+The table records the faults found in the plan of the engine and in the
+specification written from it, with the fix of each. Every fault is shown by
+a concrete case worked through the plan or by a budget computed again, and
+the Trochus-DDE design specification and the Trochus-DDE interface
+specification carry every fix. Rows DR-1 to DR-10 are faults of the
+architecture plan, and rows DR-11 to DR-14 faults of the specification that
+followed it. The Murphi models of the ordering protocol found DR-15 and
+DR-16 (see Ordering protocol models). DR-16 has no fix in this release, and
 the specifications state its guarantee as qualified instead.
 
 Both models pass in ``make model``, the message model with 4,808,398 states
 and the bank pipeline model with 36,756. The bank test passes at ``WAYS`` = 8,
-11 and 16. A bench run marked written exists in the top testbench but has no
-recorded result, and a test marked planned does not exist yet.
+11 and 16. In the last column, a bench run marked written exists in the top
+testbench but has no recorded result, and a test marked planned does not
+exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +125,8 @@ recorded result, and a test marked planned does not exist yet.
      - Each arm's two banks share one 256-bit write bus, the strip is 60 um
        with the east arm's link registers in it, and the crossing is counted
        again at the first global route of the top.
-     - The record of the top's first global route in runs/ gives the
-       overflow at the crossing and the chosen strip height (planned).
+     - The run record East arm crossing at the first global route gives
+       the overflow at the crossing and the chosen strip height (planned).
    * - DR-10
      - With ``axil_clk`` declared on its own port and no relation to ``clk``,
        timing takes both edges as aligned. An outside divider that puts
