@@ -32,8 +32,8 @@ Placement
 ---------
 
 Verify is placed 30 um west of C with its top 10 um below the strip, for
-the reasons in the crossing record. Setup at SS with ideal clocks, on the
-stitched design::
+the reasons given in East arm crossing at the first global route. Setup at
+SS with ideal clocks, on the stitched design, reads as follows::
 
     setup_wns_ps 18.8
     setup_tns_ps 0.0
@@ -49,7 +49,7 @@ pins below C.
 Faults found and fixed
 ----------------------
 
-The floorplan check found every chain forked at its scan input: the
+The floorplan check found every chain forked at its scan input. The
 stitching did not see verify behind the port buffers that placement had put
 on ``scan_out``, so it started the top's segment at ``scan_in`` and left
 verify's outputs open. A top-only step (``flow/top_scan.tcl``, called from
@@ -81,5 +81,5 @@ setup WNS at placement (ps)      -113.5       18.8
 floorplan check                  2 failed     6 passed
 ================================ ============ ==========
 
-Not checked here: timing with real clock trees and the partitions' final
-views, routing, IR drop.
+Timing with real clock trees and the partitions' final views, routing and
+IR drop were not checked in this run.
