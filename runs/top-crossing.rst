@@ -24,8 +24,8 @@ registers fenced into the strip (see below)::
 
 The overflow is against the derated capacity. The router found only 3
 gcell edges in the whole die with more wires than real tracks, and a trial
-detailed route of this floorplan closed (see the clock and routing record),
-so the strip stays at 60.21 um. The 2,347 nets are more than the 1,622 of
+detailed route of this floorplan closed (see Top clock tree and routing
+trials), so the strip stays at 60.21 um. The 2,347 nets are more than the 1,622 of
 the estimate, because repair puts some repeaters for the wires over bank3
 into the elbow, and each net so buffered crosses twice.
 
@@ -65,5 +65,5 @@ routes from the partitions' routed databases, verify 10 um west of C left a
 router violations there, while 30 um west routed with none. Verify now sits
 30 um west of C with its top 10 um below the strip's floor.
 
-Not checked here: detailed routing of the official top, which waits for the
-partitions' routed views (see the clock and routing record).
+Detailed routing of the official top was not checked here. It waits for
+the partitions' routed views (see Top clock tree and routing trials).
