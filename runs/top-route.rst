@@ -23,8 +23,8 @@ north channel and in the elbow, and a net buffered for slew ran to and fro
 across ``u_bank0``, about 1.3 mm of wire for 150 um of distance. Repair of
 slew and wire length after global routing had also added 13,857 buffers on
 11,955 nets, most of them for edges into or over the banks that no limit
-asks for. On the same tree, global routing alone read -34.6 ps; that repair
-took it to -544 ps, and timing repair back to -94.7 ps with 57,575 cells.
+asks for. On the same tree, global routing alone read -34.6 ps. That repair took it
+to -544 ps, and timing repair brought it back to -94.7 ps with 57,575 cells.
 Without it, repair ended at -34.6 ps with 48,993 cells.
 
 ``flow/top_links.tcl`` now finds every net whose pins lie on both sides of a
@@ -45,7 +45,8 @@ mouth, where 1,418 shorts had crowded at the first pass (x 220 to 260 um,
 y 440 to 480 um, and x 260 um, y 120 um). The channels hold each bank's 653
 pins and the wires that drop to them, and the registers took the rest of
 their tracks. The fences were taken out again. The north arm's link
-registers stay at C and the east arm's in the strip, as the plan has them.
+registers stay at C and the east arm's in the strip, as the Trochus-DDE
+design specification places them.
 
 Clock gates of fenced registers, which were left outside the fence and put
 the gated clock across a bank, now join their registers' fence.
@@ -57,8 +58,8 @@ The tree builder left ``u_verify`` about 60 ps early on the first views.
 ``flow/top_cts.tcl`` now compares each partition's registers, at its clock
 pin plus the middle of the view's clock tree paths, with the mean of the
 top's registers, and delays a partition that comes more than 10 ps early.
-In the last run no partition was early: the banks' registers lay 20 to 31
-ps after the mean and verify's 41 ps after it.
+In the last run no partition was early. The banks' registers lay 20 to
+31 ps after the mean and verify's 41 ps after it.
 
 Results
 -------
@@ -84,7 +85,9 @@ The worst setup paths of the final layout are the read-back data inputs
 into ``u_verify`` (``rb_rdata``, ``rb_rresp``) at +23.9 ps, the ingest
 data register and the pass-through data outputs.
 
-Not done here: the sign-off run of the top, flat timing on the final
-layout, and rebudgeting of verify's read-back ports, which the first
-routes showed to have 121 ps of top wire against the 40 ps of the
-partition's budget.
+The following were not done here:
+
+* the sign-off run of the top,
+* flat timing on the final layout,
+* rebudgeting of verify's read-back ports, which the first routes showed to
+  have 121 ps of top wire against the 40 ps of the partition's budget.
