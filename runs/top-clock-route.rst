@@ -112,10 +112,15 @@ extracted wires:
 The top's tree has 13 to 17 levels of buffers and clock gates from the
 ``clk`` port to its registers (496 pins at 13, 5,115 at 14, 4,722 at 15,
 805 at 16, 5 at 17), and 7 or 8 to the five partition clock pins, which
-then add their own insertion. Not done: shortening the top's tree where the
-spread costs slack. Setup at the top is +37.8 ps in sign-off's
+then add their own insertion. Setup at the top is +37.8 ps in sign-off's
 ``--only electrical,slack`` run on that layout.
 
-Not done: the official clock tree and routing, which wait for the
-partitions' routed views with a typical corner and for the shift corners
-above, and sign-off beyond the early run.
+Not done
+--------
+
+The following were not done in these runs:
+
+* shortening the top's tree where the spread costs slack,
+* the official clock tree and routing, which wait for the partitions'
+  routed views with a typical corner and for the shift corners above,
+* sign-off beyond the early run.
