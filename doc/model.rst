@@ -5,8 +5,7 @@ The verify partition owns every block from its first beat to its descriptor. It 
 older block with the same CRC, probes the index bank, reads the candidate back from the DRAM write cache,
 compares it, and then either touches the index entry or passes the block through, waits for its placement and
 inserts it. Descriptors leave in seq order. These ordering rules are the engine's protocol (Trochus-DDE
-architecture, section "Block lifecycle and ordering rules"), and two Murphi models check them before the
-verify RTL is written:
+design specification, section Block lifecycle), and two Murphi models check them:
 
 * ``model/messages.m`` follows the messages between ingest, the slot logic of verify, the index bank, the
   read-back memory, the pass-through and placement path, and the descriptor sequencer.
@@ -273,7 +272,7 @@ Rule 3 as first written
    released when Z1's probe hits S. Z1's read-back fails and Z1 turns unique before Z2 sends its probe. Z1's
    insert is still far off, because it follows the pass-through and the placement. Z2's probe hits S, its
    compare fails, and no older block turned unique after its probe, so Z2 is unique at once. Both copies are
-   passed through and stored. At the plan's latencies the held order cannot occur, because Z2's probe follows
+   passed through and stored. At the specified latencies the held order cannot occur, because Z2's probe follows
    its release by far less than a read-back. The unheld order can. When Z2 follows Z1 directly, Z1 has hit
    before Z2's CRC is known, so Z2 is never held. With an idle gap of about 50 to 250 cycles between the blocks
    and a fast read-back, Z2 probes after Z1 has turned unique and before Z1's insert. The corrected rule 3
