@@ -6,8 +6,8 @@ Trochus-DDE is built in three levels: four copies of ``dde_bank``, one
 command judges each level alone. The team's own checks cover what it leaves
 out: a gate on the flow's final layout of each level, the layout targets of
 the specification, timing across the levels with extracted parasitics, the
-equivalence of the last netlist of the flow, and
-three simulations of the netlists (a scan shift through every chain, a
+equivalence of the last netlist of the flow, and three simulations of the
+netlists (a scan shift through every chain, a
 four-state reset from an unknown start, and both link latencies for every
 bank). The scores that the sign-off command gives the top testbench are kept
 here too.
@@ -152,10 +152,9 @@ delay from the unclocked reset ports. No endpoint is unconstrained in
 that the sign-off configuration lists as unread.
 
 A miss fails unless ``signoff/pending`` has a row for it under the key
-``flow_LEVEL_ITEM`` (``flow_dde_top_drc``, for example), without a colon, as
-the requirements ask of the project's own scripts. A row with no miss under
-it is printed as a note. The judge fails without a verdict when the
-report is missing, has a line that it cannot read, lacks an item, repeats
+``flow_LEVEL_ITEM`` (``flow_dde_top_drc``, for example), which holds no
+colon. A row with no miss under it is printed as a note. The judge fails
+without a verdict when the report is missing, has a line that it cannot read, lacks an item, repeats
 one, names another level or has no ``end`` line, which is the case when the
 session stopped. A level with a shift constraint file
 (``constraints/LEVEL_shift.sdc``) must report both modes.
@@ -195,8 +194,8 @@ session stopped. A level with a shift constraint file
 
 The figures come from the ECO stage's layouts in ``build/`` when the gate
 was added, and the final stage gives the same but for the bank's setup
-(75.0 ps). Every level passes with no row in ``signoff/pending``. The router left no
-marker at any level. The 22 M4 spacing markers of the top are found by the
+(75.0 ps). Every level passes with no row in ``signoff/pending``. The router
+left no marker at any level. The 22 M4 spacing markers of the top are found by the
 DRC deck of the sign-off command in the GDS, not by the router, so the gate
 does not see them. The top's worst hold (10.9 ps at ``u_crossbar``) is lower
 than the 14.5 ps in the ECO stage's summary, whose per-corner lines take the
@@ -217,8 +216,8 @@ LVT and SLVT libraries of the corner and propagated clocks. The script is
 copied to ``build/dde_top/flat/inputs/`` first, with their sums in
 ``inputs.sha``, because the partitions can be rebuilt during a run.
 
-The top is its ECO stage, else its final or routed stage. You can name other files
-with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF``, and other partition files
+The top is its ECO stage, else its final or routed stage. You can name
+other files with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF``, and other partition files
 with ``FLAT_dde_bank`` and ``FLAT_dde_verify`` (a path without ``.v`` or
 ``.spef``).
 
@@ -477,8 +476,8 @@ These are the outputs that a partner acts on in any cycle, so an unknown
 value there can start or lose a transfer. The interface specification wants
 every valid and ready of the top low once ``rst_n`` has been low for 4
 cycles and ``axil_rst_n`` for 4 ``axil_clk`` cycles, so the top check also
-fails a cycle in which one of them is high while ``rst_n`` is low. Data outputs are
-allowed to be unknown while their valid is low, so they are counted only in
+fails a cycle in which one of them is high while ``rst_n`` is low. Data
+outputs are allowed to be unknown while their valid is low, so they are counted only in
 cycles in which their valid is high (``idx_req_block`` only for an insert and
 ``idx_req_way`` only for a touch). ``scan_out`` is left out, because it has
 no meaning in functional mode and carries the last flop of a chain, which is
@@ -798,8 +797,8 @@ the late beat.
 Testbench coverage and mutants
 ------------------------------
 
-The sign-off command also scores the top testbench (see the Top-level
-testbench document) on the RTL. Coverage counts the lines and branches that
+The sign-off command also scores the top testbench (see Top-level
+testbench) on the RTL. Coverage counts the lines and branches that
 the twelve runs reach together, with every instance of a module counted as
 one, and needs 90% of each. The mutant check draws 30 single faults over all
 logic and 20 more in control logic, simulates every run with each of them,
@@ -966,16 +965,16 @@ top's ports:
        so the registers reload the same values until the write-back
    * - ``dde_bank_clear.sv``, bit 1 of the clear row inverted
      - The clear still writes every row exactly once and raises
-       ``idx_ready`` after the same 256 writes; only their order changes
+       ``idx_ready`` after the same 256 writes. Only their order changes.
 
 Verify's draw stood at 20 of 30 and 11 of 20 until the directed slot cases
-of the testbench (see the Top-level testbench document, Directed slot cases)
+of the testbench (see Top-level testbench, section Directed slot cases)
 joined nine of the runs. The sign-off command's mutant check on the verify
 partition, run alone on the RTL with those cases (``signoff run
 signoff/dde_verify.toml --only mutants``), then caught 28 of 30 and 18 of 20
 (93.3% and 90%, bars 85% and 70%). Four survive. Only the first has an
-argument that it changes nothing at the top's ports; the other three are
-weaknesses of the testbench, and tests aimed at them are open:
+argument that it changes nothing at the top's ports. The other three are
+weaknesses of the testbench, and tests aimed at them are open.
 
 .. list-table:: Verify mutants that survive
    :header-rows: 1
@@ -989,16 +988,16 @@ weaknesses of the testbench, and tests aimed at them are open:
        them, so the value written when the slot is taken is never read
        (an argument from the RTL, not a proof)
    * - ``verify_scheduler.sv:153``, slot 12's bank 3 rewrite bit stuck at 1
-     - Not caught: a pick of slot 12 then also marks a rewrite for bank 3,
+     - Not caught. A pick of slot 12 then also marks a rewrite for bank 3,
        and no run shows a difference at the ports from it
    * - ``verify_outcome.sv:320``, ``turn_unique`` of slot 1 stuck at 0 where
        the urgent flag is set
-     - Not caught: a block in slot 1 that turns unique then sends its
+     - Not caught. A block in slot 1 that turns unique then sends its
        pass-through as a normal request instead of an urgent one, and no run
        shows a different order of pass-throughs from it
    * - ``verify_outcome.sv:400``, the reset term of the wait counter stuck
        so that the counter never counts
-     - Not reached: no run keeps a normal pass-through request waiting for
+     - Not reached. No run keeps a normal pass-through request waiting for
        256 cycles, the point at which it would be sent ahead of the spacing
        rule
 
