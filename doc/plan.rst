@@ -74,8 +74,8 @@ and ``sram_256x128``.
        output FIFO of 16 beats, which covers the buffer read latency under
        ``pass_tready`` backpressure
    * - placement
-     - Queues up to 16 placement returns, checks each seq against the expected block
-       and forwards the block number to ``u_verify``
+     - Queues up to 16 placement returns, checks each seq against the
+       expected block and forwards the block number to ``u_verify``
    * - result sequencer
      - Keeps the slots in seq order and sends each descriptor when its
        slot's result has arrived
@@ -743,8 +743,9 @@ model of ``fakeram_256x128`` (one typical table, 218 ps access), so they are
 estimates until an SS model exists.
 
 The banks at the arm tips stand about 380 um from the corner, but every bank
-gathers its ports at its end nearest the corner (see `Floorplan`_). The farthest ports, those of ``u_bank2``, lie about
-250 um from the corner, and the link register halves that distance.
+gathers its ports at its end nearest the corner (see `Floorplan`_). The
+farthest ports, those of ``u_bank2``, lie about 250 um from the corner, and
+the link register halves that distance.
 
 
 Throughput
@@ -835,8 +836,9 @@ readies are registered and fall one cycle after the synchronizer, within
 the 4 cycles stated. After ``rst_n`` rises, the release takes 5 cycles to
 reach the banks and the clear takes 256 cycles. The ``idx_ready`` flop, two
 link registers and the status register add 4, so ``STATUS.INDEX_READY``
-rises about 265 cycles after ``rst_n``, within the 300 stated. The reset effects and lengths are specified in the Trochus-DDE
-interface specification, section Resets.
+rises about 265 cycles after ``rst_n``, within the 300 stated. The reset
+effects and lengths are specified in the Trochus-DDE interface
+specification, section Resets.
 
 ``axil_rst_n`` reaches only the AXI4-Lite handshake flops. Configuration
 registers and counters are in the core domain and reset with ``rst_n``.
