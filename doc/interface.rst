@@ -222,9 +222,9 @@ than it would have left without the touch.
 Each way is stored as a 64-bit SEC-DED codeword. One flipped bit in a codeword
 is corrected, and two flipped bits make the way uncorrectable. An
 uncorrectable way never hits, and an insert takes it as it takes an invalid
-way. A probe
-whose bucket holds a corrected way counts in ``ECC_CORRECTED``, and one whose
-bucket holds an uncorrectable way counts in ``ECC_UNCORRECTABLE`` and sets
+way. A probe whose bucket holds a corrected way counts in ``ECC_CORRECTED``,
+and one whose bucket holds an uncorrectable way counts in
+``ECC_UNCORRECTABLE`` and sets
 ``ERROR.ECC_FATAL``. Both can count for one probe. To inject a fault you flip
 bits of the macro model at the positions given in the Trochus-DDE design
 specification, section Index format.
@@ -266,8 +266,8 @@ outcome is not known, which includes a held block and a block waiting in
 step 3.
 
 A duplicate is reported only when a read-back of the block number in its
-descriptor, requested for that block, returned all 128 beats with OKAY and equal
-to the block. The testbench can check every duplicate against this rule.
+descriptor, requested for that block, returned all 128 beats with OKAY and
+equal to the block. The testbench can check every duplicate against this rule.
 
 Note that a block whose first probe is sent after an older block of the same
 CRC has turned unique, but before that block's insert is sent, hits the old
