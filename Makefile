@@ -26,18 +26,18 @@ rtl-list:
 	@{ echo rtl/dde_pkg.sv; ls rtl/common/*.sv rtl/bank/*.sv rtl/verify/*.sv rtl/top/*.sv; } > rtl/files.f
 	@echo "rtl/files.f: $$(wc -l < rtl/files.f) files"
 
+# Synthesize or place every level
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
-# Continuous integration: every step runs, and the summary counts them
+# Run every CI step and count the results
 ci:
 	tests/run_ci.sh
 
-# Sign-off from an empty build/: every level to GDS, the sign-off command on
-# each, then the own checks, with one summary
+# Sign off every level from an empty build
 signoff:
 	tests/signoff.sh
 
-# Release runs on the build that make signoff left, against its record
+# Judge the kept build with the release bars
 release:
 	SIGNOFF_KEEP_BUILD=1 SIGNOFF_RELEASE=1 tests/signoff.sh
