@@ -6,14 +6,17 @@ MODEL_TIMEOUT := 300
 
 .PHONY: model model-tool
 
+# Check both models
 model: model-messages model-bank_pipeline
 	@echo "model: all models passed"
 
+# Find the model checker
 model-tool:
 	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur not found, install the apt package rumur"; exit 1; }
 
-# Run one model; a time-out or any error fails the target. The
-# per-model targets stay off .PHONY so that the pattern rule applies.
+# Check one model
+# A time-out or any error fails the target. The per-model targets stay off
+# .PHONY so that the pattern rule applies.
 model-%: model/%.m model-tool
 	@mkdir -p $(MODEL_BUILD)
 	@echo "model: generating $*"

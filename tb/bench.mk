@@ -1,11 +1,11 @@
 # Testbench runs
-# Needs SIM from tools/tools.mk. Run from the project root.
 
 BENCH_RUNS := workload unique duplicate stale_run rb_errors framing backpressure aging ecc csr resets reuse
 BENCH_PERIOD_NS := 0.7407
 BENCH_DIR := build/bench
 BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
 
+# Judge one run's log
 # A run passes when it exits 0, prints no BENCH FAIL and its last own line is
 # BENCH PASS. Simulator notices after the end are not the bench's lines.
 define bench_judge
@@ -21,6 +21,8 @@ endef
 
 .PHONY: bench bench-verilator
 
+# Run every bench run in the simulator
+# SIM comes from tools/tools.mk, and the runs start from the project root.
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@failed=0; \
@@ -33,6 +35,7 @@ bench:
 	done; \
 	exit $$failed
 
+# Build the bench with Verilator and run every bench run
 bench-verilator:
 	@mkdir -p $(BENCH_VERILATOR_DIR)
 	verilator --binary --timing -Wno-fatal -j 4 -f tb/files.f --top-module dde_top_tb \

@@ -6,8 +6,9 @@ BANK_WAYS ?= 8 11 16
 BANK_SEED ?= 1
 BANK_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Rename the kit's sequential cell models from RVT to LVT. The kit ships them
-# for RVT only, and the LVT clock gate is the same circuit.
+# Rename the kit's sequential models to LVT
+# The kit ships them for RVT only, and the LVT clock gate is the same
+# circuit.
 $(BANK_CELLS): $(BANK_KIT_CELLS)
 	mkdir -p $(BANK_BUILD)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
