@@ -191,7 +191,7 @@ def check_slvt(design):
 
 def check_channels(design, sizes):
     """The gap between each arm's two banks is a channel. Other gaps between
-    partitions are printed, since the plan leaves them open."""
+    partitions are printed and not judged, since no limit applies to them."""
     if design["level"] != "dde_top":
         print("check_layout: a partition has no channels")
         return []

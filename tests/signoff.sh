@@ -42,9 +42,9 @@ step() {
 # Run the sign-off command on one level and note its verdict
 # The run writes its figures to runs/signoff.csv, which a release commits.
 # SIGNOFF OPEN exits 0, since every check that failed is pending. With
-# SIGNOFF_RELEASE=1 the release bars apply instead: nothing may be open, and
-# the figures are compared with runs/signoff.csv, which the sign-off command
-# will not write in the same run.
+# SIGNOFF_RELEASE=1 the release bars apply instead. Nothing may then be
+# open, and the figures are compared with runs/signoff.csv, which the
+# sign-off command does not write in the same run.
 judge_mode=(--record)
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
   judge_mode=(--release)
