@@ -80,9 +80,10 @@ package dde_ref_pkg;
   int rb_arready_permille = 1000;
   int rb_late_tail = 1400;
 
-  // Pseudo-random numbers, one stream per process so that every simulator
-  // draws the same values. Draw before any if whose arms both assign one
-  // variable, because Verilator evaluates the calls of both arms there.
+  // Random streams
+  // Each process draws from its own stream, so that every simulator draws
+  // the same values. Draw before any if whose arms both assign one variable,
+  // because Verilator evaluates the calls of both arms there.
   localparam int STREAMS = 8;
   localparam int STREAM_TEST = 0;
   localparam int STREAM_SOURCE = 1;
@@ -125,8 +126,9 @@ package dde_ref_pkg;
   bit error_place_seq = 0;
   bit error_ecc_fatal = 0;
 
-  // Stored blocks: the FTL's view (written at the placement) and the
-  // model's view (written when the block is predicted unique)
+  // Stored blocks
+  // The FTL's view is written at the placement, and the model's view when
+  // the block is predicted unique.
   content_t store_content [bit [27:0]];
   bit store_retired [bit [27:0]];
   content_t ref_content [bit [27:0]];
@@ -231,7 +233,8 @@ package dde_ref_pkg;
   bit retire_cancelled = 0;
   bit retire_idle_seen = 0;
 
-  // Model code. Keep it in a class: Verilator copies a package function into
+  // Reference model
+  // Keep the model code in a class. Verilator copies a package function into
   // every call site, which made the build too large, and leaves methods out
   // of line.
   class ref_model;
@@ -451,7 +454,7 @@ package dde_ref_pkg;
       return entry.valid && entry.flips < 2;
     endfunction
 
-    // Rewrite a bucket: correctable ways come back corrected
+    // Rewrite a bucket with its ways corrected
     static function void index_scrub(int bank, int bucket);
       for (int way = 0; way < WAYS; way++)
         if (index_ways[bank][bucket][way].flips == 1)
@@ -559,7 +562,8 @@ package dde_ref_pkg;
       return codeword;
     endfunction
 
-    // Row of one index SRAM: way 2i in the low half, way 2i + 1 in the high
+    // Build the row of one index SRAM
+    // Way 2i goes in the low half and way 2i + 1 in the high half.
     static function bit [127:0] index_row(int bank, int bucket, int ram);
       bit [127:0] row;
       row = '0;
@@ -646,7 +650,7 @@ package dde_ref_pkg;
       live_blocks.push_back(record.block);
     endfunction
 
-    // Outcome of a block without a framing error.
+    // Predict an unframed block's outcome
     // Same-CRC blocks in flight together start with a hit, and their
     // read-backs must be long enough that every first probe of the group comes
     // before the first insert of the group. Each first probe then sees the
@@ -850,7 +854,7 @@ package dde_ref_pkg;
       descriptors_done++;
     endfunction
 
-    // Core reset: the engine and its partners forget every block
+    // Forget every block at a core reset
     static function void ref_reset();
       records.delete();
       seq_owner.delete();

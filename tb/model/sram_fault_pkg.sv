@@ -2,14 +2,16 @@
 
 package sram_fault_pkg;
 
-  // Survey: every SRAM whose row holds one of the words takes that word's
-  // number as its identity
+  // Survey of the SRAMs
+  // Every SRAM whose row holds one of the words takes that word's number as
+  // its identity.
   event survey_event;
   int survey_row = 0;
   logic [127:0] survey_words [$];
   int survey_hits [$];
 
-  // Flip: the SRAM whose identity is the target applies the mask at once
+  // Bit flip request
+  // The SRAM whose identity is the target applies the mask at once.
   event fault_event;
   int fault_target = -1;
   int fault_row = 0;
