@@ -190,7 +190,8 @@ module dde_top_tb;
     .csr_rresp   (csr_rresp)
   );
 
-  // Core clock: rising edge k at (k - 0.5) periods
+  // Generate the core clock
+  // Rising edge k falls at (k - 0.5) periods.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.7407;
@@ -205,7 +206,8 @@ module dde_top_tb;
     end
   end
 
-  // AXI4-Lite clock: half rate, rising with every second core edge
+  // Generate the AXI4-Lite clock at half rate
+  // It rises with every second core edge.
   initial begin
     #0;
     for (int edge_number = 0; ; edge_number++) begin
