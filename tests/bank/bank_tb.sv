@@ -369,7 +369,7 @@ module bank_tb #(
 
   // Give each index SRAM its number as its identity
   // The unit bench runs on the RTL only, so it reaches the SRAM models by
-  // their instance names; the top's bench finds them by their contents.
+  // their instance names. The top's bench finds them by their contents.
   for (genvar ram = 0; ram < (WAYS + 1) / 2; ram++) begin : g_identity
     initial u_dut.g_index_ram[ram].u_ram.u_macro.identity = ram;
   end
