@@ -169,7 +169,8 @@ startstate "index cleared"
 end;
 
 
--- One core cycle: every stage acts, then the pipeline shifts
+-- Advance one core cycle
+-- Every stage acts, then the pipeline shifts.
 
 ruleset op: op_t; tag: tag_t; block: block_t; way: way_t do
 rule "cycle"

@@ -343,7 +343,7 @@ begin
   end;
 end;
 
--- Keep the youngest older unique block as the re-probe target.
+-- Keep the youngest older unique block as the re-probe target
 procedure mark_reprobe(y: slot_t; x: slot_t);
 begin
   if !slots[y].reprobe_need | slots[y].reprobe_seq < slots[x].seq then
@@ -442,7 +442,7 @@ begin
 end;
 
 
--- Start: one bank, one bucket, possibly a stale entry
+-- Start with one bank and one bucket, possibly with a stale entry
 
 ruleset crc_collision: boolean; entry: 0..3 do
 startstate "empty engine"
@@ -510,7 +510,7 @@ end;
 end;
 
 
--- Ingest: lowest free slot at the first beat
+-- Ingest takes the lowest free slot at the first beat
 
 -- The first beat and blk_valid are one step. Verify sees blocks in seq
 -- order either way, and nothing in between reads the slot.
@@ -576,7 +576,7 @@ end;
 end;
 
 
--- Verify: probe request
+-- Verify sends a probe
 
 ruleset s: slot_t do
 rule "send probe"
@@ -602,7 +602,7 @@ end;
 end;
 
 
--- Bank: apply the oldest operation
+-- Bank applies the oldest operation
 
 rule "bank applies operation"
   index_count > 0
@@ -660,7 +660,7 @@ begin
 end;
 
 
--- Verify: probe response, routed by request order
+-- Verify routes a probe response by request order
 
 rule "probe response"
   response_count > 0
@@ -705,7 +705,7 @@ begin
 end;
 
 
--- Verify: read-back address
+-- Verify sends a read-back address
 
 ruleset s: slot_t do
 rule "send read-back"
@@ -728,7 +728,7 @@ end;
 end;
 
 
--- Memory returns one beat; verify compares it with the buffered beat
+-- Memory returns one beat for the compare
 
 rule "read-back beat"
   burst_count > 0
@@ -799,7 +799,7 @@ begin
 end;
 
 
--- Verify: failed compare waits for older same-CRC blocks to settle
+-- Failed compare waits for older same-CRC blocks
 
 ruleset s: slot_t do
 rule "failed compare settles"
@@ -939,7 +939,7 @@ begin
 end;
 
 
--- Verify: insert and touch, then the result
+-- Verify sends the insert or touch, then the result
 
 ruleset s: slot_t do
 rule "send insert"
@@ -964,7 +964,7 @@ end;
 end;
 
 
--- Sequencer: descriptors in seq order, slot freed at acceptance
+-- Sequencer sends descriptors in seq order and frees the slot
 
 rule "descriptor accepted"
   order_count > 0 & slots[order[0]].phase = RESULT_WAIT
