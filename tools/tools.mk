@@ -37,12 +37,14 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/
 # Verdict of a job that found a difference
 EQUIV_DIFFERENCE = Verdict: NOT-EQUIVALENT
 
+# Boxes and clocks of a level's job
 # A level's hardened partitions (EQUIV_BOXES_<level>) are black boxes on
 # both sides and are proved on their own. A level with several clocks
 # (EQUIV_CLOCKS_<level>) lists them all and turns the control rule off, which
 # leaves glitches and crossings unchecked.
 equiv_clocks = $(or $(EQUIV_CLOCKS_$1),clk)
 
+# Prove one netlist against the RTL
 # $(call equiv_run,LEVEL,JOB_DIR,NETLIST,SOURCES,HINTS_DIR)
 define equiv_run
 rm -rf $2 && mkdir -p $2/inputs
