@@ -14,13 +14,13 @@ create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 [get_
 set_clock_uncertainty -setup 22 [get_clocks axil_clk]
 set_clock_uncertainty -hold 8 [get_clocks axil_clk]
 
-# Widen the uncertainty between the clocks by 50 ps, because axil_clk may rise
-# up to 50 ps after clk at the ports, which are otherwise taken as aligned.
-# That late edge shortens the setup of paths from axil_clk and the hold of
-# paths into it.
+# Widen the uncertainty between the clocks by 50 ps both ways, because
+# axil_clk may rise up to 50 ps before or after clk at the ports, which are
+# otherwise taken as aligned. Each edge shortens the setup of the paths into
+# the later clock and the hold of the paths out of it.
 set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -setup 72
-set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -hold 8
-set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -setup 22
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -hold 58
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -setup 72
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -hold 58
 
 # Hold scan_en low, because the shift paths are timed in the shift mode.

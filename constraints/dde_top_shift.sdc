@@ -9,11 +9,13 @@ create_clock -name axil_clk -period $period [get_ports axil_clk]
 set_clock_uncertainty -setup 22 [get_clocks {clk axil_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
 
-# Widen the uncertainty between the clocks by 50 ps, because axil_clk may rise
-# up to 50 ps after clk at the ports, as in the functional mode.
+# Widen the uncertainty between the clocks by 50 ps both ways, because
+# axil_clk may rise up to 50 ps before or after clk at the ports, which are
+# otherwise taken as aligned. Each edge shortens the setup of the paths into
+# the later clock and the hold of the paths out of it.
 set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -setup 72
-set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -hold 8
-set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -setup 22
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -hold 58
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -setup 72
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -hold 58
 
 # Hold scan_en high, because this mode times the shift through the chains.
