@@ -103,10 +103,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 insert_scan_flops
 
 # Place the partitions
-# Banks in instance name order: bank0 and bank1 up the north arm with their
-# ports south, bank2 and bank3 up the east arm turned so that their ports
-# face north towards C. Verify sits in the elbow, verify_gap west of C and
-# with its top verify_below_strip under the strip's floor.
+# The banks go in instance name order. Bank0 and bank1 stand up the north
+# arm with their ports south, and bank2 and bank3 stand up the east arm,
+# turned so that their ports face north towards C. Verify sits in the
+# elbow, verify_gap west of C, with its top verify_below_strip under the
+# strip's floor.
 proc partitions_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -279,6 +280,7 @@ source flow/top_pins.tcl
 
 # Build the power grid
 source flow/top_pdn.tcl
+source flow/top_rail_reach.tcl
 
 save_stage floorplan
 report_stage floorplan
