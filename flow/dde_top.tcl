@@ -1,31 +1,19 @@
 # Engine top settings
 
 # Outline
-# The die is an L whose north-east notch holds the DRAM controller. Its sizes
-# come from the partition outlines in their LEFs, read at the floorplan, and
-# are snapped to the 0.27 um rows. With a bank of 260.000 x 128.790 um and
-# verify at 90.018 x 90.180 um they work out as follows.
-#
-#   east arm   bank2, 11.88 um channel, bank3, 60.21 um strip: C at (260.008, 329.67)
-#   north arm  bank0 from y 329.67, 11.88 um channel, bank1: die top at 599.13
-#   width      520.020 um, the first whole site beyond the east arm
-#   notch      260.012 x 269.46 um = 70,063 um2, 22.5% of the 311,560 um2 box
-#   L          241,497 um2, holding 142,059 um2 of partition outline
-#
-# The partitions fill 58.8% of the L, and the top's cells and taps (5,800 um2
-# at the floorplan) bring it to 61.2%. The east arm starts 8 nm beyond the
-# bank width, which puts the pins of its turned banks on the top's M5
-# tracks. The channels are the largest whole number of rows under 12 um, the
-# strip the smallest over 60 um.
+# The die is an L whose north-east notch holds the DRAM controller. Its
+# sizes come from the partition outlines in their LEFs, read at the
+# floorplan, and are snapped to the 0.27 um rows. The east arm starts 8 nm
+# beyond the bank width, which puts the pins of its turned banks on the
+# top's M5 tracks. The channels are the largest whole number of rows under
+# 12 um, and the strip is the smallest over 60 um.
 set channel_max 12.0
 set strip_min 60.0
 
 # Verify
 # Verify is placed 30 um west of C with its top 10 um under the strip's
-# floor. With its corner 10 um from C, verify blocked M1 to M5 across the
-# strip's mouth, and the first global route had real overflow there. Lowered
-# but only 10 um west of C, it left a 10 um gap to bank3 that filled with
-# repeaters and kept 1,175 router violations. The wider gap routed clean.
+# floor. Nearer to C it either blocked M1 to M5 across the strip's mouth
+# or left a gap to bank3 that filled with repeaters and router violations.
 set verify_gap 30.0
 set verify_below_strip 10.0
 
@@ -71,12 +59,12 @@ set pin_groups {
 }
 
 # Power grid
-# M1 and M2 rails in the top's rows, M5 and M6 straps over them, M7 over the
-# whole L to reach the banks' M6 pins, and M8 and M9 for the supply. Verify's
-# M5 pins take the M6 straps that cross it. M5 to M7 repeat every 5.4 um,
-# as in the banks, and M8 at its widest every 10.8 um. With M5 to M7 at
-# 10.8 um and M8 as M9, the clock buffers north of verify and the banks'
-# supply pins saw a static drop over the top's 2% share.
+# Rails run on M1 and M2 and straps on M5 and M6 over the rows. M7 covers
+# the whole L to reach the banks' M6 pins, and M8 and M9 carry the supply.
+# Verify's M5 pins take the M6 straps that cross it. M5 to M7 repeat every
+# 5.4 um, as in the banks, and M8 every 10.8 um at its widest, because at
+# 10.8 um for M5 to M7 the static drop at the clock buffers north of
+# verify and at the banks' supply pins went over the top's 2% share.
 set pdn_rails {M1 M2}
 set pdn_straps {
   {M5 0.12 0.072 5.4 2.0}
@@ -137,6 +125,12 @@ set corner_reach 60
 # The ECO stage splits slow nets of many loads, which the top's scan enable
 # tree left after the route stage, since that skips repair_design here.
 set eco_split_fanouts 1
+
+# Repair setup to 20 ps on the routed top
+# Sign-off's extraction read the clock at a port budget's reference register
+# 17 ps later than the flow's, so a port path that the flow passed at
+# +13.4 ps missed by 2.8 ps in sign-off.
+set eco_setup_aim 20
 
 # Fill
 # Decap cells fill the wide gaps, since half the top's rows are empty and

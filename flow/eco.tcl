@@ -39,8 +39,14 @@ proc slow_clock_pins {aim} {
   lsort -unique $pins
 }
 
+# Setup aim
+if {![info exists eco_setup_aim]} {
+  set eco_setup_aim 0
+}
+
+# Hold margin
 # Hold under this many ps counts as a miss, to leave room for sign-off's
-# extraction
+# extraction.
 if {![info exists eco_hold_aim]} {
   set eco_hold_aim 5
 }
@@ -51,12 +57,13 @@ proc eco_misses {} {
   set slow_clocks [llength [slow_clock_pins $::eco_clock_slew_aim]]
   puts [format "eco: setup %.1f ps, hold %.1f ps, %d edges over %d ps, %d clock pins over %d ps" \
     $setup $hold $slow_edges $::eco_slew_aim $slow_clocks $::eco_clock_slew_aim]
-  expr {($setup < 0) + ($hold < $::eco_hold_aim) + ($slow_edges > 0) + ($slow_clocks > 0)}
+  expr {($setup < $::eco_setup_aim) + ($hold < $::eco_hold_aim) + ($slow_edges > 0) + ($slow_clocks > 0)}
 }
 
-# Hand the far half of a net's sinks, along its longer side, to a copy of
-# its buffer placed amid them and fed from the same net
-# The new net's name differs from the buffer's, since an extraction that
+# Split a net's far sinks onto a copy of its buffer
+# The far half of the sinks, along the net's longer side, goes to a copy
+# placed amid them and fed from the same net. The new net's name differs
+# from the buffer's, since an extraction that
 # names both alike leaves the net without parasitics in sign-off.
 proc split_sinks {net prefix} {
   set block [ord::get_db_block]
@@ -218,7 +225,7 @@ set eco_repeater BUFx12f_ASAP7_75t_L
 # Every cell's master and place is noted first, so that the wires of each
 # changed or moved cell can be taken up and routed again.
 proc mend {} {
-  global eco_slew_aim eco_clock_slew_aim eco_split_fanouts hold_margin reports touched_nets
+  global eco_slew_aim eco_clock_slew_aim eco_setup_aim eco_split_fanouts hold_margin reports touched_nets
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -236,7 +243,7 @@ proc mend {} {
   for {set round 0} {$round < 3} {incr round} {
     strengthen_slow_drivers $eco_slew_aim
   }
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_aim
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   bar_cells
