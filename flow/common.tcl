@@ -104,12 +104,12 @@ proc propagate_clocks {} {
 }
 
 # Take scan_en's hold off for electrical repairs and checks
-# Both modes hold scan_en by case analysis, which leaves its tree without
-# slews: a held net gets none from its driver, so repair built the tree for
-# its wires alone. Sign-off judges every net's slew with the port switching,
-# and read 329 ps at a scan-enable pin that the flow read under 110 ps with
-# the hold on. Repairs of slew, load and fanout, and the slow-edge counts,
-# run with the hold off; timing repairs run with it on.
+# Both modes hold scan_en by case analysis, and a held net gets no slew
+# from its driver, so repair built the tree for its wires alone. Sign-off
+# judges every slew with the port switching and read 329 ps at a
+# scan-enable pin that the flow read under 110 ps with the hold on.
+# Repairs of slew, load and fanout and the slow-edge counts run with the
+# hold off, and timing repairs run with it on.
 proc set_scan_enable_hold {hold} {
   set values {func 0 shift 1}
   if {$::timing_modes eq "func"} {

@@ -46,9 +46,9 @@ VIEWS_dde_top := $(foreach partition,dde_bank dde_verify,$(addprefix $(FLOW_BUIL
 .PHONY: FORCE
 
 # Stamp of a stage's inputs
-# A stage reruns when the content of its inputs changes, not their dates: its
-# .sha file is rewritten only when the sums of the inputs and the tool version
-# differ from the last run.
+# A stage reruns when the content of its inputs changes, not their dates.
+# Its .sha file is rewritten only when the sums of the inputs and the tool
+# version differ from the last run.
 # $(call content_stamp,STAMP,INPUTS,VERSION_COMMAND)
 define content_stamp
 @mkdir -p $(dir $1)
@@ -56,6 +56,7 @@ define content_stamp
 @if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
 endef
 
+# Run a stage and log its time
 # $(call timed,LEVEL,STAGE,COMMAND)
 define timed
 @mkdir -p $(FLOW_BUILD)/$1/logs

@@ -25,14 +25,12 @@ if {[llength $index] % 2 || [llength $buffer] % 2} {
 }
 
 # Place the pairs along the north edge
-# Index pairs run from the west edge, buffer pairs end at the east edge. The
-# left SRAM of a pair is mirrored, so that both pin edges face the channel.
-# Both are also flipped upside down, so that the clock, enable and address
-# pins at the macro's top end come next to the logic band. The clock wire
-# then stays short and sharp, which moves the SRAM clock early enough for
-# the write data's 50 ps of hold. The read data, which has the longer way
-# up the channel, goes straight into registers with time to spare.
-# What width is left over is shared out between the pairs.
+# Index pairs run from the west edge and buffer pairs end at the east
+# edge, and the width left over is shared between the pairs. The left SRAM
+# of a pair is mirrored, so that both pin edges face the channel, and both
+# are flipped upside down, so that the clock, enable and address pins come
+# next to the logic band. The short clock wire moves the SRAM clock early
+# enough for the write data's 50 ps of hold.
 set master [[$block findInst [lindex $index 0]] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]

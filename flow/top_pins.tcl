@@ -3,9 +3,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Edges of the L that hold ports: {axis fixed from to layer inward inset}
-# West and south are the elbow's outer edges, the notch edge is the strip's
-# top, from C to the east edge, with the die below it. The router takes the
+# Port edges of the L
+# Each entry is {axis fixed from to layer inward inset}. West and south
+# are the elbow's outer edges, and the notch edge is the strip's top, from
+# C to the east edge, with the die below it. The router takes the
 # notch for an obstruction and counts a pin that meets it as a short, so the
 # notch pins stop notch_pin_inset short of the edge.
 set edges [dict create \
