@@ -13,9 +13,10 @@ the specifications state its guarantee as qualified instead.
 
 Both models pass in ``make model``, the message model with 4,808,398 states
 and the bank pipeline model with 36,756. The bank test passes at ``WAYS`` = 8,
-11 and 16. In the last column, a bench run marked written exists in the top
-testbench but has no recorded result, and a test marked planned does not
-exist yet.
+11 and 16. In the last column, a bench run marked passes is one of the
+twelve runs of the top testbench, and every one of them passes in the
+sign-off command's bench check of the release run. A test marked planned
+does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,7 @@ exist yet.
        The bank pipeline model checks them from a clean bucket. Bench run
        aging starts after a reset, inserts X and 15 other tags into one
        bucket and checks that X hits, that one more insert removes it and
-       that a touched X outlives untouched ways (written).
+       that a touched X outlives untouched ways (passes).
    * - DR-2
      - Beat 0 of a read-back differs or has SLVERR, the block turns unique,
        is placed and frees its slot near cycle 605 while beats 1 to 127 are
@@ -51,7 +52,7 @@ exist yet.
      - The message model checks slot release at ``rb_rlast`` and the
        ownership of every read-back beat. Bench run rb_errors gives a
        mismatch or error on beat 0 and a late tail while the slot would be
-       reused, and checks every descriptor (written).
+       reused, and checks every descriptor (passes).
    * - DR-3
      - With one read ID per slot the memory may interleave two bursts beat
        by beat. The compare stream meets a bank every fourth cycle, so two
@@ -63,7 +64,7 @@ exist yet.
        the alignment wait.
      - Bench run workload returns bursts in order with random ``rb_rvalid``
        gaps and must reach 128 cycles per block. Bench run backpressure
-       checks all data under gaps (both written).
+       checks all data under gaps (both pass).
    * - DR-4
      - A tag hit that differs at its last beat holds its slot 1,795 cycles
        plus the placement delay. Slots turn over every 2,048 cycles, so
@@ -76,7 +77,7 @@ exist yet.
        life is then 1,927 cycles, 15.1 slots.
      - Bench run workload runs at exactly those latencies, with tag hits that
        differ at the last beat, and must reach 128 cycles per block
-       (written).
+       (passes).
    * - DR-5
      - Fourteen identical blocks whose CRC hits a stale entry are all
        released on the first block's hit, all read the stale block, all
@@ -87,7 +88,7 @@ exist yet.
        rule was revised for DR-14 and DR-15.
      - The message model covers the case. Bench run stale_run sends 8
        identical blocks against a stale entry and expects one pass-through
-       and 7 duplicates of its placement (written).
+       and 7 duplicates of its placement (passes).
    * - DR-6
      - Counters clocked by ``axil_clk`` miss a one-cycle core event in every
        other core cycle, so 8 descriptors back to back count as 4, and a
@@ -96,7 +97,7 @@ exist yet.
      - Counters and sticky bits live in the core domain and are sampled on an
        ``axil_clk`` edge. A register write is one core-cycle pulse.
      - Bench run csr checks that back-to-back events all count and that a
-       write-1-to-clear in the cycle of a new event keeps the bit (written).
+       write-1-to-clear in the cycle of a new event keeps the bit (passes).
    * - DR-7
      - A block with ``ingest_tlast`` on beat 50 leaves rows 50 to 127 of its
        slot holding an older block or power-up data, and all 128 beats were
@@ -107,7 +108,7 @@ exist yet.
        ends at beat 128, and the beats up to the next ``ingest_tlast`` are
        discarded and counted.
      - Bench run framing sends short and overlong blocks and checks the
-       pass-through beats, flags and descriptors (written).
+       pass-through beats, flags and descriptors (passes).
    * - DR-8
      - ``WAYS`` = 11 is in the accepted range, but ``WAYS``/2 SRAMs cannot hold
        11 ways, and the bank does not elaborate.
@@ -126,7 +127,7 @@ exist yet.
        with the east arm's link registers in it, and the crossing is counted
        again at the first global route of the top.
      - The run record East arm crossing at the first global route gives
-       the overflow at the crossing and the chosen strip height (planned).
+       the overflow at the crossing and the chosen strip height (done).
    * - DR-10
      - With ``axil_clk`` declared on its own port and no relation to ``clk``,
        timing takes both edges as aligned. An outside divider that puts
@@ -136,8 +137,9 @@ exist yet.
      - The interface specification requires the ``axil_clk`` edges within
        50 ps of the ``clk`` edges at the ports, the constraints model that
        range, and both clock trees are built to one insertion delay.
-     - Timing of both modes at every corner with the modeled range, and the
-       report of both trees' insertion delays (planned).
+     - The sign-off command times both modes at every corner with the
+       modeled range, and Top clock tree and routing trials reports both
+       trees' insertion delays (passes).
    * - DR-11
      - The FTL frees stored-block number N and stores a new block Z there.
        A read-back of N for a block Y that equals N's old contents was
@@ -150,7 +152,7 @@ exist yet.
        N in that time cancels the reuse.
      - The message model retires a stored block once per run and checks the
        data of every duplicate. In bench run reuse the FTL model reuses
-       numbers by the rule, and no false duplicate may result (written).
+       numbers by the rule, and no false duplicate may result (passes).
    * - DR-12
      - A short or overlong block gets a descriptor but no rule said whether
        its placement is awaited. An engine waiting for it holds the slot and
@@ -160,7 +162,7 @@ exist yet.
        after its last beat has been read for the pass-through, and its slot
        frees without any index operation.
      - The message model checks that every slot is released and that no
-       state is stuck. Bench run framing (written).
+       state is stuck. Bench run framing (passes).
    * - DR-13
      - The FTL returns the placement of block X at N before X is readable at
        N. A younger copy of X hits the new entry and reads N's old contents.
@@ -171,7 +173,7 @@ exist yet.
        is returned only once a read-back of its number returns the new data.
      - The bench memory model updates a number at its placement handshake,
        and bench run duplicate sends identical new blocks back to back
-       (written).
+       (passes).
    * - DR-14
      - Identical blocks A, B, C and D hit a stale entry S. B is released on
        A's hit and C on B's, and all mismatch. B fails after A has turned
@@ -185,7 +187,7 @@ exist yet.
        probe was sent.
      - The three-slot message model covers it, with a cover point for a
        third block of a run that is a duplicate only after a re-probe. Bench
-       run stale_run (written).
+       run stale_run (passes).
    * - DR-15
      - Identical blocks Z1 and Z2 meet a stale entry S for their CRC. Z2
        follows Z1 after an idle gap of about 50 to 250 cycles, so it is not

@@ -165,12 +165,11 @@ clock, so that every rising edge of ``axil_clk`` falls on a rising edge of
        ``create_clock`` in scan shift
 
 The interface specification requires every rising edge of ``axil_clk`` at
-its port to lie within 50 ps of the matching ``clk`` edge. The constraints
-take the two ports as aligned and widen the uncertainty between the clocks
-by 50 ps for an ``axil_clk`` edge up to 50 ps late, in both modes. An
-``axil_clk`` edge ahead of ``clk`` is not in the constraints (see `What the
-sign-off leaves out`_), so deliver ``axil_clk`` between 0 and 50 ps after
-``clk``.
+its port to lie within 50 ps of the matching ``clk`` edge, early or late.
+The constraints take the two ports as aligned and widen the uncertainty
+between the clocks by 50 ps both ways, in both modes. A late ``axil_clk``
+edge shortens setup from ``axil_clk`` to ``clk`` and hold from ``clk`` to
+``axil_clk``, and an early one the other two.
 
 .. list-table:: Clock uncertainty, both modes
    :header-rows: 1
@@ -191,10 +190,10 @@ sign-off leaves out`_), so deliver ``axil_clk`` between 0 and 50 ps after
    * - ``axil_clk``
      - ``clk``
      - 72 ps
-     - 8 ps
+     - 58 ps
    * - ``clk``
      - ``axil_clk``
-     - 22 ps
+     - 72 ps
      - 58 ps
 
 Every cell and net is derated by 5% early and late for on-chip variation.
@@ -621,16 +620,6 @@ estimate the items in the table.
    * - IR drop
      - The analysis is static, with ideal supplies at each level's own
        supply pins. No dynamic drop is computed.
-   * - ``axil_clk`` offset
-     - The constraints cover an ``axil_clk`` edge 0 to 50 ps after the
-       ``clk`` edge at the ports. An earlier edge, which the interface
-       specification allows by up to 50 ps, shortens setup from ``clk`` to
-       ``axil_clk`` and hold from ``axil_clk`` to ``clk``. The sign-off
-       command's slack check on the released layout (commit 78a9a58) with
-       constraints that add the early edge (50 ps more on those two checks)
-       passed in both modes, with hold +6.9 ps at FF from
-       ``u_csr.write_go`` to ``u_csr.lower_full[2]``, but those constraints
-       are not the released ones
    * - ``scan_en``
      - Each mode holds ``scan_en`` constant, so its change between shift and
        capture is not timed. It must settle before the next clock edge.
