@@ -368,9 +368,76 @@ in place (``--only slack``, a constraint copy in a scratch clone) passed:
      - +9.2 ps
      - +6.9 ps, ``u_csr.write_go`` to ``u_csr.lower_full[2]``
 
-The released layout therefore meets both offsets, while its constraints
-time only the late one. Adding the early edge to the constraints, and the
-drop at the die's south row that the rebuild showed, are open.
+The layout of 78a9a58 therefore met both offsets, while its constraints
+timed only the late one. The next section finds the drop at the die's south
+row, and the constraints of 85450c3 are back in 3fb7aa8.
+
+Rail stretches beyond the straps' reach
+---------------------------------------
+
+The drop of that rebuild sat in one rail. Along the VSS rail at y = 0.54 um
+the drop rose from 0.5 mV at x = 180 um to 24.6 mV at x = 210 um and fell
+to 0.3 mV at x = 250 um, while the rails above it stayed under 2.1 mV. The
+layout of 78a9a58 showed the same profile at under a tenth of the height
+(1.4 mV at x = 225 um), because no cell there drew much current.
+
+Cause. The south edge's ports stand on M5 every 0.144 um, so pdngen stops
+the M5 straps above them, at y = 1.057 um from x = 196 um to 240 um. The
+three lowest rails (VSS at 0 and 0.54 um, VDD at 0.27 um) then run 54 um
+there without a via, and 27 um under the ports further west. The notch
+edge's ports do the same to the two top rails of the strip, which hang 48
+um from C without a via. The other 1,639 rail segments of the top, and
+every rail of the partitions, have a via within one strap pitch of each end
+and two pitches of each other.
+
+Fix (7bf3d11). ``flow/top_rail_reach.tcl`` reads the grid after pdngen,
+finds each rail stretch that runs more than 1.1 strap pitches from its last
+via at an end or 2.2 pitches between vias, and puts hard placement
+blockages over the two rows that share it. The taps and end caps already
+placed there are left out of the blockages, since check_placement fails a
+fixed cell under one. The floorplan log lists the eight stretches::
+
+    floorplan: VSS rail at y 0.540 runs 54.00 um without a via from x 191.00, rows kept free
+    floorplan: VDD rail at y 329.130 runs 47.82 um without a via from x 262.17, rows kept free
+    floorplan: 8 rail stretches beyond the straps' reach of 5.94 um, 28 blockages
+
+ECO setup aim (0ecf95d). The top rebuilt with both fixes missed setup by
+2.8 ps at SS on ``pass_tready`` to the enable of ``clockgate$_672``, a port
+path that the flow passed at +13.4 ps. The port budget starts at the clock
+of a register in ``u_pass``, and sign-off's extraction read that clock 17 ps
+later than the flow's (556.0 ps against 538.8 ps), while the capture clock
+differed by 3.5 ps. The top's ECO now repairs setup to 20 ps instead of 0,
+and the partitions keep 0, so their layouts do not change.
+
+.. list-table:: Top, sign-off's --only runs on the working build
+   :header-rows: 1
+
+   * - Check
+     - 78a9a58 (late edge only)
+     - 85450c3 rebuild
+     - 3fb7aa8 to 0ecf95d (both edges)
+   * - setup, SS
+     - +37.8 ps
+     - +24.6 ps
+     - +3.6 ps, ``pass_tready`` to ``clockgate$_672/ENA``
+   * - hold, FF
+     - +9.2 ps
+     - +10.7 ps
+     - +8.5 ps
+   * - worst slew, SS
+     - 317.5 ps
+     - 286.2 ps
+     - 271.6 ps
+   * - static drop, VDD / VSS
+     - 1.08% / 0.92%
+     - not recorded / 3.51%
+     - 0.67% / 0.60%
+
+The setup margin at the top is thin. The flow reads +23.2 ps on the same
+layout, so the flow and sign-off disagree by about 20 ps on port paths
+whose budget starts at a register's clock. Flat timing of this build, which
+times those ports from their drivers, gives setup +30.8 ps at SS and hold
++10.1 ps at FF (``make flat-timing``, 4 of 4 corners and modes).
 
 Release runs at ea79ac3 and 753bb7d
 -----------------------------------
