@@ -603,6 +603,13 @@ module dde_top_tb;
       @(posedge clk);
   endtask
 
+  // A block that is decided first must leave the pass-through first
+  task automatic expect_passed_before(int first, int second, string what);
+    if (!records[first].passed || !records[second].passed || records[first].pass_at >= records[second].pass_at)
+      bench_fail($sformatf("%s: seq %0d left the pass-through at cycle %0d, after seq %0d at cycle %0d", what,
+                           records[first].seq, records[first].pass_at, records[second].seq, records[second].pass_at));
+  endtask
+
   // Throughput of the sustained workload
   task automatic check_throughput();
     int window;
@@ -956,12 +963,54 @@ module dde_top_tb;
     end
   endtask
 
+  // A new block decided while a failed compare waits on an older block's
+  // re-probe. P, Q and a copy of Q hit a stale entry, and P's placement is
+  // held, so Q waits to probe again and its copy waits in its failed compare
+  // for the whole hold. The new block must still leave before Q, which is
+  // decided only after the hold.
+  task automatic new_block_behind_reprobe();
+    record_t stored;
+    item_t item;
+    int idx;
+    note("a new block decided while a failed compare waits on an older re-probe");
+    watchdog_cycles = cycle + 12000;
+    rb_exact = 0;
+    rb_latency_min = 40;
+    rb_latency_max = 40;
+    place_latency_min = 8;
+    place_latency_max = 8;
+    send_alone(unique_item(), stored);
+
+    // Hold P's placement past the new block's decision
+    place_hold_until = 1 << 30;
+    idx = next_idx;
+    item = make_item(differ_last(stored.content));
+    item.group_ok = 1;
+    queue_item(item);
+    item = make_item(differ_first(stored.content));
+    item.group_ok = 1;
+    queue_item(item);
+    queue_item(item);
+    send(unique_item());
+    wait_accepted(idx + 4);
+    wait_cycles(1000);
+    place_hold_until = 0;
+    drain("new block beside a waiting re-probe", 20000);
+    expect_outcome(records[idx], FLAG_MISMATCH, 32'hFFFF_FFFF, "P");
+    expect_outcome(records[idx + 1], FLAG_MISMATCH | FLAG_REPROBED, 32'hFFFF_FFFF, "Q");
+    expect_outcome(records[idx + 2], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, records[idx + 1].block,
+                   "copy of Q");
+    expect_outcome(records[idx + 3], 16'h0, 32'hFFFF_FFFF, "new block");
+    expect_passed_before(idx + 3, idx + 1, "new block decided before Q");
+  endtask
+
   // Stale-entry cases of the stale run
   task automatic stale_cases();
     content_t bases [$];
     store_fresh(8, bases);
     reprobe_pairs(bases);
     reprobe_star(bases);
+    new_block_behind_reprobe();
   endtask
 
   // A failed compare with no older block of its CRC is unique at once, also
@@ -1006,6 +1055,66 @@ module dde_top_tb;
       for (int slot = 0; slot < slot_count; slot++)
         expect_outcome(records[idx + slot], is_stale[slot] ? FLAG_MISMATCH : 16'h0, 32'hFFFF_FFFF,
                        $sformatf("layout %0d, slot %0d", layout, slot));
+    end
+  endtask
+
+  // Two blocks that turn unique at their compares wait behind two blocks in
+  // the stalled pass-through. The older one is decided first and must leave
+  // first. Fillers hold the lower slots while the older block arrives, so it
+  // takes each slot in turn, and they leave before the younger block arrives.
+  task automatic late_unique_order();
+    content_t bases [$];
+    int idx;
+    int older;
+    int younger;
+    note("two late unique blocks behind a stalled pass-through, the older one in each slot");
+    store_fresh(2, bases);
+    watchdog_cycles = cycle + slot_count * 7000;
+    rb_exact = 0;
+    rb_gap_permille = 0;
+    place_latency_min = 8;
+    place_latency_max = 8;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      drain("before the late unique blocks", 20000);
+      pass_ready_permille = 0;
+      desc_hold = 1;
+      idx = next_idx;
+
+      // Fill the slots below, with their read-backs over
+      rb_latency_min = 40;
+      rb_latency_max = 40;
+      for (int index = 0; index < slot; index++)
+        send(filler_item(bases));
+      wait_accepted(idx + slot);
+      while (read_expect.size() > 0 || memory_busy)
+        @(posedge clk);
+
+      // Older block in this slot, then free the slots below
+      rb_latency_min = 700;
+      rb_latency_max = 700;
+      bases[0] = differ_last(bases[0]);
+      bases[1] = differ_last(bases[1]);
+      older = idx + slot;
+      send(make_item(bases[0]));
+      wait_accepted(older + 1);
+      release_descriptors(slot);
+      wait_cycles(16);
+
+      // Two blocks for the pass-through around the younger one
+      younger = older + 2;
+      send(unique_item());
+      send(make_item(bases[1]));
+      send(unique_item());
+      wait_accepted(older + 4);
+      while (read_expect.size() > 0 || memory_busy)
+        @(posedge clk);
+      wait_cycles(40);
+      pass_ready_permille = 1000;
+      desc_hold = 0;
+      drain("late unique blocks", 20000);
+      expect_outcome(records[older], FLAG_MISMATCH, 32'hFFFF_FFFF, $sformatf("older block in slot %0d", slot));
+      expect_outcome(records[younger], FLAG_MISMATCH, 32'hFFFF_FFFF, "younger block");
+      expect_passed_before(older, younger, $sformatf("older late unique block in slot %0d", slot));
     end
   endtask
 
@@ -1178,7 +1287,10 @@ module dde_top_tb;
       "stale_run": stale_cases();
       "rb_errors": reprobe_every_pair();
       "reuse": reprobe_two_targets();
-      "unique": lone_mismatches();
+      "unique": begin
+        lone_mismatches();
+        late_unique_order();
+      end
       "framing": framing_every_slot();
       "aging": touch_every_slot();
       "backpressure": insert_order();
@@ -1412,6 +1524,7 @@ module dde_top_tb;
       drain("late unique blocks", 20000);
       expect_outcome(records[idx + 2 * pair], FLAG_MISMATCH, 32'hFFFF_FFFF, "older late unique block");
       expect_outcome(records[idx + 2 * pair + 2], FLAG_MISMATCH, 32'hFFFF_FFFF, "younger late unique block");
+      expect_passed_before(idx + 2 * pair, idx + 2 * pair + 2, "older late unique block");
     end
     finish_run("unique");
   endtask
