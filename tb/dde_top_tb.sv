@@ -967,41 +967,64 @@ module dde_top_tb;
   // re-probe. P, Q and a copy of Q hit a stale entry, and P's placement is
   // held, so Q waits to probe again and its copy waits in its failed compare
   // for the whole hold. The new block must still leave before Q, which is
-  // decided only after the hold.
+  // decided only after the hold. The new block takes each slot in turn,
+  // behind fillers, or in slots that fillers freed below the group.
   task automatic new_block_behind_reprobe();
-    record_t stored;
+    content_t bases [$];
+    content_t group [$];
     item_t item;
     int idx;
-    note("a new block decided while a failed compare waits on an older re-probe");
-    watchdog_cycles = cycle + 12000;
+    int below;
+    note("a new block in each slot, decided while a failed compare waits on an older re-probe");
     rb_exact = 0;
     rb_latency_min = 40;
     rb_latency_max = 40;
     place_latency_min = 8;
     place_latency_max = 8;
-    send_alone(unique_item(), stored);
+    pass_ready_permille = 1000;
+    store_fresh(SLOTS, bases);
+    watchdog_cycles = cycle + slot_count * 5000;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      drain("before the new block", 20000);
+      wait_cycles(16);
+      group.delete();
+      group.push_back(differ_last(bases[slot]));
+      group.push_back(differ_first(bases[slot]));
+      group.push_back(differ_first(bases[slot]));
+      below = slot < 3 ? slot + 1 : 0;
+      desc_hold = 1;
+      idx = next_idx;
 
-    // Hold P's placement past the new block's decision
-    place_hold_until = 1 << 30;
-    idx = next_idx;
-    item = make_item(differ_last(stored.content));
-    item.group_ok = 1;
-    queue_item(item);
-    item = make_item(differ_first(stored.content));
-    item.group_ok = 1;
-    queue_item(item);
-    queue_item(item);
-    send(unique_item());
-    wait_accepted(idx + 4);
-    wait_cycles(1000);
-    place_hold_until = 0;
-    drain("new block beside a waiting re-probe", 20000);
-    expect_outcome(records[idx], FLAG_MISMATCH, 32'hFFFF_FFFF, "P");
-    expect_outcome(records[idx + 1], FLAG_MISMATCH | FLAG_REPROBED, 32'hFFFF_FFFF, "Q");
-    expect_outcome(records[idx + 2], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, records[idx + 1].block,
-                   "copy of Q");
-    expect_outcome(records[idx + 3], 16'h0, 32'hFFFF_FFFF, "new block");
-    expect_passed_before(idx + 3, idx + 1, "new block decided before Q");
+      // Fillers to free below the group, then the group with P's placement held
+      for (int index = 0; index < below; index++)
+        send(filler_item(group));
+      place_hold_until = 1 << 30;
+      foreach (group[index]) begin
+        item = make_item(group[index]);
+        item.group_ok = 1;
+        queue_item(item);
+      end
+      wait_accepted(idx + below + 3);
+      release_descriptors(below);
+      wait_cycles(16);
+      idx += below;
+
+      // Fillers up to the slot, then the new block
+      for (int index = 0; index < (slot < 3 ? slot : slot - 3); index++)
+        send(filler_item(group));
+      send(unique_item());
+      wait_accepted(next_idx);
+      wait_cycles(600);
+      place_hold_until = 0;
+      desc_hold = 0;
+      drain("new block beside a waiting re-probe", 20000);
+      expect_outcome(records[idx], FLAG_MISMATCH, 32'hFFFF_FFFF, "P");
+      expect_outcome(records[idx + 1], FLAG_MISMATCH | FLAG_REPROBED, 32'hFFFF_FFFF, "Q");
+      expect_outcome(records[idx + 2], FLAG_DUPLICATE | FLAG_MISMATCH | FLAG_REPROBED, records[idx + 1].block,
+                     "copy of Q");
+      expect_outcome(records[next_idx - 1], 16'h0, 32'hFFFF_FFFF, $sformatf("new block in slot %0d", slot));
+      expect_passed_before(next_idx - 1, idx + 1, $sformatf("new block in slot %0d, decided before Q", slot));
+    end
   endtask
 
   // Stale-entry cases of the stale run
@@ -1076,6 +1099,7 @@ module dde_top_tb;
     place_latency_max = 8;
     for (int slot = 0; slot < slot_count; slot++) begin
       drain("before the late unique blocks", 20000);
+      wait_cycles(16);
       pass_ready_permille = 0;
       desc_hold = 1;
       idx = next_idx;
