@@ -118,7 +118,8 @@ descriptor has been accepted.
    * - ``pass_``
      - Every beat's data, ``pass_tlast`` and ``pass_tuser``, blocks not
        interleaved, only blocks predicted unique or with a framing error,
-       beat and valid held under ``pass_tready``
+       beat and valid held under ``pass_tready``. In the cases that decide
+       two blocks in a known order, the block decided first must leave first
    * - ``rb_ar``
      - Every request against the expected read-backs, address from the cache
        base and the low 28 bits of the number modulo 2\ :sup:`28`, ``arlen``
@@ -285,7 +286,11 @@ model as the rest of its run.
      - Pairs of equal blocks against stale entries with every slot filled
        before the first compare ends, from slot 0 and from slot 1. Then one
        block against a stale entry in each slot with copies of it in every
-       other slot, the lower slots refilled so that their copies are younger
+       other slot, the lower slots refilled so that their copies are younger.
+       Last, a new block is decided while a failed compare waits for an
+       older block's re-probe, because the FTL model holds a placement that
+       the re-probe needs. The new block takes each slot in turn and must
+       leave before the re-probed block, which is decided only after the hold
    * - ``rb_errors``
      - Pairs of equal blocks against stale entries in every pair of slots,
        laid out as the rounds of a round-robin pairing of the 16 slots
@@ -297,7 +302,10 @@ model as the rest of its run.
    * - ``unique``
      - Failed compares with no older block of their CRC, in the slots with
        one value of one slot-number bit, so that every ordered pair of slots
-       has one of each in some layout, while unrelated new blocks wait
+       has one of each in some layout, while unrelated new blocks wait. Then
+       two blocks that turn unique at their compares wait behind two new
+       blocks in the stalled pass-through, with the older one in each slot in
+       turn. Its read-back ends first, so it must leave first
    * - ``framing``
      - A block with a framing error in every slot, held before its
        pass-through while every other slot is taken again
@@ -419,9 +427,10 @@ into ``build/bench/verilator`` and runs every run. Both fail if any run fails
 and leave one log per run in ``build/bench``. To repeat one run, pass its
 plusargs to the binary, for example ``+test=rb_errors +seed=7
 +period_ns=0.7407``. The workload takes ``+blocks=N``. The twelve runs take
-about 11 s together in the sign-off command's Verilator build, within its
-limit of 40 s, and no run takes more than about 3 s. The longest are
-``aging`` (66,000 cycles) and ``stale_run`` (39,000 cycles).
+about 27 s together in the sign-off command's Verilator build, within its
+limit of 40 s, and no run takes more than about 6 s. The longest are
+``stale_run`` (213,000 cycles), ``reuse`` (170,000 cycles) and ``unique``
+(126,000 cycles).
 
 What the bench does not check
 -----------------------------
@@ -433,6 +442,12 @@ write response kept and events long before it cleared. A design in which the
 clear wins over a same-cycle event shows the same threshold one cycle later.
 The seq and counter wrap, read data presented in the first cycle after
 ``rst_n`` (no read-back can be outstanding then) and scan are not exercised.
+
+The interface specification has blocks leave the pass-through in the order in
+which they are decided. A probe miss is decided at a cycle that the ports do
+not show, so the bench checks that order only in the directed cases, where
+both blocks are decided at a read-back's ``rb_rlast`` or the new block is
+decided long before the other.
 
 The probe between two inserts of one bank in ``aging`` is placed by the
 cycle in which the held placements return, counted from the copy's last

@@ -969,12 +969,45 @@ top's ports:
 
 Verify's draw stood at 20 of 30 and 11 of 20 until the directed slot cases
 of the testbench (see Top-level testbench, section Directed slot cases)
-joined nine of the runs. The sign-off command's mutant check on the verify
-partition, run alone on the RTL with those cases (``signoff run
-signoff/dde_verify.toml --only mutants``), then caught 28 of 30 and 18 of 20
-(93.3% and 90%, bars 85% and 70%). Four survive. Only the first has an
-argument that it changes nothing at the top's ports. The other three are
-weaknesses of the testbench, and tests aimed at them are open.
+joined nine of the runs, and then at 28 of 30 and 18 of 20. Two more cases
+check the rule of the interface specification that blocks leave the
+pass-through in the order in which they are decided. In ``unique`` two blocks
+that turn unique at their compares wait behind the stalled pass-through, the
+older one in each slot in turn, and the older must leave first. In
+``stale_run`` a new block in each slot is decided while a failed compare
+waits on a held re-probe, and it must leave before the re-probed block. They
+catch the urgent flag of slot 1 and the wait counter.
+
+The sign-off command's mutant check on the verify partition was then run
+alone on the RTL at commit ``d1db7d1`` of branch ``mutants`` (``signoff run
+signoff/dde_verify.toml -j 4 --only mutants``). It caught 29 of 30 and 19 of
+20 (96.7% and 95%, bars 85% and 70%), and the twelve runs passed the bench
+check of the top at the same commit.
+
+.. list-table:: Verify mutants before and after the pass-through order cases
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Mutant
+     - Before
+     - After
+   * - ``verify_outcome.sv:320``, ``turn_unique`` of slot 1 stuck at 0 where
+       the urgent flag is set
+     - survived
+     - caught by ``unique``
+   * - ``verify_outcome.sv:400``, the reset term of a slot's wait counter
+       stuck so that the counter never counts
+     - survived
+     - caught by ``stale_run``
+   * - score of the whole draw
+     - 28 of 30
+     - 29 of 30
+   * - score of the control draw
+     - 18 of 20
+     - 19 of 20
+
+Two survive, and neither changes what the specification fixes at the top's
+ports.
 
 .. list-table:: Verify mutants that survive
    :header-rows: 1
@@ -988,18 +1021,16 @@ weaknesses of the testbench, and tests aimed at them are open.
        them, so the value written when the slot is taken is never read
        (an argument from the RTL, not a proof)
    * - ``verify_scheduler.sv:153``, slot 12's bank 3 rewrite bit stuck at 1
-     - Not caught. A pick of slot 12 then also marks a rewrite for bank 3,
-       and no run shows a difference at the ports from it
-   * - ``verify_outcome.sv:320``, ``turn_unique`` of slot 1 stuck at 0 where
-       the urgent flag is set
-     - Not caught. A block in slot 1 that turns unique then sends its
-       pass-through as a normal request instead of an urgent one, and no run
-       shows a different order of pass-throughs from it
-   * - ``verify_outcome.sv:400``, the reset term of the wait counter stuck
-       so that the counter never counts
-     - Not reached. No run keeps a normal pass-through request waiting for
-       256 cycles, the point at which it would be sent ahead of the spacing
-       rule
+     - A pick of slot 12 then also opens the read-modify-write window of
+       bank 3, so a waiting bank 3 operation can leave up to 7 cycles later.
+       Operations of one bank still leave in the order in which they were
+       queued, so every outcome, index entry and descriptor stays the same.
+       Only the cycles of bank 3 read-backs, pass-throughs and descriptors
+       move, and the specification fixes none of them. In a simulation of
+       the twelve runs with the mutant and a monitor, it acted 252 times and
+       held a waiting bank 3 operation for 17 cycles in all, every run
+       passed, and ``workload`` kept 128.0 cycles per block (an argument
+       and a count, not a proof)
 
 
 Checks in CI
