@@ -979,10 +979,12 @@ waits on a held re-probe, and it must leave before the re-probed block. They
 catch the urgent flag of slot 1 and the wait counter.
 
 The sign-off command's mutant check on the verify partition was then run
-alone on the RTL at commit ``d1db7d1`` of branch ``mutants`` (``signoff run
+alone on the RTL and testbench of commit 5c63556 (``signoff run
 signoff/dde_verify.toml -j 4 --only mutants``). It caught 29 of 30 and 19 of
 20 (96.7% and 95%, bars 85% and 70%), and the twelve runs passed the bench
-check of the top at the same commit.
+check of the top on the same files (``--only design,bench``). The mutant
+and coverage checks of the top and the bank were not run again with these
+cases, and the release run scored them with the testbench of 8b5b26e.
 
 .. list-table:: Verify mutants before and after the pass-through order cases
    :header-rows: 1
