@@ -982,9 +982,12 @@ The sign-off command's mutant check on the verify partition was then run
 alone on the RTL and testbench of commit 5c63556 (``signoff run
 signoff/dde_verify.toml -j 4 --only mutants``). It caught 29 of 30 and 19 of
 20 (96.7% and 95%, bars 85% and 70%), and the twelve runs passed the bench
-check of the top on the same files (``--only design,bench``). The mutant
-and coverage checks of the top and the bank were not run again with these
-cases, and the release run scored them with the testbench of 8b5b26e.
+check of the top on the same files (``--only design,bench``). The top's
+coverage and mutant checks on the testbench of 449de09 (``signoff run
+signoff/dde_top.toml -j 4 --only coverage,mutants``) gave 99.9% of lines,
+99.7% of branches, 30 of 30 and 20 of 20. The bank's mutant check was not
+run again with these cases, and the release run scored every level with
+the testbench of 8b5b26e.
 
 .. list-table:: Verify mutants before and after the pass-through order cases
    :header-rows: 1
