@@ -348,7 +348,9 @@ engine on M8 or M9.
 Below M8 the top has M1 and M2 rails in its rows and M5, M6 and M7 straps
 every 5.4 um. Each ``dde_bank`` has its supply pins on M6, which meet the
 top's M7 straps, and ``dde_verify`` has them on M5, which meet the top's M6
-straps.
+straps. The M5 straps stop short of the M5 port pins on the south and notch
+edges, so the rows whose rails lose their vias there are kept free of cells
+(eight stretches of 27 to 54 um).
 
 The static IR drop is at most 3% per rail, shared out as 2% in the top grid
 and 1% in each partition, because the drops of the levels add. Each level
@@ -358,7 +360,7 @@ Each 256x128 SRAM was taken as 5 mW at an access every cycle, scaled by its
 access rate in the workload run. The bank's analysis gives every one of its
 twelve SRAMs the rate of the busiest, so its figure is an upper estimate.
 
-.. list-table:: Static IR drop, release run
+.. list-table:: Static IR drop, release run of 8b5b26e
    :header-rows: 1
    :widths: 22 14 16 16 32
 
@@ -405,7 +407,7 @@ where a chain changes clock, which happens once, in the top segment of
 chain 7. The scan flops have only an inverted output, so a chain with an odd
 number of flops inverts.
 
-.. list-table:: Chain lengths in flops, commit 78a9a58
+.. list-table:: Chain lengths in flops, commits 78a9a58 and 8b5b26e
    :header-rows: 1
    :widths: 8 16 12 12 12 14 18
 
@@ -584,7 +586,7 @@ in the elbow.
 What the sign-off leaves out
 ----------------------------
 
-The release run of commit 78a9a58 gave SIGNOFF PASS at every level, and
+The release run of commit 8b5b26e gave SIGNOFF PASS at every level, and
 nothing stands open in ``signoff/pending``. The checks leave out or
 estimate the items in the table.
 
@@ -614,7 +616,7 @@ estimate the items in the table.
        slack leaves out the paths inside them, and the views are not checked
        against the partitions' layouts. The project's own flat timing with
        extracted parasitics covers both levels (``make flat-timing``, setup
-       +32.1 ps at SS and hold +10.1 ps at FF in the release run, both
+       +30.8 ps at SS and hold +10.1 ps at FF in the release run, both
        modes). It does not measure the read-back ports, which pass from the
        top's pins to ``u_verify`` without registers.
    * - IR drop

@@ -559,7 +559,7 @@ one, so the check fails until the top has its last netlist.
 Results
 -------
 
-These results come from the release run of commit 78a9a58 (``make
+These results come from the release run of commit 8b5b26e (``make
 signoff`` in a clean clone), on the netlists of its ECO stages and, for the
 synthesized runs, each level's ``synth.v``. The times are the simulation
 times.
@@ -587,7 +587,7 @@ times.
      - ``eco.v`` of every level
      - 32
      - 0
-     - 31 s
+     - 28 s
    * - ``check-x-dde_bank``
      - RTL, ``synth.v``, ``eco.v``
      - 27

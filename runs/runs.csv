@@ -12,3 +12,4 @@ date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
 2026-12-24,dde_top,final,12.6,0.0,13.0,,0,,top-signoff
 2026-12-24,dde_top,signoff,9.6,0.0,9.1,,,311560,top-signoff
 2026-12-24,dde_bank,signoff,46.6,0.0,10.2,,0,33485,bank-signoff
+2026-12-25,dde_top,signoff,3.6,0.0,8.5,,,311560,release

@@ -170,3 +170,56 @@ The clone's location has no locked limits beside it, so the run's lock
 check was not applicable there; ``signoff run signoff/dde_top.toml --only
 lock`` in the working checkout passed (2 of 2), as did the same run for
 each partition.
+
+Release 1.0 run
+---------------
+
+The top of commit 8b5b26e constrains the early ``axil_clk`` edge and keeps
+cells off the rail stretches that the straps miss, so its layout differs
+from that of 78a9a58. ``make signoff`` in a clean clone judged it after
+both partitions had passed (``--record``, 8 jobs, 3,224 s), with SIGNOFF
+PASS::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 636 of the die's 3180 windows; --seed draws others
+    figures: ... cell_area_um2=7704.2 wire_length_um=9.3847e+05 power_mw=198.59 period_ns=0.7407 setup_slack_ns=0.003606 hold_slack_ns=0.00854 ...
+    SIGNOFF PASS dde_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top, release runs of 78a9a58 and 8b5b26e
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Item
+     - 78a9a58
+     - 8b5b26e
+   * - setup, func, SS
+     - +37.8 ps
+     - +3.6 ps, ``pass_tready`` to ``clockgate$_672/ENA``
+   * - hold, func, FF
+     - +9.2 ps
+     - +8.5 ps, ``u_crossbar.link_read_data[799]`` to
+       ``u_crossbar.arm_write_data[286]/SI``
+   * - slew, SS
+     - 317.5 ps at ``rebuffer2712/A``
+     - 271.6 ps at ``u_crossbar.arm_write_data[275]/D``
+   * - clock slew, TT
+     - 45.4 ps
+     - 35.6 ps (limit 60 ps)
+   * - static drop
+     - VDD 1.08%, VSS 0.92%
+     - VDD 1.08% at ``u_verify``, VSS 0.92% at ``u_bank0``
+   * - power, workload at TT
+     - 199.5 mW
+     - 198.6 mW
+   * - mutants, coverage
+     - 30 of 30, 20 of 20; 99.87%, 99.67%
+     - 30 of 30, 20 of 20; 99.87%, 99.67%
+
+The worst drop of both layouts lies at the partitions' supply pins, which
+carry their whole power, and not in the top's rows. ``runs/release.rst``
+records the release pass of the same build.
