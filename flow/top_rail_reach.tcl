@@ -1,14 +1,12 @@
-# Keep cells off rails that the straps do not reach
-# The ports of the south and notch edges stand on M5, so the M5 straps stop
-# short of them, and the top rail and its neighbours run tens of microns there
-# without a via to the grid. A cell in such a row draws its current along the
-# M1 rail alone: one rebuild placed a buffer in the middle of a 54 um stretch
-# and dropped 3.5% of VSS. Each stretch of a rail that runs further than the
-# straps' reach from a via becomes a hard placement blockage over the two rows
-# that share the rail.
+# Rail reach
 
+# Keep cells off rails that the straps do not reach
+# The south and notch edges' ports stand on M5, so the M5 straps stop short
+# of them, and the lowest rails run up to 54 um there without a via. A
+# buffer placed in such a stretch drew its current along the M1 rail alone
+# and dropped 3.5% of VSS, so each stretch beyond the straps' reach gets
+# hard placement blockages over the two rows that share its rail.
 set rail_layer [lindex $pdn_rails end]
-set strap_layer [lindex [lindex $pdn_straps 0] 0]
 set strap_pitch [lindex [lindex $pdn_straps 0] 3]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
