@@ -195,3 +195,20 @@ Release run at 78a9a58
 The lock check was not applicable in the clone, which has no locked limits
 beside it; ``signoff run signoff/dde_bank.toml --only lock`` in the working
 checkout passed.
+
+Release 1.0 runs at 8b5b26e
+---------------------------
+
+The bank's layout at 8b5b26e is byte for byte that of 78a9a58. ``make
+signoff`` in a clean clone of 8b5b26e judged it with SIGNOFF PASS (27
+passed, 1,896 s, ``--record``), and ``make release`` judged the same build
+with the release bars against that record (``--release``, 1,916 s)::
+
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS dde_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those above: setup +43.7 ps at SS, hold +12.8 ps at FF,
+worst slew 307.4 ps, static drop 0.39% on VDD and 0.35% on VSS, 28 of 30
+and 18 of 20 mutants, and 100% of lines and branches.
