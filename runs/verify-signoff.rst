@@ -163,3 +163,21 @@ Release run at 78a9a58
 The lock check was not applicable in the clone, which has no locked limits
 beside it; ``signoff run signoff/dde_verify.toml --only lock`` in the working
 checkout passed.
+
+Release 1.0 runs at 8b5b26e
+---------------------------
+
+Verify's layout at 8b5b26e is byte for byte that of 78a9a58. ``make
+signoff`` in a clean clone of 8b5b26e judged it with SIGNOFF PASS (26
+passed, 1,682 s, ``--record``), and ``make release`` judged the same build
+with the release bars against that record (``--release``, 1,594 s)::
+
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS dde_verify: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures equal those above: setup +39.6 ps at SS, hold +9.3 ps at FF,
+worst slew 214.1 ps, static drop 0.26% on VDD and 0.28% on VSS, 28 of 30
+and 18 of 20 mutants with the testbench of 8b5b26e, and 95.5% of lines and
+96.3% of branches.
