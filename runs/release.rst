@@ -71,4 +71,49 @@ bad-input cases were all detected. ``signoff/pending`` is empty.
 make release
 ------------
 
-The release pass had not ended when this record was written.
+``make release`` judged the kept build with ``--release`` at every level,
+which compares the main figures with the record that ``make signoff`` had
+just written, and ran the own checks and the views again. Every level
+passed, and the figures equal the recorded ones. It took 110 minutes.
+
+.. list-table:: Release pass at 8b5b26e
+   :header-rows: 1
+   :widths: 14 44 14 28
+
+   * - Level
+     - Verdict
+     - Time
+     - Record
+   * - ``dde_bank``
+     - SIGNOFF PASS, 28 passed, 6 not applicable
+     - 1,916 s
+     - 18 of 18 figures
+   * - ``dde_verify``
+     - SIGNOFF PASS, 27 passed, 7 not applicable
+     - 1,594 s
+     - 18 of 18 figures
+   * - ``dde_top``
+     - SIGNOFF PASS, 29 passed, 5 not applicable
+     - 2,879 s
+     - 19 of 19 figures
+
+The top's lines::
+
+    PASS  levels       2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS dde_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The own checks and the views passed again, 17 of 17, with no miss that
+``signoff/pending`` does not list.
+
+Not checked
+-----------
+
+The lock check was not applicable in the clone, which has no locked limits
+beside it. ``signoff run signoff/LEVEL.toml --only lock`` passed at every
+level in the working checkout at fa63d5b, whose ``signoff/`` equals that of
+8b5b26e. The kit has no antenna rules, nothing is frozen and no fault or
+rebuilt view is listed, so those checks had nothing to judge. The DRC deck
+ran on a sample of each die's windows (636 of 3,180 at the top).

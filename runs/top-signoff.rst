@@ -221,5 +221,6 @@ PASS::
      - 30 of 30, 20 of 20; 99.87%, 99.67%
 
 The worst drop of both layouts lies at the partitions' supply pins, which
-carry their whole power, and not in the top's rows. ``runs/release.rst``
-records the release pass of the same build.
+carry their whole power, and not in the top's rows. ``make release`` then
+judged the same build with ``--release`` against that record: SIGNOFF PASS,
+29 passed, record 19 of 19, 2,879 s (see Release 1.0 runs).
