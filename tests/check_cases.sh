@@ -66,6 +66,30 @@ expect_failure flat-missing 'cannot run, missing' \
   make --no-print-directory flat-timing FLOW_BUILD="$flow_build" FLAT_DIR="$cases/flat_missing" \
   FLAT_TOP_NETLIST="$cases/missing.v"
 
+# Clock targets on a good report, which must pass
+# A judge that fails every report is caught here.
+echo "cases: clock-good"
+if python3 tests/clock_report.py tests/cases/clock_good.rpt > "$cases/clock-good.log" 2>&1; then
+  echo "cases: clock-good passed"
+else
+  missed=$((missed + 1))
+  tail -n 20 "$cases/clock-good.log"
+  echo "cases: clock-good MISSED, the judge rejects a good report, see $cases/clock-good.log"
+fi
+
+# Clock targets with bank 2's registers past the insertion target at SS
+expect_failure clock-insertion 'FAIL insertion at SS in func: the registers of u_bank2 reach 431.2 ps' \
+  python3 tests/clock_report.py tests/cases/clock_late_bank.rpt
+
+# Clock report cut short in its second section
+head -n 40 tests/cases/clock_good.rpt > "$cases/clock_cut.rpt"
+expect_failure clock-cut 'FAIL cannot read func typical' python3 tests/clock_report.py "$cases/clock_cut.rpt"
+
+# Clock report without a routed top
+expect_failure clock-missing 'clock: cannot run, missing' \
+  make --no-print-directory check-clock FLOW_BUILD="$flow_build" CLOCK_BUILD="$cases/missing" \
+  CLOCK_DIR="$cases/clock_missing" CLOCK_REPORT="$cases/clock_missing.rpt"
+
 # Link latency with bank 1's probe response one cycle late
 expect_failure latency-late-probe 'FAIL +index probe latency equal' \
   make --no-print-directory case-latency-late-probe FLOW_BUILD="$flow_build" NETLIST_BUILD="$cases/netlist"

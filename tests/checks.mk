@@ -1,6 +1,6 @@
-# Flow gate, flat timing, final netlist and bad input checks
+# Flow gate, flat timing, clock distribution, final netlist and bad input checks
 
-.PHONY: flat-timing check-latency-final check-cases case-latency-late-probe case-equiv-gate check-cases-flow \
+.PHONY: flat-timing check-clock check-latency-final check-cases case-latency-late-probe case-equiv-gate check-cases-flow \
   $(addprefix equiv-final-,$(FLOW_LEVELS)) $(addprefix check-flow-,$(FLOW_LEVELS))
 
 # Flat timing of the routed top with the partitions' final netlists
@@ -47,6 +47,40 @@ flat-timing:
 	  done; \
 	done
 	@python3 tests/flat_timing.py $(FLAT_DIR)
+
+# Clock distribution of the routed top
+# CLOCK_BUILD holds the top's ECO stage and the partitions' views, and
+# CLOCK_DIR the sessions' logs. Each corner and mode gets a session of its
+# own, so that no corner takes another's delays. CLOCK_TARGETS passes tighter
+# targets to the judge, for example --insertion-max 400.
+CLOCK_BUILD ?= $(FLOW_BUILD)
+CLOCK_DIR ?= $(FLOW_BUILD)/dde_top/reports/clock
+CLOCK_REPORT ?= $(FLOW_BUILD)/dde_top/reports/clock.rpt
+CLOCK_CORNERS := slow typical fast
+CLOCK_SDC_func ?= constraints/dde_top.sdc
+CLOCK_SDC_shift ?= constraints/dde_top_shift.sdc
+CLOCK_TARGETS ?=
+
+check-clock:
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR) $(dir $(CLOCK_REPORT)) && rm -f $(CLOCK_REPORT)
+	@for file in $(CLOCK_BUILD)/dde_top/eco.odb $(CLOCK_SDC_func) $(CLOCK_SDC_shift) $(foreach partition,dde_bank dde_verify, \
+	  $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(partition)/views/$(partition)_$(corner).lib)); do \
+	  if [ ! -s $$file ]; then echo "clock: cannot run, missing $$file"; echo "clock: FAIL"; exit 1; fi; \
+	done
+	@echo "clock: top $(CLOCK_BUILD)/dde_top/eco.odb"
+	@for mode in func shift; do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    start=$$(date +%s); \
+	    sdc=$$([ $$mode = func ] && echo $(CLOCK_SDC_func) || echo $(CLOCK_SDC_shift)); \
+	    if LEVEL=dde_top BUILD_DIR=$(CLOCK_DIR) CLOCK_BUILD=$(CLOCK_BUILD) CLOCK_DIR=$(CLOCK_DIR) CLOCK_MODE=$$mode \
+	      CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc $(PNR_RUN) tests/clock_report.tcl > $(CLOCK_DIR)/$${mode}_$$corner.log 2>&1; \
+	    then echo "clock: $$mode $$corner timed in $$(( $$(date +%s) - start )) s"; \
+	    else tail -n 20 $(CLOCK_DIR)/$${mode}_$$corner.log; echo "clock: $$mode $$corner failed, see $(CLOCK_DIR)/$${mode}_$$corner.log"; fi; \
+	    cat $(CLOCK_DIR)/$${mode}_$$corner.txt >> $(CLOCK_REPORT) 2>/dev/null || true; \
+	  done; \
+	done
+	@echo "clock: report $(CLOCK_REPORT)"
+	@python3 tests/clock_report.py $(CLOCK_REPORT) $(CLOCK_TARGETS)
 
 # Link latencies on the last netlists of every level, after the ECO stage
 LATENCY_FINAL_TOP ?= $(FLOW_BUILD)/dde_top/eco.v
