@@ -809,12 +809,259 @@ port. The constraints declare it with
 ``create_generated_clock -divide_by 2 -source [get_ports clk]`` on the
 ``axil_clk`` port and model the allowed offset of up to 50 ps either way
 between the two ports, because the two ports would otherwise be taken as
-aligned. Both clock trees are built to one insertion delay. Paths between the
-two clocks are synchronous and are timed at one core period.
+aligned. Paths between the two clocks are synchronous and are timed at one
+core period.
 
-Clock gates are ``ICGx2_ASAP7_75t_L`` cells in the ``clock_gate`` wrapper,
+Clock gates are ``ICGx4_ASAP7_75t_L`` cells in the ``clock_gate`` wrapper,
 with SE tied to ``scan_en``. Every SRAM clock is gated by its access, so an
 idle SRAM draws no clock power.
+
+Each partition builds its own tree from its ``clk`` pin. Their slow views
+give the insertion behind the pin at SS: 117.7 to 208.3 ps in ``dde_bank``
+and 171.4 to 223.2 ps in ``dde_verify``.
+
+Top clock distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's distribution is designed from the floorplan rather than left to
+the tree builder. In release 1.0 the builder made 13 to 17 levels from the
+``clk`` port to the top's registers, which saw the clock from 257 to 571 ps
+at SS, and delayed ``axil_clk`` by 15 buffers at its port. The 537 tree
+buffers included one under each gated net of more than a few registers.
+
+The top has 11,230 registers and 750 clock gates. Of the 1,379 loads on
+``clk`` itself, 744 are gates, each of which drives 3 to 17 registers, and
+the rest are registers without a gate. They lie in four groups in the
+placement of release 1.0.
+
+.. list-table:: Clock loads of the top on ``clk``
+   :header-rows: 1
+   :widths: 16 12 22 50
+
+   * - Group
+     - Loads
+     - Centre (um)
+     - Contents
+   * - north
+     - 545
+     - 216, 278
+     - crossbar, router and the north arm's link registers, between verify
+       and C
+   * - strip
+     - 112
+     - 311, 293
+     - the east arm's link registers
+   * - south
+     - 358
+     - 158, 108
+     - pass-through, placement and sequencer
+   * - csr
+     - 364
+     - 29, 60
+     - configuration and status registers at the register interface
+
+Ports
+^^^^^
+
+``clk`` and ``axil_clk`` enter side by side on the west edge at
+y = 224.8 um, 0.682 of the way up the elbow's edge. The resets stay at 0.36.
+The ports are moved there from y = 118.8 um, because the longest runs of the
+distribution go to ``u_bank1`` across ``u_bank0`` and to ``u_bank2`` through
+the channel under ``u_bank3``, and y = 225 um shortens the longer of the two
+from 534 um to 431 um.
+
+.. list-table:: Manhattan distance from the clock ports to the clock pins
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Pin
+     - Place (um)
+     - From y = 118.8
+     - From y = 224.8
+   * - ``u_verify/clk``
+     - 127.4, 188.0
+     - 197
+     - 164
+   * - ``u_bank0/clk``
+     - 182.4, 329.7
+     - 393
+     - 287
+   * - ``u_bank1/clk``
+     - 182.4, 470.3
+     - 534
+     - 428
+   * - ``u_bank2/clk``
+     - 337.6, 128.7, through the channel
+     - 347
+     - 431
+   * - ``u_bank3/clk``
+     - 337.6, 269.4
+     - 488
+     - 382
+
+Trunk and branches
+^^^^^^^^^^^^^^^^^^
+
+A ``BUFx16f`` at the port drives a run of 112 um east to a junction just
+west of ``u_verify``. Four more stand there, one for each branch, and a
+branch ends in a buffer beside each partition clock pin or a tap. Every
+buffer is placed at a position computed from the ports, the clock pins and
+the outlines, and fixed there. Trunk and branch nets are clock nets routed on
+M4 to M7 under a rule of twice the width and twice the spacing, which halves
+their resistance and their coupling.
+
+.. list-table:: Designed clock buffers (all ``BUFx16f_ASAP7_75t_L``)
+   :header-rows: 1
+   :widths: 20 34 40
+
+   * - Buffer
+     - Place
+     - Drives
+   * - ``port``
+     - at the ``clk`` port
+     - the four junction buffers, 112 um away
+   * - ``west_north``
+     - junction
+     - ``north`` and ``north_taps``
+   * - ``west_east``
+     - junction
+     - ``east`` and ``strip_taps``
+   * - ``west_south``
+     - junction
+     - ``south`` and ``south_taps``
+   * - ``west``
+     - junction
+     - ``u_verify/clk`` and ``west_csr``
+   * - ``north``
+     - under ``u_bank0/clk``
+     - ``u_bank0/clk`` and ``north_channel``
+   * - ``north_channel``
+     - in the channel under ``u_bank1/clk``
+     - ``u_bank1/clk``, across ``u_bank0`` on M7
+   * - ``east``
+     - in the strip over ``u_bank3/clk``
+     - ``u_bank3/clk``
+   * - ``south``
+     - south-east of ``u_verify``
+     - ``south_channel``
+   * - ``south_channel``
+     - in the channel over ``u_bank2/clk``
+     - ``u_bank2/clk``
+   * - ``north_taps``, ``strip_taps``, ``south_taps``
+     - beside ``north``, ``east`` and ``south``
+     - the tap of their group
+   * - ``west_csr``
+     - half way to the csr group
+     - the csr tap
+   * - four taps
+     - at the centre of their group's loads
+     - the group's leaf tree
+
+The taps hang off the branch ends through buffers of their own, so a long
+branch to a partition carries no leaf load. The tree builder then builds
+only the four tap nets, with its skew bound of 25 ps. Gated nets get no
+tree: an ``ICGx4`` drives its 3 to 17 registers directly, and the clock net
+repair splits any net whose edge is too slow. Gates and ungated registers
+are loads of the same leaf tree, so the registers behind a gate see the
+clock one gate delay, about 40 ps, after the others. After the leaf trees,
+each early tap gets ``BUFx4`` delay cells at its input until the mean
+arrival at its registers lies within 10 ps of the latest tap's.
+
+``axil_clk`` reaches its 13 registers and 6 gates through a twin of the
+path from the ``clk`` port to the csr tap: the same cells at the same
+places, one row apart, with the same wire. Both clocks reach their csr taps
+together at every corner, because the delays come from matching cells and
+wires rather than from delay cells sized at SS. Only the difference between
+the two leaf trees is left to delay cells, at the ``axil_clk`` tap.
+
+Scan lock-up latches stay where the chains change clock, between ``clk``
+and ``axil_clk`` registers of the csr group. Both clocks reach that group
+together, so a latch keeps its half cycle of hold in shift.
+
+Estimate at SS
+^^^^^^^^^^^^^^
+
+``flow/clock_plan.py`` estimates each arrival from the SS tables of the
+cells and the platform's resistance and capacitance of M6 and M7, with the
+double width taken as half the resistance. A leaf tree is taken as levels of
+``BUFx16f`` with up to 24 loads each, then the gate. The figures below are
+its output for the arrangement above. Other arrangements were estimated as
+well: a single trunk to a hub at C put ``u_bank2/clk`` at 287 ps, chains
+started at the ports themselves put it at 240 ps, and inverter stages lost
+their speed to their input load. The one above is the fastest of those
+tried.
+
+.. list-table:: Estimated arrival at SS
+   :header-rows: 1
+   :widths: 28 12 16 30
+
+   * - End
+     - Levels
+     - Arrival (ps)
+     - Registers behind it (ps)
+   * - ``u_verify/clk``
+     - 2
+     - 109
+     - 281 to 332
+   * - ``u_bank0/clk``
+     - 3
+     - 161
+     - 278 to 369
+   * - ``u_bank1/clk``
+     - 4
+     - 207
+     - 324 to 415
+   * - ``u_bank2/clk``
+     - 4
+     - 217
+     - 335 to 425
+   * - ``u_bank3/clk``
+     - 3
+     - 192
+     - 310 to 400
+   * - north tap
+     - 3
+     - 161
+     - 253 ungated, 292 gated
+   * - strip tap
+     - 3
+     - 195
+     - 262 ungated, 298 gated
+   * - south tap
+     - 3
+     - 172
+     - 255 ungated, 293 gated
+   * - csr tap
+     - 3
+     - 172
+     - 259 ungated, 297 gated
+
+The top's registers then see the clock at about 250 to 300 ps through 5
+levels of buffers and a gate, against 257 to 571 ps through 13 to 17
+levels in release 1.0. The tap means lie within 10 ps of each other before
+the balance step, and the gate delay and the builder's skew bound add 40 and
+25 ps, so the top's own registers are expected within 71 ps of each other.
+Behind the partitions' pins, ``u_bank2``'s latest register is the engine's
+latest, at 425 ps. Its pin is 431 um from the port. With ``BUFx16f`` stages
+of 100 to 250 um on the trunk's rule, the estimate gives 27 to 37 ps for
+each 100 um, and no arrangement tried brought that pin under 215 ps, so the
+bank's latest register at 208 ps behind its pin cannot come under about
+420 ps. The targets of the distribution are therefore:
+
+* at most 425 ps at SS at every register of the engine,
+* the top's own registers within 71 ps of each other at SS,
+* fewer clock buffers and inverters at the top than the 555 of release 1.0
+  (537 from the builder and 18 delay cells at ``axil_clk``).
+
+The partitions' registers lie 0 to 130 ps after the top's, so a path from a
+top register into a partition gains that much for setup and loses it for
+hold, which the hold repair of the top makes up. Paths out of a partition
+gain for hold and lose for setup, against 740 ps less a flop and the wires.
+
+Port budgets count from the mean arrival at the top's registers. The
+pass-through gates of ``u_pass`` hang off the south tap with the other
+loads, so their clock comes one gate delay, about 40 ps, before the mean of
+their registers, against about 145 ps in the first tree of release 1.0.
 
 
 Resets
