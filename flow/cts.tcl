@@ -11,16 +11,15 @@ keep_port_buffers
 set_wire_rc -clock -layer M5
 
 # Build the tree from LVT buffers
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew $clock_skew
-repair_clock_nets
-
-# Balance the top's two clock trees
-# The top's register clock enters on a port of its own, so its tree is
-# delayed to end with the core clock's.
+# The top builds its distribution from the floorplan, and the tree builder
+# makes only its leaf trees.
 if {$::env(LEVEL) eq "dde_top"} {
-  source flow/top_cts.tcl
+  source flow/top_clock.tcl
+} else {
+  clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -max_skew $clock_skew
+  repair_clock_nets
 }
 
 # Clock the SRAMs early

@@ -38,7 +38,8 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
 # Ports
-# Each group runs from a fraction of its edge, west edge south to north,
+# The clocks enter at 225 um, where the runs to bank1 and to bank2 are
+# equal. Each group runs from a fraction of its edge, west edge south to north,
 # south edge west to east, and the notch edge east from C. Within a group
 # the ports of each prefix follow in turn, single bits first, then every bus
 # in bit order. Ingest sits high on the west edge, close to the crossbar.
@@ -51,7 +52,8 @@ set notch_pin_inset 0.1
 set pin_groups {
   {west 0.02 {scan_en scan_in scan_out}}
   {west 0.12 {csr_aw csr_w csr_b csr_ar csr_r}}
-  {west 0.36 {axil_rst_n axil_clk clk rst_n}}
+  {west 0.36 {axil_rst_n rst_n}}
+  {west 0.682 {axil_clk clk}}
   {west 0.50 {ingest_}}
   {south 0.50 {desc_ place_}}
   {south 0.74 {pass_}}
@@ -138,8 +140,6 @@ set eco_setup_aim 20
 set fill_decaps 1
 
 # Clock tree and routing
-# The partitions' clock pins are sinks that the tree balances by the
-# insertion delay their views give.
 set setup_margin 10
 set hold_margin 10
 set clock_skew 25
@@ -147,11 +147,25 @@ set clock_skew 25
 # No SRAM sits at the top, so no clock gate is lifted.
 set sram_clock_lift 0
 
+# Clock distribution
+# The trunk and branch buffers stand this far west of verify at the
+# junction, and route under a rule of twice the width and spacing.
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set junction_gap 15.0
+set clock_rule_layers {M4 M5 M6 M7}
+
+# Gates whose registers spread wider than this drive them through a buffer.
+set gated_tree_span 40.0
+
+# Leaf clusters of up to this many loads, and this wide in um
+set clock_cluster_size 24
+set clock_cluster_diameter 80
+
 # Clock balance
-# axil_clk's tree is delayed until its mean arrival lies within
-# clock_balance of clk's, by buffers of clock_delay_cell.
-set clock_balance 10
+# Each early tap gets cells of clock_delay_cell, each worth clock_delay_step
+# ps at SS, until its registers' mean arrival is nearest the latest tap's.
 set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_step 26
 
 # Global routing derates
 set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
