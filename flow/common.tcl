@@ -233,7 +233,25 @@ proc save_stage {stage} {
 proc read_extracted {stage} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build/$stage.spef
-  read_spef $::build/$stage.spef
+  read_parasitics $::build/$stage.spef
+}
+
+# Read a SPEF, and the constraints again where the level asks
+# at_mean_arrival picks the register that the port budgets count from when
+# the constraints are read, and every stage reads them before any wire is
+# extracted. At the top that pick was clocked 16 ps before the register
+# that sign-off picks on its extracted tree, so a level that sets
+# extracted_budgets reads its constraints again on the extracted wires.
+# The SPEF is then read once more, since a port load that the constraints
+# set is timed wrongly until it is.
+proc read_parasitics {spef} {
+  read_spef $spef
+  if {[info exists ::extracted_budgets] && $::extracted_budgets
+      && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_constraints $::timing_modes
+    propagate_clocks
+    read_spef $spef
+  }
 }
 
 # Count cells by threshold

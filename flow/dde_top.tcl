@@ -123,6 +123,13 @@ set fence_margin 20.0
 set crossing_buffer BUFx12f_ASAP7_75t_L
 set corner_reach 60
 
+# Port budgets on extracted wires
+# The constraints are read again after each extraction, so that the port
+# budgets count from a register near the extracted tree's mean arrival, as
+# in sign-off. Picked on the tree without wires, the register was clocked
+# 16 ps early, and port paths read up to 20 ps better than in sign-off.
+set extracted_budgets 1
+
 # ECO
 # The ECO stage splits slow nets of many loads, which the top's scan enable
 # tree left after the route stage, since that skips repair_design here.

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 load_stage final {func shift}
 propagate_clocks
 keep_port_buffers
-read_spef $::build/final.spef
+read_parasitics $::build/final.spef
 
 # Count what is left to mend
 # Setup at the slow corner, hold at the fast one, and edges over the level's
