@@ -135,11 +135,11 @@ set extracted_budgets 1
 # tree left after the route stage, since that skips repair_design here.
 set eco_split_fanouts 1
 
-# Repair setup to 20 ps on the routed top
-# Sign-off's extraction read the clock at a port budget's reference register
-# 17 ps later than the flow's, so a port path that the flow passed at
-# +13.4 ps missed by 2.8 ps in sign-off.
-set eco_setup_aim 20
+# Repair setup to 6 ps on the routed top
+# With the port budgets read on extracted wires, the flow still reads up to
+# 5.7 ps more setup slack than sign-off on the top's worst endpoints, since
+# its extraction gives some long M6 wires less load than sign-off's.
+set eco_setup_aim 6
 
 # Fill
 # Decap cells fill the wide gaps, since half the top's rows are empty and
