@@ -12,4 +12,9 @@ date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
 2026-12-24,dde_top,final,12.6,0.0,13.0,,0,,top-signoff
 2026-12-24,dde_top,signoff,9.6,0.0,9.1,,,311560,top-signoff
 2026-12-24,dde_bank,signoff,46.6,0.0,10.2,,0,33485,bank-signoff
-2026-12-25,dde_top,signoff,3.6,0.0,8.5,,,311560,release
+2026-12-25,dde_bank,eco,43.7,0.0,12.8,1,0,33485,release-1.0-signoff
+2026-12-25,dde_verify,eco,39.6,0.0,9.3,28,0,10465,release-1.0-signoff
+2026-12-25,dde_top,eco,3.6,0.0,8.5,13,0,311560,release-1.0-signoff
+2026-12-25,dde_bank,eco,43.7,0.0,12.8,1,0,33485,release-1.0-release
+2026-12-25,dde_verify,eco,39.6,0.0,9.3,28,0,10465,release-1.0-release
+2026-12-25,dde_top,eco,3.6,0.0,8.5,13,0,311560,release-1.0-release
