@@ -969,63 +969,43 @@ top's ports:
 
 Verify's draw stood at 20 of 30 and 11 of 20 until the directed slot cases
 of the testbench (see Top-level testbench, section Directed slot cases)
-joined nine of the runs, and then at 28 of 30 and 18 of 20. Two more cases
-check the rule of the interface specification that blocks leave the
-pass-through in the order in which they are decided. In ``unique`` two blocks
-that turn unique at their compares wait behind the stalled pass-through, the
-older one in each slot in turn, and the older must leave first. In
-``stale_run`` a new block in each slot is decided while a failed compare
-waits on a held re-probe, and it must leave before the re-probed block. They
-catch the urgent flag of slot 1 and the wait counter.
+joined nine of the runs. The release figure is that of the whole run:
+``make signoff`` in a clean clone of 8b5b26e, with the testbench of that
+commit, caught 28 of 30 and 18 of 20 (93.3% and 90%, bars 85% and 70%).
+``make release`` judged the same build with the same score. Four mutants
+survived both passes.
 
-The sign-off command's mutant check on the verify partition was then run
-alone on the RTL and testbench of commit 5c63556 (``signoff run
-signoff/dde_verify.toml -j 4 --only mutants``). It caught 29 of 30 and 19 of
-20 (96.7% and 95%, bars 85% and 70%), and the twelve runs passed the bench
-check of the top on the same files (``--only design,bench``). The top's
-coverage and mutant checks on the testbench of 449de09 (``signoff run
-signoff/dde_top.toml -j 4 --only coverage,mutants``) gave 99.9% of lines,
-99.7% of branches, 30 of 30 and 20 of 20. The bank's mutant check was not
-run again with these cases, and the release run scored every level with
-the testbench of 8b5b26e.
-
-.. list-table:: Verify mutants before and after the pass-through order cases
-   :header-rows: 1
-   :widths: 40 20 20
-
-   * - Mutant
-     - Before
-     - After
-   * - ``verify_outcome.sv:320``, ``turn_unique`` of slot 1 stuck at 0 where
-       the urgent flag is set
-     - survived
-     - caught by ``unique``
-   * - ``verify_outcome.sv:400``, the reset term of a slot's wait counter
-       stuck so that the counter never counts
-     - survived
-     - caught by ``stale_run``
-   * - score of the whole draw
-     - 28 of 30
-     - 29 of 30
-   * - score of the control draw
-     - 18 of 20
-     - 19 of 20
-
-Two survive, and neither changes what the specification fixes at the top's
-ports.
-
-.. list-table:: Verify mutants that survive
+.. list-table:: Verify mutants that survive the release run
    :header-rows: 1
    :widths: 34 56
 
    * - Mutant
      - Reason
+   * - ``verify_outcome.sv:320``, ``turn_unique`` of slot 1 stuck at 0
+       where the urgent flag is set (whole draw)
+     - Slot 1 never gets the urgent flag. A block in slot 1 that turns
+       unique after its compare or a re-probe then asks for the
+       pass-through as a normal request, behind the pacing and the hold of
+       normal requests, and leaves later with the same data, flags and
+       descriptor. It shows only when such a block waits for the
+       pass-through together with a block that is decided after it, and a
+       check holds them to the order of decision. At 8b5b26e the ``unique``
+       run turns blocks unique late in every slot, but it checks only their
+       outcome and flags, and no case of that testbench checks the order
+       in which blocks leave the pass-through
+   * - ``verify_outcome.sv:400``, the reset term of a slot's wait counter
+       stuck so that the counter never counts (control draw)
+     - A normal request then never becomes overdue, so it waits for as long
+       as normal requests are held. It shows only when a normal request is
+       held for more than 256 cycles and a check holds the blocks to the
+       order of decision, which no case of the testbench at 8b5b26e does
    * - ``verify_outcome.sv:330``, bit 0 of the value that clears a slot's
-       framing flags when the slot is taken
+       framing flags when the slot is taken (control draw)
      - Every arrival loads the slot's framing flags before any read of
        them, so the value written when the slot is taken is never read
        (an argument from the RTL, not a proof)
    * - ``verify_scheduler.sv:153``, slot 12's bank 3 rewrite bit stuck at 1
+       (whole draw)
      - A pick of slot 12 then also opens the read-modify-write window of
        bank 3, so a waiting bank 3 operation can leave up to 7 cycles later.
        Operations of one bank still leave in the order in which they were
@@ -1037,6 +1017,65 @@ ports.
        passed, and ``workload`` kept 128.0 cycles per block (an argument
        and a count, not a proof)
 
+After the release commit two cases were added for the rule of the
+interface specification that blocks leave the pass-through in the order in
+which they are decided. In ``unique`` two blocks that turn unique at their
+compares wait behind the stalled pass-through, the older one in each slot
+in turn, and the older must leave first. In ``stale_run`` a new block in
+each slot is decided while a failed compare waits on a held re-probe, and
+it must leave before the re-probed block. The first catches the mutant at
+``verify_outcome.sv:320`` and the second the one at ``:400``.
+
+The mutant check alone (``signoff run signoff/dde_verify.toml -j 4 --only
+mutants``) was run with these cases twice, on the RTL and testbench of
+5c63556 and in a clean clone of 3dee978, whose RTL and testbench are the
+same. Both caught 29 of 30 and 19 of 20 (96.7% and 95%), and only the
+mutants at ``verify_outcome.sv:330`` and ``verify_scheduler.sv:153``
+survived. These are figures of ``--only`` runs, not of a release run. The
+twelve runs also passed the bench check of the top on the files of
+5c63556 (``--only design,bench``).
+
+The difference between 28 and 29 comes from the testbench, not from the
+run. The draw is taken from the RTL, which is the same in all these
+commits. The mutant lists of the ``make release`` pass and of both
+``--only`` runs hold the same mutants in the same order, and their verdicts
+differ only at ``:320`` and ``:400``, apart from one mutant that
+``duplicate`` caught first in the release pass and ``resets`` in the later
+runs. The report of the release run names the same four survivors as that
+of the release pass. Each testbench run takes its seed from its name, and
+every caught mutant stopped its run at a failure of the testbench or an
+RTL assertion, not at a time limit, so a run with the same RTL and
+testbench gives the same verdicts.
+
+.. list-table:: Verify mutant runs
+   :header-rows: 1
+   :widths: 40 16 16 18
+
+   * - Run
+     - Whole draw
+     - Control draw
+     - Survivors
+   * - ``make signoff``, clean clone of 8b5b26e (release run)
+     - 28 of 30
+     - 18 of 20
+     - ``:320``, ``:400``, ``:330``, ``:153``
+   * - ``make release`` on the same build
+     - 28 of 30
+     - 18 of 20
+     - the same four
+   * - ``--only mutants`` at 5c63556
+     - 29 of 30
+     - 19 of 20
+     - ``:330``, ``:153``
+   * - ``--only mutants``, clean clone of 3dee978
+     - 29 of 30
+     - 19 of 20
+     - ``:330``, ``:153``
+
+The top's coverage and mutant checks on the testbench of 449de09 (``signoff
+run signoff/dde_top.toml -j 4 --only coverage,mutants``) gave 99.9% of
+lines, 99.7% of branches, 30 of 30 and 20 of 20. The bank's mutant check was
+not run again with the pass-through order cases.
 
 Checks in CI
 ------------
