@@ -1082,9 +1082,12 @@ Checks in CI
 
 ``make ci`` runs the partitions' flow to GDS with its gate and then these
 checks on both partitions, and then the same steps for the top, followed by
-``check-latency-final`` and flat timing. The partitions' times come
-from one run on a clean clone, which took 505 s in all with the steps before
-them (unit tests and the testbench's sign-off checks).
+``check-latency-final`` and flat timing. The steps run in lanes side by
+side, each tool at 4 threads, and the run record CI time gives the lanes
+and the order within them. The partitions' times come from one run on a
+clean clone, which ran the steps one after the other and took 505 s in all
+with the steps before them (unit tests and the testbench's sign-off
+checks).
 
 .. list-table:: CI steps
    :header-rows: 1
@@ -1095,7 +1098,7 @@ them (unit tests and the testbench's sign-off checks).
      - ``dde_bank``
      - ``dde_verify``
    * - ``flow-LEVEL``
-     - ``make gds-LEVEL check-flow-LEVEL``
+     - ``make gds-LEVEL views-LEVEL check-flow-LEVEL``
      - 80 s
      - 91 s
    * - ``floorplan-LEVEL``
@@ -1120,9 +1123,13 @@ them (unit tests and the testbench's sign-off checks).
      - 6 s
      -
 
-The times of ``flow-LEVEL`` were taken before the flow gate joined the
-step, which adds about 5 s. The testbench step runs the sign-off command
-with ``--only design,bench,coverage``, since the RTL is frozen. The
+The times of ``flow-LEVEL`` were taken before the flow gate and the views
+joined the step, which add about 5 s and 10 s. The testbench step runs the
+sign-off command with ``--only design,bench,coverage``, since the RTL is
+frozen. It and the mutant step run from a copy of the sources without
+``build/`` (``build/ci/source``), because the sign-off command reads the
+layout files of ``build/`` when they exist, and the flow writes them
+meanwhile. The
 sign-off command's whole run compares the locked limits itself, so CI has no
 step of its own for them. ``CI_SKIP`` names steps to leave out.
 
