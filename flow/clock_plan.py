@@ -17,7 +17,6 @@ library_files = {
 # double width halving the resistance. The wider spacing is taken to offset
 # the larger plate capacitance.
 trunk_wire = (12.2 / 2, 0.162)
-leaf_wire = (19.3, 0.172)
 
 # Loads in fF
 input_load = {"BUFx16f": 2.26, "BUFx16f": 2.27}
@@ -28,16 +27,6 @@ verify_clock_pin = 2.26
 
 # Partition insertion at SS from the partitions' slow views (least, most)
 view_insertion = {"dde_bank": (117.7, 208.3), "dde_verify": (171.4, 223.2)}
-
-# Top register clusters from the placement of release 1.0
-# Clock sinks on clk that are not behind a gate: gates and ungated flops.
-clusters = {
-    "csr": {"sinks": 364, "centre": (29, 60)},
-    "south": {"sinks": 358, "centre": (158, 108)},
-    "north": {"sinks": 545, "centre": (216, 278)},
-    "strip": {"sinks": 112, "centre": (311, 293)},
-}
-
 
 def read_cell(text, cell, pin, related):
     start = text.find("cell (%s)" % cell)
@@ -111,10 +100,15 @@ def distance(a, b):
 
 
 # Distribution from the clk port
-# Each buffer drives the listed loads in a star of straight runs. A load is
-# another buffer, a partition's clock pin or a tap, where a leaf tree starts.
+# Each buffer drives its loads through a shared run to a junction and a
+# straight run to each. A load is another buffer or a partition's clock
+# pin. A buffer without loads is a tap, whose leaf tree the tree builder
+# makes, so the estimate ends at its input.
+# The port's BUFx4 driver, as the constraints set it, gives 3.7 ps and a
+# 15.8 ps edge at the first buffer.
 port = (0.0, 225.0)
-port_edge = 20.0
+port_arrival = 3.7
+port_edge = 15.8
 pins = {
     "u_verify": ((127.44, 187.97), verify_clock_pin, "dde_verify"),
     "u_bank0": ((182.40, 329.67), bank_clock_pin, "dde_bank"),
@@ -123,24 +117,21 @@ pins = {
     "u_bank3": ((337.58, 269.38), bank_clock_pin, "dde_bank"),
 }
 buffers = {
-    "port": ((3.0, 225.0), "BUFx16f", (112.0, 232.0), ["west_north", "west_east", "west_south", "west"]),
-    "west_north": ((115.0, 252.0), "BUFx16f", (182.4, 322.0), ["north", "north_taps"]),
-    "west_east": ((117.0, 250.0), "BUFx16f", (335.0, 274.0), ["east", "strip_taps"]),
-    "west_south": ((112.0, 228.0), "BUFx16f", (200.0, 142.0), ["south", "south_taps"]),
-    "west": ((115.0, 236.0), "BUFx16f", None, ["u_verify", "west_csr"]),
-    "west_csr": ((60.0, 150.0), "BUFx16f", None, ["tap_csr"]),
-    "north": ((182.4, 326.0), "BUFx16f", None, ["u_bank0", "north_channel"]),
-    "north_taps": ((185.0, 320.0), "BUFx16f", None, ["tap_north"]),
-    "north_channel": ((182.4, 464.0), "BUFx16f", None, ["u_bank1"]),
-    "east": ((337.6, 272.0), "BUFx16f", None, ["u_bank3"]),
-    "strip_taps": ((333.0, 276.0), "BUFx16f", None, ["tap_strip"]),
-    "south": ((200.0, 140.0), "BUFx16f", None, ["south_channel"]),
-    "south_taps": ((196.0, 144.0), "BUFx16f", None, ["tap_south"]),
-    "south_channel": ((337.6, 134.0), "BUFx16f", None, ["u_bank2"]),
-    "tap_north": (clusters["north"]["centre"], "BUFx16f", None, ["leaf:north"]),
-    "tap_strip": (clusters["strip"]["centre"], "BUFx16f", None, ["leaf:strip"]),
-    "tap_south": (clusters["south"]["centre"], "BUFx16f", None, ["leaf:south"]),
-    "tap_csr": (clusters["csr"]["centre"], "BUFx16f", None, ["leaf:csr"]),
+    "port": ((3.0, 225.0), "BUFx16f", (112.0, 240.0), ["west_south", "west", "west_east", "west_north"]),
+    "west_north": ((112.4, 252.0), "BUFx16f", (182.4, 322.0), ["north", "tap_north"]),
+    "west_east": ((112.4, 250.0), "BUFx16f", None, ["east_verify"]),
+    "west_south": ((112.4, 228.0), "BUFx16f", (198.0, 142.0), ["south", "tap_south"]),
+    "west": ((112.4, 236.0), "BUFx16f", None, ["u_verify", "tap_csr"]),
+    "north": ((182.4, 325.7), "BUFx16f", None, ["u_bank0", "north_channel"]),
+    "north_channel": ((182.4, 464.3), "BUFx16f", None, ["u_bank1"]),
+    "east_verify": ((178.6, 261.8), "BUFx16f", None, ["tap_strip"]),
+    "south": ((199.7, 140.5), "BUFx16f", (337.6, 134.7), ["south_channel", "east"]),
+    "south_channel": ((337.6, 134.7), "BUFx16f", None, ["u_bank2"]),
+    "east": ((342.6, 134.7), "BUFx16f", None, ["u_bank3"]),
+    "tap_north": ((185.4, 319.7), "BUFx16f", None, []),
+    "tap_strip": ((280.0, 292.0), "BUFx16f", None, []),
+    "tap_south": ((195.7, 144.5), "BUFx16f", None, []),
+    "tap_csr": ((32.0, 62.0), "BUFx16f", None, []),
 }
 
 
@@ -150,33 +141,11 @@ def load_of(name):
     return buffers[name][0], input_load[buffers[name][1]]
 
 
-def leaf_stage(slew, wire_um, pin_load, cell="BUFx16f"):
-    # A leaf net spreads its loads along the wire, so a quarter of its
-    # resistance sees its whole capacitance
-    ohms, farads = leaf_wire
-    load = farads * wire_um + pin_load
-    tables = cells[cell]
-    delay = (lookup(tables["cell_rise"], slew, load) + lookup(tables["cell_fall"], slew, load)) / 2
-    edge = (lookup(tables["rise_transition"], slew, load) + lookup(tables["fall_transition"], slew, load)) / 2
-    elmore = 0.25 * ohms * wire_um * load * 1e-3
-    return delay + elmore, math.hypot(edge, 2.2 * elmore)
-
-
-def leaf_tree(sinks, arrival, slew):
-    # Levels of BUFx16f with up to 24 loads each over 2 um of leaf wire a
-    # load, then the gate, whose sixteen flops take 20 um
-    levels = max(1, math.ceil(math.log(sinks) / math.log(24)))
-    fanout = sinks ** (1.0 / levels)
-    ungated = arrival
-    for _ in range(levels):
-        delay, slew = leaf_stage(slew, 1.5 * fanout, fanout * (gate_clock_input + flop_clock_input) / 2)
-        ungated += delay
-    delay, gated_slew = leaf_stage(slew, 20.0, 16 * flop_clock_input, "ICGx4")
-    return levels, ungated, ungated + delay, gated_slew
-
-
 def walk(name, arrival, slew, levels, results):
     position, cell, junction, loads = buffers[name]
+    if not loads:
+        results["tap " + name[4:]] = (levels, arrival, slew)
+        return
     if junction is None:
         junction = position
     ohms, per_um = trunk_wire
@@ -184,19 +153,12 @@ def walk(name, arrival, slew, levels, results):
     wire = shared
     pin_load = 0.0
     for load in loads:
-        if load.startswith("leaf:"):
-            continue
         where, farads = load_of(load)
         wire += distance(junction, where)
         pin_load += farads
     delay, edge = stage(cell, slew, wire, pin_load)
     elmore_all = ohms * wire * (per_um * wire / 2 + pin_load) * 1e-3
     for load in loads:
-        if load.startswith("leaf:"):
-            cluster = load[5:]
-            result = leaf_tree(clusters[cluster]["sinks"], arrival, slew)
-            results["cluster " + cluster] = (levels + result[0], arrival) + result[1:]
-            continue
         where, farads = load_of(load)
         run = distance(junction, where)
         # The shared run carries every load, the own run only this one
@@ -211,16 +173,10 @@ def walk(name, arrival, slew, levels, results):
 
 def main():
     results = {}
-    walk("port", 0.0, port_edge, 0, results)
+    walk("port", port_arrival, port_edge, 0, results)
     print("%-18s %6s %9s %9s" % ("end", "levels", "arrival", "edge"))
     for key, value in results.items():
-        if key.startswith("pin"):
-            print("%-18s %6d %9.1f %9.1f" % (key, value[0], value[1], value[2]))
-    print()
-    print("%-18s %6s %9s %9s %9s %9s" % ("cluster", "levels", "tap", "ungated", "gated", "edge"))
-    for key, value in results.items():
-        if key.startswith("cluster"):
-            print("%-18s %6d %9.1f %9.1f %9.1f %9.1f" % ((key,) + value))
+        print("%-18s %6d %9.1f %9.1f" % (key, value[0], value[1], value[2]))
     print()
     print("%-18s %9s %9s" % ("partition regs", "least", "most"))
     for key, value in results.items():

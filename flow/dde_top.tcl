@@ -135,11 +135,13 @@ set extracted_budgets 1
 # tree left after the route stage, since that skips repair_design here.
 set eco_split_fanouts 1
 
-# Repair setup to 6 ps on the routed top
-# With the port budgets read on extracted wires, the flow still reads up to
-# 5.7 ps more setup slack than sign-off on the top's worst endpoints, since
-# its extraction gives some long M6 wires less load than sign-off's.
-set eco_setup_aim 6
+# Repair setup to 32 ps on the routed top
+# Flat timing, which reads the flow's extraction, must not fall under the
+# +30.8 ps of release 1.0, and sign-off must read at least 15 ps. The flow
+# still reads up to 5.7 ps more setup slack than sign-off on the top's
+# worst endpoints, since its extraction gives some long M6 wires less load
+# than sign-off's, so the flat figure binds.
+set eco_setup_aim 32
 
 # Fill
 # Decap cells fill the wide gaps, since half the top's rows are empty and
@@ -161,6 +163,9 @@ set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set junction_gap 15.0
 set clock_rule_layers {M4 M5 M6 M7}
 
+# The strip's tap stands this far east of C.
+set strip_tap_inset 20.0
+
 # Gates whose registers spread wider than this drive them through a buffer.
 set gated_tree_span 40.0
 
@@ -173,6 +178,11 @@ set clock_cluster_diameter 80
 # ps at SS, until its registers' mean arrival is nearest the latest tap's.
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_step 26
+
+# Partitions are delayed to the top's mean only while their latest
+# register stays within this many ps of the clock port at SS, 5 ps inside
+# the 420 ps that the engine allows.
+set clock_insertion_limit 415
 
 # Global routing derates
 set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

@@ -56,6 +56,14 @@ route_in_detail $reports/route_drc.rpt
 # on long wires, so the last repair is made on the routed layout and the
 # changed nets are routed again.
 read_extracted route
+
+# Balance the top's taps on the extracted wires
+# The delay cells that the clock tree stage chose on global routes are
+# added to or taken out, and their nets are routed again below.
+if {$::env(LEVEL) eq "dde_top"} {
+  source flow/top_balance.tcl
+  balance_taps "extracted wires"
+}
 report_stage detailed_route
 
 # Repair setup on the extracted wires where the level asks for it

@@ -114,9 +114,10 @@ dict for {group members} $groups {
 # west of verify at the ports' height, and each branch ends beside the
 # clock pin it drives or in a channel. The east branch is repeated over
 # verify's north edge, since a single run into the strip took a detour of
-# 400 um with a 258 ps edge, and bank3's driver stands with the strip's tap
-# at the middle of the strip. A group's tap stands at the end of its
-# branch, and the tree builder takes its net to the registers.
+# 400 um with a 258 ps edge. Wires through the strip's mouth are slow, so
+# the strip's tap and bank3's driver stand just inside it, each at the end
+# of a branch of its own. A group's tap stands at the end of its branch,
+# and the tree builder takes its net to the registers.
 set junction_x [expr {$verify_left - $junction_gap}]
 lassign [dict get $clock_pins u_bank0] bank0_x bank0_y
 lassign [dict get $clock_pins u_bank1] bank1_x bank1_y
@@ -128,13 +129,14 @@ set places [dict create \
   west_south [list $junction_x [expr {$port_y + 3}]] \
   west [list $junction_x [expr {$port_y + 11}]] \
   west_east [list $junction_x [expr {$port_y + 25}]] \
+  west_bank3 [list $junction_x [expr {$port_y + 19}]] \
   west_north [list $junction_x [expr {$port_y + 27}]] \
   north [list $bank0_x [expr {$bank0_y - 4}]] \
   tap_north [list [expr {$bank0_x + 3}] [expr {$bank0_y - 10}]] \
   north_channel [list $bank1_x [expr {$bank1_y - 6}]] \
   east_verify [list [expr {($verify_left + $verify_right) / 2}] [expr {$verify_top + 4}]] \
-  east [list [expr {[lindex [dict get $centres strip] 0] + 4}] [expr {[lindex [dict get $centres strip] 1] - 2}]] \
-  tap_strip [dict get $centres strip] \
+  east [list [expr {$corner_x + 4}] [expr {$bank3_y + 8}]] \
+  tap_strip [list [expr {$corner_x + $strip_tap_inset}] [lindex [dict get $centres strip] 1]] \
   south [list [expr {$verify_right - 30}] [expr {$verify_bottom - 15}]] \
   tap_south [list [expr {$verify_right - 34}] [expr {$verify_bottom - 11}]] \
   south_channel [list $bank2_x [expr {$bank2_y + 6}]] \
@@ -186,15 +188,16 @@ set axil_loads [lmap iterm [$axil_net getITerms] { set iterm }]
 
 set trunk_nets {}
 foreach {driver loads} {
-  port {west_south west west_east west_north}
+  port {west_south west west_bank3 west_east west_north}
   west_north {north tap_north}
   west_east {east_verify}
-  east_verify {east tap_strip}
+  west_bank3 {east}
+  east_verify {tap_strip}
+  east {u_bank3}
   west_south {south tap_south}
   west {u_verify tap_csr}
   north {u_bank0 north_channel}
   north_channel {u_bank1}
-  east {u_bank3}
   south {south_channel}
   south_channel {u_bank2}
   axil_port {axil_west}
@@ -359,92 +362,17 @@ read_constraints
 propagate_clocks
 estimate_parasitics -placement
 
-# Measure the mean arrival behind each tap
-# The mean counts the clock pins of registers, gates left out, as the port
-# budgets do.
-proc register_pins {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
-        set out [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
-        if {$out ne "NULL"} {
-          lappend nets $out
-        }
-      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-        lappend pins [$inst getName]/CLK
-      }
-    }
-  }
-  return $pins
-}
-
-proc slow_arrival {pin_name} {
-  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) } [$path tag] -> corner] && [string match *slow* $corner]} {
-      set arrival [$path arrival]
-    }
-  }
-  $paths finish
-  if {$arrival eq ""} {
-    error "clock: no clock arrival at $pin_name"
-  }
-  expr {$arrival * 1e12}
-}
-
-proc tap_mean {tap} {
-  set net [[[$::block findInst $tap] findITerm Y] getNet]
-  set sum 0.0
-  set pins [register_pins $net]
-  foreach pin $pins {
-    set sum [expr {$sum + [slow_arrival $pin]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
 # Delay the early taps to the latest on global routes
 # Placement prices every clock wire alike, while the trunk's long runs take
 # whatever layers the router finds, so the taps are compared on routes. The
-# delay cells go in at a tap's input, so that the branch above it and the
-# leaf tree below it stay as built.
+# route stage balances them again on the extracted wires.
+source flow/top_balance.tcl
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion
 estimate_parasitics -global_routing
-set means [dict create]
-foreach group [dict keys $groups] {
-  dict set means clock_tap_$group [tap_mean clock_tap_$group]
-}
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-dict set means clock_axil_tap_csr [tap_mean clock_axil_tap_csr]
-dict for {tap mean} $means {
-  set target $latest
-  if {$tap eq "clock_axil_tap_csr"} {
-    set target [expr {[dict get $means clock_tap_csr] + $csr_cells * $clock_delay_step}]
-  }
-  set cells [expr {max(0, int(round(($target - $mean) / $clock_delay_step)))}]
-  if {$tap eq "clock_tap_csr"} {
-    set csr_cells $cells
-  }
-  for {set added 0} {$added < $cells} {incr added} {
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $tap/A] \
-      -buffer_name ${tap}_delay -net_name ${tap}_delay
-  }
-  puts [format "clock balance: %s mean %.1f ps on global routes, %.1f ps before the latest, %d delay cells" \
-    $tap $mean [expr {$target - $mean}] $cells]
-}
+balance_taps "global routes"
 
 # Keep repair off the designed nets
 foreach net $trunk_nets {
