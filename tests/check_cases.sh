@@ -81,6 +81,10 @@ fi
 expect_failure clock-insertion 'FAIL insertion at SS in func: the registers of u_bank2 reach 431.2 ps' \
   python3 tests/clock_report.py tests/cases/clock_late_bank.rpt
 
+# Clock targets with a pending row that excuses nothing
+expect_failure clock-pending 'FAIL pending row clock-insertion-u_bank3 excuses no missed target' \
+  python3 tests/clock_report.py tests/cases/clock_good.rpt --pending tests/cases/clock_pending_stale.txt
+
 # Clock report cut short in its second section
 head -n 40 tests/cases/clock_good.rpt > "$cases/clock_cut.rpt"
 expect_failure clock-cut 'FAIL cannot read func typical' python3 tests/clock_report.py "$cases/clock_cut.rpt"

@@ -80,7 +80,7 @@ check-clock:
 	  done; \
 	done
 	@echo "clock: report $(CLOCK_REPORT)"
-	@python3 tests/clock_report.py $(CLOCK_REPORT) $(CLOCK_TARGETS)
+	@python3 tests/clock_report.py $(CLOCK_REPORT) --pending signoff/pending $(CLOCK_TARGETS)
 
 # Link latencies on the last netlists of every level, after the ECO stage
 LATENCY_FINAL_TOP ?= $(FLOW_BUILD)/dde_top/eco.v

@@ -183,27 +183,45 @@ def judge(results, arguments):
         for clock in CLOCKS:
             most = float(parsed["registers"][clock]["most"])
             if most > arguments.insertion_max:
-                misses.append(f"FAIL insertion at SS in {mode}: the top's {clock} registers reach {most:.1f} ps "
-                              f"({parsed['registers'][clock]['most_pin']}), over {arguments.insertion_max:.0f} ps")
+                misses.append((f"clock-insertion-top-{clock}",
+                               f"insertion at SS in {mode}: the top's {clock} registers reach {most:.1f} ps "
+                               f"({parsed['registers'][clock]['most_pin']}), over {arguments.insertion_max:.0f} ps"))
         for partition in PARTITIONS:
             most = float(parsed["partitions"][partition]["registers_most"])
             if most > arguments.insertion_max:
-                misses.append(f"FAIL insertion at SS in {mode}: the registers of {partition} reach {most:.1f} ps "
-                              f"through its pin and view, over {arguments.insertion_max:.0f} ps")
+                misses.append((f"clock-insertion-{partition}",
+                               f"insertion at SS in {mode}: the registers of {partition} reach {most:.1f} ps "
+                               f"through its pin and view, over {arguments.insertion_max:.0f} ps"))
     spread = float(results[("func", "slow")]["registers"]["clk"]["spread"])
     if spread > arguments.spread_max:
-        misses.append(f"FAIL spread at SS in func: the top's clk registers lie {spread:.1f} ps apart, "
-                      f"over {arguments.spread_max:.0f} ps")
+        misses.append(("clock-spread",
+                       f"spread at SS in func: the top's clk registers lie {spread:.1f} ps apart, "
+                       f"over {arguments.spread_max:.0f} ps"))
     cells = results[("func", "typical")]["cells"]
     count = int(float(cells["buffer"]["count"]) + float(cells["inverter"]["count"]))
     if count >= arguments.reference_cells:
-        misses.append(f"FAIL clock cells: {count} buffers and inverters at the top, "
-                      f"not fewer than release 1.0's {arguments.reference_cells}")
+        misses.append(("clock-cells",
+                       f"clock cells: {count} buffers and inverters at the top, "
+                       f"not fewer than release 1.0's {arguments.reference_cells}"))
     power = float(results[("func", "typical")]["power"]["clock"]["total_w"])
     if power >= arguments.reference_power:
-        misses.append(f"FAIL clock power at TT in func: {power * 1e3:.3f} mW, "
-                      f"not less than release 1.0's {arguments.reference_power * 1e3:.3f} mW")
+        misses.append(("clock-power",
+                       f"clock power at TT in func: {power * 1e3:.3f} mW, "
+                       f"not less than release 1.0's {arguments.reference_power * 1e3:.3f} mW"))
     return misses
+
+
+def read_pending(path):
+    # Rows of the project's own list whose key names a target of this check
+    rows = {}
+    if path is None:
+        return rows
+    with open(path) as listing:
+        for line in listing:
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith("clock-"):
+                rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
 
 
 def main():
@@ -213,6 +231,7 @@ def main():
     parser.add_argument("--spread-max", type=float, default=SPREAD_MAX_PS)
     parser.add_argument("--reference-cells", type=int, default=REFERENCE_CLOCK_CELLS)
     parser.add_argument("--reference-power", type=float, default=REFERENCE_CLOCK_POWER_W)
+    parser.add_argument("--pending", help="the project's list of open items")
     arguments = parser.parse_args()
 
     # Read every corner and mode
@@ -241,12 +260,32 @@ def main():
 
     print_tables(results)
     print()
-    misses = judge(results, arguments)
-    for miss in misses:
-        print(miss)
-    if misses:
-        print(f"clock: FAIL, {len(misses)} targets missed")
+    try:
+        pending = read_pending(arguments.pending)
+    except OSError as error:
+        print(f"clock: cannot run, {error}")
+        print("clock: FAIL")
+        return 2
+    failed = 0
+    excused = set()
+    for key, message in judge(results, arguments):
+        if key in pending:
+            print(f"PENDING {message} ({key}: {pending[key]})")
+            excused.add(key)
+        else:
+            print(f"FAIL {message}")
+            failed += 1
+
+    # Refuse a pending row that excuses nothing
+    for key in sorted(set(pending) - excused):
+        print(f"FAIL pending row {key} excuses no missed target; remove it")
+        failed += 1
+    if failed:
+        print(f"clock: FAIL, {failed} targets missed")
         return 1
+    if excused:
+        print(f"clock: PASS with {len(excused)} pending targets")
+        return 0
     print("clock: PASS")
     return 0
 
