@@ -9,7 +9,9 @@ specification carry every fix. Rows DR-1 to DR-10 are faults of the
 architecture plan, and rows DR-11 to DR-14 faults of the specification that
 followed it. The Murphi models of the ordering protocol found DR-15 and
 DR-16 (see Ordering protocol models). DR-16 has no fix in this release, and
-the specifications state its guarantee as qualified instead.
+the specifications state its guarantee as qualified instead. Rows DR-17 to
+DR-25 are faults of the top's clock distribution of release 1.1, found in
+its plan before it was built.
 
 Both models pass in ``make model``, the message model with 4,808,398 states
 and the bank pipeline model with 36,756. The bank test passes at ``WAYS`` = 8,
@@ -221,3 +223,86 @@ does not exist yet.
        without the condition (17,199 states). Bench run
        touch_storm_short_life (planned). Bench run aging, which covers DR-1,
        must start from a cleared index, and it starts after a reset.
+   * - DR-17
+     - The clocking estimate timed every ``BUFx16f`` stage with the tables
+       of ``BUFx24``, whose delay at 10 to 40 fF is higher. Corrected, the
+       arrangement of the plan puts ``u_bank2/clk`` at 201 ps rather than
+       217 ps, and the bank's latest register at 410 ps rather than 425 ps,
+       so the case for a target above 420 ps falls.
+     - high
+     - The estimate reads each cell's own tables. The target stays at
+       420 ps.
+     - ``flow/clock_plan.py``; the clock check on the final top.
+   * - DR-18
+     - A single branch stage of 242 um (junction to the strip) gives an
+       edge of about 93 ps at SS at its far end, and global routing took
+       it round the strip's crowded mouth in 400 um of wire with a 258 ps
+       edge.
+     - medium
+     - The east branch is repeated over verify's north edge, and bank3's
+       pin and the strip's tap get nets of their own from there.
+     - The clock check on the final top (arrival at ``u_bank3/clk``);
+       sign-off's slew checks.
+   * - DR-19
+     - The flow prices clock wires at placement by one layer and knows
+       nothing of the trunk's double width, so delay cells chosen on those
+       estimates are off by tens of ps, and clock net repair would split
+       every trunk net over 95 um.
+     - medium
+     - The trunk and branch nets are held against repair. The taps are
+       balanced on global routes in the clock tree stage, and again on
+       extracted wires in the route stage, which adds or takes out delay
+       cells.
+     - Route stage log (balance lines); the clock check on the final top.
+   * - DR-20
+     - The leaf model of the estimate (24 loads a ``BUFx16f`` over 35 um)
+       is not what the tree builder builds. A group of 545 loads needs
+       three levels, and the gates' loads span up to 150 um.
+     - medium
+     - The plan quotes the leaf trees as built (levels and arrivals from
+       the clock check) and keeps the estimate for the trunk only.
+     - The clock check's level histogram.
+   * - DR-21
+     - The window of 71 ps for the top's registers adds 10, 40 and 25 ps
+       wrongly (75 ps), takes the gate delay as fixed where it runs from 27
+       to 52 ps, and counts on a skew bound that the builder only aims at.
+     - medium
+     - The spread target stays at the specification's 120 ps, measured
+       from the earliest early arrival to the latest late one.
+     - The clock check on the final top.
+   * - DR-22
+     - Partition registers 0 to 164 ps after the top's registers cost hold
+       buffers on every link bit into a partition (about 3,700 at the
+       estimate's skews) and put the read-back ports' budget into
+       ``u_verify`` out by the difference.
+     - high
+     - The balance step delays each partition at its clock pin until the
+       mean of its registers meets the top's mean, as far as the
+       insertion limit allows.
+     - Route stage log; the clock check's boundary skew; sign-off setup
+       and hold.
+   * - DR-23
+     - Scan hops between partitions whose pins arrive apart (``u_bank0``
+       to ``u_bank1``, about 50 ps at SS) miss hold, and the partitions'
+       views carry no shift-mode timing for the top to repair.
+     - medium
+     - Flat timing in the shift mode covers every hop. The partition
+       balance brings the pins within a few tens of ps of each other.
+     - Flat timing, shift mode, both corners.
+   * - DR-24
+     - The ``axil_clk`` twin drives one buffer where ``clk``'s path drives
+       four and the verify pin, and its leaf tree has one level fewer, so
+       it reaches its registers 21 to 26 ps early, and delay cells sized at
+       SS leave about 8 ps at FF.
+     - low
+     - The twin keeps the cells and places of ``clk``'s path. Its tap is
+       balanced against the csr tap on extracted wires, and the clock check
+       reports both clocks at every corner.
+     - The clock check (``axil_clk`` against ``clk`` at SS, TT and FF).
+   * - DR-25
+     - The distance from y = 224.8 um to ``u_bank2/clk`` is 434 um, not
+       431 um. The two long runs are equal at y = 221.9 um.
+     - low
+     - The plan's table is corrected. The ports stay at 224.8 um, 3 um
+       from the optimum.
+     - The clocking section's distance table.

@@ -824,10 +824,11 @@ Top clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The top's distribution is designed from the floorplan rather than left to
-the tree builder. In release 1.0 the builder made 13 to 17 levels from the
-``clk`` port to the top's registers, which saw the clock from 257 to 571 ps
-at SS, and delayed ``axil_clk`` by 15 buffers at its port. The 537 tree
-buffers included one under each gated net of more than a few registers.
+the tree builder. In release 1.0 the builder made 13 to 16 levels from the
+``clk`` port to the top's registers, which saw the clock from 458 to
+654 ps at SS (early and late arrival with the 5% derate), and ``axil_clk``
+was delayed by 18 buffers at its port. The 563 clock buffers included one
+under each gated net of more than a few registers.
 
 The top has 11,230 registers and 750 clock gates. Of the 1,379 loads on
 ``clk`` itself, 744 are gates, each of which drives 3 to 17 registers, and
@@ -868,7 +869,7 @@ y = 224.8 um, 0.682 of the way up the elbow's edge. The resets stay at 0.36.
 The ports are moved there from y = 118.8 um, because the longest runs of the
 distribution go to ``u_bank1`` across ``u_bank0`` and to ``u_bank2`` through
 the channel under ``u_bank3``, and y = 225 um shortens the longer of the two
-from 534 um to 431 um.
+from 534 um to 434 um. The two are equal, at 431 um, 3 um lower.
 
 .. list-table:: Manhattan distance from the clock ports to the clock pins
    :header-rows: 1
@@ -893,7 +894,7 @@ from 534 um to 431 um.
    * - ``u_bank2/clk``
      - 337.6, 128.7, through the channel
      - 347
-     - 431
+     - 434
    * - ``u_bank3/clk``
      - 337.6, 269.4
      - 488
@@ -903,43 +904,49 @@ Trunk and branches
 ^^^^^^^^^^^^^^^^^^
 
 A ``BUFx16f`` at the port drives a run of 112 um east to a junction just
-west of ``u_verify``. Four more stand there, one for each branch, and a
-branch ends in a buffer beside each partition clock pin or a tap. Every
-buffer is placed at a position computed from the ports, the clock pins and
-the outlines, and fixed there. Trunk and branch nets are clock nets routed on
-M4 to M7 under a rule of twice the width and twice the spacing, which halves
-their resistance and their coupling.
+west of ``u_verify``. Five more stand there, one for each branch, and each
+branch ends in a buffer beside a partition clock pin or in a tap. Every
+buffer is placed at a position computed from the ports, the clock pins,
+verify's outline and C, and is fixed there. Trunk and branch nets are
+clock nets routed on M4 to M7 under a rule of twice the width and twice
+the spacing, and repair leaves them alone.
 
 .. list-table:: Designed clock buffers (all ``BUFx16f_ASAP7_75t_L``)
    :header-rows: 1
-   :widths: 20 34 40
+   :widths: 20 38 36
 
    * - Buffer
      - Place
      - Drives
    * - ``port``
      - at the ``clk`` port
-     - the four junction buffers, 112 um away
+     - the five junction buffers, 112 um away
    * - ``west_north``
      - junction
-     - ``north`` and ``north_taps``
+     - ``north`` and ``tap_north``
    * - ``west_east``
      - junction
-     - ``east`` and ``strip_taps``
+     - ``east_verify``
+   * - ``west_bank3``
+     - junction
+     - ``east``
    * - ``west_south``
      - junction
-     - ``south`` and ``south_taps``
+     - ``south`` and ``tap_south``
    * - ``west``
      - junction
-     - ``u_verify/clk`` and ``west_csr``
+     - ``u_verify/clk`` and ``tap_csr``
    * - ``north``
      - under ``u_bank0/clk``
      - ``u_bank0/clk`` and ``north_channel``
    * - ``north_channel``
      - in the channel under ``u_bank1/clk``
      - ``u_bank1/clk``, across ``u_bank0`` on M7
+   * - ``east_verify``
+     - over the middle of verify's north edge
+     - ``tap_strip``
    * - ``east``
-     - in the strip over ``u_bank3/clk``
+     - inside the strip's mouth, 4 um east of C
      - ``u_bank3/clk``
    * - ``south``
      - south-east of ``u_verify``
@@ -947,51 +954,74 @@ their resistance and their coupling.
    * - ``south_channel``
      - in the channel over ``u_bank2/clk``
      - ``u_bank2/clk``
-   * - ``north_taps``, ``strip_taps``, ``south_taps``
-     - beside ``north``, ``east`` and ``south``
-     - the tap of their group
-   * - ``west_csr``
-     - half way to the csr group
-     - the csr tap
-   * - four taps
-     - at the centre of their group's loads
+   * - ``tap_north``, ``tap_south``
+     - beside ``north`` and ``south``
      - the group's leaf tree
+   * - ``tap_strip``
+     - 20 um east of C, at the strip group's height
+     - the strip's leaf tree
+   * - ``tap_csr``
+     - at the centre of the csr group's loads
+     - the csr leaf tree
 
-The taps hang off the branch ends through buffers of their own, so a long
-branch to a partition carries no leaf load. The tree builder then builds
-only the four tap nets, with its skew bound of 25 ps. Gated nets get no
-tree: an ``ICGx4`` drives its 3 to 17 registers directly, and the clock net
-repair splits any net whose edge is too slow. Gates and ungated registers
-are loads of the same leaf tree, so the registers behind a gate see the
-clock one gate delay, about 40 ps, after the others. After the leaf trees,
-each early tap gets ``BUFx4`` delay cells at its input until the mean
-arrival at its registers lies within 10 ps of the latest tap's.
+Every net that enters the strip crosses its mouth at x = 260 um, between
+``u_bank3`` and the notch, where the east arm's link nets crowd M2, M4 and
+M6. A single run from the junction to the middle of the strip went round
+the mouth in 400 um of wire with an edge of 258 ps, so the strip's tap and
+bank3's driver each end a branch of their own just inside the mouth.
+
+Leaf trees
+^^^^^^^^^^
+
+The tree builder builds only the four tap nets and that of ``axil_clk``,
+with clusters of up to 24 loads and 80 um. Gates and ungated registers are
+loads of the same leaf tree, and the builder balances the registers behind
+each gate against the rest. A gate whose registers spread over 40 um (86
+of the 750) drives them through one ``BUFx16f`` at their centre, because an
+``ICGx4`` alone left edges of 195 ps at SS on the widest, and a tree under
+such a gate took three levels. The builder legalizes its buffers outside
+every fence, so the leaf buffers whose loads lie in the strip's fence are
+moved into it afterwards.
+
+Balance
+^^^^^^^
+
+The taps, the ``axil_clk`` twin and the partitions are balanced by
+``BUFx4`` delay cells of about 26 ps each, placed at a tap's input or at a
+partition's clock pin, so that the branch above and the tree below stay as
+built. Each tap is delayed to the latest tap's mean. Each partition is
+delayed until the mean of its registers (its pin plus the middle of its
+view's insertion) meets the same mean, because the port budgets into a
+partition count from the top's mean, but only while its latest register
+stays within 415 ps at SS. The clock tree stage balances on global routes.
+Those price the trunk's double-width wires badly, so the route stage
+balances again on extracted wires and adds or takes out cells.
 
 ``axil_clk`` reaches its 13 registers and 6 gates through a twin of the
 path from the ``clk`` port to the csr tap: the same cells at the same
 places, one row apart, with the same wire. Both clocks reach their csr taps
-together at every corner, because the delays come from matching cells and
-wires rather than from delay cells sized at SS. Only the difference between
-the two leaf trees is left to delay cells, at the ``axil_clk`` tap.
+within a few ps at every corner, because the delays come from matching
+cells and wires rather than from delay cells sized at SS. The difference
+that the two leaf trees leave is made up by the balance at the
+``axil_clk`` tap.
 
 Scan lock-up latches stay where the chains change clock, between ``clk``
 and ``axil_clk`` registers of the csr group. Both clocks reach that group
-together, so a latch keeps its half cycle of hold in shift.
+together, so a latch keeps its half cycle of hold in shift. The chains
+also pass between partitions, whose pins the balance brings within a few
+tens of ps of each other, and flat timing in the shift mode times every
+such hop.
 
 Estimate at SS
 ^^^^^^^^^^^^^^
 
-``flow/clock_plan.py`` estimates each arrival from the SS tables of the
-cells and the platform's resistance and capacitance of M6 and M7, with the
-double width taken as half the resistance. A leaf tree is taken as levels of
-``BUFx16f`` with up to 24 loads each, then the gate. The figures below are
-its output for the arrangement above. Other arrangements were estimated as
-well: a single trunk to a hub at C put ``u_bank2/clk`` at 287 ps, chains
-started at the ports themselves put it at 240 ps, and inverter stages lost
-their speed to their input load. The one above is the fastest of those
-tried.
+``flow/clock_plan.py`` estimates the trunk from the SS tables of
+``BUFx16f``, the platform's resistance and capacitance of M6 and M7 with
+the double width taken as half the resistance, and the port's ``BUFx4``
+driver. It ends at the partition pins and the tap inputs, since the leaf
+trees are the builder's. Its figures are nominal, without the 5% derate.
 
-.. list-table:: Estimated arrival at SS
+.. list-table:: Estimated arrival at SS (nominal)
    :header-rows: 1
    :widths: 28 12 16 30
 
@@ -1001,67 +1031,48 @@ tried.
      - Registers behind it (ps)
    * - ``u_verify/clk``
      - 2
-     - 109
-     - 281 to 332
+     - 115
+     - 286 to 338
    * - ``u_bank0/clk``
      - 3
-     - 161
-     - 278 to 369
+     - 157
+     - 275 to 365
    * - ``u_bank1/clk``
      - 4
-     - 207
-     - 324 to 415
+     - 197
+     - 315 to 406
    * - ``u_bank2/clk``
      - 4
-     - 217
-     - 335 to 425
+     - 206
+     - 324 to 415
    * - ``u_bank3/clk``
      - 3
-     - 192
-     - 310 to 400
-   * - north tap
-     - 3
-     - 161
-     - 253 ungated, 292 gated
-   * - strip tap
-     - 3
-     - 195
-     - 262 ungated, 298 gated
-   * - south tap
-     - 3
-     - 172
-     - 255 ungated, 293 gated
-   * - csr tap
-     - 3
-     - 172
-     - 259 ungated, 297 gated
+     - 164
+     - 282 to 372
+   * - taps (north, south, strip, csr)
+     - 2 to 3
+     - 118 to 148
+     - 
+ 
+The estimate leaves out detours and crowding. On the built trunk it came
+within 10 ps at ``u_bank0`` to ``u_bank2`` and ``u_verify``, and 40 ps
+short at ``u_bank3``, whose wire crosses the strip's mouth (see the run
+record Top clock distribution). It is therefore no bound, and the targets
+of the distribution are the specification's:
 
-The top's registers then see the clock at about 250 to 300 ps through 5
-levels of buffers and a gate, against 257 to 571 ps through 13 to 17
-levels in release 1.0. The tap means lie within 10 ps of each other before
-the balance step, and the gate delay and the builder's skew bound add 40 and
-25 ps, so the top's own registers are expected within 71 ps of each other.
-Behind the partitions' pins, ``u_bank2``'s latest register is the engine's
-latest, at 425 ps. Its pin is 431 um from the port. With ``BUFx16f`` stages
-of 100 to 250 um on the trunk's rule, the estimate gives 27 to 37 ps for
-each 100 um, and no arrangement tried brought that pin under 215 ps, so the
-bank's latest register at 208 ps behind its pin cannot come under about
-420 ps. The targets of the distribution are therefore:
-
-* at most 425 ps at SS at every register of the engine,
-* the top's own registers within 71 ps of each other at SS,
-* fewer clock buffers and inverters at the top than the 555 of release 1.0
-  (537 from the builder and 18 delay cells at ``axil_clk``).
-
-The partitions' registers lie 0 to 130 ps after the top's, so a path from a
-top register into a partition gains that much for setup and loses it for
-hold, which the hold repair of the top makes up. Paths out of a partition
-gain for hold and lose for setup, against 740 ps less a flop and the wires.
+* at most 420 ps at SS at every register of the engine, the top's own and
+  each partition's through its pin and view, counted on the late arrival
+  with the 5% derate,
+* the top's own registers within 120 ps of each other at SS, from the
+  earliest early arrival to the latest late one,
+* fewer clock buffers and inverters at the top than the 563 of release 1.0,
+  and less clock power at TT than its 8.742 mW, both as the clock check
+  counts them.
 
 Port budgets count from the mean arrival at the top's registers. The
 pass-through gates of ``u_pass`` hang off the south tap with the other
 loads, so their clock comes one gate delay, about 40 ps, before the mean of
-their registers, against about 145 ps in the first tree of release 1.0.
+their registers.
 
 
 Resets
