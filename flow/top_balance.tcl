@@ -178,7 +178,7 @@ proc balance_taps {label} {
       set net [$load getNet]
       unset_dont_touch [get_nets [$net getName]]
       insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $tap/[[$load getMTerm] getName]] \
-        -buffer_name ${tap}_delay -net_name ${tap}_delay
+        -buffer_name ${tap}_delay -net_name ${tap}_delay_net
       set_dont_touch [get_nets [$net getName]]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -160,10 +160,10 @@ proc clock_buffer {name} {
 }
 
 # Wire the buffers
-# A net takes the name of its driver. Partition clock pins and group loads
+# A net is named after its driver. Partition clock pins and group loads
 # move off clk onto the net that the plan gives them.
 proc clock_net {driver loads} {
-  set net [odb::dbNet_create $::block clock_$driver]
+  set net [odb::dbNet_create $::block clock_net_$driver]
   $net setSigType CLOCK
   [[$::block findInst clock_$driver] findITerm Y] connect $net
   foreach load $loads {
@@ -209,7 +209,7 @@ foreach {driver loads} {
 # Hang each group on its tap
 set tap_nets {}
 dict for {group members} $groups {
-  set net [odb::dbNet_create $block clock_tap_$group]
+  set net [odb::dbNet_create $block clock_net_tap_$group]
   $net setSigType CLOCK
   [[$block findInst clock_tap_$group] findITerm Y] connect $net
   foreach load $members {
@@ -219,7 +219,7 @@ dict for {group members} $groups {
   }
   lappend tap_nets $net
 }
-set net [odb::dbNet_create $block clock_axil_tap_csr]
+set net [odb::dbNet_create $block clock_net_axil_tap_csr]
 $net setSigType CLOCK
 [[$block findInst clock_axil_tap_csr] findITerm Y] connect $net
 foreach iterm $axil_loads {
