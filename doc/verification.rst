@@ -556,6 +556,110 @@ all three levels, the ECO stage's ``eco.v`` of the top with those of
 one, so the check fails until the top has its last netlist.
 
 
+Clock distribution
+------------------
+
+``make check-clock`` reports the clock distribution of the routed top and
+fails when the clock misses a release 1.1 target that the project's
+pending list does not name. It reads the top's ECO
+database (``build/dde_top/eco.odb``) with its ``eco.spef`` and the
+partitions' timing views (``build/dde_bank/views/dde_bank_{slow,typical,fast}.lib``
+and the same for ``dde_verify``). Each corner (SS, TT and FF) is timed
+with each mode (``func`` with ``constraints/dde_top.sdc``, ``shift`` with
+``constraints/dde_top_shift.sdc``) in a session of its own, because with
+several corners loaded a generated clock's latency mixes them. If the top
+has no SPEF, the first session extracts one into the check's own folder
+and the later sessions read it. The timing script is
+``tests/clock_report.tcl``, and ``tests/clock_report.py`` judges the report
+and prints its tables. All six sessions take about 12 s.
+
+The report holds the following for every corner and mode:
+
+* the insertion delay from the clock port to the top's own registers and,
+  separately, to the CLK pins of its clock gates, for ``clk`` and
+  ``axil_clk``,
+* the arrival at each partition's ``clk`` pin, and the insertion at the
+  partition's registers, which is that arrival plus the view's
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` at the pin's slew,
+* the spread within each level, and the skew across every partition
+  boundary,
+* the levels (buffers, inverters and clock gates) from the port to every
+  register and partition pin,
+* the count and area of the top's clock buffers and inverters, with the
+  clock gates counted apart,
+* at TT, the ``Clock`` group of ``report_power``.
+
+The least insertion is the early arrival and the most is the late one, both
+with the 5% derates of the constraints, as the partitions' views give
+theirs. The mean takes each pin midway between the two, as the port budgets
+do. The lock-up latch (``scan_lockup_7_1316``) is left out of the register
+figures and reported on a line of its own. The boundary registers of a
+partition are the top's registers whose D input is driven from its outputs,
+or whose output drives its inputs, directly or through buffers. Inverters
+count as buffers there, because the scan flops have only QN. The skew
+across the boundary is the larger of the partition's latest registers
+against the top's earliest and the top's latest against the partition's
+earliest. The power is taken with ``set_power_activity -input -activity 0.1
+-duty 0.5``, and the clocks take their own activity.
+
+You can point the check at another build with ``CLOCK_BUILD`` (a folder
+that holds ``dde_top/eco.odb`` and the two partitions' ``views/``), and
+write elsewhere with ``CLOCK_DIR`` (session logs) and ``CLOCK_REPORT``.
+``CLOCK_TARGETS`` passes tighter targets to the judge, for example
+``CLOCK_TARGETS="--insertion-max 400"``.
+
+.. list-table:: Release 1.1 clock targets
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Judge option
+   * - Insertion at SS at every register of the engine, the top's own and
+       each partition's through its pin and view, in both modes
+     - at most 420 ps
+     - ``--insertion-max``
+   * - Spread of the top's ``clk`` registers at SS in ``func``
+     - at most 120 ps
+     - ``--spread-max``
+   * - Clock buffers and inverters at the top
+     - fewer than release 1.0 (563)
+     - ``--reference-cells``
+   * - Clock power at TT in ``func``
+     - less than release 1.0 (8.742 mW)
+     - ``--reference-power``
+
+The check also fails when it cannot run: a missing database, view or
+constraints file, a session that stops early, a section of the report that
+it cannot read, a corner with no registers, a register that the clock walk
+does not reach, or a clock that reaches a cell of no known kind.
+
+.. list-table:: Outputs
+   :header-rows: 1
+   :widths: 40 50
+
+   * - File
+     - Holds
+   * - ``build/dde_top/reports/clock.rpt``
+     - the six sections of the report, one per corner and mode
+   * - ``build/dde_top/reports/clock/MODE_CORNER.log``
+     - each session's log
+   * - ``build/dde_top/reports/clock/MODE_typical_power.rpt``
+     - the whole ``report_power`` table at TT
+
+Each missed target has a key: ``clock-insertion-LEVEL`` (``top-clk``,
+``top-axil_clk`` or a partition instance), ``clock-spread``,
+``clock-cells`` and ``clock-power``. A row of ``signoff/pending`` under that
+key leaves the miss open rather than failed, and the judge prints the row's
+reason beside it. A row that excuses no miss fails the check, so that the
+list cannot keep a stale item. ``clock-insertion-u_bank3`` stands there in
+release 1.1 (see the run record Top clock distribution).
+
+On the release 1.0 layout (commit 8b5b26e) the check fails on 17 targets,
+the top's ``clk`` registers reaching 654.3 ps at SS. The run record Top
+clock distribution gives the figures of both releases side by side.
+
+
 Results
 -------
 
@@ -652,7 +756,9 @@ Failures on bad inputs
 
 ``make check-cases`` (``tests/check_cases.sh``) runs every check on a bad
 input kept in ``tests/cases/`` and passes only when each check fails with
-the expected message. It runs ``check-cases-flow`` first, which does the same
+the expected message. The clock judge must first pass ``clock_good.rpt``,
+a report with every figure within its target, so that a judge that fails
+every report is caught. It runs ``check-cases-flow`` first, which does the same
 for the flow gate's judge. CI runs both.
 
 .. list-table:: Cases
@@ -778,6 +884,20 @@ scratch copy under ``build/netlist/bad/`` to show that it fails.
    * - four-state reset
      - netlist cut short
      - no count line, 0 passed, 1 failed
+   * - ``clock-insertion``
+     - ``clock_late_bank.rpt``, a good clock report with ``u_bank2``'s
+       clock pin 37.2 ps later at SS in ``func``
+     - the registers of ``u_bank2`` reach 431.2 ps, over 420 ps
+   * - ``clock-pending``
+     - the good clock report with ``clock_pending_stale.txt``, a pending
+       row that matches no miss
+     - the row excuses no missed target
+   * - ``clock-cut``
+     - the good clock report cut after 40 lines
+     - cannot read ``func`` at TT
+   * - ``clock-missing``
+     - no top database
+     - cannot run
    * - every check
      - netlist missing
      - the run that needs it counts 1 failure
