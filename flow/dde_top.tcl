@@ -132,8 +132,15 @@ set extracted_budgets 1
 
 # ECO
 # The ECO stage splits slow nets of many loads, which the top's scan enable
-# tree left after the route stage, since that skips repair_design here.
+# tree left after the route stage, since that skips repair_design here, and
+# the slow wires of hold buffers, two of which sign-off read at 344 ps.
 set eco_split_fanouts 1
+set eco_split_hold_buffers 1
+
+# Gates whose registers still see slow edges after routing drive them
+# through a buffer, since two pins behind gates read 63 ps at TT in
+# sign-off, over the 60 ps limit.
+set eco_buffer_slow_gates 1
 
 # Repair setup to 32 ps on the routed top
 # Flat timing, which reads the flow's extraction, must not fall under the

@@ -127,9 +127,15 @@ proc split_sinks {net prefix} {
 set splits [dict create]
 
 # Split the clock leaves that reach pins over the aim
+if {![info exists eco_buffer_slow_gates]} {
+  set eco_buffer_slow_gates 0
+}
+set eco_gate_buffer BUFx16f_ASAP7_75t_L
 proc split_slow_clock_leaves {aim} {
   set block [ord::get_db_block]
+  set block_dbu [expr {double([$block getDbUnitsPerMicron])}]
   set leaves {}
+  set gated {}
   foreach pin_name [slow_clock_pins $aim] {
     set sink [$block findITerm $pin_name]
     if {$sink eq "NULL"} {
@@ -137,13 +143,41 @@ proc split_slow_clock_leaves {aim} {
     }
     set net [$sink getNet]
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && $net ni $leaves} {
+    if {$driver eq "NULL" || $net in $leaves || $net in $gated} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
       lappend leaves $net
+    } elseif {$::eco_buffer_slow_gates && [string match ICG* [$master getName]]} {
+      lappend gated $net
     }
   }
   set split 0
   foreach net $leaves {
     incr split [split_sinks $net eco_clock_split]
+  }
+
+  # Drive a slow gate's registers through a buffer at their centre
+  # A gate has no copy that the equivalence proof takes, so its net gets
+  # a buffer instead, where the level asks for it.
+  foreach net $gated {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $::eco_gate_buffer -net [$net getName] \
+      -location [list [expr {$sum_x / $count / $block_dbu}] [expr {$sum_y / $count / $block_dbu}]] \
+      -buffer_name eco_gate_buffer -net_name eco_gated]
+    lappend ::touched_nets $net
+    incr split
   }
   puts "eco: $split clock leaves split"
 }
@@ -178,19 +212,29 @@ proc split_slow_fanouts {aim} {
 
 # Split held wires whose edges are slow
 # Strengthening passes held drivers by, such as the strong buffers of the
-# top's wires across a bank. Such a wire of one load gets a repeater
-# halfway, or level with one end where halfway lies over a macro.
+# top's wires across a bank, and hold buffers, whose family has no larger
+# cell. Such a wire of one load gets a repeater halfway, or level with one
+# end where halfway lies over a macro. Hold buffers are split only where
+# the level asks for it.
+if {![info exists eco_split_hold_buffers]} {
+  set eco_split_hold_buffers 0
+}
 proc split_held_wires {aim} {
   set block [ord::get_db_block]
   set split 0
   foreach pin_name [slow_edge_pins $aim] {
     set load [$block findITerm $pin_name]
-    if {$load eq "NULL"} {
+    if {$load eq "NULL" || [$load isOutputSignal]} {
       continue
     }
     set net [$load getNet]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![[$driver getInst] isDoNotTouch] || [$net getITermCount] != 2} {
+    if {$driver eq "NULL" || [$net getITermCount] != 2} {
+      continue
+    }
+    set held [[$driver getInst] isDoNotTouch]
+    set weak [expr {$::eco_split_hold_buffers && [string match HB* [[[$driver getInst] getMaster] getName]]}]
+    if {!$held && !$weak} {
       continue
     }
     lassign [$driver getAvgXY] found x0 y0
