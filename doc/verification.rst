@@ -1191,6 +1191,22 @@ testbench gives the same verdicts.
      - 29 of 30
      - 19 of 20
      - ``:330``, ``:153``
+   * - ``make signoff``, clean checkout of 3dee978 (its reports are not
+       kept here)
+     - 28 of 30
+     - 19 of 20
+     - ``:320`` (bit 1 of ``state[slot]`` stuck at 0), ``:153``, ``:330``
+
+The last run drew a different mutant at ``verify_outcome.sv:320``: bit 1
+of ``state[slot]`` held at 0 in the logic of ``u_outcome.urgent``. It
+survives, because that bit separates FAILED (0111) from PROBING (0101) there,
+and no slot turns urgent while it is FAILED without a re-probe. A slot's
+verdict arrives three cycles after it has moved to EVALUATE, so the
+testbench never holds a slot in FAILED at the cycle that the urgent logic
+reads. This is argued from the RTL and was not proved. A case that stalls a
+re-probe while an older slot of the same CRC fails would show it. It waits
+for a release in which the testbench may change, since the testbench is
+held as it is for release 1.1.
 
 The top's coverage and mutant checks on the testbench of 449de09 (``signoff
 run signoff/dde_top.toml -j 4 --only coverage,mutants``) gave 99.9% of
