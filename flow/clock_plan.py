@@ -9,7 +9,6 @@ import sys
 library_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 library_files = {
     "buffer": "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
-    "sequential": "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
 }
 
 # Wires in ohm and fF per um
@@ -77,10 +76,6 @@ def open_library(name):
 buffer_text = open_library("buffer")
 cells = {
     "BUFx16f": read_cell(buffer_text, "BUFx16f_ASAP7_75t_L", "Y", "A"),
-    "BUFx12f": read_cell(buffer_text, "BUFx12f_ASAP7_75t_L", "Y", "A"),
-    "BUFx4": read_cell(buffer_text, "BUFx4_ASAP7_75t_L", "Y", "A"),
-    "BUFx24": read_cell(buffer_text, "BUFx24_ASAP7_75t_L", "Y", "A"),
-    "ICGx4": read_cell(open_library("sequential"), "ICGx4_ASAP7_75t_L", "GCLK", "CLK"),
 }
 
 
@@ -117,17 +112,19 @@ pins = {
     "u_bank3": ((337.58, 269.38), bank_clock_pin, "dde_bank"),
 }
 buffers = {
-    "port": ((3.0, 225.0), "BUFx16f", (112.0, 240.0), ["west_south", "west", "west_east", "west_north"]),
+    "port": ((3.0, 225.0), "BUFx16f", (112.0, 240.0),
+             ["west_south", "west", "west_bank3", "west_east", "west_north"]),
     "west_north": ((112.4, 252.0), "BUFx16f", (182.4, 322.0), ["north", "tap_north"]),
     "west_east": ((112.4, 250.0), "BUFx16f", None, ["east_verify"]),
+    "west_bank3": ((112.4, 244.0), "BUFx16f", None, ["east"]),
     "west_south": ((112.4, 228.0), "BUFx16f", (198.0, 142.0), ["south", "tap_south"]),
     "west": ((112.4, 236.0), "BUFx16f", None, ["u_verify", "tap_csr"]),
     "north": ((182.4, 325.7), "BUFx16f", None, ["u_bank0", "north_channel"]),
     "north_channel": ((182.4, 464.3), "BUFx16f", None, ["u_bank1"]),
     "east_verify": ((178.6, 261.8), "BUFx16f", None, ["tap_strip"]),
-    "south": ((199.7, 140.5), "BUFx16f", (337.6, 134.7), ["south_channel", "east"]),
+    "east": ((264.0, 277.4), "BUFx16f", None, ["u_bank3"]),
+    "south": ((199.7, 140.5), "BUFx16f", None, ["south_channel"]),
     "south_channel": ((337.6, 134.7), "BUFx16f", None, ["u_bank2"]),
-    "east": ((342.6, 134.7), "BUFx16f", None, ["u_bank3"]),
     "tap_north": ((185.4, 319.7), "BUFx16f", None, []),
     "tap_strip": ((280.0, 292.0), "BUFx16f", None, []),
     "tap_south": ((195.7, 144.5), "BUFx16f", None, []),
