@@ -13,8 +13,9 @@ global routes and again on extracted wires.
 Every figure below is from the clock check (``make check-clock``) unless
 it says otherwise. Release 1.0's figures are from the check run on the
 release 1.0 layout (commit 8b5b26e). Release 1.1's are from the layout
-that ``make`` built at commit 49d1ae8 at 4 threads, which is the same as
-the one built at 8 threads in attempt 13. Insertion counts from the clock
+that ``make`` built at commit 16235f6 at 4 threads: attempt 13's, whose
+ECO stage also splits the slow wires of hold buffers and buffers two slow
+gates. Attempt 13 built at 8 threads and at 4 gave the same layout. Insertion counts from the clock
 port, the least on the early arrival and the most on the late one, both
 with the 5% derate, and a partition's registers through its pin and its
 view.
@@ -28,40 +29,40 @@ Before and after
 
    * - Figure
      - 1.0 (8b5b26e)
-     - 1.1 (49d1ae8)
+     - 1.1 (16235f6)
    * - top's ``clk`` registers, least / mean / most
      - 458.3 / 516.3 / 654.3 ps
-     - 269.0 / 338.5 / 384.9 ps
+     - 265.1 / 338.6 / 384.8 ps
    * - their spread
      - 196.0 ps
-     - 115.8 ps
+     - 119.7 ps
    * - top's ``axil_clk`` registers, least / most
      - 517.9 / 587.3 ps
-     - 306.4 / 356.7 ps
+     - 306.4 / 356.8 ps
    * - ``u_bank0`` pin; registers
      - 310.0-351.3; 442.4-558.2 ps
-     - 170.3-198.6; 302.7-405.5 ps
+     - 170.4-198.8; 302.8-405.7 ps
    * - ``u_bank1`` pin; registers
      - 327.7-371.1; 461.6-579.3 ps
-     - 177.4-207.1; 306.3-410.4 ps
+     - 177.5-207.3; 306.4-410.6 ps
    * - ``u_bank2`` pin; registers
      - 384.3-433.9; 516.8-641.0 ps
      - 176.6-205.8; 305.3-409.1 ps
    * - ``u_bank3`` pin; registers
      - 312.2-353.6; 445.6-561.3 ps
-     - 186.0-215.8; 322.5-426.5 ps
+     - 186.3-216.1; 322.7-426.8 ps
    * - ``u_verify`` pin; registers
      - 275.6-312.1; 462.8-531.9 ps
      - 131.7-154.5; 318.0-373.4 ps
    * - latest register of the engine
      - 654.3 ps (top)
-     - 426.5 ps (``u_bank3``)
+     - 426.8 ps (``u_bank3``)
    * - skew across each boundary, bank0 to bank3, verify
      - 121.8, 107.0, 182.7, 208.7, 106.6 ps
-     - 107.2, 109.0, 112.7, 129.6, 77.1 ps
+     - 107.3, 109.1, 112.7, 130.0, 77.2 ps
    * - levels to the top's ``clk`` registers
      - 13 to 16
-     - 7 to 10 (9 for 10,451 of 11,142 pins)
+     - 7 to 10 (9 for 10,435 of 11,142 pins)
    * - levels to the partition pins
      - 7 to 9
      - 3 to 4
@@ -70,17 +71,17 @@ Before and after
      - 10
    * - clock buffers and inverters at the top
      - 563 (117.6 um\ :sup:`2`)
-     - 333 (80.1 um\ :sup:`2`)
+     - 334 (80.4 um\ :sup:`2`)
    * - clock power at TT, clock group of the top
      - 8.742 mW of 50.178 mW
-     - 8.027 mW of 50.094 mW
+     - 8.032 mW of 50.100 mW
    * - flat timing, setup at SS / hold at FF
      - +30.8 / +10.1 ps
      - +32.1 / +10.1 ps
 
 The clock power is read with ``set_power_activity -input -activity 0.1
 -duty 0.5`` in both releases. The 750 clock gates are the same in both and
-counted apart. The top's flow reads +38.5 ps of setup and +10.6 ps of hold
+counted apart. The top's flow reads +41.6 ps of setup and +10.6 ps of hold
 after its ECO stage. Flat timing is ``make flat-timing`` on the same
 layouts.
 
@@ -110,11 +111,11 @@ the estimate is compared with the late pin arrival less 5%.
      - 147 ps
    * - ``u_bank0/clk``
      - 157 ps
-     - 198.6 ps, one delay cell
+     - 198.8 ps, one delay cell
      - 189 ps
    * - ``u_bank1/clk``
      - 197 ps
-     - 207.1 ps
+     - 207.3 ps
      - 197 ps
    * - ``u_bank2/clk``
      - 206 ps
@@ -122,7 +123,7 @@ the estimate is compared with the late pin arrival less 5%.
      - 196 ps
    * - ``u_bank3/clk``
      - 164 ps
-     - 215.8 ps
+     - 216.1 ps
      - 206 ps
 
 Less its delay cells (about 26 ps each), every pin lies within 10 ps of
@@ -195,27 +196,29 @@ before the check existed, by timing sessions on the routed layout.
    * - 13
      - Bank3's driver at the end of a branch of its own from the junction.
      - Top 269.0 to 384.9 ps, spread 115.8 ps. ``u_bank3`` 426.5 ps, the
-       others at most 410.4 ps. Kept.
+       others at most 410.4 ps. Kept. Sign-off then read two slow data pins
+       behind hold buffers and two slow clock pins behind gates, which the
+       ECO now mends: top 265.1 to 384.8 ps, ``u_bank3`` 426.8 ps.
 
 Attempts 8 and 10 to 13 each tried another way to bank3's pin. None
 brought its latest register under 420 ps: the best, attempt 13, reads
-426.5 ps. The item stands in the project's pending list under
+426.8 ps on the final layout. The item stands in the project's pending list under
 ``clock-insertion-u_bank3``. The bank's own tree spreads its registers
-over 74 ps behind the pin, and closing the last 6.5 ps would take either a
+over 74 ps behind the pin, and closing the last 6.8 ps would take either a
 pin at or under 209 ps, which the mouth did not allow, or a shorter tree
 inside the bank.
 
 Report lines
 ------------
 
-From ``make check-clock`` on the layout of 49d1ae8::
+From ``make check-clock`` on the layout of 16235f6::
 
-    func   SS      top registers clk        269.0   338.5   384.9   115.8
-    func   SS      top registers axil_clk   306.4   332.5   356.7    50.3
-    func   SS      u_bank3 registers        322.5           426.5   104.0
-      clk      register  7 to 10, histogram 7:29,8:252,9:10451,10:411
-      buffers     333    80.117 um2
-    clock: power at TT in func, clock group 8.027 mW of 50.094 mW, activity input 0.1 duty 0.5
+    func   SS      top registers clk        265.1   338.6   384.8   119.7
+    func   SS      top registers axil_clk   306.4   332.5   356.8    50.3
+    func   SS      u_bank3 registers        322.7           426.8   104.1
+      clk      register  7 to 10, histogram 7:29,8:252,9:10435,10:427
+      buffers     334    80.438 um2
+    clock: power at TT in func, clock group 8.032 mW of 50.100 mW, activity input 0.1 duty 0.5
     clock: PASS with 1 pending targets
 
 From the route stage's balance on extracted wires::
