@@ -228,10 +228,34 @@ From the route stage's balance on extracted wires::
     clock balance on extracted wires: clock_tap_csr own mean 260.6 ps, 4 delay cells, 4 before
     clock balance on extracted wires: u_bank3 own mean 382.5 ps, 0 delay cells, 0 before
 
+Sign-off
+--------
+
+A whole ``signoff run signoff/dde_top.toml -j 8`` on the working build of
+16235f6 took 2,594 s. Its clock, slew, slack, DRC, LVS, drop and power
+checks passed::
+
+    PASS  electrical   13 of 13 items passed, 149 s
+    PASS  slack        36 of 36 items passed, 150 s
+    PASS  clocks       16 of 16 items passed, 593 s
+    PASS  drc          3 of 3 items passed, 2594 s
+    FAIL  levels       0 of 2 items passed, 0 s
+    FAIL  record       17 of 19 items passed, 0 s
+    SIGNOFF FAIL dde_top (not signed off): 28 passed; failed: levels, record
+
+Setup at SS is +44.9 ps and hold at FF +10.0 ps, against +3.6 and +8.5 ps
+in release 1.0. The levels check found no whole run of the partitions
+in that build folder, which ``make signoff`` runs first, and without them
+the power check leaves out the partitions' power (31.1 mW against
+198.6 mW with them in release 1.0). The record check compares with
+release 1.0's figures. A run before the last ECO change had failed
+electrical (two data pins at 344 ps behind hold buffers) and clocks (two
+clock pins at 63 ps at TT behind gates), which the ECO now mends.
+
 Not done
 --------
 
-The sign-off command's figures for this layout are in the top's record
-once its whole run is read. The bank's own tree was not shortened, since
-the partitions' layouts are unchanged in this release. The estimate's
-leaf model was dropped rather than calibrated.
+``make signoff`` and ``make release`` of release 1.1 in a clean checkout
+were not run. The bank's own tree was not shortened, since the
+partitions' layouts are unchanged in this release. The estimate's leaf
+model was dropped rather than calibrated.
