@@ -592,3 +592,449 @@ Not done
 * The partitions pick their reference registers before extraction as the
   top did. Their port timing against sign-off was not compared.
 * The shift mode and the typical corner were not compared.
+
+On the release 1.1 layout
+-------------------------
+
+The comparison was repeated on the release 1.1 candidate, which make built
+at commit 16235f6, so with the fix above (``build/dde_top/eco.odb`` and the
+flow's own ``eco.spef``, with ``eco.def`` at SHA-256 8e5e6e3b...). Sign-off's
+figures come from its whole run on that working build, which read setup
++44.9 ps at SS and hold +10.0 ps at FF and judged the same ``eco.def``. The
+flow's figures come from one timing session of the router that opens the
+layout as the ECO stage does, with both modes and the extraction read
+through ``read_parasitics``. A second session read sign-off's SPEF in
+place of the flow's, to tell the extraction from the timer. Neither the
+top nor sign-off was run again, and the shift mode and the typical corner
+were not compared.
+
+The flow reads the worst setup at +41.6 ps and the worst hold at +10.7 ps.
+On sign-off's SPEF the same session reads +45.2 and +10.1 ps.
+
+.. list-table:: Reference register of ``clk``, midway clock arrival in ps
+   :header-rows: 1
+
+   * - Register
+     - Picked by
+     - SS flow / sign-off
+     - FF flow / sign-off
+   * - ``u_sequencer.result_flags[9][7]``
+     - flow
+     - 338.6 / 339.6
+     - 222.6 / 223.9
+   * - ``u_crossbar.corner_read_data[491]``
+     - sign-off at SS
+     - 337.7 / 340.4
+     - 224.5 / 227.5
+   * - ``u_pass.u_beats.entry[3][51]``
+     - sign-off at FF
+     - 336.6 / 339.1
+     - 221.8 / 224.7
+
+The midway arrival is the mean of the early and late arrival, which is what
+both rank. The port paths at SS launch from the late arrival, which is
+367.2 ps at the flow's register and 369.3 ps at sign-off's, so every input
+budget starts 2.1 ps earlier in the flow. On sign-off's SPEF the flow picks
+``u_sequencer.result_flags[9][14]``, at 369.0 ps, so the rest of the gap is
+extraction. Slack is in ps, and a positive difference means that the flow
+reads more slack than sign-off.
+
+.. list-table:: Sign-off's 20 worst setup endpoints, functional mode, SS
+   :header-rows: 1
+
+   * - Endpoint
+     - Sign-off
+     - Flow
+     - Difference
+   * - ``u_ingest.beat_data[6]/D``
+     - 44.9
+     - 41.6
+     - -3.3
+   * - ``u_verify/rb_rresp[0]``
+     - 45.8
+     - 51.5
+     - +5.7
+   * - ``u_verify/rb_rdata[207]``
+     - 46.7
+     - 47.7
+     - +1.0
+   * - ``u_ingest.beat_end/D``
+     - 49.7
+     - 46.8
+     - -2.9
+   * - ``u_verify/rb_rresp[1]``
+     - 51.0
+     - 59.9
+     - +8.8
+   * - ``u_ingest.beat_overlong/D``
+     - 52.3
+     - 49.4
+     - -2.9
+   * - ``u_ingest.beat_short/D``
+     - 52.7
+     - 52.9
+     - +0.3
+   * - ``u_ingest.discard/D``
+     - 53.8
+     - 46.9
+     - -6.9
+   * - ``u_verify/rb_rdata[127]``
+     - 54.2
+     - 58.6
+     - +4.4
+   * - ``u_verify/rb_rdata[157]``
+     - 54.3
+     - 57.5
+     - +3.1
+   * - ``u_verify/rb_rdata[213]``
+     - 54.6
+     - 56.4
+     - +1.8
+   * - ``u_verify/rb_rdata[152]``
+     - 55.4
+     - 59.3
+     - +3.9
+   * - ``u_verify/rb_rdata[132]``
+     - 55.6
+     - 60.2
+     - +4.6
+   * - ``u_verify/rb_rdata[230]``
+     - 56.1
+     - 55.6
+     - -0.5
+   * - ``u_verify/rb_rdata[202]``
+     - 56.9
+     - 62.8
+     - +5.9
+   * - ``u_verify/rb_rdata[134]``
+     - 57.2
+     - 59.7
+     - +2.5
+   * - ``u_verify/rb_rdata[178]``
+     - 57.4
+     - 60.4
+     - +3.0
+   * - ``u_verify/rb_rdata[146]``
+     - 57.5
+     - 62.3
+     - +4.7
+   * - ``u_verify/rb_rdata[214]``
+     - 57.7
+     - 58.9
+     - +1.2
+   * - ``u_verify/rb_rdata[95]``
+     - 57.8
+     - 60.0
+     - +2.2
+
+.. list-table:: The flow's 20 worst setup endpoints, functional mode, SS
+   :header-rows: 1
+
+   * - Endpoint
+     - Sign-off
+     - Flow
+     - Difference
+   * - ``u_ingest.beat_data[6]/D``
+     - 44.9
+     - 41.6
+     - -3.3
+   * - ``u_ingest.beat_end/D``
+     - 49.7
+     - 46.8
+     - -2.9
+   * - ``u_ingest.discard/D``
+     - 53.8
+     - 46.9
+     - -6.9
+   * - ``u_verify/rb_rdata[207]``
+     - 46.7
+     - 47.7
+     - +1.0
+   * - ``u_ingest.beat_overlong/D``
+     - 52.3
+     - 49.4
+     - -2.9
+   * - ``u_verify/rb_rresp[0]``
+     - 45.8
+     - 51.5
+     - +5.7
+   * - ``u_ingest.beat_short/D``
+     - 52.7
+     - 52.9
+     - +0.3
+   * - ``u_verify/rb_rdata[230]``
+     - 56.1
+     - 55.6
+     - -0.5
+   * - ``u_verify/rb_rdata[213]``
+     - 54.6
+     - 56.4
+     - +1.8
+   * - ``u_csr.cache_base[2]/D``
+     - 63.6
+     - 57.4
+     - -6.2
+   * - ``u_verify/rb_rdata[157]``
+     - 54.3
+     - 57.5
+     - +3.1
+   * - ``u_verify/rb_rdata[127]``
+     - 54.2
+     - 58.6
+     - +4.4
+   * - ``u_verify/rb_rdata[214]``
+     - 57.7
+     - 58.9
+     - +1.2
+   * - ``u_csr.cache_base[7]/D``
+     - 66.5
+     - 58.9
+     - -7.6
+   * - ``u_verify/rb_rdata[152]``
+     - 55.4
+     - 59.3
+     - +3.9
+   * - ``u_verify/rb_rdata[134]``
+     - 57.2
+     - 59.7
+     - +2.5
+   * - ``u_verify/rb_rdata[151]``
+     - 59.1
+     - 59.8
+     - +0.7
+   * - ``u_verify/rb_rresp[1]``
+     - 51.0
+     - 59.9
+     - +8.8
+   * - ``u_verify/rb_rdata[95]``
+     - 57.8
+     - 60.0
+     - +2.2
+   * - ``u_verify/rb_rdata[132]``
+     - 55.6
+     - 60.2
+     - +4.6
+
+.. list-table:: Sign-off's 20 worst hold endpoints, functional mode, FF
+   :header-rows: 1
+
+   * - Endpoint
+     - Sign-off
+     - Flow
+     - Difference
+   * - ``u_crossbar.link_read_data[913]/SI``
+     - 10.0
+     - 10.7
+     - +0.6
+   * - ``u_crossbar.link_read_data[680]/SI``
+     - 10.3
+     - 10.9
+     - +0.7
+   * - ``u_crossbar.link_read_data[596]/SI``
+     - 11.4
+     - 12.0
+     - +0.7
+   * - ``u_crossbar.arm_write_data[265]/SI``
+     - 11.8
+     - 12.6
+     - +0.8
+   * - ``u_crossbar.arm_write_data[456]/SI``
+     - 12.0
+     - 12.7
+     - +0.7
+   * - ``u_crossbar.arm_write_data[494]/SI``
+     - 12.1
+     - 11.6
+     - -0.5
+   * - ``u_crossbar.link_read_data[537]/SI``
+     - 12.5
+     - 13.8
+     - +1.4
+   * - ``u_crossbar.arm_write_data[458]/SI``
+     - 12.5
+     - 12.8
+     - +0.3
+   * - ``u_crossbar.link_read_data[644]/SI``
+     - 12.5
+     - 13.8
+     - +1.3
+   * - ``u_router.cross_request[205]/SI``
+     - 12.5
+     - 13.2
+     - +0.6
+   * - ``u_router.cross_request[216]/SI``
+     - 12.6
+     - 13.1
+     - +0.6
+   * - ``u_pass.pass_tdata[234]/SI``
+     - 12.6
+     - 12.7
+     - +0.1
+   * - ``u_crossbar.arm_write_data[337]/SI``
+     - 12.6
+     - 13.9
+     - +1.2
+   * - ``u_crossbar.arm_write_data[346]/SI``
+     - 12.6
+     - 12.8
+     - +0.2
+   * - ``u_crossbar.arm_write_data[107]/SI``
+     - 12.7
+     - 12.7
+     - +0.0
+   * - ``u_pass.pass_tdata[242]/SI``
+     - 12.8
+     - 12.8
+     - +0.1
+   * - ``u_crossbar.arm_write_data[96]/SI``
+     - 12.8
+     - 12.8
+     - +0.1
+   * - ``u_crossbar.cross_data[24]/SI``
+     - 12.8
+     - 12.8
+     - -0.0
+   * - ``u_crossbar.arm_write_data[0]/SI``
+     - 12.8
+     - 13.0
+     - +0.2
+   * - ``u_ingest.block_lba[10]/SI``
+     - 12.9
+     - 12.9
+     - +0.0
+
+.. list-table:: The flow's 20 worst hold endpoints, functional mode, FF
+   :header-rows: 1
+
+   * - Endpoint
+     - Sign-off
+     - Flow
+     - Difference
+   * - ``u_crossbar.link_read_data[913]/SI``
+     - 10.0
+     - 10.7
+     - +0.6
+   * - ``u_crossbar.link_read_data[680]/SI``
+     - 10.3
+     - 10.9
+     - +0.7
+   * - ``u_crossbar.arm_write_data[494]/SI``
+     - 12.1
+     - 11.6
+     - -0.5
+   * - ``u_crossbar.link_read_data[596]/SI``
+     - 11.4
+     - 12.0
+     - +0.7
+   * - ``u_crossbar.arm_write_data[265]/SI``
+     - 11.8
+     - 12.6
+     - +0.8
+   * - ``u_pass.pass_tdata[234]/SI``
+     - 12.6
+     - 12.7
+     - +0.1
+   * - ``u_crossbar.arm_write_data[107]/SI``
+     - 12.7
+     - 12.7
+     - +0.0
+   * - ``u_crossbar.arm_write_data[456]/SI``
+     - 12.0
+     - 12.7
+     - +0.7
+   * - ``u_crossbar.cross_data[24]/SI``
+     - 12.8
+     - 12.8
+     - -0.0
+   * - ``u_crossbar.arm_write_data[458]/SI``
+     - 12.5
+     - 12.8
+     - +0.3
+   * - ``u_pass.pass_tdata[242]/SI``
+     - 12.8
+     - 12.8
+     - +0.1
+   * - ``u_crossbar.arm_write_data[96]/SI``
+     - 12.8
+     - 12.8
+     - +0.1
+   * - ``u_crossbar.arm_write_data[346]/SI``
+     - 12.6
+     - 12.8
+     - +0.2
+   * - ``u_ingest.block_lba[10]/SI``
+     - 12.9
+     - 12.9
+     - +0.0
+   * - ``u_crossbar.arm_write_data[19]/SI``
+     - 12.9
+     - 12.9
+     - +0.0
+   * - ``u_crossbar.arm_write_data[0]/SI``
+     - 12.8
+     - 13.0
+     - +0.2
+   * - ``u_sequencer.result_block[10][28]/SI``
+     - 13.0
+     - 13.0
+     - +0.0
+   * - ``u_sequencer.result_block[13][22]/SI``
+     - 13.0
+     - 13.1
+     - +0.1
+   * - ``u_sequencer.result_block[2][30]/SI``
+     - 13.0
+     - 13.1
+     - +0.1
+   * - ``u_crossbar.arm_write_data[97]/SI``
+     - 13.1
+     - 13.1
+     - +0.0
+
+The flow agrees with sign-off within 5 ps on hold (largest difference
+1.4 ps) but not on setup, where the largest difference is 8.8 ps at
+``u_verify/rb_rresp[1]``. Six endpoints differ by more than 5 ps:
+
+* ``u_verify/rb_rresp[1]`` (+8.8 ps), ``u_verify/rb_rdata[202]`` (+5.9 ps)
+  and ``u_verify/rb_rresp[0]`` (+5.7 ps). Each runs from its port through
+  two buffers to the verify pin, and the last wire is a straight M7 run
+  that sign-off lumps as described under Cause. On ``net11432`` (67 um,
+  64 um of M7) the flow reads 15.83 fF and 949 ohm and sign-off 16.38 fF
+  and 955 ohm, yet the Elmore delay is 7.5 against 13.2 ps. The wire to
+  the pin then reads 7.4 against 11.9 ps and the slew at the pin 29 against
+  41 ps, which also lowers the setup time of the verify model by 3.2 ps.
+  ``net3543`` (62 um of M7, Elmore 7.3 against 10.2 ps) and ``net9604``
+  (47 um of M7, 5.2 against 7.9 ps) do the same on a smaller scale. The
+  earlier launch adds 2.1 ps to each. On sign-off's SPEF the flow reads
+  all three within 0.4 ps of sign-off.
+* ``u_csr.cache_base[7]/D`` (-7.6 ps) and ``u_csr.cache_base[2]/D``
+  (-6.2 ps). The path from ``u_csr.tick`` passes 12 cells, 6 of them
+  hold buffers on short local nets, which the flow loads 5 to 20% more
+  (``net12339`` 5.47 against 5.20 fF, ``net21357`` 3.10 against 2.91 fF,
+  ``net12273`` 0.86 against 0.72 fF). The data reach
+  ``cache_base[2]`` 7.5 ps later in the flow, 2.7, 1.3 and 1.5 ps of it in
+  the buffers that drive these three nets. On sign-off's SPEF the flow
+  reads 63.4 ps against sign-off's 63.6 ps.
+* ``u_ingest.discard/D`` (-6.9 ps). This one is not extraction, since the
+  flow reads 46.0 ps on sign-off's SPEF too, in func mode alone as well as
+  with both modes. The path from ``ingest_tvalid`` shares its first seven
+  cells with ``u_ingest.beat_end``, which both read 3.0 ps apart on one
+  SPEF. In sign-off's report of ``beat_end`` the AO32 gate ``_32843_`` takes
+  36.2 ps where the flow's timer gives 39.3 ps, with the same load
+  (2.12 fF) and output slew (25.9 ps). Sign-off did not report the path to
+  ``discard``, so its stages were not compared.
+
+Every endpoint over 5 ps errs to the safe side except the three verify
+pins, where the flow reads up to 8.8 ps too much. Each of those still has
+more than 45 ps in sign-off.
+
+What is left on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The verify input wires on M7 are timed 3 to 6 ps fast by the flow's
+  extraction, as the long M6 wires were on release 1.0. No option of the
+  extraction was tried on this layout.
+* The 3.1 ps difference of ``_32843_`` between the two timers was not
+  explained, and the ``discard`` path in sign-off was not seen.
+* The flow still picks another register than sign-off at both corners,
+  because it ranks over both corners at once.
