@@ -159,26 +159,39 @@ views and the constraints, as before.
 Result
 ------
 
-The whole ``make ci`` with lanes has not been run, so the times after the
-change are projections from the step times of ``ci8.log``. The longest
-chain is then the verify lane (about 137 s with its views), the top's flow
-without the partitions' views (about 1,044 s) and flat timing after latency
-(41 s), about 1,220 s in all. With the step times of ``ci6.log``, whose
-top flow took 323 s, the checks lane leads instead, at about 570 s.
+``make ci`` with lanes passed in a clean clone of 9cb800f, run by
+``.ci/run`` with an empty HOME: 22 of 22 steps in 577 s, against 2,446 s
+for ``ci8.log``. Nothing else ran on the machine for most of it. The
+longest lane was the mutant check (469 s), which starts at once and ends
+before the top's lane, so the run took the top's chain: the partitions'
+flows (86 s and 90 s, side by side), the top's flow (286 s, the new clock
+distribution included), then its checks, latency and flat timing.
 
 .. list-table:: Before and after
    :header-rows: 1
    :widths: 40 22 22
 
    * - Run
-     - Before
-     - After
-   * - ``make ci``, step times of ``ci8.log``
-     - 2,446 s (measured)
-     - about 1,220 s (projected)
-   * - ``make ci``, step times of ``ci6.log``
-     - 1,473 s (measured)
-     - about 570 s (projected)
+     - Before (``ci8.log``)
+     - After (clean clone of 9cb800f)
+   * - ``make ci``
+     - 2,446 s
+     - 577 s
+   * - ``signoff-top-mutants``
+     - 556 s
+     - 469 s, beside the flows
+   * - ``flow-dde_top``
+     - 1,070 s
+     - 286 s
+   * - ``signoff-top-bench``
+     - 191 s
+     - 189 s
+
+The top's flow took 286 s where ``ci8.log`` gave 1,070 s. Most of that
+gap is its ECO stage, which the new clock distribution leaves with less to
+mend, and ``ci8`` ran beside ``make release``. The projections made before
+the run (about 1,220 s and 570 s from the step times of ``ci8.log`` and
+``ci6.log``) are replaced by the measured figure.
 
 Parts of the new script were run in a clean clone of 3dee978 that carried
 it, at 4 threads a job, beside other layout runs on the machine:
