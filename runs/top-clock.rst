@@ -137,6 +137,7 @@ Attempts
 Each attempt ran the clock tree, route, fill and ECO stages on the same
 placement, unless it says otherwise, and was judged by the clock check or,
 before the check existed, by timing sessions on the routed layout.
+Attempt 14 was judged on the route stage's balance figures.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +200,12 @@ before the check existed, by timing sessions on the routed layout.
        others at most 410.4 ps. Kept. Sign-off then read two slow data pins
        behind hold buffers and two slow clock pins behind gates, which the
        ECO now mends: top 265.1 to 384.8 ps, ``u_bank3`` 426.8 ps.
+   * - 14
+     - Attempt 13 with ``BUFx24`` for bank3's two branch buffers.
+     - Bank3's own mean 395.0 ps on extracted wires against 382.5 ps, and
+       the strip tap 372.5 ps against 362.4 ps: slower. Taken back.
 
-Attempts 8 and 10 to 13 each tried another way to bank3's pin. None
+Attempts 8 and 10 to 14 each tried another way to bank3's pin. None
 brought its latest register under 420 ps: the best, attempt 13, reads
 426.8 ps on the final layout. The item stands in the project's pending list under
 ``clock-insertion-u_bank3``. The bank's own tree spreads its registers
