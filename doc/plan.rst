@@ -981,7 +981,9 @@ of the 750) drives them through one ``BUFx16f`` at their centre, because an
 ``ICGx4`` alone left edges of 195 ps at SS on the widest, and a tree under
 such a gate took three levels. The builder legalizes its buffers outside
 every fence, so the leaf buffers whose loads lie in the strip's fence are
-moved into it afterwards.
+moved into it afterwards. After routing, the ECO stage drives the registers
+of any gate whose clock edges are still over 56 ps at SS through one more
+buffer, which took one gate of the final layout.
 
 Balance
 ^^^^^^^

@@ -14,11 +14,11 @@ Every figure below is from the clock check (``make check-clock``) unless
 it says otherwise. Release 1.0's figures are from the check run on the
 release 1.0 layout (commit 8b5b26e). Release 1.1's are from the layout
 that ``make`` built at commit 16235f6 at 4 threads: attempt 13's, whose
-ECO stage also splits the slow wires of hold buffers and buffers two slow
-gates. Attempt 13 built at 8 threads and at 4 gave the same layout. Insertion counts from the clock
-port, the least on the early arrival and the most on the late one, both
-with the 5% derate, and a partition's registers through its pin and its
-view.
+ECO stage also splits the slow wires of hold buffers and puts a buffer
+under one slow gate. Attempt 13 built at 8 threads and at 4 gave the same
+layout. Insertion counts from the clock port, the least on the early
+arrival and the most on the late one, both with the 5% derate, and a
+partition's registers through its pin and its view.
 
 Before and after
 ----------------
@@ -198,7 +198,7 @@ Attempt 14 was judged on the route stage's balance figures.
      - Bank3's driver at the end of a branch of its own from the junction.
      - Top 269.0 to 384.9 ps, spread 115.8 ps. ``u_bank3`` 426.5 ps, the
        others at most 410.4 ps. Kept. Sign-off then read two slow data pins
-       behind hold buffers and two slow clock pins behind gates, which the
+       behind hold buffers and two slow clock pins behind a gate, which the
        ECO now mends: top 265.1 to 384.8 ps, ``u_bank3`` 426.8 ps.
    * - 14
      - Attempt 13 with ``BUFx24`` for bank3's two branch buffers.
