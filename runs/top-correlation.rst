@@ -258,7 +258,7 @@ again and then the SPEF once more. The reference register is then chosen
 on the extracted tree, as in sign-off. If you time a stage's
 layout in a session of your own, read the SPEF before the constraints for
 the same reason. Only the top sets it. The partitions' constraints use the
-same helper, but their flows and layouts are unchanged.
+same clock-arrival procedures, but their flows and layouts are unchanged.
 
 With the fix the flow picks ``u_router.link_request[41]``, which it clocks
 at 553.5 ps at SS. It is not sign-off's register, because the flow ranks
