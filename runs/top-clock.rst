@@ -249,13 +249,24 @@ checks passed::
     SIGNOFF FAIL dde_top (not signed off): 28 passed; failed: levels, record
 
 Setup at SS is +44.9 ps and hold at FF +10.0 ps, against +3.6 and +8.5 ps
-in release 1.0. The levels check found no whole run of the partitions
-in that build folder, which ``make signoff`` runs first, and without them
-the power check leaves out the partitions' power (31.1 mW against
-198.6 mW with them in release 1.0). The record check compares with
-release 1.0's figures. A run before the last ECO change had failed
+in release 1.0. With whole runs of the bank (SIGNOFF PASS, 29 checks) and
+verify (SIGNOFF PASS, 28) in the same build folder first, a second whole
+run of the top with ``--record`` gave SIGNOFF PASS with 29 checks passed::
+
+    PASS  ir           2 of 2 items passed, 1068 s
+    PASS  drc          3 of 3 items passed, 2573 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS dde_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its drop is 1.08% on VDD and 0.92% on VSS, at the partitions' supply pins,
+its power 199.3 mW (release 1.0: 198.6 mW), the clock group's 6.06 mW in
+sign-off's own count (6.61 mW), and the slowest register clock edge
+51.4 ps at TT. In the first run the levels check had found no whole run
+of the partitions in the build folder, and without them the power check
+left out the partitions' power (31.1 mW), and the record check compared
+with release 1.0's figures. A run before the last ECO change had failed
 electrical (two data pins at 344 ps behind hold buffers) and clocks (two
-clock pins at 63 ps at TT behind gates), which the ECO now mends.
+clock pins at 63 ps at TT behind a gate), which the ECO now mends.
 
 Not done
 --------
