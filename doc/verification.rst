@@ -1196,22 +1196,32 @@ testbench gives the same verdicts.
      - 28 of 30
      - 19 of 20
      - ``:320`` (bit 1 of ``state[slot]`` stuck at 0), ``:153``, ``:330``
+   * - ``make signoff``, clean clone of 29e7871 (release run of 1.1)
+     - 29 of 30, one proved equivalent
+     - 19 of 20
+     - ``:153``, ``:330``
 
-The last run drew a different mutant at ``verify_outcome.sv:320``: bit 1
-of ``state[slot]`` held at 0 in the logic of ``u_outcome.urgent``. It
-survives, because that bit separates FAILED (0111) from PROBING (0101) there,
-and no slot turns urgent while it is FAILED without a re-probe. A slot's
-verdict arrives three cycles after it has moved to EVALUATE, so the
-testbench never holds a slot in FAILED at the cycle that the urgent logic
-reads. This is argued from the RTL and was not proved. A case that stalls a
-re-probe while an older slot of the same CRC fails would show it. It waits
-for a release in which the testbench may change, since the testbench is
-held as it is for release 1.1.
+The ``make signoff`` of 3dee978 drew a different mutant at
+``verify_outcome.sv:320``: bit 1 of ``state[slot]`` held at 0 in the logic
+of ``u_outcome.urgent``, and listed it as a survivor. That bit separates
+FAILED (0111) from PROBING (0101) there, and no slot turns urgent while it
+is FAILED without a re-probe. A slot's verdict arrives three cycles after
+it has moved to EVALUATE, so the testbench never holds a slot in FAILED at
+the cycle that the urgent logic reads. This was argued from the RTL, and
+the argument named a case that would stall a re-probe while an older slot
+of the same CRC fails. The release run of 1.1 (``make signoff`` in a clean
+clone of 29e7871) drew the same mutant, and the sign-off command's mutant
+check reported it proved equivalent: its ``mutants.csv`` gives the verdict
+``equivalent``, and the check counts 29 of 30 caught with one proved
+equivalent. By that verdict no input sequence shows the mutant, and the
+case is not needed for it. Why the run of 3dee978 did not reach the same
+verdict was not looked into; its reports were not kept.
 
 The top's coverage and mutant checks on the testbench of 449de09 (``signoff
 run signoff/dde_top.toml -j 4 --only coverage,mutants``) gave 99.9% of
-lines, 99.7% of branches, 30 of 30 and 20 of 20. The bank's mutant check was
-not run again with the pass-through order cases.
+lines, 99.7% of branches, 30 of 30 and 20 of 20. The bank's mutant check ran
+again with the pass-through order cases in the release run of 1.1: 28 of 30
+and 18 of 20, with the same four survivors.
 
 Checks in CI
 ------------

@@ -19,19 +19,19 @@ dde_top,bench_cycles_per_block,128
 dde_top,bench_readback_cycles,1500
 dde_top,bench_sustained_end_ns,18329.7
 dde_top,bench_sustained_start_ns,3255
-dde_top,cell_area_um2,7704.22
+dde_top,cell_area_um2,7681.02
 dde_top,core_area_um2,243463
 dde_top,die_area_um2,311560
 dde_top,excepted_endpoints,17
 dde_top,exceptions,8
-dde_top,hold_slack_ns,0.00854
+dde_top,hold_slack_ns,0.010039
 dde_top,max_delays_ns,5.7407
 dde_top,period_ns,0.7407
-dde_top,power_mw,198.591
-dde_top,setup_slack_ns,0.003606
+dde_top,power_mw,199.262
+dde_top,setup_slack_ns,0.044891
 dde_top,synth_cells,25012
 dde_top,timed_endpoints,51491
-dde_top,wire_length_um,938468
+dde_top,wire_length_um,952164
 dde_verify,bench_cycles_per_block,128
 dde_verify,bench_readback_cycles,1500
 dde_verify,bench_sustained_end_ns,18329.7

@@ -271,7 +271,9 @@ clock pins at 63 ps at TT behind a gate), which the ECO now mends.
 Not done
 --------
 
-``make signoff`` and ``make release`` of release 1.1 in a clean checkout
-were not run. The bank's own tree was not shortened, since the
+``make signoff`` and ``make release`` of release 1.1 ran afterwards in a
+clean clone of 29e7871 (run record Release 1.1 runs). Its build repeated
+this layout's ``eco.def`` and the clock check's figures above. The bank's
+own tree was not shortened, since the
 partitions' layouts are unchanged in this release. The estimate's leaf
 model was dropped rather than calibrated.
