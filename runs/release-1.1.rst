@@ -117,5 +117,52 @@ those of release 1.0: ``dde_bank_index.sv:131`` three times and
 make release
 ------------
 
-``make release`` was started on the kept build after ``make signoff``
-ended. Its figures are added here when it ends.
+``make release`` judged the kept build with ``--release`` at every level,
+which compares the main figures with the record that ``make signoff`` had
+just written, and ran the own checks and the views again. Every level
+passed, and the figures equal the recorded ones. It took 95 minutes.
+
+.. list-table:: Release pass at 29e7871
+   :header-rows: 1
+   :widths: 14 44 14 28
+
+   * - Level
+     - Verdict
+     - Time
+     - Record
+   * - ``dde_bank``
+     - SIGNOFF PASS, 29 passed, 5 not applicable
+     - 1,577 s
+     - 18 of 18 figures
+   * - ``dde_verify``
+     - SIGNOFF PASS, 28 passed, 6 not applicable
+     - 1,389 s
+     - 18 of 18 figures
+   * - ``dde_top``
+     - SIGNOFF PASS, 30 passed, 4 not applicable
+     - 2,558 s
+     - 19 of 19 figures
+
+The top's lines::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dde_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks and the views passed again, 18 of 18, with no miss that
+``signoff/pending`` does not list. The clock check's report and the flat
+timing figures were the same as in ``make signoff``. The mutant checks gave
+the same counts at every level.
+
+Not checked
+-----------
+
+The kit has no antenna rules, nothing is frozen and no fault or rebuilt
+view is listed, so those checks had nothing to judge. The DRC deck ran on
+a sample of each die's windows (636 of 3,180 at the top). The release
+bars compare the figures with the record of the same build, so they do
+not compare release 1.1 with release 1.0; the README's Release 1.1 section
+and the run record Top clock distribution do.
