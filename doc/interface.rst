@@ -282,6 +282,50 @@ are in use, blocks of the content whose entry was replaced can be stored
 twice.
 
 
+Forced unique blocks
+~~~~~~~~~~~~~~~~~~~~
+
+While ``CTRL.FORCE_UNIQUE`` is 1, every probe response reaches the verify
+partition as a miss, re-probes included. The index still reads the bucket,
+so a corrected or uncorrectable way counts in ``ECC_CORRECTED`` or
+``ECC_UNCORRECTABLE`` and sets ``ERROR.ECC_FATAL`` as before. A block whose
+probe misses this way is unique, as in step 2 of `Block outcome`_. It gets no
+read-back, it is passed through, its placement is returned and inserted, and
+its descriptor carries the placement's block number. It counts in
+``UNIQUES`` and never in ``DUPLICATES`` or ``MISMATCHES``. The hold still
+applies, so a younger block of the same CRC waits for the insert of the
+older one, then probes, misses and is unique too. Throughput stays at one
+block every 128 cycles.
+
+The insert follows the rule of `Index behaviour`_. A tag that is not in the
+bucket takes the first invalid or uncorrectable way, or the way chosen by
+age when the bucket is full. A tag that is already in a valid, correctable
+way keeps that way, which gets the new block number and age 3. A run of
+identical blocks with the bit set is therefore stored once per block, and
+the bucket's entry for their tag names the latest placement. After the bit
+is cleared, a probe of that tag hits that way and reads back the latest
+copy.
+
+A write of the bit acts in the first ``clk`` cycle in which ``csr_bvalid``
+is high for that write (cycle *n*). A probe response that reaches the verify
+partition in cycle *n* + 2 or later sees the new value, and one in cycle
+*n* + 1 or earlier sees the old value. The verify partition receives each
+response 10 cycles after it sends the probe (``idx_req_valid`` to
+``idx_rsp_valid`` at the pins of ``u_verify``), so a testbench that watches
+those pins can place a write against a chosen response.
+
+A block whose probe response arrived before the change finishes as that
+response decided. After a hit it reads back and compares, and it can end as
+a duplicate. Only its later probes see the new value. A block that waits for
+its re-probe (step 3 of `Block outcome`_) while the bit is set gets a miss
+from the re-probe and leaves as a unique block with REPROBED. If the bit is
+cleared before the re-probe's response, the re-probe can hit.
+
+``rst_n`` clears the bit with the rest of CTRL, and ``axil_rst_n`` alone
+leaves it as it is. Release 1.1 of the engine has no such bit. It reads 0
+there and ignores a write of 1.
+
+
 Read-back
 ---------
 
@@ -645,7 +689,8 @@ address handshake and its data handshake.
      - RW
      - 0x0
      - [0] ENABLE. New blocks are accepted only while it is 1. Clearing it
-       lets the blocks in flight finish
+       lets the blocks in flight finish. [1] FORCE_UNIQUE. While it is 1, every probe
+       response is taken as a miss (see `Forced unique blocks`_)
    * - 0x04
      - STATUS
      - RO
@@ -946,6 +991,9 @@ outcome or states that the order is free.
    * - Clearing ``CTRL.ENABLE`` against a first beat
      - No first beat is accepted after the write's response. A block already
        started is accepted to its end
+   * - Write of ``CTRL.FORCE_UNIQUE`` against a probe response
+     - A response that reaches the verify partition two or more ``clk``
+       cycles after the write acts sees the new value
    * - Changing ``CACHE_BASE`` while enabled
      - Not allowed. A read-back in progress uses either value
    * - Reuse of a stored-block number by the FTL
