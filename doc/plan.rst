@@ -1493,3 +1493,125 @@ floorplan targets.
    * - scan shift, four-state reset, netlist latencies, flat timing,
        floorplan targets
      - planned
+
+
+ECO: forced unique blocks
+-------------------------
+
+Release 1.2 adds ``CTRL.FORCE_UNIQUE`` (bit 1 of CTRL) to the released top
+as a functional ECO. The Trochus-DDE interface specification, section Forced
+unique blocks, gives its behaviour. The partitions stay as released, and the
+top's database of release 1.1 is the start. This section derives the change
+from that layout. The figures come from the flow's timing of a trial run of
+``eco/eco.tcl`` on it, at SS with the flow's extraction.
+
+Register and mask
+~~~~~~~~~~~~~~~~~
+
+The new register ``u_csr.force_unique`` (an ``SDFHx1``) is placed in the
+register group at the west edge, beside ``u_csr.enable`` at (34.8, 64.3) um.
+Its next state comes from a second ``AO32`` that shares the enable's select
+of a CTRL write (reset included), the reset branch and the select that keeps
+the value, and takes write data bit 1 from the inverter that
+``u_csr.write_data[1]`` already drives. Read-back of CTRL bit 1 is one
+``NOR3`` of the two halves of the inverted CTRL read decode and the
+register's QN, merged by an ``OR2`` into the data of ``u_csr.csr_rdata[1]``
+ahead of its hold buffers.
+
+The hit is cleared ahead of the router's four corner registers. An ``AND2``
+in front of the D pin of each hit register (``u_router.corner_response``
+bits 38, 77, 116 and 155, near C at 207 to 257 um east and 306 to 318 um
+north) takes the hit and the register's QN. The corner registers, the merge
+of the four banks and the wires into ``u_verify`` keep their cells and
+routes.
+
+Path from the register group to the mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer beside the register drives the inverted value about 430 um to C:
+east along the register group's row, south of ``u_verify``, then north
+across ``u_verify`` at about 206 um east, over which M6 and M7 are free, and
+into the corner. The electrical repair places five repeaters on that route. The
+path is an ordinary single-cycle path of ``clk``.
+
+.. list-table:: New paths at SS and FF in the trial run
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Path
+     - Setup at SS
+     - Hold at FF
+   * - ``u_csr.force_unique`` to the hit registers
+     - +154.7 ps (bank 3) to +273.9 ps
+     - +143.8 ps
+   * - write registers on ``axil_clk`` to ``u_csr.force_unique``
+     - +130.1 ps
+     - +45.2 ps
+   * - ``u_csr.force_unique`` to ``u_csr.csr_rdata[1]``
+     - +275.4 ps
+     - +59.5 ps
+   * - ``u_csr.force_unique`` to the next register of its chain (shift)
+     - +603.3 ps
+     - +24.5 ps
+
+The writes reach the new register from ``axil_clk`` registers, as they reach
+the enable, so its data needs the same four hold buffers as the enable's
+(two ``HB3`` and two ``HB1``). The hold repair places them.
+
+Budget into ``u_verify``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``idx_rsp_hit`` leaves the corner registers and reaches ``u_verify``
+through the merge of the four banks, against the 340 ps of the verify
+budgets. The mask lies ahead of the corner registers, so that path keeps its
+cells and wires, and its slack (+210.1 ps at SS, +88.4 ps hold at FF in the
+flow) is the same before and after. The flat timing of release 1.1 gives
+346.3 ps from verify's mean register clock to the pin. That is 6.3 ps over
+the budget, with +209.9 ps of flat slack, because verify samples the pin
+straight into ``rsp_hit_q``. The change leaves the figure as it was.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+Synthesis gives the new register the free-running ``clk``, as it gives the
+enable, so it hangs from no clock gate. Its clock pin joins the enable's
+leaf ``clkbuf_leaf_11_clock_net_tap_csr`` (a ``BUFx6f`` at (34.4, 62.9) um,
+fed by ``clkbuf_2_1__f_clock_net_tap_csr``), which then drives 20 registers
+instead of 19. Its insertion is that of the enable within the wire of one
+more sink, in the middle of the register group's spread.
+
+The register joins scan chain 0 between ``u_csr.enable`` and
+``u_csr.error[1]``, which share its leaf, so no lock-up latch is needed.
+Chain 0 grows from 5,833 to 5,834 flops and turns from inverting to
+non-inverting. The other seven chains keep their 5,833 to 5,839 flops.
+
+Cells and wires
+~~~~~~~~~~~~~~~
+
+Every start cell is locked in place, and the start's cells and nets are
+kept from the repairs. The fill cells are taken out and put back, and only
+the gaps where the new cells stand change.
+
+.. list-table:: Cells of the change
+   :header-rows: 1
+   :widths: 50 10
+
+   * - Cells
+     - Count
+   * - register, ``AO32``, inverter, ``NOR3``, ``OR2``, drive buffer,
+       four ``AND2``
+     - 10
+   * - repeaters from the electrical repair
+     - 5
+   * - hold buffers on the register's data
+     - 4
+   * - added in all
+     - 19
+   * - start cells removed, resized or moved
+     - 0
+
+Fourteen start nets get new pins and are routed again: the enable's select,
+kept-value select, reset branch and scan output, write data bit 1, the two
+halves of the CTRL read decode, the data of ``u_csr.csr_rdata[1]``, the four
+hits, the register group's clock leaf and its scan enable branch. With the
+19 new nets, 33 nets are routed, and the router touches no other net.
