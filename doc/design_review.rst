@@ -11,7 +11,9 @@ followed it. The Murphi models of the ordering protocol found DR-15 and
 DR-16 (see Ordering protocol models). DR-16 has no fix in this release, and
 the specifications state its guarantee as qualified instead. Rows DR-17 to
 DR-25 are faults of the top's clock distribution of release 1.1, found in
-its plan before it was built.
+its plan before it was built. Rows DR-26 to DR-30 are faults of the
+``CTRL.FORCE_UNIQUE`` ECO of release 1.2, found in its interface subsection,
+its plan section and its first trial build before sign-off.
 
 Both models pass in ``make model``, the message model with 4,808,398 states
 and the bank pipeline model with 36,756. The bank test passes at ``WAYS`` = 8,
@@ -306,3 +308,52 @@ does not exist yet.
      - The plan's table is corrected. The ports stay at 224.8 um, 3 um
        from the optimum.
      - The clocking section's distance table.
+   * - DR-26
+     - A clean checkout cannot build the ECO. The make rule applies
+       ``eco/tb.patch``, which did not exist yet, so the patched copies,
+       the patched synthesis and every ECO stage stop, and CI only printed
+       a note and went on.
+     - high
+     - The testbench patch is committed with the ECO. CI applies the
+       patches as a step of its own, which fails when one does not apply.
+     - CI step eco-source. ``make signoff`` from a clean checkout.
+   * - DR-27
+     - The released csr run writes all ones to CTRL and expects 0x1 back,
+       so it fails on the patched RTL (CTRL reads 0x3). No run set the new
+       bit, so the mask, the boundary at cycle *n* + 2, a held re-probe and
+       the reset were untested.
+     - high
+     - The patched testbench models CTRL bit 1 and adds runs for the bit
+       (see the verification document).
+     - The ECO configuration's bench, coverage, mutants and gate
+       simulation.
+   * - DR-28
+     - With the bit set, a run of identical blocks never ends a hold by a
+       hit. Each block waits for the insert of the one before, about 300
+       cycles per block with placements at the 128-cycle limit (48
+       identical blocks gave 248 cycles per block over blocks 16 to 47,
+       still rising). The subsection promised 128.
+     - medium
+     - The interface specification states the bound for blocks of one
+       CRC in flight together and keeps 128 cycles for other traffic. A
+       hold that a forced miss ends would need a change in ``u_verify``,
+       which stays as released.
+     - The patched testbench's workload with the bit set (see the ECO run
+       record).
+   * - DR-29
+     - A block whose first probe hits a stale entry fails its compare and
+       re-probes after the bit is set. It leaves unique with MISMATCH and
+       REPROBED and counts in ``MISMATCHES``, which the subsection said a
+       forced miss never does.
+     - low
+     - The rule is limited to blocks whose first probe is forced to miss,
+       and a flag from an earlier compare stays.
+     - The patched testbench's held re-probe case.
+   * - DR-30
+     - The plan gave a functional-mode path as the new register's scan hop,
+       430 um for a wire of 492 um, and the budget into ``u_verify`` as
+       unchanged without a flat-timing run of the changed top.
+     - low
+     - The ECO script reports the hops in the shift mode, the plan gives
+       the routed length, and flat timing runs on the changed top.
+     - ``eco/eco.tcl`` reports; ``make flat-timing-eco``.

@@ -289,13 +289,19 @@ While ``CTRL.FORCE_UNIQUE`` is 1, every probe response reaches the verify
 partition as a miss, re-probes included. The index still reads the bucket,
 so a corrected or uncorrectable way counts in ``ECC_CORRECTED`` or
 ``ECC_UNCORRECTABLE`` and sets ``ERROR.ECC_FATAL`` as before. A block whose
-probe misses this way is unique, as in step 2 of `Block outcome`_. It gets no
-read-back, it is passed through, its placement is returned and inserted, and
-its descriptor carries the placement's block number. It counts in
-``UNIQUES`` and never in ``DUPLICATES`` or ``MISMATCHES``. The hold still
-applies, so a younger block of the same CRC waits for the insert of the
-older one, then probes, misses and is unique too. Throughput stays at one
-block every 128 cycles.
+first probe misses this way is unique, as in step 2 of `Block outcome`_. It
+gets no read-back, it is passed through, its placement is returned and
+inserted, and its descriptor carries the placement's block number without
+flags. It counts in ``UNIQUES`` and never in ``DUPLICATES``,
+``MISMATCHES`` or ``READ_ERRORS``.
+
+The hold still applies, and a forced miss never ends it. A younger block of
+the same CRC waits for the insert of the older one, then probes, misses and
+is unique too. Blocks of one CRC that are in flight together therefore pass
+one at a time, each after the insert of the one before. A sustained run of
+identical blocks is accepted at about one block every 300 cycles when the
+FTL returns each placement at the 128-cycle limit of `Throughput`_. Blocks
+whose CRC matches no other block in flight keep one block every 128 cycles.
 
 The insert follows the rule of `Index behaviour`_. A tag that is not in the
 bucket takes the first invalid or uncorrectable way, or the way chosen by
@@ -318,7 +324,9 @@ A block whose probe response arrived before the change finishes as that
 response decided. After a hit it reads back and compares, and it can end as
 a duplicate. Only its later probes see the new value. A block that waits for
 its re-probe (step 3 of `Block outcome`_) while the bit is set gets a miss
-from the re-probe and leaves as a unique block with REPROBED. If the bit is
+from the re-probe and leaves as a unique block. It keeps the flag of its
+failed compare (MISMATCH or READ_ERROR) and has REPROBED, so it counts in
+``UNIQUES``, ``REPROBES`` and the counter of that flag. If the bit is
 cleared before the re-probe's response, the re-probe can hit.
 
 ``rst_n`` clears the bit with the rest of CTRL, and ``axil_rst_n`` alone
@@ -803,7 +811,9 @@ over a sustained run. This holds while all of the following are true:
 * every placement is returned within 128 ``clk`` cycles of the handshake of
   its block's last ``pass_`` beat.
 
-A second probe under the re-probe rule is outside this figure. The derivation
+A second probe under the re-probe rule is outside this figure. So is a run
+of blocks with one CRC in flight together while ``CTRL.FORCE_UNIQUE`` is 1
+(see `Forced unique blocks`_). The derivation
 is in the Trochus-DDE design specification, section Throughput.
 
 

@@ -1528,7 +1528,8 @@ routes.
 Path from the register group to the mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A buffer beside the register drives the inverted value about 430 um to C:
+A buffer beside the register drives the inverted value to C, over 492 um
+of routed wire:
 east along the register group's row, south of ``u_verify``, then north
 across ``u_verify`` at about 206 um east, over which M6 and M7 are free, and
 into the corner. The electrical repair places five repeaters on that route. The
@@ -1550,8 +1551,11 @@ path is an ordinary single-cycle path of ``clk``.
    * - ``u_csr.force_unique`` to ``u_csr.csr_rdata[1]``
      - +275.4 ps
      - +59.5 ps
-   * - ``u_csr.force_unique`` to the next register of its chain (shift)
-     - +603.3 ps
+   * - ``u_csr.enable`` to ``u_csr.force_unique``, scan shift
+     - +4,881.8 ps
+     - +18.1 ps
+   * - ``u_csr.force_unique`` to ``u_csr.error[1]``, scan shift
+     - +4,862.6 ps
      - +24.5 ps
 
 The writes reach the new register from ``axil_clk`` registers, as they reach
@@ -1565,10 +1569,13 @@ Budget into ``u_verify``
 through the merge of the four banks, against the 340 ps of the verify
 budgets. The mask lies ahead of the corner registers, so that path keeps its
 cells and wires, and its slack (+210.1 ps at SS, +88.4 ps hold at FF in the
-flow) is the same before and after. The flat timing of release 1.1 gives
-346.3 ps from verify's mean register clock to the pin. That is 6.3 ps over
-the budget, with +209.9 ps of flat slack, because verify samples the pin
-straight into ``rsp_hit_q``. The change leaves the figure as it was.
+flow) is the same before and after. Flat timing of release 1.1 and of the
+changed top (``make flat-timing-eco``) both give 346.3 ps from verify's mean
+register clock to the pin, with +209.9 ps of flat slack at SS and +88.5 ps
+of hold at FF. The figure is 6.3 ps over the budget in both. The path
+still meets timing, because verify samples the pin straight into
+``rsp_hit_q``. The overrun dates from release 1.1, and the change leaves it
+as it was.
 
 Clock and scan
 ~~~~~~~~~~~~~~

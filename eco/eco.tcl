@@ -309,7 +309,7 @@ puts "eco: wires of [llength $touched] start nets taken up"
 # Route the new and changed nets, and fill the rows again
 global_route -end_incremental -congestion_report_file $reports/eco_change_congestion.rpt
 fill_rows
-route_in_detail $reports/eco_change_drc.rpt
+route_in_detail $reports/route_drc.rpt
 check_placement
 read_extracted final
 
@@ -323,6 +323,14 @@ report_checks -to [get_pins {u_csr.force_unique$_DFFE_PP_/D}] -path_delay max -c
 report_checks -to [get_pins {u_csr.force_unique$_DFFE_PP_/D}] -path_delay min -corner fast -digits 1 \
   > $reports/eco_register_fast.rpt
 report_hit_paths change
+
+# Report the new register's scan hops in the shift mode
+foreach {scene delay} {shift_slow max shift_fast min} {
+  report_checks -to [get_pins {u_csr.force_unique$_DFFE_PP_/SI}] -path_delay $delay -corner $scene -digits 1 \
+    > $reports/eco_scan_in_$scene.rpt
+  report_checks -from [get_pins {u_csr.force_unique$_DFFE_PP_/CLK}] -to [get_pins {u_csr.error\[1\]$_DFF_P_/SI}] \
+    -path_delay $delay -corner $scene -digits 1 > $reports/eco_scan_out_$scene.rpt
+}
 
 report_stage final
 save_stage final

@@ -8,7 +8,7 @@ mkdir -p "$log_dir"
 rm -f "$log_dir"/*.status "$log_dir"/*.placed
 
 # Every step in the order of the summary
-steps=(test-bank test-verify signoff-top-bench signoff-top-mutants
+steps=(eco-source test-bank test-verify signoff-top-bench signoff-top-mutants
   flow-dde_bank flow-dde_verify floorplan-dde_bank floorplan-dde_verify
   early-dde_bank early-dde_verify layout-dde_bank layout-dde_verify
   equiv-dde_bank equiv-dde_verify
@@ -58,8 +58,9 @@ source_copy=$log_dir/source
 rm -rf "$source_copy"
 mkdir -p "$source_copy"
 tar -C . --exclude=./build --exclude=./.git -cf - . | tar -C "$source_copy" -xf -
-make -C "$source_copy" --no-print-directory eco-source > "$log_dir/eco-source.log" 2>&1 \
-  || { tail -n 20 "$log_dir/eco-source.log"; echo "ci: the ECO's patches do not apply"; }
+
+# Apply the ECO's patches to the copy, where the top's testbench runs
+step eco-source make -C "$source_copy" --no-print-directory eco-source
 
 # The top's testbench runs on the copies that the ECO's patches make.
 rtl_signoff() {
