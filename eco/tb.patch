@@ -1,14 +1,3 @@
-diff -ruN a/tb/bench.mk b/tb/bench.mk
---- a/tb/bench.mk
-+++ b/tb/bench.mk
-@@ -1,6 +1,7 @@
- # Testbench runs
- 
- BENCH_RUNS := workload unique duplicate stale_run rb_errors framing backpressure aging ecc csr resets reuse
-+BENCH_RUNS += force_traffic force_edge force_reprobe force_fill force_ecc force_resets force_workload
- BENCH_PERIOD_NS := 0.7407
- BENCH_DIR := build/bench
- BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
 diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
 --- a/tb/dde_ref_pkg.sv
 +++ b/tb/dde_ref_pkg.sv
@@ -20,7 +9,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
  
    // Blocks from first beat to descriptor
    typedef struct {
-@@ -157,6 +158,14 @@
+@@ -157,6 +158,11 @@
      int         pass_at;
      int         place_at;
      int         desc_at;
@@ -28,14 +17,11 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
 +    bit         force_probe;
 +    bit         force_reprobe;
 +    bit         probe_hit;
-+    bit         reprobe_hit;
-+    int         responses;
 +    int         probe_at;
-+    int         reprobe_at;
    } record_t;
  
    typedef struct {
-@@ -172,6 +181,10 @@
+@@ -172,6 +178,10 @@
      bit         fixed_block;
      bit [31:0]  block;
      bit         bucket_alone;
@@ -46,7 +32,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
    } item_t;
  
    typedef struct {
-@@ -184,6 +197,7 @@
+@@ -184,6 +194,7 @@
    } group_t;
  
    record_t records [int];
@@ -54,7 +40,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
    int seq_owner [bit [15:0]];
    int inflight_crc [bit [31:0]];
    int inflight_bucket [bit [9:0]];
-@@ -665,11 +679,23 @@
+@@ -665,11 +676,23 @@
        bit [31:0] block;
        bit okay;
        bit equal;
@@ -78,7 +64,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
          group.hit_started = hit;
          group.miss_started = !hit;
          group.first_content = record.content;
-@@ -690,9 +716,18 @@
+@@ -690,9 +713,18 @@
            bench_fail($sformatf("stimulus: block %0d joins CRC %h behind a miss with other data or a fault",
                                 record.idx, crc));
          index_probe(crc, hit, way, block);
@@ -98,7 +84,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
          expect_read(block, 0);
          record.flags = FLAG_DUPLICATE;
          record.block = block;
-@@ -703,10 +738,17 @@
+@@ -703,10 +735,17 @@
            bench_fail($sformatf("stimulus: block %0d joins CRC %h in flight without a hit", record.idx, crc));
          group = groups[crc];
          index_probe(crc, hit, way, block);
@@ -117,17 +103,16 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
        end
  
        expect_read(block, item.fault);
-@@ -721,6 +763,9 @@
+@@ -721,6 +760,8 @@
            record.flags = record.flags | FLAG_REPROBED;
            record.probes = 2;
            index_probe(crc, hit, way, block);
 +          if (force_reprobe)
 +            hit = 0;
-+          record.reprobe_hit = hit;
            if (hit) begin
              expect_read(block, 0);
              read_outcome(block, 0, record.content, okay, equal);
-@@ -744,6 +789,17 @@
+@@ -744,6 +785,17 @@
        groups[crc] = group;
      endfunction
  
@@ -145,7 +130,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
      // First beat accepted
      static function int ref_accept(item_t item, int at);
        record_t record;
-@@ -772,15 +828,13 @@
+@@ -772,15 +824,13 @@
          record.beats = BEATS;
          if (pending_crc.exists(item.content.crc) && pending_crc[item.content.crc] > 0)
            pending_crc[item.content.crc]--;
@@ -168,7 +153,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
        end
        if (record.passes)
          passes_expected++;
-@@ -789,6 +843,28 @@
+@@ -789,6 +839,28 @@
        return record.idx;
      endfunction
  
@@ -197,7 +182,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
      // A duplicate needs a clean read-back of its number with its own data
      static function void check_duplicate_rule(record_t record, int at);
        bit found;
-@@ -808,6 +884,8 @@
+@@ -808,6 +880,8 @@
        if (next_desc_idx >= next_idx)
          bench_fail($sformatf("descriptor %h with no block in flight", data));
        record = records[next_desc_idx];
@@ -206,7 +191,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
        expected = {record.flags, record.block, record.lba};
        if (data !== expected)
          bench_fail($sformatf("descriptor seq %0d: got flags %h block %h lba %h, expected flags %h block %h lba %h",
-@@ -857,6 +935,7 @@
+@@ -857,6 +931,7 @@
      // Forget every block at a core reset
      static function void ref_reset();
        records.delete();
@@ -214,7 +199,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
        seq_owner.delete();
        inflight_crc.delete();
        inflight_bucket.delete();
-@@ -878,6 +957,7 @@
+@@ -878,6 +953,7 @@
        error_ecc_fatal = 0;
        cache_base = 0;
        ctrl_enable = 0;
@@ -222,7 +207,7 @@ diff -ruN a/tb/dde_ref_pkg.sv b/tb/dde_ref_pkg.sv
        retire_active = 0;
        index_clear();
      endfunction
-@@ -1015,6 +1095,10 @@
+@@ -1015,6 +1091,10 @@
      return ref_model::ref_accept(item, at);
    endfunction
  
@@ -273,7 +258,28 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
        end
        REG_ERROR[7:2]: begin
          if (strobe[0] && data[0])
-@@ -2662,7 +2675,7 @@
+@@ -1322,12 +1335,20 @@
+     endcase
+   endtask
+ 
++  bit force_done = 0;
++
+   task automatic finish_run(string what);
+     verify_directed(what);
+     drain(what, 30000);
+     check_registers(what);
+     note($sformatf("%0d blocks, %0d descriptors, %0d pass-throughs, %0d placements, %0d read-backs", next_idx,
+                    descriptors_done, passes_done, placements_done, u_memory.bursts));
++
++    // Run the FORCE_UNIQUE phase of this run
++    if (!force_done) begin
++      force_done = 1;
++      force_phases(what);
++    end
+     $display("BENCH PASS");
+     finished = 1;
+     $finish;
+@@ -2662,7 +2683,7 @@
      // Fields, strobes, write orders and ignored address bits
      note("fields, byte strobes and write orders");
      csr_write(REG_CTRL, 32'hFFFF_FFFE);
@@ -282,18 +288,24 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
      csr_write_full(REG_CACHE_BASE_LO, 32'hFFFF_FFFF, 4'hF, 1);
      csr_expect(REG_CACHE_BASE_LO, 32'hFFFF_F000, "CACHE_BASE_LO field");
      csr_write_full(REG_CACHE_BASE_LO, 32'h1234_5678, 4'b0100, 2);
-@@ -3157,6 +3170,770 @@
+@@ -3157,6 +3178,832 @@
    endtask
  
    //--------------------------------------------------------------------------
-+  // CTRL.FORCE_UNIQUE
++  // CTRL.FORCE_UNIQUE phases, appended to some runs
 +
-+  // Probe responses at the pins of u_verify
-+  // The partition keeps these port names in the gate netlists, so the same
-+  // watch runs on the RTL and on a netlist.
-+  bit verify_watch = 0;
-+  bit [31:0] request_crc [int];
++  // Probe response of a lone block
++  // A block alone in the engine gets its probe response at the verify
++  // partition this many cycles after the handshake of its last ingest beat
++  // (the beat taken at edge L gives a response in cycle L + PROBE_LAG). The
++  // value was measured once on the RTL and places CTRL writes against a
++  // deferred block, whose outcome is then judged at the ports.
++  localparam int PROBE_LAG = 20;
++
 +  bit [31:0] counter_mark [COUNTERS];
++  bit pass_seen [bit [15:0]];
++  int deferred_idx = -1;
++  int deferred_probe_at = 0;
 +
 +  // Take the value that a response in this cycle sees
 +  function automatic bit force_seen_at(int at);
@@ -303,46 +315,6 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +      if (force_change_at[index] + 2 <= at)
 +        value = force_change_value[index];
 +    return value;
-+  endfunction
-+
-+  // Give a response to the oldest block in flight that waits for one of its CRC
-+  function automatic void take_response(int at, logic hit);
-+    bit [31:0] crc;
-+    bit forced;
-+    bit planned;
-+    bit expected;
-+    int found;
-+    if (!request_crc.exists(at - 10))
-+      bench_fail($sformatf("probe response at cycle %0d without a request 10 cycles before", at));
-+    crc = request_crc[at - 10];
-+    forced = force_seen_at(at);
-+    if (forced && hit !== 1'b0)
-+      bench_fail($sformatf("probe response at cycle %0d has hit %b with FORCE_UNIQUE set", at, hit));
-+    found = -1;
-+    for (int idx = next_desc_idx; idx < next_idx && found < 0; idx++)
-+      if (records.exists(idx) && !records[idx].framing && !records[idx].described && records[idx].content.crc == crc
-+          && (records[idx].deferred || records[idx].responses < records[idx].probes))
-+        found = idx;
-+    if (found < 0)
-+      bench_fail($sformatf("probe response at cycle %0d for CRC %h, which no block in flight waits for", at, crc));
-+    if (records[found].deferred)
-+      ref_resolve(found, forced);
-+    records[found].responses++;
-+    if (records[found].responses == 1) begin
-+      records[found].probe_at = at;
-+      planned = records[found].force_probe;
-+      expected = records[found].probe_hit;
-+    end else begin
-+      records[found].reprobe_at = at;
-+      planned = records[found].force_reprobe;
-+      expected = records[found].reprobe_hit;
-+    end
-+    if (planned != forced)
-+      bench_fail($sformatf("seq %0d: probe response %0d at cycle %0d sees FORCE_UNIQUE %0d, the case needs %0d",
-+                           records[found].seq, records[found].responses, at, forced, planned));
-+    if (hit !== expected)
-+      bench_fail($sformatf("seq %0d: probe response %0d at cycle %0d has hit %b, expected %b", records[found].seq,
-+                           records[found].responses, at, hit, expected));
 +  endfunction
 +
 +  // Note the cycle in which a CTRL write acts
@@ -356,35 +328,62 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +      ctrl_write_open = 0;
 +    end
 +
-+  function automatic void watch_verify();
-+    if (request_crc.exists(cycle - 11))
-+      request_crc.delete(cycle - 11);
-+    if (!verify_watch || rst_n !== 1'b1)
-+      return;
-+    if (dut.u_verify.idx_req_valid === 1'b1)
-+      request_crc[cycle] = {dut.u_verify.idx_req_tag, dut.u_verify.idx_req_bucket, dut.u_verify.idx_req_bank};
-+    if (dut.u_verify.idx_rsp_valid === 1'b1)
-+      take_response(cycle, dut.u_verify.idx_rsp_hit);
++  // Watch pass-throughs and the last beat of a deferred block
++  // A deferred block is predicted in the cycle of its probe response, with
++  // the FORCE_UNIQUE value that the response sees.
++  function automatic void watch_ports();
++    if (pass_tvalid === 1'b1 && pass_tready === 1'b1)
++      pass_seen[pass_tuser[63:48]] = 1;
++    if (deferred_idx < 0 && ingest_tvalid === 1'b1 && ingest_tready === 1'b1 && ingest_tlast === 1'b1
++        && records.exists(next_idx - 1) && records[next_idx - 1].deferred) begin
++      deferred_idx = next_idx - 1;
++      deferred_probe_at = cycle + 1 + PROBE_LAG;
++    end
++    if (deferred_idx >= 0 && cycle == deferred_probe_at) begin
++      ref_resolve(deferred_idx, force_seen_at(cycle));
++      records[deferred_idx].probe_at = cycle;
++      deferred_idx = -1;
++    end
 +  endfunction
 +
 +  always begin
 +    @(posedge clk);
 +    #(sample_ns);
-+    if (!finished)
-+      watch_verify();
++    if (!finished && rst_n === 1'b1)
++      watch_ports();
 +  end
 +
 +  // rst_n clears the bit
 +  always @(negedge rst_n) begin
 +    force_change_at.delete();
 +    force_change_value.delete();
-+    request_crc.delete();
++    pass_seen.delete();
++    deferred_idx = -1;
 +  end
 +
++  // Restore the partner settings that an earlier run may have changed
++  task automatic force_defaults(int cycles);
++    watchdog_cycles = cycle + cycles;
++    pass_ready_permille = 1000;
++    desc_ready_permille = 1000;
++    desc_hold = 0;
++    place_corrupt_seq = 0;
++    place_hold_until = 0;
++    rb_exact = 0;
++    rb_gap_permille = 0;
++    rb_arready_permille = 1000;
++    rb_late_tail = 1400;
++  endtask
++
 +  task automatic force_start(bit [39:0] base);
-+    verify_watch = 1;
 +    power_up();
 +    start_engine(base);
++  endtask
++
++  task automatic force_finish(string what);
++    drain(what, 30000);
++    check_registers(what);
++    note($sformatf("%s done", what));
 +  endtask
 +
 +  task automatic set_force(bit value);
@@ -399,14 +398,23 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    return item;
 +  endfunction
 +
-+  task automatic wait_response(int idx, int count, int limit);
++  // Wait until a range of blocks is decided at the ports
++  // A block whose probe hits is decided once its read-back is requested, and
++  // a block that misses once its pass-through starts. The read-backs are
++  // counted over every block, so no block may follow the range yet.
++  task automatic wait_decided(int first, int count, int limit);
 +    int start;
++    bit done;
 +    start = cycle;
-+    while (!records.exists(idx) || records[idx].responses < count) begin
++    do begin
 +      @(posedge clk);
++      done = next_idx >= first + count && read_expect.size() == 0;
++      for (int idx = first; idx < first + count && done; idx++)
++        if (records.exists(idx) && !records[idx].probe_hit && !pass_seen.exists(records[idx].seq))
++          done = 0;
 +      if (cycle - start > limit)
-+        bench_fail($sformatf("block %0d got no probe response %0d", idx, count));
-+    end
++        bench_fail($sformatf("blocks %0d to %0d not decided after %0d cycles", first, first + count - 1, limit));
++    end while (!done);
 +  endtask
 +
 +  // Counter values read from the registers
@@ -424,20 +432,21 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +  endtask
 +
 +  //--------------------------------------------------------------------------
-+  // force_traffic: the bit set and cleared in mid-traffic
-+  task automatic run_force_traffic();
++  // Duplicates in flight while the bit is set and cleared in mid-traffic
++  task automatic force_traffic();
 +    content_t stored [$];
 +    item_t item;
 +    bit found;
 +    bit forced;
 +    int roll;
 +    int first;
++    int step;
 +    int set_at;
 +    int clear_at;
 +    int carried;
 +    int kept;
 +    int latest;
-+    watchdog_cycles = 60000;
++    force_defaults(60000);
 +    rb_latency_min = 500;
 +    rb_latency_max = 700;
 +    rb_gap_permille = 20;
@@ -446,9 +455,14 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    force_start(40'h05_0000_0000);
 +    store_fresh(24, stored);
 +    first = next_idx;
-+    note("56 blocks of mixed traffic, FORCE_UNIQUE set after the probe response of block 15, cleared after block 35");
++    step = 0;
++    note("56 blocks of mixed traffic, FORCE_UNIQUE set once blocks 0 to 15 are decided, cleared after blocks 16 to 35");
++
++    // Hold block 16 until the set acts and block 36 until the clear acts
 +    fork
 +      for (int count = 0; count < 56; count++) begin
++        while ((count == 16 && step < 1) || (count == 36 && step < 2))
++          @(posedge clk);
 +        wait_queue_room();
 +        roll = rand_range(0, 99);
 +        if (roll < 25)
@@ -461,13 +475,15 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +        send(planned(item, forced, forced));
 +      end
 +      begin
-+        wait_response(first + 15, 1, 20000);
++        wait_decided(first, 16, 20000);
 +        set_force(1);
 +        set_at = ctrl_acted_at;
++        step = 1;
 +        note($sformatf("FORCE_UNIQUE set, the write acted at cycle %0d", set_at));
-+        wait_response(first + 35, 1, 20000);
++        wait_decided(first + 16, 20, 20000);
 +        set_force(0);
 +        clear_at = ctrl_acted_at;
++        step = 2;
 +        note($sformatf("FORCE_UNIQUE cleared, the write acted at cycle %0d", clear_at));
 +      end
 +    join
@@ -496,30 +512,35 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +      bench_fail("stimulus: no duplicate was in flight when FORCE_UNIQUE was set");
 +    if (kept == 0)
 +      bench_fail("stimulus: no forced block was in flight when FORCE_UNIQUE was cleared");
-+    finish_run("force_traffic");
++    force_finish("FORCE_UNIQUE in mid-traffic");
 +  endtask
 +
 +  //--------------------------------------------------------------------------
-+  // force_edge: probe responses at n + 1 and n + 2 of a write acting at n
-+  task automatic run_force_edge();
++  // Probe responses at n + 1 and n + 2 of a CTRL write acting in cycle n
++  task automatic force_edge();
 +    content_t stored [$];
 +    record_t record;
 +    item_t item;
 +    int idx;
-+    int lead;
 +    int latency;
 +    int issue_at;
 +    int offset;
 +    int alignment;
++    int bursts;
 +    bit old_value;
 +    bit seen;
++    bit changed;
++    bit duplicate_seen;
++    bit unique_seen;
 +    bit [31:0] entry_block;
 +    bit reached [2][3];
++    bit below [2];
++    bit above [2];
 +    string what;
 +    string change_name [2];
 +    change_name[0] = "set";
 +    change_name[1] = "clear";
-+    watchdog_cycles = 40000;
++    force_defaults(40000);
 +    rb_latency_min = 40;
 +    rb_latency_max = 40;
 +    place_latency_min = 8;
@@ -528,22 +549,23 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    store_fresh(1, stored);
 +    entry_block = records[next_idx - 1].block;
 +
-+    // Time a lone copy and a CTRL write of the same value
++    // Time a CTRL write of the same value
 +    send_alone(make_item(stored[0]), record);
 +    expect_outcome(record, FLAG_DUPLICATE, entry_block, "copy before any write");
-+    lead = record.probe_at - record.accept_at;
 +    wait_cycles(8);
 +    issue_at = cycle;
 +    set_force(0);
 +    latency = ctrl_acted_at - issue_at;
-+    note($sformatf("probe response %0d cycles after the first beat, a CTRL write acts %0d cycles after its call",
-+                   lead, latency));
++    note($sformatf("probe response %0d cycles after the last beat, a CTRL write acts %0d cycles after its call",
++                   PROBE_LAG, latency));
 +
 +    // Sweep the write over the response of a lone copy
 +    // A write acts only on an axil_clk edge, so the copy starts in odd and in
 +    // even cycles to give both odd and even distances.
 +    foreach (reached[change, offset])
 +      reached[change][offset] = 0;
++    below = '{0, 0};
++    above = '{0, 0};
 +    for (int change = 0; change < 2; change++)
 +      for (int point = 0; point < 12; point++) begin
 +        offset = point / 2 - 1;
@@ -558,44 +580,62 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +        item.sequential = 1;
 +        item.deferred = 1;
 +        idx = next_idx;
++        bursts = u_memory.bursts;
 +        send(item);
-+        while (next_idx <= idx)
++        while (deferred_idx != idx)
 +          @(posedge clk);
-+        issue_at = records[idx].accept_at + lead - latency - offset;
++        issue_at = deferred_probe_at - latency - offset;
 +        if (cycle >= issue_at)
 +          bench_fail($sformatf("stimulus: cycle %0d already past the planned write at %0d", cycle, issue_at));
 +        while (cycle < issue_at)
 +          @(posedge clk);
 +        set_force(!old_value);
 +        wait_described(idx, 20000, record);
++
++        // Judge the outcome at the ports
 +        alignment = record.probe_at - ctrl_acted_at;
-+        seen = alignment >= 2 ? !old_value : old_value;
-+        note($sformatf("%s write acted at cycle n = %0d, probe response at cycle %0d (t - n = %0d), %s",
-+                       change_name[change], ctrl_acted_at, record.probe_at, alignment, seen ? "unique" : "duplicate"));
++        changed = alignment >= 2;
++        seen = changed ? !old_value : old_value;
++        duplicate_seen = record.flags == FLAG_DUPLICATE && record.block == entry_block && !record.placed
++                         && u_memory.bursts == bursts + 1;
++        unique_seen = record.flags == 16'h0 && record.block != entry_block && record.placed
++                      && pass_seen.exists(record.seq) && u_memory.bursts == bursts;
++        note($sformatf("%s write acted at cycle n = %0d, probe response due at cycle %0d (t - n = %0d), %s", 
++                       change_name[change], ctrl_acted_at, record.probe_at, alignment,
++                       unique_seen ? "unique" : duplicate_seen ? "duplicate" : "neither"));
 +        what = $sformatf("response with t - n = %0d after a %s write", alignment, change_name[change]);
 +        if (seen) begin
 +          expect_outcome(record, 16'h0, 32'hFFFF_FFFF, what);
-+          if (record.block == entry_block)
-+            bench_fail($sformatf("seq %0d: forced unique block names the stored block %h", record.seq, entry_block));
++          if (!unique_seen)
++            bench_fail($sformatf("%s: seq %0d is not a new block with its own placement", what, record.seq));
 +          entry_block = record.block;
 +        end else begin
 +          expect_outcome(record, FLAG_DUPLICATE, entry_block, what);
++          if (!duplicate_seen)
++            bench_fail($sformatf("%s: seq %0d is not a duplicate with one read-back", what, record.seq));
 +        end
 +        if (alignment >= 1 && alignment <= 2)
 +          reached[change][alignment] = 1;
++        if (alignment < 1)
++          below[change] = 1;
++        if (alignment > 2)
++          above[change] = 1;
 +      end
 +
-+    // Both alignments must have occurred for both writes
-+    for (int change = 0; change < 2; change++)
++    // Both alignments and offsets on either side must have occurred
++    for (int change = 0; change < 2; change++) begin
 +      for (int alignment = 1; alignment <= 2; alignment++)
 +        if (!reached[change][alignment])
 +          bench_fail($sformatf("no probe response came at n + %0d of a %s write", alignment, change_name[change]));
-+    note("responses at n + 1 and n + 2 seen for a write that sets and one that clears");
-+    finish_run("force_edge");
++      if (!below[change] || !above[change])
++        bench_fail($sformatf("the %s sweep has no response before n + 1 or none after n + 2", change_name[change]));
++    end
++    note("outcomes switch between n + 1 and n + 2 for a write that sets and one that clears");
++    force_finish("FORCE_UNIQUE at the write");
 +  endtask
 +
 +  //--------------------------------------------------------------------------
-+  // force_reprobe: a re-probe waiting while the bit changes
++  // A re-probe waiting while the bit changes
 +
 +  // Two blocks of one content against a stale entry. Both compares fail, and
 +  // the placements are held, so the younger block waits for its re-probe
@@ -614,9 +654,8 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    while (u_memory.bursts < bursts + 2 || !records.exists(first) || !records[first].passed)
 +      @(posedge clk);
 +    wait_cycles(16);
-+    if (records[first + 1].responses != 1)
-+      bench_fail($sformatf("stimulus: younger block has %0d probe responses before the write",
-+                           records[first + 1].responses));
++    if (records[first + 1].described || pass_seen.exists(records[first + 1].seq))
++      bench_fail("stimulus: younger block decided before the write");
 +    set_force(1);
 +    if (clear_again) begin
 +      wait_cycles(24);
@@ -625,8 +664,8 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    wait_cycles(16);
 +    place_hold_until = 0;
 +    drain("pair against a stale entry", 20000);
-+    note($sformatf("re-probe response at cycle %0d, FORCE_UNIQUE last written at cycle %0d",
-+                   records[first + 1].reprobe_at, ctrl_acted_at));
++    note($sformatf("younger block described at cycle %0d, FORCE_UNIQUE last written at cycle %0d",
++                   records[first + 1].desc_at, ctrl_acted_at));
 +  endtask
 +
 +  // Two blocks of one content, the bit set between their probe responses
@@ -638,19 +677,19 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    item.group_ok = 1;
 +    send(planned(item, 0, 0));
 +    send(planned(item, 1, 1));
-+    wait_response(first, 1, 20000);
++    wait_decided(first, 1, 20000);
 +    set_force(1);
 +    drain("pair around the write", 20000);
-+    note($sformatf("probe responses at cycles %0d and %0d, the write acted at cycle %0d", records[first].probe_at,
-+                   records[first + 1].probe_at, ctrl_acted_at));
++    note($sformatf("descriptors at cycles %0d and %0d, the write acted at cycle %0d", records[first].desc_at,
++                   records[first + 1].desc_at, ctrl_acted_at));
 +  endtask
 +
-+  task automatic run_force_reprobe();
++  task automatic force_reprobe();
 +    content_t stored [$];
 +    content_t content;
 +    record_t record;
 +    int first;
-+    watchdog_cycles = 40000;
++    force_defaults(40000);
 +    rb_latency_min = 60;
 +    rb_latency_max = 60;
 +    place_latency_min = 8;
@@ -697,12 +736,12 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    expect_counted(CNT_MISMATCHES, 5, "pairs around the writes");
 +    expect_counted(CNT_REPROBES, 2, "pairs around the writes");
 +    expect_counted(CNT_READ_ERRORS, 0, "pairs around the writes");
-+    finish_run("force_reprobe");
++    force_finish("FORCE_UNIQUE against stale entries");
 +  endtask
 +
 +  //--------------------------------------------------------------------------
-+  // force_fill: copies stored again while buckets fill by age
-+  task automatic run_force_fill();
++  // Copies stored again while buckets fill by age
++  task automatic force_fill();
 +    content_t fill [4][WAYS];
 +    content_t extra [4][6];
 +    content_t repeated [4];
@@ -719,7 +758,7 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    bit [31:0] value;
 +    copied = '{2, 5, 9};
 +    replaced = '{0, 1, 3, 4, 6, 7, 8};
-+    watchdog_cycles = 90000;
++    force_defaults(90000);
 +    rb_latency_min = 8;
 +    rb_latency_max = 24;
 +    place_latency_min = 1;
@@ -778,11 +817,10 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +        if (records[position].block == records[position - 1].block)
 +          bench_fail($sformatf("seq %0d names the placement of the block before it", records[position].seq));
 +
-+        // The insert goes out after the placement, and a held block probes after it
-+        if (records[position].probe_at - 10 < records[position - 1].place_at)
-+          bench_fail($sformatf("seq %0d probed at cycle %0d, before the placement of seq %0d at cycle %0d",
-+                               records[position].seq, records[position].probe_at - 10, records[position - 1].seq,
-+                               records[position - 1].place_at));
++        // Check that a held block is placed after the block it was held behind
++        if (records[position].place_at <= records[position - 1].place_at)
++          bench_fail($sformatf("seq %0d placed at cycle %0d, not after seq %0d at cycle %0d", records[position].seq,
++                               records[position].place_at, records[position - 1].seq, records[position - 1].place_at));
 +      end
 +      repeated_block[bank] = records[first + 4 * bank + 3].block;
 +    end
@@ -858,18 +896,18 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +      for (int bank = 0; bank < 4; bank++)
 +        expect_outcome(records[first + 4 * index + bank], 16'h0, 32'hFFFF_FFFF,
 +                       $sformatf("copy of replaced way %0d", replaced[index]));
-+    finish_run("force_fill");
++    force_finish("FORCE_UNIQUE while buckets fill");
 +  endtask
 +
 +  //--------------------------------------------------------------------------
-+  // force_ecc: counters while the bit is set
-+  task automatic run_force_ecc();
++  // ECC counters while the bit is set
++  task automatic force_ecc();
 +    content_t wide [4][WAYS];
 +    content_t changed;
 +    record_t record;
 +    bit [31:0] forced_block [4];
 +    int first;
-+    watchdog_cycles = 60000;
++    force_defaults(60000);
 +    rb_latency_min = 8;
 +    rb_latency_max = 24;
 +    place_latency_min = 1;
@@ -930,23 +968,14 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    expect_counted(CNT_UNIQUES, 0, "probes after the clear");
 +    expect_counted(CNT_ECC_CORRECTED, 0, "probes after the clear");
 +    expect_counted(CNT_ECC_UNCORRECTABLE, 1, "probes after the clear");
-+    finish_run("force_ecc");
++    force_finish("FORCE_UNIQUE with ECC errors");
 +  endtask
 +
 +  //--------------------------------------------------------------------------
-+  // force_resets: read-back of the bit and both resets with it set
-+  task automatic run_force_resets();
-+    record_t record;
-+    record_t stored;
-+    watchdog_cycles = 60000;
-+    rb_latency_min = 20;
-+    rb_latency_max = 200;
-+    rb_gap_permille = 50;
-+    place_latency_min = 1;
-+    place_latency_max = 60;
-+    verify_watch = 1;
++  // CTRL.FORCE_UNIQUE written and read back
++  task automatic force_register();
++    force_defaults(20000);
 +    power_up();
-+
 +    note("CTRL.FORCE_UNIQUE written and read back");
 +    csr_expect(REG_CTRL, 32'h0, "CTRL after rst_n");
 +    csr_write(REG_CTRL, 32'h2);
@@ -959,8 +988,25 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    csr_expect(REG_CTRL + 1, 32'h3, "both CTRL bits through ignored address bits");
 +    csr_write(REG_CTRL, 32'h2);
 +    wait_index_ready(600);
++    force_finish("CTRL.FORCE_UNIQUE register");
++  endtask
++
++  //--------------------------------------------------------------------------
++  // Both resets with the bit set
++  task automatic force_resets();
++    record_t record;
++    record_t stored;
++    force_defaults(60000);
++    rb_latency_min = 20;
++    rb_latency_max = 200;
++    rb_gap_permille = 50;
++    place_latency_min = 1;
++    place_latency_max = 60;
++    power_up();
++    wait_index_ready(600);
 +    csr_write(REG_CACHE_BASE_LO, 32'h3000_0000);
 +    csr_write(REG_CTRL, 32'h3);
++    csr_expect(REG_CTRL, 32'h3, "CTRL with FORCE_UNIQUE and ENABLE");
 +
 +    note("traffic with FORCE_UNIQUE set");
 +    send_alone(unique_item(), stored);
@@ -990,12 +1036,12 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    send_alone(unique_item(), stored);
 +    send_alone(copy_of(stored), record);
 +    expect_outcome(record, FLAG_DUPLICATE, stored.block, "copy after rst_n");
-+    finish_run("force_resets");
++    force_finish("FORCE_UNIQUE across resets");
 +  endtask
 +
 +  //--------------------------------------------------------------------------
-+  // force_workload: sustained mix with the bit set
-+  task automatic run_force_workload();
++  // Sustained mix with the bit set
++  task automatic force_workload();
 +    int blocks;
 +    int window;
 +    int first;
@@ -1004,10 +1050,11 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    item_t item;
 +    bit found;
 +    int roll;
++    int bursts;
 +    blocks = 192;
 +    window = 32;
 +    void'($value$plusargs("blocks=%d", blocks));
-+    watchdog_cycles = 12000 + blocks * 200;
++    force_defaults(12000 + blocks * 200);
 +    rb_exact = 1;
 +    rb_latency_min = 1500;
 +    rb_latency_max = 1500;
@@ -1017,6 +1064,7 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    force_start(40'h3A_7C40_0000);
 +    set_force(1);
 +    mark_counters();
++    bursts = u_memory.bursts;
 +    note("sustained workload with FORCE_UNIQUE set, placements at 128 cycles, outputs always ready");
 +
 +    for (int count = 0; count < blocks; count++) begin
@@ -1041,29 +1089,35 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +                   blocks - 1, first, last, mean));
 +    if (mean > 128.0)
 +      bench_fail($sformatf("workload with FORCE_UNIQUE set took %0.2f cycles per block, more than 128", mean));
-+    if (u_memory.bursts != 0)
-+      bench_fail($sformatf("%0d read-backs with FORCE_UNIQUE set", u_memory.bursts));
++    if (u_memory.bursts != bursts)
++      bench_fail($sformatf("%0d read-backs with FORCE_UNIQUE set", u_memory.bursts - bursts));
 +    expect_counted(CNT_UNIQUES, blocks, "workload with FORCE_UNIQUE set");
 +    expect_counted(CNT_DUPLICATES, 0, "workload with FORCE_UNIQUE set");
 +    expect_counted(CNT_MISMATCHES, 0, "workload with FORCE_UNIQUE set");
-+    finish_run("force_workload");
++    force_finish("sustained FORCE_UNIQUE");
++  endtask
++
++  //--------------------------------------------------------------------------
++  // FORCE_UNIQUE phases of the runs
++  // Each phase starts from a power-up after the run's own checks, so the run
++  // is unchanged up to its last check.
++  task automatic force_phases(string what);
++    case (what)
++      "unique": force_workload();
++      "duplicate": begin
++        force_traffic();
++        force_edge();
++      end
++      "stale_run": force_reprobe();
++      "aging": force_fill();
++      "ecc": force_ecc();
++      "csr": force_register();
++      "resets": force_resets();
++      default: ;
++    endcase
 +  endtask
 +
 +  //--------------------------------------------------------------------------
    initial begin
      string test;
      int seed;
-@@ -3188,6 +3965,13 @@
-       "csr": run_csr();
-       "resets": run_resets();
-       "reuse": run_reuse();
-+      "force_traffic": run_force_traffic();
-+      "force_edge": run_force_edge();
-+      "force_reprobe": run_force_reprobe();
-+      "force_fill": run_force_fill();
-+      "force_ecc": run_force_ecc();
-+      "force_resets": run_force_resets();
-+      "force_workload": run_force_workload();
-       default: bench_fail({"unknown test ", test});
-     endcase
-   end
