@@ -600,7 +600,7 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +                         && u_memory.bursts == bursts + 1;
 +        unique_seen = record.flags == 16'h0 && record.block != entry_block && record.placed
 +                      && pass_seen.exists(record.seq) && u_memory.bursts == bursts;
-+        note($sformatf("%s write acted at cycle n = %0d, probe response due at cycle %0d (t - n = %0d), %s", 
++        note($sformatf("%s write acted at cycle n = %0d, probe response due at cycle %0d (t - n = %0d), %s",
 +                       change_name[change], ctrl_acted_at, record.probe_at, alignment,
 +                       unique_seen ? "unique" : duplicate_seen ? "duplicate" : "neither"));
 +        what = $sformatf("response with t - n = %0d after a %s write", alignment, change_name[change]);
