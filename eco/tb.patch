@@ -258,11 +258,13 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
        end
        REG_ERROR[7:2]: begin
          if (strobe[0] && data[0])
-@@ -1322,12 +1335,20 @@
+@@ -1322,12 +1335,25 @@
      endcase
    endtask
  
-+  bit force_done = 0;
++  bit phase_wanted = 0;
++  bit phase_done = 0;
++  string phase_run;
 +
    task automatic finish_run(string what);
      verify_directed(what);
@@ -271,15 +273,18 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
      note($sformatf("%0d blocks, %0d descriptors, %0d pass-throughs, %0d placements, %0d read-backs", next_idx,
                     descriptors_done, passes_done, placements_done, u_memory.bursts));
 +
-+    // Run the FORCE_UNIQUE phase of this run
-+    if (!force_done) begin
-+      force_done = 1;
-+      force_phases(what);
++    // Hand over to the FORCE_UNIQUE phase of this run
++    // The phases run in a process of their own, because Verilator copies a
++    // task into every call site and finish_run has many.
++    if (!phase_wanted) begin
++      phase_run = what;
++      phase_wanted = 1;
++      wait (phase_done);
 +    end
      $display("BENCH PASS");
      finished = 1;
      $finish;
-@@ -2662,7 +2683,7 @@
+@@ -2662,7 +2688,7 @@
      // Fields, strobes, write orders and ignored address bits
      note("fields, byte strobes and write orders");
      csr_write(REG_CTRL, 32'hFFFF_FFFE);
@@ -288,7 +293,7 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
      csr_write_full(REG_CACHE_BASE_LO, 32'hFFFF_FFFF, 4'hF, 1);
      csr_expect(REG_CACHE_BASE_LO, 32'hFFFF_F000, "CACHE_BASE_LO field");
      csr_write_full(REG_CACHE_BASE_LO, 32'h1234_5678, 4'b0100, 2);
-@@ -3157,6 +3178,832 @@
+@@ -3157,6 +3183,838 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -1116,6 +1121,12 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +      default: ;
 +    endcase
 +  endtask
++
++  initial begin
++    wait (phase_wanted);
++    force_phases(phase_run);
++    phase_done = 1;
++  end
 +
 +  //--------------------------------------------------------------------------
    initial begin
