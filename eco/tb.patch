@@ -293,7 +293,7 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
      csr_write_full(REG_CACHE_BASE_LO, 32'hFFFF_FFFF, 4'hF, 1);
      csr_expect(REG_CACHE_BASE_LO, 32'hFFFF_F000, "CACHE_BASE_LO field");
      csr_write_full(REG_CACHE_BASE_LO, 32'h1234_5678, 4'b0100, 2);
-@@ -3157,6 +3183,838 @@
+@@ -3157,6 +3183,845 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -306,6 +306,13 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +  // value was measured once on the RTL and places CTRL writes against a
 +  // deferred block, whose outcome is then judged at the ports.
 +  localparam int PROBE_LAG = 20;
++
++  // Loop bounds in variables, as for the slot cases
++  int bank_count = BANKS;
++  int new_tags = 6;
++  int traffic_blocks = 56;
++  int sweep_points = 12;
++  int run_length = 4;
 +
 +  bit [31:0] counter_mark [COUNTERS];
 +  bit pass_seen [bit [15:0]];
@@ -465,7 +472,7 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +
 +    // Hold block 16 until the set acts and block 36 until the clear acts
 +    fork
-+      for (int count = 0; count < 56; count++) begin
++      for (int count = 0; count < traffic_blocks; count++) begin
 +        while ((count == 16 && step < 1) || (count == 36 && step < 2))
 +          @(posedge clk);
 +        wait_queue_room();
@@ -572,7 +579,7 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    below = '{0, 0};
 +    above = '{0, 0};
 +    for (int change = 0; change < 2; change++)
-+      for (int point = 0; point < 12; point++) begin
++      for (int point = 0; point < sweep_points; point++) begin
 +        offset = point / 2 - 1;
 +        old_value = change == 1;
 +        drain("before the write", 20000);
@@ -755,14 +762,14 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    bit [31:0] repeated_block [4];
 +    bit [31:0] extra_block [4][6];
 +    int bucket [4];
-+    int copied [3];
-+    int replaced [7];
++    int copied [$];
++    int replaced [$];
 +    item_t item;
 +    int first;
 +    int position;
 +    bit [31:0] value;
-+    copied = '{2, 5, 9};
-+    replaced = '{0, 1, 3, 4, 6, 7, 8};
++    copied = {2, 5, 9};
++    replaced = {0, 1, 3, 4, 6, 7, 8};
 +    force_defaults(90000);
 +    rb_latency_min = 8;
 +    rb_latency_max = 24;
@@ -772,13 +779,13 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    set_force(1);
 +
 +    // Fill tags have bit 4 clear, the other tags bit 4 set
-+    for (int bank = 0; bank < 4; bank++) begin
++    for (int bank = 0; bank < bank_count; bank++) begin
 +      bucket[bank] = rand_range(0, 255);
-+      for (int way = 0; way < WAYS; way++) begin
++      for (int way = 0; way < way_count; way++) begin
 +        value = rand32();
 +        fill[bank][way] = forge_content(rand32(), bucket_crc(bank, bucket[bank], {value[16:0], 1'b0, 4'(way)}));
 +      end
-+      for (int index = 0; index < 6; index++) begin
++      for (int index = 0; index < new_tags; index++) begin
 +        value = rand32();
 +        extra[bank][index] = forge_content(rand32(), bucket_crc(bank, bucket[bank], {value[16:0], 1'b1, 4'(index)}));
 +      end
@@ -788,12 +795,12 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +
 +    note("FORCE_UNIQUE set, 16 new tags in one bucket of each bank");
 +    first = next_idx;
-+    for (int way = 0; way < WAYS; way++)
-+      for (int bank = 0; bank < 4; bank++)
++    for (int way = 0; way < way_count; way++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        send_in_bucket(fill[bank][way], 0, 0);
 +    drain("filling the buckets", 30000);
-+    for (int way = 0; way < WAYS; way++)
-+      for (int bank = 0; bank < 4; bank++) begin
++    for (int way = 0; way < way_count; way++)
++      for (int bank = 0; bank < bank_count; bank++) begin
 +        position = first + 4 * way + bank;
 +        expect_outcome(records[position], 16'h0, 32'hFFFF_FFFF, "new tag");
 +        original[bank][way] = records[position].block;
@@ -803,7 +810,7 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    // The full bucket ages, so the first block of the run takes way 0
 +    note("a run of four equal new blocks in each bank, held behind each other and each stored");
 +    first = next_idx;
-+    for (int bank = 0; bank < 4; bank++) begin
++    for (int bank = 0; bank < bank_count; bank++) begin
 +      item = make_item(repeated[bank]);
 +      item.bucket_alone = 1;
 +      send(item);
@@ -813,8 +820,8 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +        send(item);
 +    end
 +    drain("runs of equal blocks", 30000);
-+    for (int bank = 0; bank < 4; bank++) begin
-+      for (int copy = 0; copy < 4; copy++) begin
++    for (int bank = 0; bank < bank_count; bank++) begin
++      for (int copy = 0; copy < run_length; copy++) begin
 +        position = first + 4 * bank + copy;
 +        expect_outcome(records[position], 16'h0, 32'hFFFF_FFFF, "equal block with FORCE_UNIQUE set");
 +        if (copy == 0)
@@ -832,12 +839,12 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +
 +    note("copies of ways 2, 5 and 9 of each bank, each stored again in its way");
 +    first = next_idx;
-+    foreach (copied[index])
-+      for (int bank = 0; bank < 4; bank++)
++    for (int index = 0; index < copied.size(); index++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        send_in_bucket(fill[bank][copied[index]], 0, 0);
 +    drain("copies with FORCE_UNIQUE set", 30000);
-+    foreach (copied[index])
-+      for (int bank = 0; bank < 4; bank++) begin
++    for (int index = 0; index < copied.size(); index++)
++      for (int bank = 0; bank < bank_count; bank++) begin
 +        position = first + 4 * index + bank;
 +        expect_outcome(records[position], 16'h0, 32'hFFFF_FFFF, "copy with FORCE_UNIQUE set");
 +        if (records[position].block == original[bank][copied[index]])
@@ -847,12 +854,12 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +
 +    note("six more new tags in each bank, which replace ways 1, 3, 4, 6, 7 and 8 by age");
 +    first = next_idx;
-+    for (int index = 0; index < 6; index++)
-+      for (int bank = 0; bank < 4; bank++)
++    for (int index = 0; index < new_tags; index++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        send_in_bucket(extra[bank][index], 0, 0);
 +    drain("new tags in full buckets", 30000);
-+    for (int index = 0; index < 6; index++)
-+      for (int bank = 0; bank < 4; bank++) begin
++    for (int index = 0; index < new_tags; index++)
++      for (int bank = 0; bank < bank_count; bank++) begin
 +        position = first + 4 * index + bank;
 +        expect_outcome(records[position], 16'h0, 32'hFFFF_FFFF, "new tag in a full bucket");
 +        extra_block[bank][index] = records[position].block;
@@ -861,44 +868,44 @@ diff -ruN a/tb/dde_top_tb.sv b/tb/dde_top_tb.sv
 +    note("FORCE_UNIQUE cleared, the tags stored twice probed again");
 +    set_force(0);
 +    first = next_idx;
-+    foreach (copied[index])
-+      for (int bank = 0; bank < 4; bank++)
++    for (int index = 0; index < copied.size(); index++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        send_in_bucket(fill[bank][copied[index]], 0, 0);
-+    for (int bank = 0; bank < 4; bank++)
++    for (int bank = 0; bank < bank_count; bank++)
 +      send_in_bucket(repeated[bank], 0, 0);
 +    drain("tags stored twice", 30000);
-+    foreach (copied[index])
-+      for (int bank = 0; bank < 4; bank++)
++    for (int index = 0; index < copied.size(); index++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        expect_outcome(records[first + 4 * index + bank], FLAG_DUPLICATE, latest[bank][copied[index]],
 +                       "copy of a tag stored twice");
-+    for (int bank = 0; bank < 4; bank++)
++    for (int bank = 0; bank < bank_count; bank++)
 +      expect_outcome(records[first + 12 + bank], FLAG_DUPLICATE, repeated_block[bank], "copy of the run");
 +
 +    // Touch the ways that survive before the replaced tags come back
 +    note("the other tags probed: new tags and ways 10 to 15 hit, the replaced ways miss");
 +    first = next_idx;
-+    for (int index = 0; index < 6; index++)
-+      for (int bank = 0; bank < 4; bank++)
++    for (int index = 0; index < new_tags; index++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        send_in_bucket(extra[bank][index], 0, 0);
-+    for (int way = 10; way < WAYS; way++)
-+      for (int bank = 0; bank < 4; bank++)
++    for (int way = 10; way < way_count; way++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        send_in_bucket(fill[bank][way], 0, 0);
-+    foreach (replaced[index])
-+      for (int bank = 0; bank < 4; bank++)
++    for (int index = 0; index < replaced.size(); index++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        send_in_bucket(fill[bank][replaced[index]], 0, 0);
 +    drain("the other tags", 30000);
-+    for (int index = 0; index < 6; index++)
-+      for (int bank = 0; bank < 4; bank++)
++    for (int index = 0; index < new_tags; index++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        expect_outcome(records[first + 4 * index + bank], FLAG_DUPLICATE, extra_block[bank][index],
 +                       "copy of a new tag");
 +    first += 24;
-+    for (int way = 10; way < WAYS; way++)
-+      for (int bank = 0; bank < 4; bank++)
++    for (int way = 10; way < way_count; way++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        expect_outcome(records[first + 4 * (way - 10) + bank], FLAG_DUPLICATE, original[bank][way],
 +                       $sformatf("copy of way %0d", way));
 +    first += 24;
-+    foreach (replaced[index])
-+      for (int bank = 0; bank < 4; bank++)
++    for (int index = 0; index < replaced.size(); index++)
++      for (int bank = 0; bank < bank_count; bank++)
 +        expect_outcome(records[first + 4 * index + bank], 16'h0, 32'hFFFF_FFFF,
 +                       $sformatf("copy of replaced way %0d", replaced[index]));
 +    force_finish("FORCE_UNIQUE while buckets fill");
