@@ -315,10 +315,12 @@ copy.
 A write of the bit acts in the first ``clk`` cycle in which ``csr_bvalid``
 is high for that write (cycle *n*). A probe response that reaches the verify
 partition in cycle *n* + 2 or later sees the new value, and one in cycle
-*n* + 1 or earlier sees the old value. The verify partition receives each
-response 10 cycles after it sends the probe (``idx_req_valid`` to
-``idx_rsp_valid`` at the pins of ``u_verify``), so a testbench that watches
-those pins can place a write against a chosen response.
+*n* + 1 or earlier sees the old value. Here a cycle is named by the ``clk``
+edge at which it begins. For a block alone in the engine, with no other
+block in flight, the probe response reaches the verify partition in the
+cycle that begins 20 edges after the edge at which the block's last beat
+(with ``ingest_tlast``) is taken. From the ports you can therefore place a
+write against the response of such a block.
 
 A block whose probe response arrived before the change finishes as that
 response decided. After a hit it reads back and compares, and it can end as
@@ -1003,7 +1005,8 @@ outcome or states that the order is free.
        started is accepted to its end
    * - Write of ``CTRL.FORCE_UNIQUE`` against a probe response
      - A response that reaches the verify partition two or more ``clk``
-       cycles after the write acts sees the new value
+       cycles after the write acts sees the new value. For a lone block
+       that is 20 cycles after its last beat is taken
    * - Changing ``CACHE_BASE`` while enabled
      - Not allowed. A read-back in progress uses either value
    * - Reuse of a stored-block number by the FTL

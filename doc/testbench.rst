@@ -418,6 +418,49 @@ described in Trochus-DDE own checks.
        through it
      - Covered for shift. The top testbench does not exercise scan
 
+Forced unique phases of release 1.2
+-----------------------------------
+
+The released testbench in ``tb/`` is frozen with release 1.1. The changes
+for ``CTRL.FORCE_UNIQUE`` are the patch ``eco/tb.patch``, which make
+applies to a copy in ``build/eco/src/tb`` (``make eco-source``), and the
+sign-off configuration ``signoff/dde_top_eco.toml`` runs that copy on the
+patched RTL. The reference model holds CTRL bit 1. Seven of the twelve runs
+end with a phase for the bit. A phase starts with a power-up after the last
+check of its run, so every check that the run made before stays as it was.
+The workload run has no phase.
+
+.. list-table:: Phases for ``CTRL.FORCE_UNIQUE``
+   :header-rows: 1
+   :widths: 16 70
+
+   * - Run
+     - Phase
+   * - unique
+     - a sustained mix with the bit set, at most 128 cycles per block
+   * - duplicate
+     - the bit set and cleared in mid-traffic with duplicates in flight,
+       then a write placed against the response of a lone block at
+       *n* + 1 and *n* + 2 and swept either side of them
+   * - stale_run
+     - re-probes held while the bit is set, and the bit set between a
+       block's two probes
+   * - aging
+     - buckets filling by age with the bit set, and the doubled tags probed
+       after the bit is cleared
+   * - ecc
+     - corrected and uncorrectable ECC counts with the bit set
+   * - csr
+     - the bit written and read back, with byte strobes and in both orders
+   * - resets
+     - ``axil_rst_n`` alone keeps the bit, ``rst_n`` in mid-traffic clears
+       it
+
+The testbench sees the ports alone. It places a write against a lone
+block's probe response by the 20 cycles that the interface specification
+gives from the last beat to the response (``PROBE_LAG``). On the released
+RTL every phase fails (run record ECO: forced unique blocks).
+
 Running it
 ----------
 
