@@ -1280,6 +1280,55 @@ sign-off command's whole run compares the locked limits itself, so CI has no
 step of its own for them. ``CI_SKIP`` names steps to leave out.
 
 
+Checks of the changed top
+-------------------------
+
+Release 1.2 changes the released top by an ECO (run record ECO: forced
+unique blocks). Its build lives in ``build/dde_top_eco``, and
+``eco/eco.mk`` runs the own checks on it with the same scripts, pointed at
+that build. The partitions are release 1.1's.
+
+.. list-table:: Own checks of the changed top
+   :header-rows: 1
+   :widths: 28 60
+
+   * - Target
+     - Runs
+   * - ``check-flow-dde_top_eco``
+     - the flow gate on the changed top's ECO stage, with the top's
+       constraints and pending rows
+   * - ``check-layout-dde_top_eco``
+     - the layout targets on its DEF
+   * - ``equiv-final-dde_top_eco``
+     - equivalence of its last netlist with the patched copy of the RTL in
+       ``build/eco/src``
+   * - ``check-netlist-eco``
+     - the scan shift through every chain of its netlist, and the
+       four-state reset on the patched RTL and on its netlist. The
+       synthesized stage of the reset check is left out, because the
+       changed top is not placed from its own synthesis
+   * - ``check-latency-eco``
+     - both latencies of every bank on its netlist
+   * - ``flat-timing-eco``
+     - flat timing with both partitions, at SS and FF in both modes
+   * - ``check-clock-eco``
+     - the clock distribution check, with the pending row of release 1.1
+
+CI builds the changed top through detailed routing with its flow gate
+(step ``flow-dde_top_eco``), checks its layout targets and proves its last
+netlist against the patched RTL (``layout-dde_top_eco``,
+``equiv-dde_top_eco``). The testbench's design, bench, coverage and mutant
+checks run on the patched copies through ``signoff/dde_top_eco.toml``,
+after the step ``eco-source`` has applied the patches to CI's copy of the
+sources.
+
+In the release run of commit fb5d36d the patched testbench scored 99.9% of
+lines, 99.7% of branches, 30 of 30 mutants and 20 of 20 in control logic,
+drawn from the patched RTL, and passed 24 of 24 gate-simulation items on
+the changed top's synthesized and final netlists. Every check in the table
+passed in that run.
+
+
 What the checks leave out
 -------------------------
 

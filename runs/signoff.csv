@@ -32,6 +32,23 @@ dde_top,setup_slack_ns,0.044891
 dde_top,synth_cells,25012
 dde_top,timed_endpoints,51491
 dde_top,wire_length_um,952164
+dde_top_eco,bench_cycles_per_block,128
+dde_top_eco,bench_readback_cycles,1500
+dde_top_eco,bench_sustained_end_ns,18329.7
+dde_top_eco,bench_sustained_start_ns,3255
+dde_top_eco,cell_area_um2,7683.14
+dde_top_eco,core_area_um2,243463
+dde_top_eco,die_area_um2,311560
+dde_top_eco,excepted_endpoints,17
+dde_top_eco,exceptions,8
+dde_top_eco,hold_slack_ns,0.010039
+dde_top_eco,max_delays_ns,5.7407
+dde_top_eco,period_ns,0.7407
+dde_top_eco,power_mw,199.266
+dde_top_eco,setup_slack_ns,0.04489
+dde_top_eco,synth_cells,25025
+dde_top_eco,timed_endpoints,51495
+dde_top_eco,wire_length_um,952756
 dde_verify,bench_cycles_per_block,128
 dde_verify,bench_readback_cycles,1500
 dde_verify,bench_sustained_end_ns,18329.7
