@@ -338,8 +338,10 @@ does not exist yet.
        CRC in flight together and keeps 128 cycles for other traffic. A
        hold that a forced miss ends would need a change in ``u_verify``,
        which stays as released.
-     - The patched testbench's workload with the bit set (see the ECO run
-       record).
+     - A simulation of 48 identical blocks with the bit set and placements
+       at the limit (the figures in the failing case). The unique run's
+       sustained phase keeps 128 cycles per block for traffic without such
+       runs.
    * - DR-29
      - A block whose first probe hits a stale entry fails its compare and
        re-probes after the bit is set. It leaves unique with MISMATCH and
