@@ -73,3 +73,37 @@ FF), the clock check (one target pending, as in release 1.1), the bad-input
 cases (17 of 17 detected) and ``make views-eco``::
 
     signoff: 0 misses that signoff/pending does not list, 105 minutes in all
+
+make release
+------------
+
+``make release`` judged the kept build with ``--release`` on each level, so
+nothing could stay open and every recorded figure was compared with
+``runs/signoff.csv``. It rebuilt nothing (every stage's inputs were
+unchanged).
+
+.. list-table:: Release bars, make release at fb5d36d
+   :header-rows: 1
+   :widths: 14 40 14
+
+   * - Level
+     - Verdict
+     - Time
+   * - ``dde_bank``
+     - SIGNOFF PASS, 29 passed, record 18 of 18
+     - 1,580 s
+   * - ``dde_verify``
+     - SIGNOFF PASS, 28 passed, record 18 of 18
+     - 1,408 s
+   * - ``dde_top_eco``
+     - SIGNOFF PASS, 31 passed, record 19 of 19
+     - 2,604 s
+
+The changed top's closing lines::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dde_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check and ``make views-eco`` passed again with the same figures::
+
+    signoff: 0 misses that signoff/pending does not list, 97 minutes in all

@@ -32,3 +32,6 @@ date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
 2026-12-26,dde_bank,eco,43.7,0.0,12.8,1,0,33485,release-1.2-signoff
 2026-12-26,dde_verify,eco,39.6,0.0,9.3,28,0,10465,release-1.2-signoff
 2026-12-26,dde_top_eco,eco,44.9,0.0,10.0,238,0,311560,release-1.2-signoff
+2026-12-26,dde_bank,eco,43.7,0.0,12.8,1,0,33485,release-1.2-release
+2026-12-26,dde_verify,eco,39.6,0.0,9.3,28,0,10465,release-1.2-release
+2026-12-26,dde_top_eco,eco,44.9,0.0,10.0,238,0,311560,release-1.2-release
