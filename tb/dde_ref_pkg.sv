@@ -136,6 +136,7 @@ package dde_ref_pkg;
   bit [27:0] next_number = 28'h0000_100;
   bit [39:0] cache_base = '0;
   bit ctrl_enable = 0;
+  bit ctrl_force_unique = 0;
 
   // Blocks from first beat to descriptor
   typedef struct {
@@ -157,6 +158,11 @@ package dde_ref_pkg;
     int         pass_at;
     int         place_at;
     int         desc_at;
+    bit         deferred;
+    bit         force_probe;
+    bit         force_reprobe;
+    bit         probe_hit;
+    int         probe_at;
   } record_t;
 
   typedef struct {
@@ -172,6 +178,10 @@ package dde_ref_pkg;
     bit         fixed_block;
     bit [31:0]  block;
     bit         bucket_alone;
+    bit         force_planned;
+    bit         force_probe;
+    bit         force_reprobe;
+    bit         deferred;
   } item_t;
 
   typedef struct {
@@ -184,6 +194,7 @@ package dde_ref_pkg;
   } group_t;
 
   record_t records [int];
+  item_t deferred_items [int];
   int seq_owner [bit [15:0]];
   int inflight_crc [bit [31:0]];
   int inflight_bucket [bit [9:0]];
@@ -665,11 +676,23 @@ package dde_ref_pkg;
       bit [31:0] block;
       bit okay;
       bit equal;
+      bit force_probe;
+      bit force_reprobe;
       crc = record.content.crc;
 
+      // CTRL.FORCE_UNIQUE as each probe response will see it
+      force_probe = item.force_planned ? item.force_probe : ctrl_force_unique;
+      force_reprobe = item.force_planned ? item.force_reprobe : ctrl_force_unique;
+      record.force_probe = force_probe;
+      record.force_reprobe = force_reprobe;
+
+      // Probe a forced block too, because its bucket read still counts ECC events
       if (!inflight_crc.exists(crc) || inflight_crc[crc] == 0) begin
         index_probe(crc, hit, way, block);
+        if (force_probe)
+          hit = 0;
         record.probes = 1;
+        record.probe_hit = hit;
         group.hit_started = hit;
         group.miss_started = !hit;
         group.first_content = record.content;
@@ -690,9 +713,18 @@ package dde_ref_pkg;
           bench_fail($sformatf("stimulus: block %0d joins CRC %h behind a miss with other data or a fault",
                                record.idx, crc));
         index_probe(crc, hit, way, block);
+        record.probes = 1;
+
+        // A forced copy is stored again, in the way of its tag
+        if (force_probe) begin
+          make_unique(record, item);
+          group.first_block = record.block;
+          groups[crc] = group;
+          return;
+        end
         if (!hit || block != group.first_block)
           bench_fail($sformatf("model: block %0d finds no entry of the block it was held behind", record.idx));
-        record.probes = 1;
+        record.probe_hit = 1;
         expect_read(block, 0);
         record.flags = FLAG_DUPLICATE;
         record.block = block;
@@ -703,10 +735,17 @@ package dde_ref_pkg;
           bench_fail($sformatf("stimulus: block %0d joins CRC %h in flight without a hit", record.idx, crc));
         group = groups[crc];
         index_probe(crc, hit, way, block);
+        record.probes = 1;
+        if (force_probe) begin
+          make_unique(record, item);
+          group.has_unique = 1;
+          groups[crc] = group;
+          return;
+        end
         hit = 1;
         way = group.first_way;
         block = group.first_block;
-        record.probes = 1;
+        record.probe_hit = 1;
       end
 
       expect_read(block, item.fault);
@@ -721,6 +760,8 @@ package dde_ref_pkg;
           record.flags = record.flags | FLAG_REPROBED;
           record.probes = 2;
           index_probe(crc, hit, way, block);
+          if (force_reprobe)
+            hit = 0;
           if (hit) begin
             expect_read(block, 0);
             read_outcome(block, 0, record.content, okay, equal);
@@ -742,6 +783,17 @@ package dde_ref_pkg;
           group.has_unique = 1;
       end
       groups[crc] = group;
+    endfunction
+
+    static function void count_in_flight(bit [31:0] crc);
+      if (inflight_crc.exists(crc))
+        inflight_crc[crc]++;
+      else
+        inflight_crc[crc] = 1;
+      if (inflight_bucket.exists(crc[9:0]))
+        inflight_bucket[crc[9:0]]++;
+      else
+        inflight_bucket[crc[9:0]] = 1;
     endfunction
 
     // First beat accepted
@@ -772,21 +824,41 @@ package dde_ref_pkg;
         record.beats = BEATS;
         if (pending_crc.exists(item.content.crc) && pending_crc[item.content.crc] > 0)
           pending_crc[item.content.crc]--;
-        predict(record, item);
-        if (inflight_crc.exists(record.content.crc))
-          inflight_crc[record.content.crc]++;
-        else
-          inflight_crc[record.content.crc] = 1;
-        if (inflight_bucket.exists(record.content.crc[9:0]))
-          inflight_bucket[record.content.crc[9:0]]++;
-        else
-          inflight_bucket[record.content.crc[9:0]] = 1;
+        if (item.deferred) begin
+          record.deferred = 1;
+          deferred_items[record.idx] = item;
+        end else begin
+          predict(record, item);
+          count_in_flight(record.content.crc);
+        end
       end
       if (record.passes)
         passes_expected++;
       records[record.idx] = record;
       seq_owner[record.seq] = record.idx;
       return record.idx;
+    endfunction
+
+    // Predict a deferred block at its probe response
+    // Only a block alone in the engine is deferred, so the index sees the
+    // same order of operations as at its first beat.
+    static function void ref_resolve(int idx, bit forced);
+      record_t record;
+      item_t item;
+      record = records[idx];
+      item = deferred_items[idx];
+      deferred_items.delete(idx);
+      if (in_flight != 1)
+        bench_fail($sformatf("stimulus: block %0d deferred with %0d blocks in flight", idx, in_flight));
+      item.force_planned = 1;
+      item.force_probe = forced;
+      item.force_reprobe = forced;
+      record.deferred = 0;
+      predict(record, item);
+      count_in_flight(record.content.crc);
+      if (record.passes)
+        passes_expected++;
+      records[idx] = record;
     endfunction
 
     // A duplicate needs a clean read-back of its number with its own data
@@ -808,6 +880,8 @@ package dde_ref_pkg;
       if (next_desc_idx >= next_idx)
         bench_fail($sformatf("descriptor %h with no block in flight", data));
       record = records[next_desc_idx];
+      if (record.deferred)
+        bench_fail($sformatf("descriptor of seq %0d before its probe response", record.seq));
       expected = {record.flags, record.block, record.lba};
       if (data !== expected)
         bench_fail($sformatf("descriptor seq %0d: got flags %h block %h lba %h, expected flags %h block %h lba %h",
@@ -857,6 +931,7 @@ package dde_ref_pkg;
     // Forget every block at a core reset
     static function void ref_reset();
       records.delete();
+      deferred_items.delete();
       seq_owner.delete();
       inflight_crc.delete();
       inflight_bucket.delete();
@@ -878,6 +953,7 @@ package dde_ref_pkg;
       error_ecc_fatal = 0;
       cache_base = 0;
       ctrl_enable = 0;
+      ctrl_force_unique = 0;
       retire_active = 0;
       index_clear();
     endfunction
@@ -1013,6 +1089,10 @@ package dde_ref_pkg;
 
   function automatic int ref_accept(item_t item, int at);
     return ref_model::ref_accept(item, at);
+  endfunction
+
+  function automatic void ref_resolve(int idx, bit forced);
+    ref_model::ref_resolve(idx, forced);
   endfunction
 
   function automatic void ref_descriptor(bit [95:0] data, int at);

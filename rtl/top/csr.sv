@@ -28,6 +28,7 @@ module csr (
 
   // Configuration
   output logic        enable,
+  output logic        force_unique,
   output logic [27:0] cache_base,
 
   // Status
@@ -154,7 +155,7 @@ module csr (
   always_comb begin
     read_value = 32'd0;
     case (read_word)
-      CTRL: read_value = {31'd0, enable};
+      CTRL: read_value = {30'd0, force_unique, enable};
       STATUS: read_value = {30'd0, idle, index_ready};
       ERROR: read_value = {30'd0, error};
       CACHE_BASE_LO: read_value = {cache_base[19:0], 12'd0};
@@ -196,10 +197,12 @@ module csr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
+      force_unique <= 1'b0;
       cache_base <= 28'd0;
     end else if (write_pulse) begin
       if (write_word == CTRL && write_strobe[0]) begin
         enable <= write_data[0];
+        force_unique <= write_data[1];
       end
       if (write_word == CACHE_BASE_LO) begin
         if (write_strobe[1]) begin

@@ -86,6 +86,7 @@ module dde_top
 
   // Configuration and status
   logic                    enable;
+  logic                    force_unique;
   logic [27:0]             cache_base;
   logic                    index_ready;
   logic                    idle;
@@ -473,6 +474,7 @@ module dde_top
   index_router u_router (
     .clk(clk),
     .rst_n(top_rst_n),
+    .force_unique(force_unique),
     .idx_req_valid(idx_req_valid),
     .idx_req_bank(idx_req_bank),
     .idx_req_op(idx_req_op),
@@ -611,6 +613,7 @@ module dde_top
     .csr_rdata(csr_rdata),
     .csr_rresp(csr_rresp),
     .enable(enable),
+    .force_unique(force_unique),
     .cache_base(cache_base),
     .index_ready(index_ready),
     .idle(idle),

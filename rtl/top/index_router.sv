@@ -3,6 +3,7 @@
 module index_router (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             force_unique,
 
   // Verify side
   input  logic             idx_req_valid,
@@ -135,10 +136,12 @@ module index_router (
     end
   end
 
+  // Clear the hit on its way to the corner while every block must be unique
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (link_rsp_valid[bank]) begin
         corner_response[bank] <= link_response[bank];
+        corner_response[bank][RESPONSE_BITS-1] <= link_response[bank][RESPONSE_BITS-1] && !force_unique;
       end
     end
   end
