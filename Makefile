@@ -14,7 +14,6 @@ include tests/netlist.mk
 include tests/checks.mk
 include flow/handoff.mk
 include tb/bench.mk
-include eco/eco.mk
 
 LEVELS := dde_bank dde_verify dde_top
 

@@ -121,17 +121,16 @@ case-equiv-gate:
 # Gate a level's last layout
 # The target reads what the level's build holds and builds nothing, so CI
 # names it after gds-LEVEL. A miss fails unless signoff/pending lists it.
-# The stage is the one that the GDS is built from. FLOW_GATE_BUILD names
-# another build folder of the level, such as the changed top's.
+# The stage is the one that the GDS is built from.
 FLOW_GATE_DIR ?= $(FLOW_BUILD)/gate
 FLOW_GATE_STAGE ?= eco
 
 define flow_gate_rule
 check-flow-$1:
 	@mkdir -p $(FLOW_GATE_DIR) && rm -f $(FLOW_GATE_DIR)/$1.txt
-	@echo "flow: gating $(or $(FLOW_GATE_BUILD),$(FLOW_BUILD)/$1)/$(FLOW_GATE_STAGE).odb"
+	@echo "flow: gating $(FLOW_BUILD)/$1/$(FLOW_GATE_STAGE).odb"
 	@start=$$$$(date +%s); \
-	  if LEVEL=$1 BUILD_DIR=$(or $(FLOW_GATE_BUILD),$(FLOW_BUILD)/$1) FLOW_GATE_DIR=$(FLOW_GATE_DIR) FLOW_GATE_STAGE=$(FLOW_GATE_STAGE) \
+	  if LEVEL=$1 BUILD_DIR=$(FLOW_BUILD)/$1 FLOW_GATE_DIR=$(FLOW_GATE_DIR) FLOW_GATE_STAGE=$(FLOW_GATE_STAGE) \
 	    $$(PNR_RUN) tests/flow_gate.tcl \
 	    > $(FLOW_GATE_DIR)/$1.log 2>&1; then \
 	    echo "flow: $1 gated in $$$$(( $$$$(date +%s) - start )) s, see $(FLOW_GATE_DIR)/$1.log"; \

@@ -8,12 +8,11 @@ mkdir -p "$log_dir"
 rm -f "$log_dir"/*.status "$log_dir"/*.placed
 
 # Every step in the order of the summary
-steps=(eco-source test-bank test-verify signoff-top-bench signoff-top-mutants
+steps=(test-bank test-verify signoff-top-bench signoff-top-mutants
   flow-dde_bank flow-dde_verify floorplan-dde_bank floorplan-dde_verify
   early-dde_bank early-dde_verify layout-dde_bank layout-dde_verify
   equiv-dde_bank equiv-dde_verify
   flow-dde_top floorplan-dde_top early-dde_top layout-dde_top equiv-dde_top
-  flow-dde_top_eco layout-dde_top_eco equiv-dde_top_eco
   latency flat-timing cases)
 
 # Run one step and note its result
@@ -59,14 +58,10 @@ rm -rf "$source_copy"
 mkdir -p "$source_copy"
 tar -C . --exclude=./build --exclude=./.git -cf - . | tar -C "$source_copy" -xf -
 
-# Apply the ECO's patches to the copy, where the top's testbench runs
-step eco-source make -C "$source_copy" --no-print-directory eco-source
-
-# The top's testbench runs on the copies that the ECO's patches make.
 rtl_signoff() {
   local out=$PWD/$log_dir/$1
   shift
-  (cd "$source_copy" && signoff run signoff/dde_top_eco.toml "$@" --out "$out")
+  (cd "$source_copy" && signoff run signoff/dde_top.toml "$@" --out "$out")
 }
 
 # Early sign-off of a placed level
@@ -114,9 +109,6 @@ wait "$bank_lane"
   step flow-dde_top top_flow
   step layout-dde_top make check-layout-dde_top
   step equiv-dde_top make equiv-final-dde_top
-  step flow-dde_top_eco make gds-dde_top_eco check-flow-dde_top_eco
-  step layout-dde_top_eco make check-layout-dde_top_eco
-  step equiv-dde_top_eco make equiv-final-dde_top_eco
   step cases make check-cases
 } &
 top_lane=$!

@@ -69,16 +69,13 @@ judge() {
 # Build every level, partitions first
 step build-partitions make -j 2 gds-dde_bank views-dde_bank gds-dde_verify views-dde_verify
 step build-dde_top make gds-dde_top
-step build-dde_top_eco make gds-dde_top_eco views-dde_top_eco
 
 # Judge each level, one whole run at a time
-# The top is judged as changed by its ECO. The released top is its start,
-# and release 1.1's whole run of it is its record. SIGNOFF_LEVELS names
-# fewer levels, to judge again only what a change touched in a build that
-# is kept, or dde_top to judge the released top again.
-levels=${SIGNOFF_LEVELS:-dde_bank dde_verify dde_top_eco}
+# SIGNOFF_LEVELS names fewer levels, to judge again only what a change
+# touched in a build that is kept.
+levels=${SIGNOFF_LEVELS:-dde_bank dde_verify dde_top}
 for level in $levels; do
-  if [ "$level" = dde_top ] || [ "$level" = dde_top_eco ]; then
+  if [ "$level" = dde_top ]; then
     judge "$level" -j 8
   else
     judge "$level" -j 4
@@ -92,18 +89,14 @@ for level in dde_bank dde_verify dde_top; do
   step "check-layout-$level" make "check-layout-$level"
   step "equiv-final-$level" make "equiv-final-$level"
 done
-for check in check-flow check-layout equiv-final; do
-  step "$check-dde_top_eco" make "$check-dde_top_eco"
-done
 step check-netlist make check-netlist
-step check-netlist-eco make check-netlist-eco
-step check-latency-eco make check-latency-eco
-step flat-timing-eco make flat-timing-eco
-step check-clock-eco make check-clock-eco
+step check-latency-final make check-latency-final
+step flat-timing make flat-timing
+step check-clock make check-clock
 step check-cases make check-cases
 
-# Hand-off views of the partitions and the changed top
-step views-eco make views-eco
+# Hand-off views of every level
+step views make views
 
 echo
 echo "signoff: summary"
