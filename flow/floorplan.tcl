@@ -96,5 +96,8 @@ source flow/pins.tcl
 # Build the power grid
 source flow/pdn.tcl
 
+# Place the spare cells
+source flow/spares.tcl
+
 save_stage floorplan
 report_stage floorplan

@@ -10,7 +10,7 @@ RTL_dde_top := $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv rtl/verify/*.sv rtl
 
 SDC_SHARED := constraints/boundary.sdc constraints/derates.sdc
 FLOW_SHARED := flow/common.tcl flow/scan.tcl $(PNR_SETTINGS_FILE)
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/spares.tcl
 PLACE_SCRIPTS := flow/place.tcl
 CTS_SCRIPTS := flow/cts.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/routing.tcl

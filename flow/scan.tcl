@@ -40,6 +40,7 @@ proc replace_master {inst master} {
 }
 
 # Remove tie cells and buffers left with nothing to drive
+# Held cells stay, since the spare cells drive nothing by design.
 proc remove_dead_drivers {} {
   set block [ord::get_db_block]
   set removed 0
@@ -48,7 +49,7 @@ proc remove_dead_drivers {} {
     set again 0
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
-      if {![string match TIE* $name] && ![string match BUFx* $name]} {
+      if {![string match TIE* $name] && ![string match BUFx* $name] || [$inst isDoNotTouch]} {
         continue
       }
       set used 0
@@ -234,13 +235,13 @@ proc next_stage {inst} {
 # scan_out[i] at a level with hardened partitions, to scan_out[i]. The
 # flops of the largest clock come first. A reset synchronizer's first stage
 # is followed by its second, so that it feeds nothing else and never ends a
-# chain.
+# chain. Spare flops keep their tied scan input and stay out.
 proc stitch_scan_chains {count sync_pattern {stripe 10.0}} {
   set block [ord::get_db_block]
 
   set domains {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
       continue
     }
     dict lappend domains [clock_root [$inst findITerm CLK]] $inst

@@ -282,6 +282,9 @@ source flow/top_pins.tcl
 source flow/top_pdn.tcl
 source flow/top_rail_reach.tcl
 
+# Place the spare cells
+source flow/spares.tcl
+
 save_stage floorplan
 report_stage floorplan
 
