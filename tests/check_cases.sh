@@ -49,6 +49,16 @@ head -n 14 tests/cases/layout_bad.def > "$cases/layout_cut.def"
 expect_failure layout-cut 'cannot run' \
   python3 tests/check_layout.py "$cases/layout_cut.def" --lef tests/cases/layout_bad.lef
 
+# Spare groups with a kind missing, an open input and a hole in the rows
+spares=(python3 tests/check_spares.py tests/cases/spares_bad.def)
+expect_failure spares-kind 'FAIL spare_g02 has no and' "${spares[@]}"
+expect_failure spares-input 'FAIL spare_g03_nand_0/B floats' "${spares[@]}"
+expect_failure spares-reach 'FAIL row point .* from the nearest complete group' "${spares[@]}"
+
+# Spare groups on a DEF cut short
+head -n 40 tests/cases/spares_bad.def > "$cases/spares_cut.def"
+expect_failure spares-cut 'cannot run' python3 tests/check_spares.py "$cases/spares_cut.def"
+
 # Flat timing of a two-level case whose crossing misses its clock
 flat=(make --no-print-directory flat-timing FLOW_BUILD="$flow_build" FLAT_TOP=case_top
   FLAT_TOP_NETLIST=tests/cases/flat/case_top.v FLAT_TOP_SPEF=tests/cases/flat/case_top.spef

@@ -1,7 +1,23 @@
-# Flow gate, flat timing, clock distribution, final netlist and bad input checks
+# Flow gate, flat timing, clock distribution, final netlist, spare cell and bad input checks
 
-.PHONY: flat-timing check-clock check-latency-final check-cases case-latency-late-probe case-equiv-gate check-cases-flow \
+.PHONY: $(addprefix check-spares-,$(FLOW_LEVELS)) flat-timing check-clock check-latency-final check-cases case-latency-late-probe case-equiv-gate check-cases-flow \
   $(addprefix equiv-final-,$(FLOW_LEVELS)) $(addprefix check-flow-,$(FLOW_LEVELS))
+
+# Spare groups of a level's placed, final and last layouts
+# The layout check takes this one in, so CI runs it with the level's layout
+# step.
+SPARE_STAGES := place final eco
+
+define spares_rule
+check-spares-$1: $(FLOW_BUILD)/$1/eco.odb
+	@failed=0; for stage in $(SPARE_STAGES); do \
+	  python3 tests/check_spares.py $(FLOW_BUILD)/$1/$$$$stage.def || failed=$$$$((failed + 1)); \
+	done; echo "spares: $1, $$$$failed of $(words $(SPARE_STAGES)) layouts failed"; [ $$$$failed -eq 0 ]
+
+check-layout-$1: check-spares-$1
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call spares_rule,$(level))))
 
 # Flat timing of the routed top with the partitions' final netlists
 # The inputs are copied first, because another run may rewrite a level's
