@@ -290,9 +290,9 @@ puts [format "spares: %d row points, the farthest %.1f um from a group at (%.1f,
   [llength $spare_points] [expr {$worst / $dbu}] [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
 
 # Record where the groups stand
-set channel [open $reports/spares.txt w]
+set spare_report [open $reports/spares.txt w]
 foreach group $spare_groups {
   lassign $group prefix x y
-  puts $channel [format "%s %.3f %.3f" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts $spare_report [format "%s %.3f %.3f" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-close $channel
+close $spare_report
