@@ -70,6 +70,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Note the rows under hard placement blockages
+# The top keeps rows free where a rail has no via within reach.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set index 0
+  foreach row $spare_rows {
+    lassign $row left bottom right top
+    if {[$box yMin] < $top && [$box yMax] > $bottom && [$box xMin] < $right && [$box xMax] > $left} {
+      take_span $index [$box xMin] [$box xMax]
+    }
+    incr index
+  }
+}
+
 # Find the free run of sites nearest a point, Manhattan, that holds a width
 proc free_spot {x y width} {
   set best ""
