@@ -157,6 +157,8 @@ if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
 set spare_clock [$clock_port getNet]
 
 # Build a group in one row, tie cell first
+# The tie net's name differs from the tie cell's, since sign-off's
+# extraction leaves a net without parasitics when a cell has its name.
 set spare_groups {}
 proc add_group {x y} {
   global spare_cells spare_tie spare_width spare_groups spare_rows spare_clock
@@ -169,7 +171,7 @@ proc add_group {x y} {
   lassign $spot index left
   lassign [lindex $spare_rows $index] - bottom - - - - orient
   set prefix [format spare_g%02d [expr {[llength $spare_groups] + 1}]]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   $tie_net setSigType SIGNAL
   set cells [list [list $spare_tie ${prefix}_tie]]
   set numbers [dict create]
