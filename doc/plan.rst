@@ -1622,3 +1622,181 @@ kept-value select, reset branch and scan output, write data bit 1, the two
 halves of the CTRL read decode, the data of ``u_csr.csr_rdata[1]``, the four
 hits, the register group's clock leaf and its scan enable branch. With the
 19 new nets, 33 nets are routed, and the router touches no other net.
+
+
+Spare cells
+-----------
+
+Release 2.0 places spare cells in every level, so that a later functional
+change like release 1.2's can be made in the metal layers alone. The cells
+stand in groups of one fixed mix, placed and tied off in the floorplan of
+each level before any other cell is placed.
+
+Group mix
+~~~~~~~~~
+
+Release 1.2's change took ten cells by hand at three places (a scan flop
+with its ``AO32``, inverter, ``NOR3`` and ``OR2`` at the register group, a
+``BUFx4`` drive buffer and four ``AND2`` at C), five repeaters from the
+electrical repair on the 492 um wire between them and four hold buffers on
+the new register's data. A group holds the same kinds, with the ``AO32``
+built from two ``AOI22`` and an inverter, and ``NOR3`` or ``OR2`` from
+``NOR2`` and ``NAND2`` with inverters. A fix of that size takes the cells of
+two to three groups near each place it touches.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 14 30 8 40
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a new register, as the change's ``u_csr.force_unique``
+   * - nand
+     - ``NAND2x1_ASAP7_75t_L``
+     - 3
+     - decode, and ``OR`` with inverters
+   * - nor
+     - ``NOR2x1_ASAP7_75t_L``
+     - 3
+     - read-back merges, and ``AND`` with inverters
+   * - aoi
+     - ``AOI22x1_ASAP7_75t_L``
+     - 2
+     - a next-state mux, two of them and an inverter for an ``AO32``
+   * - and
+     - ``AND2x2_ASAP7_75t_L``
+     - 2
+     - masks, as the four hit masks at C
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 3
+     - polarity, and the flop's ``QN``
+   * - buffer
+     - ``BUFx4_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L``
+     - 1 each
+     - a drive buffer and a repeater of the flow's own repeater cell
+   * - hold
+     - ``HB1xp67_ASAP7_75t_L``, ``HB3xp67_ASAP7_75t_L``
+     - 1 each
+     - hold repair on a new path
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - drives every input of the group
+
+A group is 19 cells, 7.56 um of one row (2.04 um\ :sup:`2`). The cells are
+LVT, the threshold that synthesis maps the registers and most logic to.
+The hold buffers are barred from repair, and spares may still instantiate
+them.
+
+Pitch and placement
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan places the groups once the rows, taps, pins and power grid
+exist. A grid of at most 90 um in each direction is laid over the box of
+the level's rows, and each grid point gets a group on the nearest run of
+free sites (Manhattan), unless no row lies within 45 um of it, as over an
+SRAM, a partition or the notch. Groups are then added at the row point
+farthest from every group until every row point lies within 95 um of a
+group's centre. The layout check holds every row point, sampled every
+5 um, to 100 um from a complete group, so the 5 um between the two covers
+the sampling.
+
+Every cell is placed ``FIRM`` on the row's sites, clear of taps and macro
+halos, which the placer, legalizer and repairs keep. The names share the
+prefix ``spare_gNN_`` with the group number and the kind, for example
+``spare_g03_nand_1`` and ``spare_g03_tie``.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+The group's tie cell drives every input of the group, 35 pins, on a net of
+its own (``spare_gNN_low``). A tie cell keeps the gates off the supply
+rails, and a change cuts a spare from the net in metal without touching any
+other group. Every input is low, so each output sits at a fixed level.
+Outputs are left open, so no spare loads a functional net. The tie net and
+every spare but the flop is ``dont_touch``, which keeps repair from
+buffering the tie net or resizing, moving or removing a spare, and keeps
+the dead-driver removal of the scan step from taking the buffers and the tie
+cell.
+
+Spare flop
+~~~~~~~~~~
+
+.. list-table:: Pins of a spare flop
+   :header-rows: 1
+   :widths: 10 22 56
+
+   * - Pin
+     - Held by
+     - Reason
+   * - ``CLK``
+     - a leaf of ``clk``
+     - A flop with its clock tied low is an unclocked register.
+       ``check_setup`` on the final bank with one such flop added reported
+       ``There is 1 unclocked register/latch pin`` and named it, and
+       sign-off's constrained check requires ``check_setup`` to be clean.
+       With the clock on a leaf the report was as without the flop. The
+       clock costs one clock pin per group.
+   * - ``D``
+     - tie net
+     - A constant input starts no path, so the flop adds no timing
+       endpoint to repair or sign-off.
+   * - ``SE``
+     - tie net
+     - The flop stays in capture in both modes, whatever ``scan_en`` does.
+   * - ``SI``
+     - tie net
+     - The flop is in no chain. The stitching passes over flops named
+       ``spare_g*``, so the chains keep their count and lengths.
+
+The flop is the one spare that is not ``dont_touch``, because the tree
+builder stops (ODB-0370) on a held instance whose clock pin it must move to
+a leaf. Its ``QN`` is open, so no path runs through it for repair to size,
+and its ``FIRM`` place keeps it where the floorplan put it. The equivalence
+checker matches registers freely and compares the outputs, so a flop that
+feeds nothing does not change the verdict.
+
+Counts and leakage
+~~~~~~~~~~~~~~~~~~
+
+The leakage of a group is 26.6 nW at TT, the sum of its cells' leakage
+entries without a state condition in the platform's TT LVT Liberty files.
+The ``BUFx12f`` (8.0 nW) and the flop (2.6 nW) make up 40% of it. The
+farthest row point is measured by the layout check on the placed DEF,
+5 um grid.
+
+.. list-table:: Spare cells of each level (make gds-LEVEL at commit b1d7ebd)
+   :header-rows: 1
+   :widths: 22 10 10 16 22
+
+   * - Level
+     - Groups
+     - Cells
+     - Leakage at TT
+     - Farthest row point
+   * - ``dde_bank``, each of 4
+     - 3
+     - 57
+     - 80 nW
+     - 60.3 um
+   * - ``dde_verify``
+     - 4
+     - 76
+     - 106 nW
+     - 45.4 um
+   * - ``dde_top``
+     - 27
+     - 513
+     - 718 nW
+     - 81.0 um
+   * - engine
+     - 43
+     - 817
+     - 1.14 uW
+     - 
