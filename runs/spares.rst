@@ -77,8 +77,9 @@ out of that sort, or hang on the nearest leaf once the tree is built.
 Checks
 ------
 
-``make check-layout`` passed on all three levels, the spare check on the
-place, final and ECO DEFs among them (farthest row point 60.3 um in the
+``make check-layout-dde_top``, and ``tests/check_layout.py`` with ``make
+check-spares`` on both partitions, passed. The spare check passed on the
+place, final and ECO DEFs of every level (farthest row point 60.3 um in the
 bank, 45.4 um in ``dde_verify``, 81.0 um at the top). ``make equiv-dde_bank``,
 ``equiv-final-dde_bank``, ``equiv-dde_verify`` and ``equiv-final-dde_verify``
 found the netlists equivalent with the spares in. ``make check-flow`` passed
