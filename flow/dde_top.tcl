@@ -90,7 +90,10 @@ set scan_chains 8
 set scan_sync_pattern *reset_sync*stage1*
 
 # Placement
-set place_density 0.60
+# The top's cells take about 7% of the rows, and at a target of 0.60 the
+# logic at C filled it, after which the hold buffers of the clock tree and
+# route stages took it to 80%. The target leaves room for them.
+set place_density 0.45
 
 # Link registers
 # Registers that the top keeps next to each bank, by name and number of
