@@ -1365,6 +1365,35 @@ port adds 316, about 1,350 nets in all, or 42% of the tracks. This count is
 checked at the first global route of the top (planned), and the strip is made
 taller if the crossing overflows.
 
+Inside corner
+~~~~~~~~~~~~~
+
+C is where the crossbar, the router's corner registers, ``u_verify``'s
+north-east corner and the strip's mouth meet, so the top's densest logic and
+every wire between the elbow and the east arm share the same gcells. The
+route stage's last global route of release 1.1 left 222 overflowed gcell
+edges, 160 of them within about 40 um of C. The overflow is against the
+derated capacity, and the detailed route still closed.
+
+Almost all of those edges were taken by the nets of hold buffers, which the
+clock tree and route stages add after placement (about 12,000 at the top in
+release 1.1, half of them around C). Three things put them there:
+
+* The placement target of 0.60 let the logic at C fill it, and the hold
+  buffers then took the local density to about 80%.
+* The east arm's corner registers stand west of the mouth at the far end of
+  the north tap's tree, while their link registers stand just inside the
+  strip, early on the strip's tree. At FF the capture came 47 ps after the
+  launch, and each of those paths got two hold buffers.
+* The hold repair after the detailed route pads a few thousand more paths,
+  and the last global route, being incremental, adds their nets to gcells
+  that are already full.
+
+The top is therefore placed at a target of 0.45, and a clock gate whose
+registers all take their data from the strip's fence hangs on the strip's
+tap. The third cause is still open. You can draw the overflowed edges over
+the cell density with ``flow/top_corner_map.py``.
+
 Layers
 ~~~~~~
 
