@@ -35,3 +35,9 @@ date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
 2026-12-26,dde_bank,eco,43.7,0.0,12.8,1,0,33485,release-1.2-release
 2026-12-26,dde_verify,eco,39.6,0.0,9.3,28,0,10465,release-1.2-release
 2026-12-26,dde_top_eco,eco,44.9,0.0,10.0,238,0,311560,release-1.2-release
+2026-12-26,dde_top,route,17.2,0.0,7.1,261,0,311560,top-corner
+2026-12-26,dde_top,eco,31.7,0.0,11.1,2,0,311560,top-corner
+2026-12-26,dde_top,route,27.0,0.0,-2.9,135,0,311560,top-corner
+2026-12-26,dde_top,eco,53.2,0.0,10.9,13,0,311560,top-corner
+2026-12-26,dde_top,route,32.4,0.0,-1.6,104,0,311560,top-corner
+2026-12-26,dde_top,eco,43.3,0.0,10.3,1,0,311560,top-corner
