@@ -10,11 +10,26 @@ keep_port_buffers
 # routed on M4 to M6 here.
 set_wire_rc -clock -layer M5
 
-# Build the tree from LVT buffers
-# The top builds its distribution from the floorplan, and the tree builder
-# makes only its leaf trees.
+# Take the spare flops off the clock
+# They join their nearest leaf once the tree stands, so that no branch
+# stretches to reach them.
+set spare_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_g*_flop* [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    lappend spare_clock_pins $iterm
+  }
+}
+
+# Build the tree
+# The top and the bank build their distributions from the floorplan, and the
+# tree builder makes only their leaves.
 if {$::env(LEVEL) eq "dde_top"} {
   source flow/top_clock.tcl
+} elseif {[info exists clock_design] && $clock_design eq "branches"} {
+  source flow/bank_clock.tcl
+  repair_clock_nets
 } else {
   clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
@@ -53,6 +68,39 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: SRAM clock gates lifted by $lifted stages in all"
+
+# Hang each spare flop on its nearest leaf
+set leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] || [[$inst findITerm Y] getNet] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves [list $net {*}[$inst getLocation]]
+      break
+    }
+  }
+}
+foreach iterm $spare_clock_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set gap [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  $iterm connect $best
+}
+puts "cts: [llength $spare_clock_pins] spare flops on their nearest leaves"
 
 # Time the ports from the tree's mean arrival
 # The constraints are read again with the tree built, so that at_mean_arrival
