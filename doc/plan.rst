@@ -1077,6 +1077,67 @@ loads, so their clock comes one gate delay, about 40 ps, before the mean of
 their registers.
 
 
+Bank clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 designs the bank's tree from its registers and its clock pin,
+as the top's was designed. In release 1.1 the tree builder made the whole
+tree from a pin at 182.4 um on the south edge, beside the data ports. Its
+root stood at x = 149 um, and the registers of the west end saw the clock
+through a 112 um wire and six levels. Its slow view gave 117.7 to 208.3 ps
+behind the pin, and bank3's latest register missed the engine's 420 ps by
+6.8 ps.
+
+The bank has 6,036 registers and 12 SRAMs in a band 254 um wide and 42 um
+high along the south edge. Of the 6,048 clocked cells, 4,619 registers take
+``clk`` directly and 1,429 sit behind 148 clock gates of up to 16 registers
+each. The 12 SRAM gates sit under the SRAM row. The gates' registers follow
+their data, so a gate's registers spread over up to 90 um.
+
+.. list-table:: Bank clock distribution
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Design
+   * - pin
+     - ``clk`` on M5 at 46% of the south edge (119.6 um), midway between the
+       outer branch points, apart from the data ports' group
+   * - roots
+     - four ``BUFx16f`` SLVT buffers at the pin, one for each branch, with
+       their wires at twice the width and spacing
+   * - branches
+     - four points, each at the centre of a quarter of the registers
+       (k-means from seeds spread evenly along the band), about 35, 93, 148
+       and 204 um from the west edge. Each point takes two nets, one for its
+       registers and one for its clock gates
+   * - leaves
+     - the tree builder builds each branch net from its point with
+       ``BUFx12f`` and ``BUFx16f`` SLVT buffers, clusters of 24 sinks within
+       40 um, and 25 ps of skew, without counting the time behind the gates
+   * - clock gates
+     - a gate whose registers span more than 25 um (width plus height) gets
+       a copy for each cluster of its registers, with the same clock, enable
+       and test enable. Every gate is SLVT
+   * - SRAM gates
+     - lifted one buffer level, as in release 1.1, to give each SRAM its edge
+       before the registers that feed it
+   * - spare flops
+     - hang on their nearest leaf after the tree is built
+
+The registers and the gates take nets of their own because, on one net, the
+tree builder held every register back to the gated ones, a gate delay
+later. The roots stand at the pin because a single root for four branches
+gave a 51 ps edge on its 300 um of wire. Each stage costs 25 to 35 ps at SS,
+so the plan aims at five stages from the pin to a gated register: a root, the
+branch net's own root buffer, one or two levels of leaves and the gate.
+
+The target is 150 ps from the pin to the latest register at SS in the
+clock check, against 210.7 ps in release 1.1. The top's branch to each bank
+pin moves with the pin. In the north arm it ends 63 um further west, nearer
+the junction west of ``u_verify``. In the east arm, whose banks are turned
+by 180 degrees, it ends 63 um further from C.
+
 Resets
 ------
 
@@ -1482,6 +1543,23 @@ Budgets
    * - port budgets
      - as in the Trochus-DDE interface specification. Partition port budgets
        are in the Trochus-DDE integration notes
+
+Port budgets
+~~~~~~~~~~~~
+
+A partition's port budget is the time that the top may take outside the
+port at SS, counted from the mean clock arrival at the partition's
+registers. It is set in ``constraints/LEVEL_budgets.sdc`` and in
+``signoff/LEVEL.budgets.toml``, which ``flow/budgets.py`` writes together
+from the table of ``make flat-timing``, each time rounded up to 10 ps.
+
+Release 2.0 rebudgets once the three levels close with their new trees and
+spare cells. Flat timing of the final layouts gives each port's time
+outside, and a port whose time lies over its budget gets the time, rounded
+up. A budget is never cut below its release 1.2 value, since a cut takes time
+from the top, whose placement would then have to change to meet it. The partitions are then laid out and signed off again
+against the new budgets, and flat timing is run once more on the new
+layouts to show that every port lies within its budget.
 
 
 Verification
