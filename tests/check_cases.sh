@@ -49,6 +49,16 @@ head -n 14 tests/cases/layout_bad.def > "$cases/layout_cut.def"
 expect_failure layout-cut 'cannot run' \
   python3 tests/check_layout.py "$cases/layout_cut.def" --lef tests/cases/layout_bad.lef
 
+# Port budgets with a port over its budget and one without a budget
+budgets=(python3 tests/check_budgets.py tests/cases/budgets_bad/budgets.txt --constraints tests/cases/budgets_bad)
+expect_failure budgets-over 'FAIL dde_verify input idx_rsp_hit takes 346.3 ps outside, over its 340 ps' "${budgets[@]}"
+expect_failure budgets-unmatched 'FAIL dde_bank output mystery_port has no budget' "${budgets[@]}"
+
+# Port budgets from a table cut short
+head -n 1 tests/cases/budgets_bad/budgets.txt > "$cases/budgets_cut.txt"
+expect_failure budgets-cut 'cannot run' \
+  python3 tests/check_budgets.py "$cases/budgets_cut.txt" --constraints tests/cases/budgets_bad
+
 # Spare groups with a kind missing, an open input and a hole in the rows
 spares=(python3 tests/check_spares.py tests/cases/spares_bad.def)
 expect_failure spares-kind 'FAIL spare_g02 has no and' "${spares[@]}"

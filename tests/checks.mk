@@ -1,4 +1,4 @@
-# Flow gate, flat timing, clock distribution, final netlist, spare cell and bad input checks
+# Flow gate, flat timing, budget, clock distribution, final netlist, spare cell and bad input checks
 
 .PHONY: $(addprefix check-spares-,$(FLOW_LEVELS)) flat-timing check-clock check-latency-final check-cases case-latency-late-probe case-equiv-gate check-cases-flow \
   $(addprefix equiv-final-,$(FLOW_LEVELS)) $(addprefix check-flow-,$(FLOW_LEVELS))
@@ -79,6 +79,12 @@ flat-timing:
 	  done; \
 	done
 	@python3 tests/flat_timing.py $(FLAT_DIR)
+
+# Hold every partition port to its budget
+# The table is the one that the last flat timing run wrote.
+.PHONY: check-budgets
+check-budgets:
+	@python3 tests/check_budgets.py $(FLAT_DIR)/budgets.txt
 
 # Clock distribution of the routed top
 # CLOCK_BUILD holds the top's ECO stage and the partitions' views, and

@@ -13,7 +13,7 @@ steps=(test-bank test-verify signoff-top-bench signoff-top-mutants
   early-dde_bank early-dde_verify layout-dde_bank layout-dde_verify
   equiv-dde_bank equiv-dde_verify
   flow-dde_top floorplan-dde_top early-dde_top layout-dde_top equiv-dde_top
-  latency flat-timing cases)
+  latency flat-timing budgets cases)
 
 # Run one step and note its result
 # CI_SKIP names steps to leave out. The lanes below run side by side, so a
@@ -135,6 +135,7 @@ step early-dde_top early_signoff dde_top
 wait_for "$top_lane" "$log_dir/flow-dde_top.status"
 step latency make check-latency-final
 step flat-timing make flat-timing
+step budgets make check-budgets
 
 wait "$top_lane" "$mutants_lane"
 

@@ -92,6 +92,7 @@ done
 step check-netlist make check-netlist
 step check-latency-final make check-latency-final
 step flat-timing make flat-timing
+step check-budgets make check-budgets
 step check-clock make check-clock
 step check-cases make check-cases
 
