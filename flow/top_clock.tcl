@@ -105,59 +105,6 @@ for {set round 0} {$round < 3} {incr round} {
     dict set centres $group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   }
 }
-
-# Move the gates of registers that capture from the strip onto its tap
-# The corner registers of the east arm sit west of the mouth, at the far end
-# of the north tap's tree, and their data come from link registers just
-# inside the strip, early on the strip's tree. At FF the capture came 47 ps
-# after the launch, and hold repair put two buffers before each of them.
-proc strip_fed {gate fence} {
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set registers 0
-  foreach iterm [$net getITerms] {
-    set register [$iterm getInst]
-    if {$register eq $gate} {
-      continue
-    }
-    set data [$register findITerm D]
-    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
-      return 0
-    }
-    set source [[$data getNet] getFirstOutput]
-    if {$source ne "NULL" && [regexp {^(INV|BUF)} [[[$source getInst] getMaster] getName]]} {
-      set source [[[[$source getInst] findITerm A] getNet] getFirstOutput]
-    }
-    if {$source eq "NULL" || [[$source getInst] getGroup] eq "NULL"
-        || [[[$source getInst] getGroup] getName] ne $fence} {
-      return 0
-    }
-    incr registers
-  }
-  expr {$registers > 0}
-}
-
-set moved_gates 0
-dict for {group members} $groups {
-  if {$group eq "strip"} {
-    continue
-  }
-  set kept {}
-  foreach load $members {
-    set inst [[lindex $load 0] getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] && [strip_fed $inst east_links]} {
-      dict lappend groups strip $load
-      incr moved_gates
-    } else {
-      lappend kept $load
-    }
-  }
-  dict set groups $group $kept
-}
-puts "clock: $moved_gates gates of registers fed from the strip join its tap"
-
 dict for {group members} $groups {
   puts [format "clock: group %s, %d loads, centre (%.1f, %.1f)" $group [llength $members] {*}[dict get $centres $group]]
 }
