@@ -69,38 +69,65 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: SRAM clock gates lifted by $lifted stages in all"
 
-# Hang each spare flop on its nearest leaf
-set leaves {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match BUF* $master] || [[$inst findITerm Y] getNet] eq "NULL"} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [list $net {*}[$inst getLocation]]
-      break
+# Hang each spare flop on the leaf of its nearest free-running register
+# A leaf counts when no clock gate stands between it and the port, so that a
+# spare flop put to use sees the ungated clock, and its stub is as short as
+# the nearest such register allows.
+proc gated_leaf {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
     }
   }
 }
+set leaf_gated [dict create]
+set free_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $leaf_gated $name]} {
+    dict set leaf_gated $name [gated_leaf $net]
+  }
+  if {![dict get $leaf_gated $name]} {
+    lappend free_registers [list $net {*}[$inst getLocation]]
+  }
+}
+set longest 0
 foreach iterm $spare_clock_pins {
   lassign [[$iterm getInst] getLocation] x y
   set best ""
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set gap [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+  foreach register $free_registers {
+    lassign $register net register_x register_y
+    set gap [expr {abs($x - $register_x) + abs($y - $register_y)}]
     if {$best eq "" || $gap < $best_gap} {
       set best $net
       set best_gap $gap
     }
   }
   $iterm connect $best
+  set longest [expr {max($longest, $best_gap)}]
 }
-puts "cts: [llength $spare_clock_pins] spare flops on their nearest leaves"
+puts [format "cts: %d spare flops on free-running leaves, stubs up to %.1f um" \
+  [llength $spare_clock_pins] [expr {$longest / 1000.0}]]
+
 
 # Time the ports from the tree's mean arrival
 # The constraints are read again with the tree built, so that at_mean_arrival

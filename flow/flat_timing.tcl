@@ -76,8 +76,9 @@ foreach {module instances} $partitions {
 }
 
 # Count the nets with loads that no SPEF reached
-# A driver without loads, such as a spare adder output, has no wire and
-# no parasitics, so only drivers with loads count.
+# A driver without loads, such as a spare cell's open output, has no wire
+# and no parasitics, so only drivers with loads count. A name that matches
+# nothing counts as a miss.
 set name ${mode}_$corner
 report_parasitic_annotation -report_unannotated > $out/${name}_annotation.rpt
 set unannotated {}
@@ -90,8 +91,12 @@ foreach line [lrange [split [read_file $out/${name}_annotation.rpt] "\n"] 1 end]
   if {$object eq ""} {
     set object [get_ports -quiet $driver]
   }
+  if {$object eq ""} {
+    lappend unannotated $driver
+    continue
+  }
   set net [get_nets -quiet -of_objects $object]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     lappend unannotated $driver
   }
 }
