@@ -101,6 +101,10 @@ fi
 expect_failure clock-insertion 'FAIL insertion at SS in func: the registers of u_bank2 reach 431.2 ps' \
   python3 tests/clock_report.py tests/cases/clock_late_bank.rpt
 
+# Clock targets with banks' trees of release 1.1, 207 ps deep
+expect_failure clock-bank-tree 'FAIL tree at SS: the latest register of u_bank1 sees the clock 208.2 ps after its pin' \
+  python3 tests/clock_report.py tests/cases/clock_deep_bank.rpt
+
 # Clock targets with a pending row that excuses nothing
 expect_failure clock-pending 'FAIL pending row clock-insertion-u_bank3 excuses no missed target' \
   python3 tests/clock_report.py tests/cases/clock_good.rpt --pending tests/cases/clock_pending_stale.txt

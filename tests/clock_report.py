@@ -7,6 +7,7 @@ import sys
 # Release 1.1 targets
 INSERTION_MAX_PS = 420.0
 SPREAD_MAX_PS = 120.0
+BANK_TREE_MAX_PS = 150.0
 
 # Release 1.0 reference
 # Measured by this check on the release 1.0 layout (commit 8b5b26e, the
@@ -192,6 +193,15 @@ def judge(results, arguments):
                 misses.append((f"clock-insertion-{partition}",
                                f"insertion at SS in {mode}: the registers of {partition} reach {most:.1f} ps "
                                f"through its pin and view, over {arguments.insertion_max:.0f} ps"))
+    parsed = results[("func", "slow")]
+    for partition in PARTITIONS:
+        if not partition.startswith("u_bank"):
+            continue
+        behind = float(parsed["partitions"][partition]["view_most"])
+        if behind > arguments.bank_tree_max:
+            misses.append((f"clock-tree-{partition}",
+                           f"tree at SS: the latest register of {partition} sees the clock {behind:.1f} ps "
+                           f"after its pin, over {arguments.bank_tree_max:.0f} ps"))
     spread = float(results[("func", "slow")]["registers"]["clk"]["spread"])
     if spread > arguments.spread_max:
         misses.append(("clock-spread",
@@ -229,6 +239,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--insertion-max", type=float, default=INSERTION_MAX_PS)
     parser.add_argument("--spread-max", type=float, default=SPREAD_MAX_PS)
+    parser.add_argument("--bank-tree-max", type=float, default=BANK_TREE_MAX_PS)
     parser.add_argument("--reference-cells", type=int, default=REFERENCE_CLOCK_CELLS)
     parser.add_argument("--reference-power", type=float, default=REFERENCE_CLOCK_POWER_W)
     parser.add_argument("--pending", help="the project's list of open items")
