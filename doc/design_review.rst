@@ -13,7 +13,12 @@ the specifications state its guarantee as qualified instead. Rows DR-17 to
 DR-25 are faults of the top's clock distribution of release 1.1, found in
 its plan before it was built. Rows DR-26 to DR-30 are faults of the
 ``CTRL.FORCE_UNIQUE`` ECO of release 1.2, found in its interface subsection,
-its plan section and its first trial build before sign-off.
+its plan section and its first trial build before sign-off. Rows DR-31 to
+DR-37 are faults of the release 2.0 sections Spare cells, Bank clock
+distribution, Inside corner and Port budgets. They come from an
+independent review of the plan against the current build of release 2.0,
+in which ``dde_bank`` and ``dde_verify`` had finished and ``dde_top`` had
+passed its clock tree stage and its route stage's global routes.
 
 Both models pass in ``make model``, the message model with 4,808,398 states
 and the bank pipeline model with 36,756. The bank test passes at ``WAYS`` = 8,
@@ -359,3 +364,142 @@ does not exist yet.
      - The ECO script reports the hops in the shift mode, the plan gives
        the routed length, and flat timing runs on the changed top.
      - ``eco/eco.tcl`` reports; ``make flat-timing-eco``.
+   * - DR-31
+     - After the clock tree, each spare flop joins the nearest buffer whose
+       net clocks a scan flop, measured from the buffer. At the top, 12 of
+       the 27 spare flops landed on the buffers that the clock script puts
+       under wide clock gates (``clock_gate_buffer*``), so they sit behind a
+       gate. ``clkbuf_leaf_49_clock_net_tap_north``, a ``BUFx4`` whose own 4
+       registers lie within 6 um, took the flops of groups 19, 20, 25 and 26
+       at 48 to 268 um, and the strip's leaf 27 (own registers within 8 um)
+       took three at 61 to 203 um (``dde_top/cts.def``). SE and SI are tied,
+       so a spare flop used for a new register stays out of every chain
+       unless the change rewires them. The scan shift simulation passes over
+       ``spare_g*`` flops, and the equivalence proof holds ``scan_en`` at 0
+       and drops what drives no output (1,060 cells of the bank's candidate),
+       so neither run sees either fault. A new register such as
+       ``u_csr.force_unique`` would take a gated clock, and the stubs of up
+       to 268 um load leaves sized for four registers, which risks the 60 ps
+       clock slew limit at TT and delays the registers already on them.
+     - high
+     - Hang each spare flop on the nearest ungated ``clk`` leaf, measured
+       from the flop, and limit the stub to 30 um, moving the group where no
+       leaf is that near. The plan states how a used spare joins a chain: SE
+       to ``scan_en``, SI from the flop before it on the same leaf, and a new
+       lock-up latch where the clock differs.
+     - Open. The layout check of DR-37 would report each spare flop's driver
+       and stub.
+   * - DR-32
+     - Release 1.2's change against the group mix and reach: an ``AO32`` has
+       a three-input product, so two ``AOI22`` and an inverter cannot form
+       it. It takes one ``AOI22``, one ``NAND2`` and two inverters. With
+       ``NOR3`` and ``OR2`` built from ``NOR2`` and inverters, the register
+       group needs 5 inverters and 4 hold buffers against 3 and 2 in a group,
+       so it takes two groups. The nearest to ``u_csr.enable`` (34.8, 64.3)
+       are group 1 at 34 um and group 4 at 61 um. The four ``AND2`` masks
+       take two groups at C, group 21 at (216.7, 327.4) and group 15 or 22,
+       55 to 100 um from the corner registers. The five repeaters need five
+       groups along the 492 um route, each with one ``BUFx12f``, but the
+       route crosses ``u_verify``, 102 um without rows, and every group off
+       the route adds twice its offset in wire. The statement that two to
+       three groups near each place serve is not shown. The metal-only change
+       would add a few hundred um of wire and put four new nets into C, whose
+       gcells overflow in this build (DR-35).
+     - medium
+     - Correct the ``AO32`` decomposition, give each group 5 inverters and a
+       second pair of hold buffers, and add groups on both sides of
+       ``u_verify`` along the register group's row and at C. Work release
+       1.2's change through on the spares of the current top, and give its
+       cells, wire and slack in the plan.
+     - Open.
+   * - DR-33
+     - The bank's branch points are not at quarters of the registers. The
+       clock tree log gives 1,497, 1,496, 1,349 and 277 registers (53, 57, 60
+       and 21 gates), because the grouping moves each centre to the mean of
+       its points and never evens the counts. Branch 3, at the port end, is
+       built with fewer loads and reaches its registers at 63.2 to 65.1 ps
+       against 80.2 to 92.5 ps on the others, and the gated registers reach
+       up to 117.6 ps. The timer puts the bank's registers 84.3 ps apart
+       against the plan's 25 ps, and the gate nets alone have 32.5 to 38.4 ps
+       of skew. On the final layout the index response registers launch at
+       61.5 to 70.0 ps at FF, up to 15.6 ps before the mean of 77.1 ps. The
+       slow view spans 89.0 to 140.4 ps. The spread of 51.4 ps is what limits
+       the top's balance (DR-34), and the port registers are the earliest of
+       the bank.
+     - medium
+     - Balance the branches by count, or build them to one target insertion,
+       and state the window of the port registers at SS and FF in the plan.
+     - The clock tree log of the bank and a timing report of its port
+       registers at both corners.
+   * - DR-34
+     - The top balances each bank at SS only, and stops a bank's delay cells
+       where its latest register would pass 415 ps. With the view's 140.4 ps,
+       no bank pin may arrive after 274.6 ps. All four banks hit that limit
+       in the clock tree stage: ``u_bank0`` got 4 cells of the 5 wanted,
+       ``u_bank1`` 2 of 3, ``u_bank2`` and ``u_bank3`` none of 1. Their means
+       end at 369.3 to 372.7 ps against the strip tap's 405.4 ps, so every
+       bank captures its inputs 33 to 36 ps before the top's latest registers
+       that drive them, and launches its outputs that much earlier to the
+       registers that capture them. The strip tap has no such limit, and its
+       leaf tree spans 148.7 to 223.2 ps with the moved gates. Setup at the
+       route stage's first global route missed by 58.4 ps at
+       ``u_bank1/buf_write_data[192]`` and ``u_bank2/buf_write_data[28]``,
+       and repair resized 3,408 cells. At FF the clock tree stage found 4,034
+       hold violations and inserted 4,482 hold buffers, 1,530 of them within
+       x 200 to 290 um and y 250 to 330 um.
+     - high
+     - Balance each bank against the mean of the top registers that talk to
+       it, apply the same insertion limit to the taps, and hold the strip
+       tree to its 25 ps of skew. The plan gives the largest offset allowed
+       between a bank and those registers at SS and FF, and the clock check
+       reports it.
+     - Open. Flat timing has not run on release 2.0.
+   * - DR-35
+     - The corner fix was measured on release 1.2's banks. With release 2.0's
+       banks, the route stage's first global route leaves 2,017 gcell edges
+       over by 2,446 tracks, and the one after repair leaves 2,114 over by
+       2,449, against 23 and 135 in the run record Inside corner congestion.
+       Of the 1,214 entries in ``route_congestion.rpt``, 839 lie at x = 255
+       to 265 um and 497 in the channel under ``u_bank3`` (x 240 to 280 um, y
+       120 to 160 um). Of the 3,384 nets named at the mouth, 1,353 are nets
+       of repair buffers, 1,200 logic nets and only 203 hold buffers' nets.
+       The first detailed route pass had 6,894 markers, 3,326 of them shorts
+       on M7. The cause has moved from hold buffers to the setup repair of
+       the links into the early banks (DR-34). The section's reasoning no
+       longer holds, and a metal-only change at C has no room.
+     - high
+     - Fix DR-34 first, then repeat the corner record on release 2.0's banks
+       with the same figures. The plan gives the overflow target (at most 13
+       edges, none near C) as a gate of the route stage.
+     - Open.
+   * - DR-36
+     - A budget counts from the partition's mean register clock. With the
+       banks 33 to 36 ps early (DR-34), each input's time outside grows by
+       that much, so ``buf_write_data`` would go from 430 to about 470 ps.
+       The floor keeps the 1.2 values, but release 2.0 has already moved the
+       top's placement (target 0.45, the moved gates, bank pins 63 um further
+       out). A raised budget changes nothing at the top, and it takes the
+       time from all four banks, since one budget serves every instance.
+       Relaying out the bank moves its tree and so the balance, and the plan
+       runs flat timing once with no rule to stop. The budgets also have no
+       hold side, as each is ``[0.0, max]`` from the partition's mean, which
+       assumes that the top captures no later than that mean at FF. The
+       budgets would record skew rather than wire. A bank signed off against
+       them can still fail hold at FF at the top, and only flat timing would
+       show it.
+     - medium
+     - Rebudget only once the balance holds every bank within the offset of
+       DR-34, and repeat while any budget moves by more than one 10 ps step,
+       at most twice. Each output's minimum comes from the offset at FF.
+     - Open. It needs ``make flat-timing`` on release 2.0.
+   * - DR-37
+     - The spare layout check passes a bad layout. It checks kinds, driven
+       inputs and reach, but it cannot tell whether a spare flop's clock is
+       gated, how far it lies from its leaf, or whether the group sits in
+       gcells without room for a metal change. The current top (DR-31) would
+       pass it. The faults of DR-31 and DR-35 would reach the release without
+       a failing check.
+     - low
+     - Add the spare flop's driver, which must be an ungated leaf of ``clk``,
+       and its stub length to the check.
+     - Open.
