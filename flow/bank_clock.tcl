@@ -204,6 +204,15 @@ for {set index 0} {$index < $branch_count} {incr index} {
   puts [format "clock: branch %d, %d registers and %d gates, at (%.1f, %.1f)" $index [llength $registers] [llength $gates] $x $y]
 }
 
+# Join the spare flops to the registers' nets
+set register_nets {}
+foreach net $branch_nets {
+  if {![string match *_gates [$net getName]]} {
+    lappend register_nets $net
+  }
+}
+join_spare_flops $register_nets
+
 # Join the branch points into a balanced trunk
 # Each level's buffer stands at the mean of the points that it feeds, and
 # the root stands at the pin.

@@ -11,15 +11,50 @@ keep_port_buffers
 set_wire_rc -clock -layer M5
 
 # Take the spare flops off the clock
-# They join their nearest leaf once the tree stands, so that no branch
-# stretches to reach them.
+# A designed distribution sorts the clock's loads into groups, and a spare
+# flop far from the registers would pull a group's centre. In the bank the
+# flops join the register net of their nearest branch, and the tree builder
+# makes their leaves with the rest. At the top, where groups stand up to
+# 260 um from any register, they hang on a free-running leaf once the tree
+# stands. The stock tree takes them as they are.
 set spare_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_g*_flop* [$inst getName]]} {
-    set iterm [$inst findITerm CLK]
-    $iterm disconnect
-    lappend spare_clock_pins $iterm
+if {$::env(LEVEL) eq "dde_top" || ([info exists clock_design] && $clock_design eq "branches")} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g*_flop* [$inst getName]]} {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      lappend spare_clock_pins $iterm
+    }
   }
+}
+
+# Join each spare flop to the group net of its nearest clock load
+proc join_spare_flops {nets} {
+  set loads {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [list $net {*}[[$iterm getInst] getLocation]]
+      }
+    }
+  }
+  set longest 0
+  foreach iterm $::spare_clock_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach load $loads {
+      lassign $load net load_x load_y
+      set gap [expr {abs($x - $load_x) + abs($y - $load_y)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+      }
+    }
+    $iterm connect $best
+    set longest [expr {max($longest, $best_gap)}]
+  }
+  puts [format "clock: %d spare flops join the group nets of their nearest loads, up to %.1f um away" \
+    [llength $::spare_clock_pins] [expr {$longest / 1000.0}]]
 }
 
 # Build the tree
@@ -111,7 +146,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set longest 0
+set hung 0
 foreach iterm $spare_clock_pins {
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
+  incr hung
   lassign [[$iterm getInst] getLocation] x y
   set best ""
   foreach register $free_registers {
@@ -126,8 +166,14 @@ foreach iterm $spare_clock_pins {
   set longest [expr {max($longest, $best_gap)}]
 }
 puts [format "cts: %d spare flops on free-running leaves, stubs up to %.1f um" \
-  [llength $spare_clock_pins] [expr {$longest / 1000.0}]]
+  $hung [expr {$longest / 1000.0}]]
 
+# Check that every spare flop has its clock
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_g*_flop* [$inst getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    error "cts: spare flop [$inst getName] has no clock"
+  }
+}
 
 # Time the ports from the tree's mean arrival
 # The constraints are read again with the tree built, so that at_mean_arrival

@@ -189,6 +189,10 @@ set clock_cluster_diameter 80
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_step 26
 
+# Lead of the earliest register of a leaf over the top's mean, in ps, beyond
+# which the leaf gets delay cells
+set clock_leaf_lead 35
+
 # Partitions are delayed to the top's mean only while their latest
 # register stays within this many ps of the clock port at SS, 5 ps inside
 # the 420 ps that the engine allows.

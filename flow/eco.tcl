@@ -265,6 +265,44 @@ proc split_held_wires {aim} {
 }
 set eco_repeater BUFx12f_ASAP7_75t_L
 
+# Trade hold buffers on setup misses for plain buffers
+# Hold repair can stack its buffers on the tail that a hold path shares with
+# a setup path, such as a reset and a port's enable into one register, and
+# setup repair never shrinks them. Each hold buffer on the worst path to a
+# setup miss becomes a BUFx2, and goes back where hold at the fast corner
+# then drops under the margin.
+proc relieve_hold_buffers {aim margin} {
+  set relieved 0
+  set kept 0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -slack_max $aim -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_property $pin instance]
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {![string match HB*xp67_ASAP7_75t_L $master]} {
+        continue
+      }
+      replace_cell $name BUFx2_ASAP7_75t_L
+      if {[get_property $pin slack_min] < $margin} {
+        replace_cell $name $master
+        incr kept
+      } else {
+        incr relieved
+      }
+    }
+  }
+  puts "eco: $relieved hold buffers on setup misses made plain, $kept kept for hold"
+}
+
+# Take in the top's clock balance procedures
+if {$::env(LEVEL) eq "dde_top"} {
+  source flow/top_balance.tcl
+}
+
 # Mend one round on the routed wires
 # Every cell's master and place is noted first, so that the wires of each
 # changed or moved cell can be taken up and routed again.
@@ -281,12 +319,16 @@ proc mend {} {
   global_route -start_incremental
   split_held_wires $eco_slew_aim
   split_slow_clock_leaves $eco_clock_slew_aim
+  if {$::env(LEVEL) eq "dde_top"} {
+    delay_early_leaves "ECO round"
+  }
   if {[info exists eco_split_fanouts] && $eco_split_fanouts} {
     split_slow_fanouts $eco_slew_aim
   }
   for {set round 0} {$round < 3} {incr round} {
     strengthen_slow_drivers $eco_slew_aim
   }
+  relieve_hold_buffers $eco_setup_aim $hold_margin
   repair_timing -setup -setup_margin $eco_setup_aim
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10

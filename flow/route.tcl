@@ -63,6 +63,7 @@ read_extracted route
 if {$::env(LEVEL) eq "dde_top"} {
   source flow/top_balance.tcl
   balance_taps "extracted wires"
+  delay_early_leaves "extracted wires"
 }
 report_stage detailed_route
 

@@ -188,3 +188,90 @@ proc balance_taps {label} {
       $label $tap [dict get $own $tap] $count [dict get $cells $tap]]
   }
 }
+
+# Delay the leaves that come early
+# A clock buffer whose earliest register, direct or behind a gate, sees the
+# clock more than clock_leaf_lead ps before the mean of the top's registers
+# gets a delay cell ahead of it for each clock_delay_step ps of the lead
+# beyond that, two at most. The pass buffer's registers sat 54 ps before
+# the mean on a short leaf of the south tap, so they set the registers'
+# spread and missed setup from pass_tready, whose budget counts from the
+# mean.
+proc leaf_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend pins [$inst getName]/CLK
+    } elseif {[string match ICG* $master]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated eq "NULL"} {
+        continue
+      }
+      foreach load [$gated getITerms] {
+        if {![$load isOutputSignal] && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+          lappend pins [[$load getInst] getName]/CLK
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc delay_early_leaves {label} {
+  global clock_delay_cell clock_delay_step clock_leaf_lead
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set earliest ""
+    foreach pin [leaf_registers $net] {
+      set arrival [slow_arrival $pin]
+      set sum [expr {$sum + $arrival}]
+      incr count
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    if {$earliest ne ""} {
+      dict set leaves $name $earliest
+    }
+  }
+  if {!$count} {
+    error "clock: no register on a leaf"
+  }
+  set mean [expr {$sum / $count}]
+  set delayed 0
+  dict for {leaf earliest} $leaves {
+    set lead [expr {$mean - $earliest - $clock_leaf_lead}]
+    if {$lead <= 0} {
+      continue
+    }
+    set input [[[$block findInst $leaf] findITerm A] getNet]
+    if {$input eq "NULL" || [$input isDoNotTouch]} {
+      continue
+    }
+    set cells [expr {min(2, int(ceil($lead / $clock_delay_step)))}]
+    for {set index 0} {$index < $cells} {incr index} {
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $leaf/A] \
+        -buffer_name ${leaf}_delay -net_name ${leaf}_delay_net
+    }
+    incr delayed
+    puts [format "clock %s: %s earliest register %.1f ps before the mean of %.1f ps, %d delay cells" \
+      $label $leaf [expr {$mean - $earliest}] $mean $cells]
+  }
+  puts "clock $label: $delayed early leaves delayed"
+}

@@ -116,7 +116,9 @@ dict for {group members} $groups {
 # verify's north edge, since a single run into the strip took a detour of
 # 400 um with a 258 ps edge. Wires through the strip's mouth are slow, so
 # the strip's tap and bank3's driver stand just inside it, each at the end
-# of a branch of its own. A group's tap stands at the end of its branch,
+# of a branch of its own. Bank3's driver feeds a second buffer in the strip
+# over bank3's pin, which stands 140 um east of the mouth since release 2.0
+# moved the banks' clock pins. A group's tap stands at the end of its branch,
 # and the tree builder takes its net to the registers.
 set junction_x [expr {$verify_left - $junction_gap}]
 lassign [dict get $clock_pins u_bank0] bank0_x bank0_y
@@ -136,6 +138,7 @@ set places [dict create \
   north_channel [list $bank1_x [expr {$bank1_y - 6}]] \
   east_verify [list [expr {($verify_left + $verify_right) / 2}] [expr {$verify_top + 4}]] \
   east [list [expr {$corner_x + 4}] [expr {$bank3_y + 8}]] \
+  east_channel [list $bank3_x [expr {$bank3_y + 6}]] \
   tap_strip [list [expr {$corner_x + $strip_tap_inset}] [lindex [dict get $centres strip] 1]] \
   south [list [expr {$verify_right - 30}] [expr {$verify_bottom - 15}]] \
   tap_south [list [expr {$verify_right - 34}] [expr {$verify_bottom - 11}]] \
@@ -193,7 +196,8 @@ foreach {driver loads} {
   west_east {east_verify}
   west_bank3 {east}
   east_verify {tap_strip}
-  east {u_bank3}
+  east {east_channel}
+  east_channel {u_bank3}
   west_south {south tap_south}
   west {u_verify tap_csr}
   north {u_bank0 north_channel}
@@ -373,6 +377,7 @@ foreach {layer adjustment} $route_adjustments {
 global_route -allow_congestion
 estimate_parasitics -global_routing
 balance_taps "global routes"
+delay_early_leaves "global routes"
 
 # Keep repair off the designed nets
 foreach net $trunk_nets {
