@@ -1123,7 +1123,9 @@ their data, so a gate's registers spread over up to 90 um.
      - lifted one buffer level, as in release 1.1, to give each SRAM its edge
        before the registers that feed it
    * - spare flops
-     - hang on their nearest leaf after the tree is built
+     - join the register net of the branch whose load is nearest, before
+       the leaves are built, so that the tree builder balances them with the
+       registers
 
 The registers and the gates take nets of their own because, on one net, the
 tree builder held every register back to the gated ones, a gate delay
@@ -1555,11 +1557,20 @@ from the table of ``make flat-timing``, each time rounded up to 10 ps.
 
 Release 2.0 rebudgets once the three levels close with their new trees and
 spare cells. Flat timing of the final layouts gives each port's time
-outside, and a port whose time lies over its budget gets the time, rounded
-up. A budget is never cut below its release 1.2 value, since a cut takes time
-from the top, whose placement would then have to change to meet it. The partitions are then laid out and signed off again
-against the new budgets, and flat timing is run once more on the new
-layouts to show that every port lies within its budget.
+outside, and each port gets that time with 30 ps added, rounded up to 10 ps.
+The 30 ps cover the top's own change when the partitions are laid out
+again against their new budgets. A budget is never cut below its release
+1.2 value, since a cut takes time from the top, whose placement would then
+have to change to meet it. The partitions are then laid out and signed off
+again against the new budgets, and flat timing of the new layouts
+(``make check-budgets``) must show every port within its budget.
+
+The top's flow does not see the budgets. It times a path into a partition
+against the partition's view, which gives the time that the partition
+really needs, so the top's placement and repairs take whatever time the
+partition leaves, and its time outside a port moves with every layout of
+the partitions. The budgets therefore hold only where their margin covers
+that movement.
 
 
 Verification
