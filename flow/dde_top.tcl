@@ -194,9 +194,12 @@ set clock_delay_step 26
 set clock_leaf_lead 35
 
 # Partitions are delayed to the top's mean only while their latest
-# register stays within this many ps of the clock port at SS, 5 ps inside
-# the 420 ps that the engine allows.
-set clock_insertion_limit 415
+# register stays within this many ps of the clock port at SS, 25 ps inside
+# the 420 ps that the engine allows. At 415 ps a delay cell that the
+# balance on extracted wires gave bank3 took its latest register to
+# 434.9 ps in the clock check, since the check reads the view at the pin's
+# own slew.
+set clock_insertion_limit 395
 
 # Global routing derates
 set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
