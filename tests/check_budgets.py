@@ -61,30 +61,40 @@ def read_table(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold every partition port's time outside to its budget.")
-    parser.add_argument("table", help="budgets.txt of a flat timing run")
+    parser.add_argument("table_in", metavar="table", help="budgets.txt of a flat timing run")
     parser.add_argument("--constraints", default="constraints", help="folder of LEVEL_budgets.sdc")
+    parser.add_argument("--before", help="folder of the budgets before, for the table")
+    parser.add_argument("--table", help="write a table of every port to this reStructuredText file")
     args = parser.parse_args()
 
     try:
-        rows = read_table(args.table)
+        rows = read_table(args.table_in)
         budgets = {partition: read_budgets(f"{args.constraints}/{partition}_budgets.sdc")
                    for partition in sorted(set(PARTITIONS.values()))}
+        before = {partition: read_budgets(f"{args.before}/{partition}_budgets.sdc")
+                  for partition in sorted(set(PARTITIONS.values()))} if args.before else None
     except Unreadable as error:
         print(f"budgets: cannot run, {error}")
         print("budgets: FAIL")
         return 1
 
+    def budget_of(entries, port, direction):
+        matches = [entry for entry in entries
+                   if entry[0] == direction and (entry[2].match(port) or entry[2].match(port + "[0]"))]
+        return min(entry[3] for entry in matches) if matches else None
+
     misses = 0
     unmatched = 0
     worst = {}
+    table = []
     for partition, port, direction, outside in rows:
-        matches = [entry for entry in budgets[partition]
-                   if entry[0] == direction and (entry[2].match(port) or entry[2].match(port + "[0]"))]
-        if not matches:
+        budget = budget_of(budgets[partition], port, direction)
+        if budget is None:
             print(f"budgets: FAIL {partition} {direction} {port} has no budget")
             unmatched += 1
             continue
-        budget = min(entry[3] for entry in matches)
+        old = budget_of(before[partition], port, direction) if before else None
+        table.append((partition, port, direction, old, budget, outside))
         margin = budget - outside
         if partition not in worst or margin < worst[partition][0]:
             worst[partition] = (margin, port, outside, budget)
@@ -94,6 +104,33 @@ def main():
     for partition, (margin, port, outside, budget) in sorted(worst.items()):
         print(f"budgets: {partition} least margin {margin:.1f} ps at {port} ({outside:.1f} of {budget:.0f} ps)")
     print(f"budgets: {len(rows)} ports, {misses} over their budgets, {unmatched} without a budget")
+    if args.table:
+        lines = [
+            ".. list-table:: Partition port budgets at SS (ps)",
+            "   :header-rows: 1",
+            "   :widths: 14 26 12 12 12 12 12",
+            "",
+            "   * - Partition",
+            "     - Port",
+            "     - Direction",
+            "     - Before",
+            "     - Budget",
+            "     - Outside",
+            "     - Within",
+        ]
+        for partition, port, direction, old, budget, outside in sorted(table):
+            lines += [
+                f"   * - ``{partition}``",
+                f"     - ``{port}``",
+                f"     - {direction}",
+                f"     - {old:.0f}" if old is not None else "     - none",
+                f"     - {budget:.0f}",
+                f"     - {outside:.1f}",
+                f"     - {'yes' if outside <= budget else 'no'}",
+            ]
+        with open(args.table, "w", encoding="utf-8") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print(f"budgets: table of {len(table)} ports in {args.table}")
     if misses or unmatched:
         print("budgets: FAIL")
         return 1
