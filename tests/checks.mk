@@ -80,6 +80,15 @@ flat-timing:
 	done
 	@python3 tests/flat_timing.py $(FLAT_DIR)
 
+# Clock cells and clock power of each partition at TT
+.PHONY: clock-partitions
+clock-partitions:
+	@for level in dde_bank dde_verify; do \
+	  LEVEL=$$level BUILD_DIR=$(FLOW_BUILD)/$$level $(PNR_RUN) tests/partition_clock.tcl > $(FLOW_BUILD)/$$level/reports/clock_partition.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/$$level/reports/clock_partition.log; exit 1; }; \
+	  grep '^clock: ' $(FLOW_BUILD)/$$level/reports/clock_partition.log; \
+	done
+
 # Hold every partition port to its budget
 # The table is the one that the last flat timing run wrote.
 .PHONY: check-budgets
