@@ -10,6 +10,34 @@ specification. The floorplan, clocking and power of the engine are described
 in the Trochus-DDE design specification.
 
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new base for the next tape-out. Its RTL is release 1.2's,
+``CTRL.FORCE_UNIQUE`` included, and its ports, outline and pin orders are
+release 1.2's but for one pin. Every level is laid out again.
+
+* The bank's ``clk`` pin moves from 182.4 um to 119.6 um on the south edge
+  (M5), out of the group of data ports, below the middle of the bank's
+  registers. In the north arm it now lies at x = 119.6 um of the top, and
+  in the east arm, whose banks are turned by 180 degrees, at 400.4 um.
+  ``dde_bank.lef`` and the pin table under Pin orders show it. Route your
+  bank clocks to the new place if you place the banks yourself.
+* The bank's clock tree is designed from its pin, as the design
+  specification describes in section Bank clock distribution. Its latest
+  register sees the clock at most 144.6 ps after the pin at SS in the top
+  (at most 140.6 ps in the slow view with an ideal edge), against 208.3 ps
+  in release 1.2. The partitions' clock insertion is given under Clocks.
+* Every level holds spare cell groups for changes in the metal layers,
+  listed under Spare cells.
+* The partitions' port budgets are rewritten from flat timing of release
+  2.0's layouts, as Port budgets of the partitions describes.
+
+The views are named and built as in release 1.1 (``make views``, under
+``build/views/``). Release 1.2's changed top and its ``views-eco`` target
+are gone.
+
+
 Changes in release 1.2
 ----------------------
 
@@ -283,25 +311,86 @@ specification allows between them.
      - TT
      - FF
    * - top's, ``clk``: least, mean, most
-     - 265.1, 338.6, 384.8
-     - 207.2, 264.2, 301.1
-     - 175.0, 222.5, 256.5
+     - 317.8, 360.7, 440.7
+     - 245.2, 280.1, 348.1
+     - 204.4, 234.6, 295.9
    * - top's, ``axil_clk``: least, mean, most
-     - 306.4, 332.5, 356.8
-     - 240.0, 259.7, 278.5
-     - 200.7, 216.6, 232.2
-   * - all partitions', ``clk``: least to most
-     - 302.8 to 426.8
-     - 232.9 to 346.8
-     - 194.4 to 301.3
+     - 333.1, 359.9, 388.8
+     - 258.1, 278.8, 300.9
+     - 213.7, 230.8, 248.8
+   * - banks', ``clk``: least to most
+     - 293.5 to 396.8
+     - 239.9 to 313.7
+     - 205.7 to 272.1
+   * - verify's, ``clk``: least to most
+     - 318.3 to 374.1
+     - 247.4 to 290.0
+     - 207.5 to 242.0
+
+.. list-table:: Clock at each partition pin and behind it, SS (ps)
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Partition
+     - Pin, early to late
+     - Behind the pin (view), least to most
+     - Registers, least to most
+   * - ``u_bank0``
+     - 216.0 to 252.8
+     - 99.9 to 143.0
+     - 315.8 to 395.8
+   * - ``u_bank1``
+     - 214.6 to 252.2
+     - 101.9 to 144.6
+     - 316.5 to 396.8
+   * - ``u_bank2``
+     - 196.1 to 228.9
+     - 97.4 to 140.0
+     - 293.5 to 368.9
+   * - ``u_bank3``
+     - 204.3 to 238.0
+     - 97.2 to 139.8
+     - 301.5 to 377.8
+   * - ``u_verify``
+     - 133.2 to 156.2
+     - 185.1 to 217.9
+     - 318.3 to 374.1
 
 The least is the early arrival and the most the late one, both with the 5%
 derate, and the mean lies midway. The partitions' figures are their clock
-pins' arrival plus the insertion of their views. The figures come from the
-clock check (``make check-clock``) on the layout of commit 16235f6, and
-the shift mode gives the same. Both release passes of 29e7871 (release 1.1)
-built that layout again and their clock checks gave the same figures. Release 1.0 put its ``clk`` registers at
-458.3 to 654.3 ps at SS.
+pins' arrival plus the insertion of their views at the pin's slew. The
+figures come from the clock check (``make check-clock``) on the layouts
+that ``make`` builds from commit b92de32, which the release run of release
+2.0 built again byte for byte, and the shift mode gives the same. The top's
+latest register (``reset_stage1[2]``) misses the engine's 420 ps by
+20.7 ps, and the top's registers spread over 122.8 ps against 120 ps. Both
+are open (see the README). In release 1.1 the top's ``clk`` registers lay
+at 265.1 to 384.8 ps and the partitions' at 302.8 to 426.8 ps, and release
+1.0 put its ``clk`` registers at 458.3 to 654.3 ps.
+
+.. list-table:: Clock cells and clock power at TT, against release 1.2
+   :header-rows: 1
+   :widths: 22 26 26
+
+   * - Level
+     - Release 1.2
+     - Release 2.0
+   * - ``dde_bank``
+     - 304 buffers, 4.855 mW
+     - 253 buffers, 6.407 mW
+   * - ``dde_verify``
+     - 300 buffers, 5.717 mW
+     - 348 buffers, 5.892 mW
+   * - ``dde_top``
+     - 334 buffers, 8.033 mW
+     - 375 buffers, 8.342 mW
+
+The partitions' figures come from ``make clock-partitions``, and the top's
+from the clock check, on the layouts named above and on release 1.2's build
+(commit fb5d36d), with every input at an activity of 0.1. The bank's clock
+costs 1.55 mW more, because its buffers and gates are SLVT and only the two
+largest buffer sizes are used. Clock gates are counted apart: 185 in the
+bank (31 of them copies of wide gates), 623 in verify and 750 at the top.
 
 
 Resets
@@ -646,8 +735,11 @@ specification, section Spare cells, derives the mix and the pitch.
 
 Every input of a group is on the group's tie net, driven low, and every
 output is open. The spare flop is the exception to the first rule: its
-clock pin hangs on a leaf of ``clk``, while ``D``, ``SI`` and ``SE`` are
-tied. The flop is in no scan chain, so the chains are as listed under Scan.
+clock pin is on an ungated net of ``clk``, while ``D``, ``SI`` and ``SE``
+are tied. In the bank it sits on a leaf that the tree builder made with the
+registers of its branch. At the top it hangs on the leaf of the nearest
+register that no clock gate stands before, up to 258.4 um away, since the
+top's groups also stand where no register is near. The flop is in no scan chain, so the chains are as listed under Scan.
 To use a spare, you cut its inputs from the tie net and connect them and
 its output in metal. The tie net and the cells are ``dont_touch`` in the
 database, so a flow step that repairs timing never moves or resizes them.
@@ -661,7 +753,7 @@ point lies more than 100 um from a complete group.
 
 The tables below give the centre of every group, in the level's own
 coordinates. ``make spares-table`` writes them from each level's ECO stage
-DEF, here from the build of commit b1d7ebd.
+DEF, here from the layouts that ``make`` builds from commit b92de32.
 
 .. include:: spare_groups.rst
 
@@ -731,6 +823,26 @@ positive with the budgets in force. In the release run of 29e7871 (release
 1.1) the worst setup across a port is +124.1 ps (``u_bank2``
 ``buf_write_data``) and the worst hold +19.0 ps (``u_verify``
 ``pt_req_slot``).
+
+Release 2.0 rewrote the budgets from flat timing of its own layouts (the
+build after commit e6f2f1c, with the bank's new tree and the spare cells),
+each time outside with 30 ps added, rounded up to 10 ps, and never below
+release 1.2's budget. 4 of the 59 ports kept their budget of release 1.2.
+The partitions and the top were then laid out again against them (commit
+b92de32). Flat timing of those layouts (``make flat-timing``, repeated by
+the release run) gives every path across a port positive slack, +58.1 ps of
+setup at SS and +10.0 ps of hold at FF at the worst, but 13 ports take more
+time outside than their budgets, by up to 91.4 ps (``dde_verify``
+``pt_req_flags``, 261.4 ps against 170 ps), and ``make check-budgets``
+fails on them. The top's flow times a path into a partition against the
+partition's view, which gives the time that the partition really needs, so
+the top's placement and repairs take whatever a partition leaves, and the
+time outside moves with every layout of the partitions (``dde_verify``
+``pt_req_flags`` took 140 ps or less on the layouts that the budgets were
+written from). The table gives every port, generated by ``make
+budget-table`` from that run.
+
+.. include:: budget_table.rst
 
 The read-back ports pass straight from the top's ports to ``u_verify``, so
 flat timing, which leaves the top's ports to the top's sign-off, does not

@@ -816,9 +816,12 @@ Clock gates are ``ICGx4_ASAP7_75t_L`` cells in the ``clock_gate`` wrapper,
 with SE tied to ``scan_en``. Every SRAM clock is gated by its access, so an
 idle SRAM draws no clock power.
 
-Each partition builds its own tree from its ``clk`` pin. Their slow views
-give the insertion behind the pin at SS: 117.7 to 208.3 ps in ``dde_bank``
-and 171.4 to 223.2 ps in ``dde_verify``.
+Each partition builds its own tree from its ``clk`` pin, the bank as
+section Bank clock distribution describes and verify with the tree builder
+alone. In release 1.2 their slow views gave the insertion behind the pin at
+SS as 117.7 to 208.3 ps in ``dde_bank`` and 171.4 to 223.2 ps in
+``dde_verify``. The figures of release 2.0 are in the Trochus-DDE
+integration notes.
 
 Top clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1854,13 +1857,19 @@ Spare flop
      - Held by
      - Reason
    * - ``CLK``
-     - a leaf of ``clk``
+     - an ungated net of ``clk``
      - A flop with its clock tied low is an unclocked register.
        ``check_setup`` on the final bank with one such flop added reported
        ``There is 1 unclocked register/latch pin`` and named it, and
        sign-off's constrained check requires ``check_setup`` to be clean.
        With the clock on a leaf the report was as without the flop. The
-       clock costs one clock pin per group.
+       clock costs one clock pin per group. The flop leaves ``clk`` before
+       the clock tree is built, so that it pulls no group of a designed
+       distribution towards it. In the bank it then joins the register net
+       of the branch whose load is nearest, and the tree builder gives it a
+       leaf with the registers. At the top, whose groups stand up to 260 um
+       from any register, it joins the leaf of the nearest register that no
+       clock gate stands before, once the tree stands.
    * - ``D``
      - tie net
      - A constant input starts no path, so the flop adds no timing
@@ -1875,7 +1884,10 @@ Spare flop
 
 The flop is the one spare that is not ``dont_touch``, because the tree
 builder stops (ODB-0370) on a held instance whose clock pin it must move to
-a leaf. Its ``QN`` is open, so no path runs through it for repair to size,
+a leaf. A spare flop put to use keeps ``SE`` and ``SI`` tied, so it stays
+out of the scan chains unless the change wires them as well (``SE`` to
+``scan_en``, ``SI`` from a flop on the same clock, and a lock-up latch where
+the clock differs). Its ``QN`` is open, so no path runs through it for repair to size,
 and its ``FIRM`` place keeps it where the floorplan put it. The equivalence
 checker matches registers freely and compares the outputs, so a flop that
 feeds nothing does not change the verdict.
