@@ -134,9 +134,8 @@ The hold buffers on the corner registers' data fell from 492 to 117 near C.
 The last global route of the route stage still ends with 135, 95 of them
 near C, and 123 of its 130 edges again clear without hold buffers' nets.
 
-.. figure:: ../doc/images/top_corner_after.png
-
-   d645960's top, drawn as above.
+The map of d645960 is not kept; the picture of release 2.0 below took its
+place.
 
 What failed or stays open
 -------------------------
@@ -162,3 +161,45 @@ What failed or stays open
   it. Neither was tried, and the trunk rule's syntax and the tree builder's
   own rule at the top were left as they are.
 * Sign-off was not run on these layouts.
+
+On release 2.0's partitions
+---------------------------
+
+The runs above used release 1.2's partitions. With release 2.0's banks,
+whose tree is designed and about 64 ps shallower, the second change made the
+strip's tap the latest of the top (own mean 405.4 ps at SS on global routes
+against 362.7 ps), and the balance delayed every other tap towards it, so
+the top's registers reached 439.6 ps in the clock check. It was reverted
+(commit 8617d54), and the lower placement target stays. The release 2.0
+layouts (the build of b92de32, which the release run repeats byte for byte)
+end as follows.
+
+================================================ ========== ==========
+Figure                                           1.1        2.0
+================================================ ========== ==========
+route stage, last global route, markers          222        130
+route stage, last global route, overflow         238        138
+markers around C at that route                   160        102
+ECO stage, last global route, markers            222        6
+ECO stage, last global route, overflow           238        6
+markers around C at that route                   160        6
+hold buffers, clock tree stage                   5,402      5,234
+hold buffers, route stage                        6,510      6,740
+detailed route markers                           0          0
+================================================ ========== ==========
+
+In release 1.1 the ECO stage stored no marker of its own and wrote the
+route stage's again. The ECO stage of release 2.0 reroutes globally, and
+its last route ends with 6 gcell edges over by one track each, within the
+13 of release 1.0, but all 6 lie around C, so the target of none there is
+not met. The route stage's last global route still ends with 130 markers,
+102 of them around C.
+
+.. figure:: ../doc/images/top_corner_after.png
+
+   Release 2.0's top at the route stage's last global route, drawn as
+   above.
+
+The map above this section is replaced by this one, from the same script
+(``python3 flow/top_corner_map.py BEFORE_BUILD AFTER_BUILD``).
+
