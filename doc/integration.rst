@@ -26,7 +26,7 @@ release 1.2's but for one pin. Every level is laid out again.
 * The bank's clock tree is designed from its pin, as the design
   specification describes in section Bank clock distribution. Its latest
   register sees the clock at most 144.6 ps after the pin at SS in the top
-  (at most 140.6 ps in the slow view with an ideal edge), against 208.3 ps
+  (at most 142.1 ps in the slow view with an ideal edge), against 208.3 ps
   in release 1.2. The partitions' clock insertion is given under Clocks.
 * Every level holds spare cell groups for changes in the metal layers,
   listed under Spare cells.

@@ -116,23 +116,32 @@ Kept
      - 119.6 um, M5
    * - slow view, least / mean / most
      - 117.7 / 174.2 / 208.3 ps
-     - 89.0 / 110.8 / 140.4 ps
+     - 88.4 / 107.1 / 142.1 ps
    * - typical view, least / mean / most
      - 88.3 / 133.2 / 162.1 ps
-     - 70.1 / 88.5 / 112.7 ps
+     - 69.8 / 85.5 / 112.4 ps
    * - fast view, least / mean / most
      - 72.2 / 110.3 / 136.4 ps
-     - 60.5 / 77.1 / 98.8 ps
+     - 59.8 / 74.5 / 98.2 ps
    * - clock gate copies
      - none
      - 31
+   * - clock buffers, clock power at TT (``make clock-partitions``)
+     - 304, 4.855 mW
+     - 253, 6.407 mW
    * - flow setup at SS / hold at FF, ECO stage
      - +32.1 / +12.9 ps
-     - +72.3 / +11.1 ps
+     - +72.0 / +13.8 ps
 
 The figures of release 1.2 are from its build (commit fb5d36d), and those
-of release 2.0 from the layout that ``make`` builds from commit f62fbe0. The equivalence check of the final netlist passed with the
-gate copies in (``make equiv-final-dde_bank``).
+of release 2.0 from the layout that ``make`` builds from commit b92de32,
+with the spare flops on the branch nets and release 2.0's budgets, which
+the release run built again byte for byte. The last row of the attempts
+above (140.4 ps) had the spare flops hung after the tree and release 1.2's
+budgets. The equivalence check of the final netlist passed with the gate
+copies in (``make equiv-final-dde_bank``). In the top's clock check the
+banks' latest registers see the clock 139.8 to 144.6 ps after their pins,
+which the view gives at the pins' own slew.
 
 Nothing here was judged by a whole sign-off run. The top's clock check on
 the final layouts is in the run record of release 2.0.

@@ -1,5 +1,5 @@
-Spare cells, first build
-========================
+Spare cells
+===========
 
 The spare groups were built into every level with ``make gds-dde_bank
 views-dde_bank``, ``make gds-dde_verify views-dde_verify`` and ``make
@@ -90,3 +90,44 @@ its parasitics check on the three tie nets, which had their tie cells'
 names, as the ECO stage's notes warn. Commit c0f93d0 renames them
 ``spare_gNN_low``. That build, the top's equivalence and a whole sign-off
 run with it were not finished here.
+
+Release 2.0's layouts
+---------------------
+
+The spare flops now leave ``clk`` before a designed distribution sorts its
+loads. In the bank they join the register net of the branch whose load is
+nearest, and the tree builder makes their leaves with the registers (commit
+07f2c6f). At the top they hang, once the tree stands, on the leaf of the
+nearest register that no clock gate stands before (commit a853b70), with
+stubs of up to 258.4 um where a group stands far from every register. The
+stock tree of ``dde_verify`` takes them as they are.
+
+.. list-table:: ECO stage summaries of the layouts of b92de32
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Level
+     - Setup SS
+     - Hold FF
+   * - ``dde_bank``
+     - +72.0 ps
+     - +13.8 ps
+   * - ``dde_verify``
+     - +34.5 ps
+     - +10.0 ps
+   * - ``dde_top``
+     - +37.3 ps
+     - +10.1 ps
+
+The spare check passed on the place, final and ECO DEFs of every level in
+``make check-layout-LEVEL``, and the equivalence of each level's last
+netlist passed with the spares in (``make equiv-final-LEVEL``). The leakage
+that the spares add is in the design specification, section Spare cells.
+The release run of release 2.0 gives the sign-off verdicts of these
+layouts (run record Release 2.0 runs).
+
+Not done: the spare flop's clock stub is not limited, and the layout check
+does not read the spare flop's clock driver or its stub (design review
+DR-31 and DR-37). Release 1.2's change was not worked through on the spares
+(DR-32).
+
