@@ -387,8 +387,12 @@ does not exist yet.
        leaf is that near. The plan states how a used spare joins a chain: SE
        to ``scan_en``, SI from the flop before it on the same leaf, and a new
        lock-up latch where the clock differs.
-     - Open. The layout check of DR-37 would report each spare flop's driver
-       and stub.
+     - Partly fixed. The spare flops leave ``clk`` before the tree. In the
+       bank they join the register net of the nearest branch and get leaves
+       from the tree builder (07f2c6f). At the top they hang on the leaf of
+       the nearest register that no gate stands before, measured from the
+       flop (a853b70). The plan states how a used spare joins a chain. The
+       top's stubs reach 258.4 um and are not limited, which stays open.
    * - DR-32
      - Release 1.2's change against the group mix and reach: an ``AO32`` has
        a three-input product, so two ``AOI22`` and an inverter cannot form
@@ -411,7 +415,8 @@ does not exist yet.
        ``u_verify`` along the register group's row and at C. Work release
        1.2's change through on the spares of the current top, and give its
        cells, wire and slack in the plan.
-     - Open.
+     - Open. The group mix and reach are as planned, and release 1.2's change
+       was not worked through on the spares.
    * - DR-33
      - The bank's branch points are not at quarters of the registers. The
        clock tree log gives 1,497, 1,496, 1,349 and 277 registers (53, 57, 60
@@ -429,8 +434,10 @@ does not exist yet.
      - medium
      - Balance the branches by count, or build them to one target insertion,
        and state the window of the port registers at SS and FF in the plan.
-     - The clock tree log of the bank and a timing report of its port
-       registers at both corners.
+     - Open. The branches keep their counts. On the release layouts (b92de32)
+       the slow view spans 88.4 to 142.1 ps, and the top's clock check puts
+       the banks' latest registers 139.8 to 144.6 ps behind their pins. The
+       window of the port registers is not stated in the plan.
    * - DR-34
      - The top balances each bank at SS only, and stops a bank's delay cells
        where its latest register would pass 415 ps. With the view's 140.4 ps,
@@ -453,7 +460,14 @@ does not exist yet.
        tree to its 25 ps of skew. The plan gives the largest offset allowed
        between a bank and those registers at SS and FF, and the clock check
        reports it.
-     - Open. Flat timing has not run on release 2.0.
+     - Partly fixed. The gates moved to the strip's tap went back (8617d54),
+       the partitions are delayed only while their latest register stays
+       under 395 ps (b92de32), and early leaves get delay cells (07f2c6f).
+       On the release layouts flat timing gives +58.1 ps of setup at SS and
+       +10.0 ps of hold at FF, and the banks' registers end at 293.5 to
+       396.8 ps, but the top's latest register reaches 440.7 ps and its
+       registers spread over 122.8 ps (clock check). The bank-to-top offset
+       is not stated in the plan.
    * - DR-35
      - The corner fix was measured on release 1.2's banks. With release 2.0's
        banks, the route stage's first global route leaves 2,017 gcell edges
@@ -471,7 +485,9 @@ does not exist yet.
      - Fix DR-34 first, then repeat the corner record on release 2.0's banks
        with the same figures. The plan gives the overflow target (at most 13
        edges, none near C) as a gate of the route stage.
-     - Open.
+     - Open. On the release layouts the route stage's last global route ends
+       with 130 markers, 102 of them around C, and the ECO stage's with 6,
+       all around C (run record Inside corner congestion).
    * - DR-36
      - A budget counts from the partition's mean register clock. With the
        banks 33 to 36 ps early (DR-34), each input's time outside grows by
@@ -491,7 +507,9 @@ does not exist yet.
      - Rebudget only once the balance holds every bank within the offset of
        DR-34, and repeat while any budget moves by more than one 10 ps step,
        at most twice. Each output's minimum comes from the offset at FF.
-     - Open. It needs ``make flat-timing`` on release 2.0.
+     - Open. One rebudget round with 30 ps added left 13 of 59 ports over
+       their budgets on the release layouts (run record Port budgets). The
+       budgets have no hold side.
    * - DR-37
      - The spare layout check passes a bad layout. It checks kinds, driven
        inputs and reach, but it cannot tell whether a spare flop's clock is
@@ -502,4 +520,4 @@ does not exist yet.
      - low
      - Add the spare flop's driver, which must be an ungated leaf of ``clk``,
        and its stub length to the check.
-     - Open.
+     - Open. The layout check does not read the spare flop's clock.
