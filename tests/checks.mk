@@ -89,6 +89,33 @@ clock-partitions:
 	  grep '^clock: ' $(FLOW_BUILD)/$$level/reports/clock_partition.log; \
 	done
 
+# Flow against sign-off on sign-off's 20 worst endpoints
+# Sign-off's slack comes from its own timing table of the level's last
+# whole run, and the flow's from a session a corner with the level's
+# constraints and the ECO stage's extraction, as the flow times it. The
+# figures are printed, not judged.
+CORRELATE_SIGNOFF ?= $(FLOW_BUILD)/signoff
+CORRELATE_DIR ?= $(FLOW_BUILD)/correlate
+
+define correlate_rule
+.PHONY: correlate-$1
+correlate-$1:
+	@mkdir -p $(CORRELATE_DIR)
+	@for set in slow:SS:setup fast:FF:hold; do corner=$$$${set%%:*}; check=$$$${set##*:}; tag=$$$${set#*:}; tag=$$$${tag%%:*}; \
+	  python3 tests/correlate.py worst $(CORRELATE_SIGNOFF)/$1/timing/func/$$$$tag/sta.tsv --check $$$$check \
+	    --out $(CORRELATE_DIR)/$1_signoff_$$$$corner.txt || exit 1; \
+	  LEVEL=$1 BUILD_DIR=$(FLOW_BUILD)/$1 CORRELATE_CORNER=$$$$corner CORRELATE_SIDE=flow \
+	    CORRELATE_SDC=constraints/$1.sdc CORRELATE_SPEF=$(FLOW_BUILD)/$1/eco.spef \
+	    CORRELATE_ENDPOINTS=$(CORRELATE_DIR)/$1_signoff_$$$$corner.txt CORRELATE_OUT=$(CORRELATE_DIR)/$1_flow_$$$$corner.txt \
+	    $(PNR_RUN) tests/correlate.tcl > $(CORRELATE_DIR)/$1_flow_$$$$corner.log 2>&1 \
+	    || { tail -n 20 $(CORRELATE_DIR)/$1_flow_$$$$corner.log; exit 1; }; \
+	  python3 tests/correlate.py $(CORRELATE_DIR)/$1_flow_$$$$corner.txt $(CORRELATE_DIR)/$1_signoff_$$$$corner.txt \
+	    --label "$1 $$$$check $$$$tag" || exit 1; \
+	done
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call correlate_rule,$(level))))
+
 # Hold every partition port to its budget
 # The table is the one that the last flat timing run wrote.
 .PHONY: check-budgets
