@@ -37,6 +37,10 @@ expect_failure() {
 expect_failure floorplan-orientation 'is N and N, not FN and N' \
   python3 tests/check_floorplan.py dde_bank --def tests/cases/floorplan_bad_bank.def
 
+# Floorplan of a bank whose clock pin stands at its east end
+expect_failure floorplan-clock-pin 'clk at x 90.00 is not within 10% of the bank' \
+  python3 tests/check_floorplan.py dde_bank --def tests/cases/floorplan_bank_clock.def
+
 # Layout targets on a small L with every fault
 layout=(python3 tests/check_layout.py tests/cases/layout_bad.def --lef tests/cases/layout_bad.lef)
 expect_failure layout-utilization 'FAIL utilization .* outside' "${layout[@]}"

@@ -329,10 +329,15 @@ def check_pins(level, design):
                 elif edge == "notch" and abs(pin["location"][0] - cx) + abs(pin["location"][1] - cy) > NEAR_CORNER_UM:
                     problems.append(f"{name} is over {NEAR_CORNER_UM} um from the inside corner")
     elif level == "dde_bank":
+        # The clock pin stands below the middle of the registers, where the
+        # bank's clock tree starts, and every other port at the east end.
         for name, pin in signal.items():
             x, y = pin["location"]
             if abs(y - south) > 1.0:
                 problems.append(f"{name} is off the port edge (south)")
+            elif name == "clk":
+                if abs(x - (west + east) / 2) > 0.1 * (east - west):
+                    problems.append(f"clk at x {x:.2f} is not within 10% of the bank's width of its middle")
             elif x < (west + east) / 2:
                 problems.append(f"{name} at x {x:.2f} is off the port edge's east end")
     else:
@@ -472,7 +477,9 @@ def check_scan(level, design, settings, settings_path):
             problems.append(f"chain {chain} passes {len(blocks)} partitions, not 5")
         if not errors and flops and fnmatch.fnmatchcase(flops[-1], sync):
             problems.append(f"chain {chain} ends on {flops[-1]}, a synchronizer's first stage")
-    scan_flops = {name for name, (master, *_rest) in design["components"].items() if master.startswith("SDF")}
+    # Spare flops stay off the chains by design
+    scan_flops = {name for name, (master, *_rest) in design["components"].items()
+                  if master.startswith("SDF") and not name.startswith("spare_g")}
     missing = scan_flops - on_chains
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
