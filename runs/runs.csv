@@ -41,3 +41,13 @@ date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
 2026-12-26,dde_top,eco,53.2,0.0,10.9,13,0,311560,top-corner
 2026-12-26,dde_top,route,32.4,0.0,-1.6,104,0,311560,top-corner
 2026-12-26,dde_top,eco,43.3,0.0,10.3,1,0,311560,top-corner
+2026-12-26,dde_bank,eco,72.3,0.0,11.1,287,0,33485,bank-clock
+2026-12-26,dde_bank,eco,78.4,0.0,12.7,237,0,33485,bank-clock
+2026-12-26,dde_top,eco,-24.5,-65.3,10.1,147,0,311560,release-2.0
+2026-12-26,dde_top,eco,30.6,0.0,4.1,21,0,311560,release-2.0
+2026-12-26,dde_top,eco,-32.4,-63.2,6.2,83,0,311560,release-2.0
+2026-12-26,dde_top,eco,30.9,0.0,9.0,18,0,311560,budgets
+2026-12-26,dde_top,eco,32.5,0.0,10.1,83,0,311560,budgets
+2026-12-26,dde_bank,eco,72.0,0.0,13.8,297,0,33485,release-2.0
+2026-12-26,dde_verify,eco,34.5,0.0,10.0,22,0,10465,release-2.0
+2026-12-26,dde_top,eco,37.3,0.0,10.1,6,0,311560,release-2.0
