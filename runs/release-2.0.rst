@@ -81,8 +81,12 @@ make release
 
 ``make release`` started on the same build at 16:24, after the pass above,
 and judges the three levels with the release bars against the figures that
-the pass recorded in ``runs/signoff.csv``. Its verdicts are added here when
-it ends.
+the pass recorded in ``runs/signoff.csv``::
+
+    dde_bank SIGNOFF PASS dde_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (1651 s)
+    dde_verify SIGNOFF PASS dde_verify: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults (1463 s)
+
+The top's release run was still going when this record was last written.
 
 Figures
 -------
