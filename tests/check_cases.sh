@@ -63,6 +63,16 @@ head -n 1 tests/cases/budgets_bad/budgets.txt > "$cases/budgets_cut.txt"
 expect_failure budgets-cut 'cannot run' \
   python3 tests/check_budgets.py "$cases/budgets_cut.txt" --constraints tests/cases/budgets_bad
 
+# Budget-bound view with a pin under two budgets
+# The view's pin would take whichever budget came first, so the writer must
+# refuse it.
+{ cat constraints/dde_verify_budgets.sdc; echo 'set_output_delay {*}$outside -max 300 [get_ports {idx_req_*}]'; } \
+  > "$cases/budgets_overlap.sdc"
+expect_failure budget-view-overlap 'pin idx_req_\w+ matches the budgets of' \
+  python3 flow/budget_views.py "$flow_build/dde_verify/views/dde_verify_slow.lib" \
+  "$flow_build/dde_verify/views/dde_verify_slow_clock.txt" constraints/dde_verify.sdc "$cases/budgets_overlap.sdc" \
+  constraints/derates.sdc "$cases/budgets_overlap.lib"
+
 # Spare groups with a kind missing, an open input and a hole in the rows
 spares=(python3 tests/check_spares.py tests/cases/spares_bad.def)
 expect_failure spares-kind 'FAIL spare_g02 has no and' "${spares[@]}"
@@ -116,6 +126,11 @@ expect_failure clock-pending 'FAIL pending row clock-insertion-u_bank3 excuses n
 # Clock report cut short in its second section
 head -n 40 tests/cases/clock_good.rpt > "$cases/clock_cut.rpt"
 expect_failure clock-cut 'FAIL cannot read func typical' python3 tests/clock_report.py "$cases/clock_cut.rpt"
+
+# Clock report without the line of the spare flops
+grep -v '^spares clk' tests/cases/clock_good.rpt > "$cases/clock_no_spares.rpt"
+expect_failure clock-no-spares 'no line of clk spare flops in func slow' \
+  python3 tests/clock_report.py "$cases/clock_no_spares.rpt"
 
 # Clock report without a routed top
 expect_failure clock-missing 'clock: cannot run, missing' \

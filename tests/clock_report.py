@@ -62,11 +62,11 @@ def parse_section(section):
     where = f"{section['mode']} {section['corner']}"
     if not section["ended"]:
         raise Unreadable(f"section {where} has no end, the session stopped early")
-    parsed = {"registers": {}, "gates": {}, "cells": {}, "levels": {}, "partitions": {},
+    parsed = {"registers": {}, "spares": {}, "gates": {}, "cells": {}, "levels": {}, "partitions": {},
               "boundaries": {}, "power": {}, "latches": []}
     for tokens in section["lines"]:
         kind = tokens[0]
-        if kind in ("registers", "gates") and len(tokens) > 2:
+        if kind in ("registers", "spares", "gates") and len(tokens) > 2:
             fields = pairs(tokens[2:])
             parsed[kind][tokens[1]] = fields
         elif kind == "cells":
@@ -99,6 +99,10 @@ def parse_section(section):
             number(registers, kind, f"{where} registers {clock}")
         if clock not in parsed["gates"]:
             raise Unreadable(f"no {clock} gates in {where}")
+        if clock not in parsed["spares"]:
+            raise Unreadable(f"no line of {clock} spare flops in {where}")
+        if number(parsed["spares"][clock], "untimed", where):
+            raise Unreadable(f"{parsed['spares'][clock]['untimed']} {clock} spare flops without a clock arrival in {where}")
         if (clock, "register") not in parsed["levels"]:
             raise Unreadable(f"no levels of {clock} in {where}")
     for kind in ("buffer", "inverter", "gate"):
@@ -134,7 +138,7 @@ def print_tables(results):
     print(header)
     for (mode, corner), parsed in results.items():
         for clock in CLOCKS:
-            for kind in ("registers", "gates"):
+            for kind in ("registers", "spares", "gates"):
                 fields = parsed[kind][clock]
                 if fields.get("count", "0") == "0":
                     continue

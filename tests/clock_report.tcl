@@ -208,11 +208,15 @@ proc database_name {pin} {
 }
 
 set registers [dict create]
+set spares [dict create]
 set latches {}
 foreach pin [all_registers -clock_pins] {
   set cell [$pin instance]
   if {[get_property $cell is_macro]} {
     continue
+  }
+  if {[string match spare_g*_flop* [get_full_name $cell]]} {
+    dict set spares [database_name $pin] $pin
   }
   if {[regexp {^(DLL|DHL)} [get_property $cell ref_name]]} {
     lappend latches $pin
@@ -226,6 +230,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter
 }
 foreach clock {clk axil_clk} {
   set register_pins {}
+  set spare_pins {}
   set gate_pins {}
   dict for {name sink} $sink_levels {
     lassign $sink port kind
@@ -234,11 +239,15 @@ foreach clock {clk axil_clk} {
     }
     if {$kind eq "register" && [dict exists $registers $name]} {
       lappend register_pins [dict get $registers $name]
+      if {[dict exists $spares $name]} {
+        lappend spare_pins [dict get $spares $name]
+      }
     } elseif {$kind eq "gate"} {
       lappend gate_pins [dict get $gates $name]
     }
   }
   write_summary $report "registers $clock" [summary $register_pins]
+  write_summary $report "spares $clock" [summary $spare_pins]
   write_summary $report "gates $clock" [summary $gate_pins]
 }
 foreach pin $latches {
