@@ -18,7 +18,10 @@ DR-37 are faults of the release 2.0 sections Spare cells, Bank clock
 distribution, Inside corner and Port budgets. They come from an
 independent review of the plan against the current build of release 2.0,
 in which ``dde_bank`` and ``dde_verify`` had finished and ``dde_top`` had
-passed its clock tree stage and its route stage's global routes.
+passed its clock tree stage and its route stage's global routes. Rows
+DR-38 to DR-45 come from a second independent review, of the budget-bound
+partition views, the top's SLVT tree and the top's spare flop clocks, made
+on trial layouts before the release run (Port budgets run record).
 
 Both models pass in ``make model``, the message model with 4,808,398 states
 and the bank pipeline model with 36,756. The bank test passes at ``WAYS`` = 8,
@@ -391,8 +394,10 @@ does not exist yet.
        bank they join the register net of the nearest branch and get leaves
        from the tree builder (07f2c6f). At the top they hang on the leaf of
        the nearest register that no gate stands before, measured from the
-       flop (a853b70). The plan states how a used spare joins a chain. The
-       top's stubs reach 258.4 um and are not limited, which stays open.
+       flop (a853b70). The plan states how a used spare joins a chain. Since
+       981306e a top spare flop joins the leaf of its nearest register only
+       within 30 um (stubs up to 22.7 um), and the others get a buffer of
+       their own (DR-40). About half of them see a gated clock (DR-38).
    * - DR-32
      - Release 1.2's change against the group mix and reach: an ``AO32`` has
        a three-input product, so two ``AOI22`` and an inverter cannot form
@@ -466,8 +471,10 @@ does not exist yet.
        On the release layouts flat timing gives +58.1 ps of setup at SS and
        +10.0 ps of hold at FF, and the banks' registers end at 293.5 to
        396.8 ps, but the top's latest register reaches 440.7 ps and its
-       registers spread over 122.8 ps (clock check). The bank-to-top offset
-       is not stated in the plan.
+       registers spread over 122.8 ps (clock check). Since 981306e the
+       top's tree is SLVT (DR-41), and in trial 9 of the Port budgets run
+       record the top's registers reach 384.4 ps and spread over 112.1 ps.
+       The bank-to-top offset is not stated in the plan.
    * - DR-35
      - The corner fix was measured on release 1.2's banks. With release 2.0's
        banks, the route stage's first global route leaves 2,017 gcell edges
@@ -487,7 +494,9 @@ does not exist yet.
        edges, none near C) as a gate of the route stage.
      - Open. On the release layouts the route stage's last global route ends
        with 130 markers, 102 of them around C, and the ECO stage's with 6,
-       all around C (run record Inside corner congestion).
+       all around C (run record Inside corner congestion). Since 981306e the
+       ECO stage routes the clock nets that it changes without the tree's
+       rule, and trial 9 ends with 2 edges, both around C.
    * - DR-36
      - A budget counts from the partition's mean register clock. With the
        banks 33 to 36 ps early (DR-34), each input's time outside grows by
@@ -507,9 +516,11 @@ does not exist yet.
      - Rebudget only once the balance holds every bank within the offset of
        DR-34, and repeat while any budget moves by more than one 10 ps step,
        at most twice. Each output's minimum comes from the offset at FF.
-     - Open. One rebudget round with 30 ps added left 13 of 59 ports over
-       their budgets on the release layouts (run record Port budgets). The
-       budgets have no hold side.
+     - Partly fixed. One rebudget round with 30 ps added left 13 of 59 ports
+       over their budgets on the release layouts (run record Port budgets).
+       Since 981306e the top's repairs read budget-bound views, the bank
+       keeps its budgets and verify's were written once more, and trial 9
+       leaves no port over its budget. The budgets have no hold side.
    * - DR-37
      - The spare layout check passes a bad layout. It checks kinds, driven
        inputs and reach, but it cannot tell whether a spare flop's clock is
@@ -521,3 +532,97 @@ does not exist yet.
      - Add the spare flop's driver, which must be an ungated leaf of ``clk``,
        and its stub length to the check.
      - Open. The layout check does not read the spare flop's clock.
+   * - DR-38
+     - The top's spare flops join the leaf of their nearest register, gated
+       or not, and a far flop's buffer is fed from the net ahead of that
+       leaf's driver. In a trial layout 13 of the 27 sat on gated clocks,
+       three of them behind buffers fed from a gate's output
+       (``clock_spare_2`` from ``clockgate$_490``, 145 um from the gate).
+       A spare put to use there clocks only when the gate is open, and
+       moving it to the gate's input makes it one gate delay early.
+     - medium
+     - Take the feeding net from above every clock gate, or join only
+       ungated leaves, and list each spare flop's clock source in the
+       integration notes.
+     - Open. A trial that hung every spare flop on an ungated leaf (trial 6
+       of the Port budgets run record) changed the tree stage and ended with
+       -13.8 ps of flat setup, so the release keeps the nearest leaf. The
+       design specification's table of a spare flop's pins says so.
+   * - DR-39
+     - The clock check was changed to judge the 420 ps and 120 ps targets
+       without the spare flops. In that trial ``spare_g26_flop_0`` was
+       clocked at 420.2 ps, 65 ps after its nearest register, and the top's
+       registers with the spare flops spread over 145.0 ps. A spare put to
+       use is a register of the engine, and a metal-only change cannot
+       balance its clock again.
+     - high
+     - Judge the spare flops with the registers and report them on a line
+       of their own as well.
+     - Fixed. The check counts the spare flops among the registers and
+       gives them a line of their own, and a case shows it failing without
+       that line. The ECO stage moves each far spare flop's buffer beside
+       its feeding driver as a ``BUFx12f``, which put the latest spare flop
+       at 384.4 ps in trial 9.
+   * - DR-40
+     - A far spare flop's buffer stood beside the flop, so its long wire hung
+       on the feeding net, which also clocks the engine. One such net fed
+       four spare buffers with about 600 um of wire between them, and the
+       ECO stage had to split it.
+     - medium
+     - Put the buffer beside the feeding net's driver, so the long wire is
+       on the spare's own net.
+     - Fixed in the ECO stage, which moves the buffers there. Until that
+       stage, from the tree on, the wire hangs on the feeding net.
+   * - DR-41
+     - The SLVT tree raised the top's clock group to 9.408 mW at TT in a
+       trial, against release 1.0's 8.742 mW, the clock check's target, and
+       release 2.0's first build's 8.342 mW. Internal power of the clock
+       group rose by 1.19 mW.
+     - high
+     - Keep the leaf level and the delay cells in LVT, or speed only the
+       strip's branch.
+     - Open. A strip-only SLVT branch (trials 6 and 7) kept the clock group
+       at 8.568 to 8.645 mW, but its route stage ended with 2,119 to 3,510
+       gcell edges over capacity and 12 ports over their budgets, so the
+       release keeps the whole tree in SLVT and misses the power target.
+   * - DR-42
+     - The swap to SLVT also took the delay cells that the tree stage had
+       already placed, while the settings said that delay cells stay LVT.
+       The balance had counted those cells at their LVT step.
+     - low
+     - Leave the delay cells out of the swap, or say that they are swapped.
+     - Fixed in the settings' text. The route stage balances again on
+       extracted wires and adds or takes out cells at the LVT step.
+   * - DR-43
+     - ``make timing-dde_top`` read the views of the stage after the one it
+       loads, so a routed top was timed against the real views although its
+       repairs had read the budget-bound ones.
+     - low
+     - Name the stage whose views the analysis reads.
+     - Fixed. The analysis scripts name their stage.
+   * - DR-44
+     - The budget-bound view writer took the first budget that matched a
+       pin, the budget check the smallest, and the constraints the last. A
+       pin under ``idx_req_*`` at 500 ps and ``idx_req_tag[*]`` at 300 ps
+       would be held to 500 ps in the top's repairs and judged against
+       300 ps.
+     - low
+     - Refuse a pin that two budgets match.
+     - Fixed in the view writer, with a case that shows it refusing such a
+       pin. The budget check still takes the smallest; no pin matches two
+       budgets today.
+   * - DR-45
+     - The bound views hold each arc constant, so the top's repairs do not
+       see a partition output loaded beyond the sign-off load (the bank's
+       ``idx_ready`` goes from 219.6 ps at 2.88 fF to 330.2 ps at 46 fF),
+       and the ``rb_`` ports of ``u_verify`` have no budget entry at all, so
+       ``rb_rdata[217]`` took 515.8 ps outside against the 490 ps of
+       verify's constraints in a trial. The ECO stage's 32 ps setup aim is
+       also measured on the bound views, where each budget leaves about
+       20 ps, so it cannot be reached there.
+     - low
+     - Cap the load on partition outputs at the top at the sign-off load,
+       give the ``rb_`` ports budget entries, and give port paths an aim
+       of their own.
+     - Open. Flat timing and the top's own port budgets cover the ``rb_``
+       paths.

@@ -51,3 +51,8 @@ date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
 2026-12-26,dde_bank,eco,72.0,0.0,13.8,297,0,33485,release-2.0
 2026-12-26,dde_verify,eco,34.5,0.0,10.0,22,0,10465,release-2.0
 2026-12-26,dde_top,eco,37.3,0.0,10.1,6,0,311560,release-2.0
+2026-12-26,dde_top,eco,13.4,0.0,10.5,4,0,311560,budgets
+2026-12-26,dde_top,eco,-31.3,,10.2,,,311560,budgets
+2026-12-26,dde_top,eco,-70.8,,11.3,141,,311560,budgets
+2026-12-26,dde_top,eco,-56.3,,10.9,112,,311560,budgets
+2026-12-26,dde_top,eco,14.9,0.0,10.3,2,0,311560,budgets
