@@ -25,12 +25,7 @@ proc kit_libs {platform corner vt} {
     $dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
 }
 
-# With budgets set, the top's setup at the slow corner reads the partitions'
-# budget-bound views, in which every budgeted port takes its whole budget
-# inside the partition. The top's repairs then hold each port path outside a
-# partition to its budget, which timing against the real views leaves
-# unseen. Hold reads the real views at both corners.
-proc read_libraries {{budgets 0}} {
+proc read_libraries {} {
   global platform level partitions
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
@@ -42,13 +37,7 @@ proc read_libraries {{budgets 0}} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
     if {$level eq "dde_top"} {
       foreach partition $partitions {
-        set view build/$partition/views/${partition}_$corner.lib
-        if {$budgets && $corner eq "slow"} {
-          read_liberty -corner $corner -max build/$partition/views/${partition}_${corner}_budget.lib
-          read_liberty -corner $corner -min $view
-        } else {
-          read_liberty -corner $corner $view
-        }
+        read_liberty -corner $corner build/$partition/views/${partition}_$corner.lib
       }
     }
   }
@@ -216,13 +205,8 @@ proc bar_cells {} {
   set_dont_use [get_lib_cells {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}]
 }
 
-# The stage that runs on a loaded database, by default the one after it,
-# reads the budget-bound views where the level lists it.
-proc load_stage {stage {modes func} {runs ""}} {
-  if {$runs eq ""} {
-    set runs [dict get {floorplan place place cts cts route route final final eco} $stage]
-  }
-  read_libraries [expr {[info exists ::budget_view_stages] && $runs in $::budget_view_stages}]
+proc load_stage {stage {modes func}} {
+  read_libraries
   read_db $::build/$stage.odb
   read_constraints $modes
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -104,49 +104,49 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: SRAM clock gates lifted by $lifted stages in all"
 
-# Hang each spare flop on the leaf of its nearest register
-# Free-running registers are few at the top, and stubs to them reached
-# 258 um. The ECO stage then split those leaves, and two reset synchronizer
-# registers that shared them were clocked at 440.7 ps. The nearest leaf,
-# gated or not, is a few um away and arrives with its registers.
-set block [ord::get_db_block]
-set registers {}
-foreach inst [$block getInsts] {
+# Hang each spare flop on the leaf of its nearest free-running register
+# A leaf counts when no clock gate stands between it and the port, so that a
+# spare flop put to use sees the ungated clock, and its stub is as short as
+# the nearest such register allows.
+proc gated_leaf {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+set leaf_gated [dict create]
+set free_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL"} {
-    lappend registers [list $net {*}[$inst getLocation]]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $leaf_gated $name]} {
+    dict set leaf_gated $name [gated_leaf $net]
+  }
+  if {![dict get $leaf_gated $name]} {
+    lappend free_registers [list $net {*}[$inst getLocation]]
   }
 }
-
-# Drive far spare flops from a buffer of their own
-# Groups in empty rows stand up to 260 um from any register. A stub that
-# long slows the leaf, and a later split of it puts its registers behind a
-# copy. Such a flop gets a buffer beside it, fed from the net ahead of the
-# leaf's driver, and the leaf keeps its registers' edges.
-if {![info exists spare_clock_reach]} {
-  set spare_clock_reach 30.0
-}
-proc leaf_input {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return NULL
-  }
-  set inst [$driver getInst]
-  foreach pin {A CLK} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-set reach_dbu [expr {$spare_clock_reach * [$block getDbUnitsPerMicron]}]
 set longest 0
 set hung 0
-set buffered 0
 foreach iterm $spare_clock_pins {
   if {[$iterm getNet] ne "NULL"} {
     continue
@@ -154,7 +154,7 @@ foreach iterm $spare_clock_pins {
   incr hung
   lassign [[$iterm getInst] getLocation] x y
   set best ""
-  foreach register $registers {
+  foreach register $free_registers {
     lassign $register net register_x register_y
     set gap [expr {abs($x - $register_x) + abs($y - $register_y)}]
     if {$best eq "" || $gap < $best_gap} {
@@ -162,46 +162,17 @@ foreach iterm $spare_clock_pins {
       set best_gap $gap
     }
   }
-  set feed [leaf_input $best]
-  if {$best_gap > $reach_dbu && $feed ne "NULL"} {
-    incr buffered
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_spare_$buffered]
-    set buffer_net [odb::dbNet_create $block clock_spare_net_$buffered]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $buffer_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $iterm connect $buffer_net
-    continue
-  }
   $iterm connect $best
   set longest [expr {max($longest, $best_gap)}]
 }
-puts [format "cts: %d spare flops on the leaves of their nearest registers, stubs up to %.1f um, %d more behind buffers of their own" \
-  [expr {$hung - $buffered}] [expr {$longest / 1000.0}] $buffered]
+puts [format "cts: %d spare flops on free-running leaves, stubs up to %.1f um" \
+  $hung [expr {$longest / 1000.0}]]
 
 # Check that every spare flop has its clock
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_g*_flop* [$inst getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
     error "cts: spare flop [$inst getName] has no clock"
   }
-}
-
-# Swap the tree's buffers to the level's clock threshold
-if {[info exists clock_tree_vt]} {
-  set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    set output [$inst findITerm Y]
-    if {![string match BUF*_ASAP7_75t_L $master] || $output eq "NULL" || [$output getNet] eq "NULL"
-        || [[$output getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _$clock_tree_vt]]
-    incr swapped
-  }
-  puts "cts: $swapped clock buffers swapped to $clock_tree_vt"
 }
 
 # Time the ports from the tree's mean arrival

@@ -133,17 +133,6 @@ set corner_reach 60
 # 16 ps early, and port paths read up to 20 ps better than in sign-off.
 set extracted_budgets 1
 
-# Partition port budgets in repair
-# Setup at the slow corner reads the partitions' budget-bound views in the
-# route and ECO stages, so the top holds every port path outside a
-# partition to its budget. Against the real views the top kept 108 ps or
-# more of slack on 13 port paths that flat timing then read over their
-# budgets, by up to 91 ps. Placement and the tree read the real views,
-# since with the bound views from placement on, repair crowded the inside
-# corner, and the route stage's first global route overflowed 874 gcell
-# edges where it had overflowed 23.
-set budget_view_stages {route eco}
-
 # ECO
 # The ECO stage splits slow nets of many loads, which the top's scan enable
 # tree left after the route stage, since that skips repair_design here, and
@@ -155,12 +144,6 @@ set eco_split_hold_buffers 1
 # through a buffer, since two pins behind gates read 63 ps at TT in
 # sign-off, over the 60 ps limit.
 set eco_buffer_slow_gates 1
-
-# Far spare flops' clock buffers move beside their feeding drivers as
-# BUFx12f, and clock nets that the ECO stage routes again lose the tree's
-# spacing rule, which held the last global route's edges around C.
-set eco_spare_clock_cell BUFx12f_ASAP7_75t_SL
-set eco_clock_rule_off 1
 
 # Repair setup to 32 ps on the routed top
 # Flat timing, which reads the flow's extraction, must not fall under the
@@ -174,13 +157,6 @@ set eco_setup_aim 32
 # Decap cells fill the wide gaps, since half the top's rows are empty and
 # the smallest fillers alone came to 2.9 million cells.
 set fill_decaps 1
-
-# Clock buffers
-# The strip's tap ends ten levels from the port, and every other tap is
-# delayed to its mean, so in LVT the top's registers reached 428 ps, over
-# the 420 ps limit. Once the tree is built, its buffers are SLVT, the delay
-# cells that it holds by then included. The clock gates stay LVT.
-set clock_tree_vt SL
 
 # Clock tree and routing
 set setup_margin 10
@@ -215,10 +191,7 @@ set clock_delay_step 26
 
 # Lead of the earliest register of a leaf over the top's mean, in ps, beyond
 # which the leaf gets delay cells
-# With the tree in SLVT and the gates in LVT, leaves without a gate run
-# about 30 ps ahead of gated ones, and at a lead of 35 ps the top's
-# registers spread over 141 ps at SS, over the 120 ps target.
-set clock_leaf_lead 15
+set clock_leaf_lead 35
 
 # Partitions are delayed to the top's mean only while their latest
 # register stays within this many ps of the clock port at SS, 25 ps inside

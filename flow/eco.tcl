@@ -303,34 +303,6 @@ if {$::env(LEVEL) eq "dde_top"} {
   source flow/top_balance.tcl
 }
 
-# Move each far spare flop's clock buffer to the net that feeds it
-# The tree stage puts the buffer beside its flop, so the long wire to a
-# group in empty rows hangs on the feeding net, and the flop's edge comes
-# late. Beside the feeding net's driver, a stronger buffer drives the long
-# wire itself.
-set spare_clocks_moved 0
-proc move_spare_clocks {} {
-  set block [ord::get_db_block]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match clock_spare_* [$inst getName]]} {
-      continue
-    }
-    set feed [[$inst findITerm A] getNet]
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $::eco_spare_clock_cell]
-    $inst setLocation {*}[[$driver getInst] getLocation]
-    $inst setPlacementStatus PLACED
-    lappend ::touched_nets $feed [[$inst findITerm Y] getNet]
-    incr moved
-  }
-  set ::spare_clocks_moved 1
-  puts "eco: $moved spare clock buffers moved to their feeding drivers"
-}
-
 # Mend one round on the routed wires
 # Every cell's master and place is noted first, so that the wires of each
 # changed or moved cell can be taken up and routed again.
@@ -345,9 +317,6 @@ proc mend {} {
 
   remove_fillers
   global_route -start_incremental
-  if {[info exists ::eco_spare_clock_cell] && !$::spare_clocks_moved} {
-    move_spare_clocks
-  }
   split_held_wires $eco_slew_aim
   split_slow_clock_leaves $eco_clock_slew_aim
   if {$::env(LEVEL) eq "dde_top"} {
@@ -395,21 +364,6 @@ proc mend {} {
     }
   }
   puts "eco: wires of $cleared nets taken up"
-
-  # Route the mended clock nets without the tree's rule
-  # The rule doubles a clock wire's spacing, and at the top a ruled leaf,
-  # routed again amid the wires laid before it, held all four gcell edges
-  # that the last global route left over capacity around C.
-  if {[info exists ::eco_clock_rule_off] && $::eco_clock_rule_off} {
-    set unruled 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr unruled
-      }
-    }
-    puts "eco: $unruled clock nets routed again without their rule"
-  }
 
   # Fill the rows again and route the mended nets
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt

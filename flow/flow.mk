@@ -17,7 +17,7 @@ ROUTE_SCRIPTS := flow/route.tcl flow/routing.tcl
 FINISH_SCRIPTS := flow/finish.tcl flow/routing.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/routing.tcl
 GDS_SCRIPTS := flow/gds.py flow/picture.tcl
-VIEW_SCRIPTS := flow/views.tcl flow/budget_views.py
+VIEW_SCRIPTS := flow/views.tcl
 
 # Partition layouts that the top's GDS takes in
 LAYOUTS_dde_bank :=
@@ -41,7 +41,7 @@ OPENROAD ?= openroad
 VIEWS_dde_bank :=
 VIEWS_dde_verify :=
 VIEWS_dde_top := $(foreach partition,dde_bank dde_verify,$(addprefix $(FLOW_BUILD)/$(partition)/views/, \
-  $(partition).lef $(partition)_slow.lib $(partition)_slow_budget.lib $(partition)_typical.lib $(partition)_fast.lib))
+  $(partition).lef $(partition)_slow.lib $(partition)_typical.lib $(partition)_fast.lib))
 
 .PHONY: FORCE
 
@@ -137,8 +137,7 @@ check-layout-$1: $(FLOW_BUILD)/$1/eco.odb
 # The stamp holds the sums of the stage's database and of every script and
 # constraint that the views are written from, and names the stage, so the
 # views are written again whenever one of them changes.
-VIEWS_OUT_$1 := $(addprefix $(FLOW_BUILD)/$1/views/,$1.lef $1_slow.lib $1_typical.lib $1_fast.lib \
-  $(if $(wildcard constraints/$1_budgets.sdc),$1_slow_budget.lib))
+VIEWS_OUT_$1 := $(addprefix $(FLOW_BUILD)/$1/views/,$1.lef $1_slow.lib $1_typical.lib $1_fast.lib)
 
 $(FLOW_BUILD)/$1/views.sha: $(FLOW_BUILD)/$1/$(VIEW_STAGE).odb FORCE
 	$$(call content_stamp,$$@,$$< flow/$1.tcl $(VIEW_SCRIPTS) $(FLOW_SHARED) $$(LEVEL_SCRIPTS_$1) $$(wildcard constraints/$1*.sdc) $(SDC_SHARED),echo "stage $(VIEW_STAGE)"; $$(PNR_VERSION))
@@ -146,9 +145,6 @@ $(FLOW_BUILD)/$1/views.sha: $(FLOW_BUILD)/$1/$(VIEW_STAGE).odb FORCE
 $$(VIEWS_OUT_$1) &: $(FLOW_BUILD)/$1/views.sha
 	$$(call timed,$1,views_abstract,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=abstract $$(PNR_RUN) flow/views.tcl)
 	$$(call timed,$1,views_slow,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=slow $$(PNR_RUN) flow/views.tcl)
-	$$(if $$(wildcard constraints/$1_budgets.sdc),python3 flow/budget_views.py $(FLOW_BUILD)/$1/views/$1_slow.lib \
-	  $(FLOW_BUILD)/$1/views/$1_slow_clock.txt constraints/$1.sdc constraints/$1_budgets.sdc \
-	  constraints/derates.sdc $(FLOW_BUILD)/$1/views/$1_slow_budget.lib)
 	$$(call timed,$1,views_typical,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=typical $$(PNR_RUN) flow/views.tcl)
 	$$(call timed,$1,views_fast,LEVEL=$1 VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=fast $$(PNR_RUN) flow/views.tcl)
 	@cat $(FLOW_BUILD)/$1/views/$1_*_clock.txt

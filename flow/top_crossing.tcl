@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-load_stage place func place
+load_stage place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -8,7 +8,7 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 if {$stage ni {floorplan place}} {
   set ::clock_tree_built 1
 }
-load_stage $stage func $stage
+load_stage $stage
 if {$stage ni {floorplan place}} {
   set_propagated_clock [all_clocks]
 }

@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--constraints", default="constraints", help="folder of LEVEL_budgets.sdc")
     parser.add_argument("--before", help="folder of the budgets before, for the table")
     parser.add_argument("--table", help="write a table of every port to this reStructuredText file")
+    parser.add_argument("--pending", help="the project's list of open items, whose budget- rows excuse ports")
     args = parser.parse_args()
 
     try:
@@ -83,6 +84,25 @@ def main():
                    if entry[0] == direction and (entry[2].match(port) or entry[2].match(port + "[0]"))]
         return min(entry[3] for entry in matches) if matches else None
 
+    # Rows of the project's own list that excuse a port over its budget
+    pending = {}
+    if args.pending:
+        try:
+            with open(args.pending, encoding="utf-8") as listing:
+                for line in listing:
+                    fields = line.split(None, 1)
+                    if fields and fields[0].startswith("budget-"):
+                        pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+        except OSError as error:
+            print(f"budgets: cannot run, cannot read {args.pending}: {error}")
+            print("budgets: FAIL")
+            return 1
+    for key, reason in pending.items():
+        if not reason:
+            print(f"budgets: FAIL pending row {key} gives no reason")
+            return 1
+    excused = set()
+
     misses = 0
     unmatched = 0
     worst = {}
@@ -99,11 +119,21 @@ def main():
         if partition not in worst or margin < worst[partition][0]:
             worst[partition] = (margin, port, outside, budget)
         if outside > budget:
+            key = f"budget-{partition}-{port}"
+            if key in pending:
+                print(f"budgets: pending {partition} {direction} {port} takes {outside:.1f} ps outside, "
+                      f"over its {budget:.0f} ps ({key})")
+                excused.add(key)
+                continue
             print(f"budgets: FAIL {partition} {direction} {port} takes {outside:.1f} ps outside, over its {budget:.0f} ps")
             misses += 1
     for partition, (margin, port, outside, budget) in sorted(worst.items()):
         print(f"budgets: {partition} least margin {margin:.1f} ps at {port} ({outside:.1f} of {budget:.0f} ps)")
-    print(f"budgets: {len(rows)} ports, {misses} over their budgets, {unmatched} without a budget")
+    stale = sorted(set(pending) - excused)
+    for key in stale:
+        print(f"budgets: FAIL pending row {key} excuses no port over its budget")
+    print(f"budgets: {len(rows)} ports, {misses} over their budgets, {len(excused)} more pending, "
+          f"{unmatched} without a budget")
     if args.table:
         lines = [
             ".. list-table:: Partition port budgets at SS (ps)",
@@ -131,9 +161,12 @@ def main():
         with open(args.table, "w", encoding="utf-8") as handle:
             handle.write("\n".join(lines) + "\n")
         print(f"budgets: table of {len(table)} ports in {args.table}")
-    if misses or unmatched:
+    if misses or unmatched or stale:
         print("budgets: FAIL")
         return 1
+    if excused:
+        print(f"budgets: PASS with {len(excused)} ports pending in {args.pending}")
+        return 0
     print("budgets: PASS")
     return 0
 

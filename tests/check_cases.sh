@@ -58,20 +58,14 @@ budgets=(python3 tests/check_budgets.py tests/cases/budgets_bad/budgets.txt --co
 expect_failure budgets-over 'FAIL dde_verify input idx_rsp_hit takes 346.3 ps outside, over its 340 ps' "${budgets[@]}"
 expect_failure budgets-unmatched 'FAIL dde_bank output mystery_port has no budget' "${budgets[@]}"
 
+# Port budgets with a pending row that excuses nothing
+expect_failure budgets-pending-stale 'FAIL pending row budget-dde_bank-buf_read_valid excuses no port' \
+  "${budgets[@]}" --pending tests/cases/budgets_pending_stale.txt
+
 # Port budgets from a table cut short
 head -n 1 tests/cases/budgets_bad/budgets.txt > "$cases/budgets_cut.txt"
 expect_failure budgets-cut 'cannot run' \
   python3 tests/check_budgets.py "$cases/budgets_cut.txt" --constraints tests/cases/budgets_bad
-
-# Budget-bound view with a pin under two budgets
-# The view's pin would take whichever budget came first, so the writer must
-# refuse it.
-{ cat constraints/dde_verify_budgets.sdc; echo 'set_output_delay {*}$outside -max 300 [get_ports {idx_req_*}]'; } \
-  > "$cases/budgets_overlap.sdc"
-expect_failure budget-view-overlap 'pin idx_req_\w+ matches the budgets of' \
-  python3 flow/budget_views.py "$flow_build/dde_verify/views/dde_verify_slow.lib" \
-  "$flow_build/dde_verify/views/dde_verify_slow_clock.txt" constraints/dde_verify.sdc "$cases/budgets_overlap.sdc" \
-  constraints/derates.sdc "$cases/budgets_overlap.lib"
 
 # Spare groups with a kind missing, an open input and a hole in the rows
 spares=(python3 tests/check_spares.py tests/cases/spares_bad.def)

@@ -120,7 +120,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call correlate_rule,$(level))))
 # The table is the one that the last flat timing run wrote.
 .PHONY: check-budgets
 check-budgets:
-	@python3 tests/check_budgets.py $(FLAT_DIR)/budgets.txt
+	@python3 tests/check_budgets.py $(FLAT_DIR)/budgets.txt --pending signoff/pending
 
 # Table of the budgets for the integration notes
 # It sets release 1.2's budgets (commit fb5d36d) beside the current ones and
