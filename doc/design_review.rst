@@ -19,9 +19,10 @@ distribution, Inside corner and Port budgets. They come from an
 independent review of the plan against the current build of release 2.0,
 in which ``dde_bank`` and ``dde_verify`` had finished and ``dde_top`` had
 passed its clock tree stage and its route stage's global routes. Rows
-DR-38 to DR-45 come from a second independent review, of the budget-bound
-partition views, the top's SLVT tree and the top's spare flop clocks, made
-on trial layouts before the release run (Port budgets run record).
+DR-38 to DR-45 come from a second independent review, of a second build of
+release 2.0 with budget-bound partition views, an SLVT tree at the top and
+new clocks for the top's spare flops, made on its trial layouts. That build
+was not adopted (run record Release 2.0 runs).
 
 Both models pass in ``make model``, the message model with 4,808,398 states
 and the bank pipeline model with 36,756. The bank test passes at ``WAYS`` = 8,
@@ -394,10 +395,8 @@ does not exist yet.
        bank they join the register net of the nearest branch and get leaves
        from the tree builder (07f2c6f). At the top they hang on the leaf of
        the nearest register that no gate stands before, measured from the
-       flop (a853b70). The plan states how a used spare joins a chain. Since
-       981306e a top spare flop joins the leaf of its nearest register only
-       within 30 um (stubs up to 22.7 um), and the others get a buffer of
-       their own (DR-40). About half of them see a gated clock (DR-38).
+       flop (a853b70). The plan states how a used spare joins a chain. The
+       top's stubs reach 258.4 um and are not limited, which stays open.
    * - DR-32
      - Release 1.2's change against the group mix and reach: an ``AO32`` has
        a three-input product, so two ``AOI22`` and an inverter cannot form
@@ -471,10 +470,8 @@ does not exist yet.
        On the release layouts flat timing gives +58.1 ps of setup at SS and
        +10.0 ps of hold at FF, and the banks' registers end at 293.5 to
        396.8 ps, but the top's latest register reaches 440.7 ps and its
-       registers spread over 122.8 ps (clock check). Since 981306e the
-       top's tree is SLVT (DR-41), and in trial 9 of the Port budgets run
-       record the top's registers reach 384.4 ps and spread over 112.1 ps.
-       The bank-to-top offset is not stated in the plan.
+       registers spread over 122.8 ps (clock check). The bank-to-top offset
+       is not stated in the plan.
    * - DR-35
      - The corner fix was measured on release 1.2's banks. With release 2.0's
        banks, the route stage's first global route leaves 2,017 gcell edges
@@ -494,9 +491,7 @@ does not exist yet.
        edges, none near C) as a gate of the route stage.
      - Open. On the release layouts the route stage's last global route ends
        with 130 markers, 102 of them around C, and the ECO stage's with 6,
-       all around C (run record Inside corner congestion). Since 981306e the
-       ECO stage routes the clock nets that it changes without the tree's
-       rule, and trial 9 ends with 2 edges, both around C.
+       all around C (run record Inside corner congestion).
    * - DR-36
      - A budget counts from the partition's mean register clock. With the
        banks 33 to 36 ps early (DR-34), each input's time outside grows by
@@ -516,11 +511,9 @@ does not exist yet.
      - Rebudget only once the balance holds every bank within the offset of
        DR-34, and repeat while any budget moves by more than one 10 ps step,
        at most twice. Each output's minimum comes from the offset at FF.
-     - Partly fixed. One rebudget round with 30 ps added left 13 of 59 ports
-       over their budgets on the release layouts (run record Port budgets).
-       Since 981306e the top's repairs read budget-bound views, the bank
-       keeps its budgets and verify's were written once more, and trial 9
-       leaves no port over its budget. The budgets have no hold side.
+     - Open. One rebudget round with 30 ps added left 13 of 59 ports over
+       their budgets on the release layouts (run record Port budgets). The
+       budgets have no hold side.
    * - DR-37
      - The spare layout check passes a bad layout. It checks kinds, driven
        inputs and reach, but it cannot tell whether a spare flop's clock is
@@ -544,10 +537,9 @@ does not exist yet.
      - Take the feeding net from above every clock gate, or join only
        ungated leaves, and list each spare flop's clock source in the
        integration notes.
-     - Open. A trial that hung every spare flop on an ungated leaf (trial 6
-       of the Port budgets run record) changed the tree stage and ended with
-       -13.8 ps of flat setup, so the release keeps the nearest leaf. The
-       design specification's table of a spare flop's pins says so.
+     - Open. The second build was not adopted, and the release keeps the
+       spare flops of the first build on the leaf of their nearest
+       free-running register.
    * - DR-39
      - The clock check was changed to judge the 420 ps and 120 ps targets
        without the spare flops. In that trial ``spare_g26_flop_0`` was
@@ -558,11 +550,11 @@ does not exist yet.
      - high
      - Judge the spare flops with the registers and report them on a line
        of their own as well.
-     - Fixed. The check counts the spare flops among the registers and
-       gives them a line of their own, and a case shows it failing without
-       that line. The ECO stage moves each far spare flop's buffer beside
-       its feeding driver as a ``BUFx12f``, which put the latest spare flop
-       at 384.4 ps in trial 9.
+     - Fixed in the check, which counts the spare flops among the registers
+       and gives them a line of their own, with a case that shows it failing
+       without that line. The second build's buffers put the latest spare
+       flop at 384.4 ps, but left 160.1 ps edges at TT on far spare flops in
+       its sign-off, and that build was not adopted.
    * - DR-40
      - A far spare flop's buffer stood beside the flop, so its long wire hung
        on the feeding net, which also clocks the engine. One such net fed
@@ -571,8 +563,9 @@ does not exist yet.
      - medium
      - Put the buffer beside the feeding net's driver, so the long wire is
        on the spare's own net.
-     - Fixed in the ECO stage, which moves the buffers there. Until that
-       stage, from the tree on, the wire hangs on the feeding net.
+     - Not adopted. Moved beside the driver, one ``BUFx12f`` left edges of
+       160.1 ps at TT on flops 260 um away, over the 60 ps limit (run record
+       Release 2.0 runs).
    * - DR-41
      - The SLVT tree raised the top's clock group to 9.408 mW at TT in a
        trial, against release 1.0's 8.742 mW, the clock check's target, and
@@ -581,25 +574,25 @@ does not exist yet.
      - high
      - Keep the leaf level and the delay cells in LVT, or speed only the
        strip's branch.
-     - Open. A strip-only SLVT branch (trials 6 and 7) kept the clock group
-       at 8.568 to 8.645 mW, but its route stage ended with 2,119 to 3,510
-       gcell edges over capacity and 12 ports over their budgets, so the
-       release keeps the whole tree in SLVT and misses the power target.
+     - Not adopted. A strip-only SLVT branch (trials 6 and 7) kept the
+       clock group at 8.568 to 8.645 mW, but its route stage ended with
+       2,119 to 3,510 gcell edges over capacity and 12 ports over their
+       budgets. The release keeps the LVT tree of the first build.
    * - DR-42
      - The swap to SLVT also took the delay cells that the tree stage had
        already placed, while the settings said that delay cells stay LVT.
        The balance had counted those cells at their LVT step.
      - low
      - Leave the delay cells out of the swap, or say that they are swapped.
-     - Fixed in the settings' text. The route stage balances again on
-       extracted wires and adds or takes out cells at the LVT step.
+     - Not adopted with the second build.
    * - DR-43
      - ``make timing-dde_top`` read the views of the stage after the one it
        loads, so a routed top was timed against the real views although its
        repairs had read the budget-bound ones.
      - low
      - Name the stage whose views the analysis reads.
-     - Fixed. The analysis scripts name their stage.
+     - Not adopted with the second build, whose flow alone had bound
+       views.
    * - DR-44
      - The budget-bound view writer took the first budget that matched a
        pin, the budget check the smallest, and the constraints the last. A
@@ -608,9 +601,8 @@ does not exist yet.
        300 ps.
      - low
      - Refuse a pin that two budgets match.
-     - Fixed in the view writer, with a case that shows it refusing such a
-       pin. The budget check still takes the smallest; no pin matches two
-       budgets today.
+     - Not adopted with the second build. The budget check takes the
+       smallest; no pin matches two budgets today.
    * - DR-45
      - The bound views hold each arc constant, so the top's repairs do not
        see a partition output loaded beyond the sign-off load (the bank's
@@ -625,4 +617,5 @@ does not exist yet.
        give the ``rb_`` ports budget entries, and give port paths an aim
        of their own.
      - Open. Flat timing and the top's own port budgets cover the ``rb_``
-       paths.
+       paths. In the second build's sign-off the top's worst setup path ran
+       from ``rb_rdata[199]`` into ``u_verify``, at +13.8 ps.

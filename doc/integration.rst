@@ -31,18 +31,7 @@ release 1.2's but for one pin. Every level is laid out again.
 * Every level holds spare cell groups for changes in the metal layers,
   listed under Spare cells.
 * The partitions' port budgets are rewritten from flat timing of release
-  2.0's layouts, as Port budgets of the partitions describes. The bank's
-  are those of the first build of release 2.0. Verify's were written once
-  more, since three of its ports carry hold buffers at the top.
-* The top's flow reads budget-bound views of the partitions for setup at
-  SS in its route and ECO stages (``build/LEVEL/views/LEVEL_slow_budget.lib``).
-  They are internal to the flow and not hand-off views. A top that you
-  build yourself should hold each port path to its budget in the same way,
-  or flat timing and ``make check-budgets`` will show ports over.
-* The top's clock buffers are SLVT, so its registers see ``clk`` about
-  60 ps earlier than with LVT buffers, and the partitions' clock pins
-  move with them (under Clocks). The clock group's power at TT rises by
-  about 1.2 mW.
+  2.0's layouts, as Port budgets of the partitions describes.
 
 The views are named and built as in release 1.1 (``make views``, under
 ``build/views/``). Release 1.2's changed top and its ``views-eco`` target
@@ -322,21 +311,21 @@ specification allows between them.
      - TT
      - FF
    * - top's, ``clk``: least, mean, most
-     - 272.3, 312.9, 384.4
-     - 219.5, 250.7, 321.5
-     - 191.9, 218.2, 289.9
+     - 317.8, 360.7, 440.7
+     - 245.2, 280.1, 348.1
+     - 204.4, 234.6, 295.9
    * - top's, ``axil_clk``: least, mean, most
-     - 301.0, 329.2, 353.0
-     - 241.4, 262.7, 280.9
-     - 208.7, 226.3, 241.6
+     - 333.1, 359.9, 388.8
+     - 258.1, 278.8, 300.9
+     - 213.7, 230.8, 248.8
    * - banks', ``clk``: least to most
-     - 270.1 to 360.9
-     - 222.6 to 292.1
-     - 196.3 to 263.7
+     - 293.5 to 396.8
+     - 239.9 to 313.7
+     - 205.7 to 272.1
    * - verify's, ``clk``: least to most
-     - 295.0 to 348.3
-     - 231.2 to 274.1
-     - 196.0 to 233.4
+     - 318.3 to 374.1
+     - 247.4 to 290.0
+     - 207.5 to 242.0
 
 .. list-table:: Clock at each partition pin and behind it, SS (ps)
    :header-rows: 1
@@ -347,38 +336,37 @@ specification allows between them.
      - Behind the pin (view), least to most
      - Registers, least to most
    * - ``u_bank0``
-     - 187.1 to 218.7
-     - 99.2 to 142.2
-     - 286.3 to 360.9
+     - 216.0 to 252.8
+     - 99.9 to 143.0
+     - 315.8 to 395.8
    * - ``u_bank1``
-     - 172.5 to 203.3
-     - 101.8 to 144.5
-     - 274.3 to 347.7
+     - 214.6 to 252.2
+     - 101.9 to 144.6
+     - 316.5 to 396.8
    * - ``u_bank2``
-     - 172.6 to 201.3
-     - 97.5 to 140.0
-     - 270.1 to 341.3
+     - 196.1 to 228.9
+     - 97.4 to 140.0
+     - 293.5 to 368.9
    * - ``u_bank3``
-     - 181.0 to 210.4
-     - 97.3 to 139.9
-     - 278.3 to 350.3
+     - 204.3 to 238.0
+     - 97.2 to 139.8
+     - 301.5 to 377.8
    * - ``u_verify``
-     - 112.4 to 131.9
-     - 182.6 to 216.4
-     - 295.0 to 348.3
+     - 133.2 to 156.2
+     - 185.1 to 217.9
+     - 318.3 to 374.1
 
 The least is the early arrival and the most the late one, both with the 5%
 derate, and the mean lies midway. The partitions' figures are their clock
 pins' arrival plus the insertion of their views at the pin's slew. The
 figures come from the clock check (``make check-clock``) on the layouts
-that ``make`` builds from commit 981306e, and the shift mode gives the
-same. The top's 27 spare flops are among its registers, the latest of them
-(``spare_g25_flop_0``) at 384.4 ps. In the first build of release 2.0
-(commit b92de32), whose tree was LVT, the top's ``clk`` registers lay at
-317.8 to 440.7 ps and the partitions' at 293.5 to 396.8 ps. In release 1.1
-the top's ``clk`` registers lay at 265.1 to 384.8 ps and the partitions'
-at 302.8 to 426.8 ps, and release 1.0 put its ``clk`` registers at 458.3
-to 654.3 ps.
+that ``make`` builds from commit b92de32, which the release run of release
+2.0 built again byte for byte, and the shift mode gives the same. The top's
+latest register (``reset_stage1[2]``) misses the engine's 420 ps by
+20.7 ps, and the top's registers spread over 122.8 ps against 120 ps. Both
+are open (see the README). In release 1.1 the top's ``clk`` registers lay
+at 265.1 to 384.8 ps and the partitions' at 302.8 to 426.8 ps, and release
+1.0 put its ``clk`` registers at 458.3 to 654.3 ps.
 
 .. list-table:: Clock cells and clock power at TT, against release 1.2
    :header-rows: 1
@@ -392,19 +380,16 @@ to 654.3 ps.
      - 253 buffers, 6.407 mW
    * - ``dde_verify``
      - 300 buffers, 5.717 mW
-     - 422 buffers, 6.278 mW
+     - 348 buffers, 5.892 mW
    * - ``dde_top``
      - 334 buffers, 8.033 mW
-     - 519 buffers, 9.634 mW
+     - 375 buffers, 8.342 mW
 
 The partitions' figures come from ``make clock-partitions``, and the top's
 from the clock check, on the layouts named above and on release 1.2's build
 (commit fb5d36d), with every input at an activity of 0.1. The bank's clock
 costs 1.55 mW more, because its buffers and gates are SLVT and only the two
-largest buffer sizes are used. The top's costs 1.60 mW more, because its
-tree is SLVT as well, and it misses the clock check's target of less than
-release 1.0's 8.742 mW. Verify's tree grew with its layout against its new
-budgets. Clock gates are counted apart: 185 in the
+largest buffer sizes are used. Clock gates are counted apart: 185 in the
 bank (31 of them copies of wide gates), 623 in verify and 750 at the top.
 
 
@@ -750,16 +735,11 @@ specification, section Spare cells, derives the mix and the pitch.
 
 Every input of a group is on the group's tie net, driven low, and every
 output is open. The spare flop is the exception to the first rule: its
-clock pin is on a net of ``clk``, while ``D``, ``SI`` and ``SE`` are tied.
-In the bank it sits on a leaf that the tree builder made with the
-registers of its branch. At the top, 14 spare flops hang on the leaf of
-their nearest register, within 22.7 um, and 10 of those leaves come from
-a clock gate. The other 13 stand where no register is within 30 um, and
-each is clocked by a ``BUFx12f`` of its own (``clock_spare_N``) beside the
-driver of the net that feeds it, 3 of those nets from a clock gate. Before you
-use a top spare flop for a register that must see every edge, trace its
-clock to ``clk`` and move its pin to an ungated net if a gate stands
-between. The flop is in no scan chain, so the chains are as listed under Scan.
+clock pin is on an ungated net of ``clk``, while ``D``, ``SI`` and ``SE``
+are tied. In the bank it sits on a leaf that the tree builder made with the
+registers of its branch. At the top it hangs on the leaf of the nearest
+register that no clock gate stands before, up to 258.4 um away, since the
+top's groups also stand where no register is near. The flop is in no scan chain, so the chains are as listed under Scan.
 To use a spare, you cut its inputs from the tie net and connect them and
 its output in metal. The tie net and the cells are ``dont_touch`` in the
 database, so a flow step that repairs timing never moves or resizes them.
@@ -853,26 +833,15 @@ b92de32). Flat timing of those layouts (``make flat-timing``, repeated by
 the release run) gives every path across a port positive slack, +58.1 ps of
 setup at SS and +10.0 ps of hold at FF at the worst, but 13 ports take more
 time outside than their budgets, by up to 91.4 ps (``dde_verify``
-``pt_req_flags``, 261.4 ps against 170 ps), and ``make check-budgets``
-fails on them. The top's flow times a path into a partition against the
+``pt_req_flags``, 261.4 ps against 170 ps). ``signoff/pending`` lists
+each of them with its figure, so ``make check-budgets`` reports them as
+pending and fails on any other port. The top's flow times a path into a partition against the
 partition's view, which gives the time that the partition really needs, so
 the top's placement and repairs take whatever a partition leaves, and the
 time outside moves with every layout of the partitions (``dde_verify``
 ``pt_req_flags`` took 140 ps or less on the layouts that the budgets were
-written from).
-
-The second build of release 2.0 (commit 981306e) closes them. The top's
-route and ECO stages time setup against budget-bound views of the
-partitions, in which each budgeted port takes its whole budget inside the
-partition, so the top's repairs hold each port path to its budget. The
-bank keeps its budgets. Verify's were written once more from the same
-flat timing and by the same rule, except ``cmp_rd_data``, which is held at
-470 ps instead of 500 ps so that verify keeps 50 ps of setup on it. Flat
-timing of the second build gives +34.8 ps of setup at SS and +9.9 ps of
-hold at FF, and no port over its budget. The least margins are 24.3 ps at
-``dde_bank`` ``idx_rsp_hit`` (295.7 of 320 ps) and 25.4 ps at
-``dde_verify`` ``blk_valid`` (164.6 of 190 ps). The table gives every
-port, generated by ``make budget-table`` from that run.
+written from). The table gives every port, generated by ``make
+budget-table`` from that run.
 
 .. include:: budget_table.rst
 

@@ -1003,17 +1003,6 @@ clock check reads a view at its pin's own slew. The clock tree stage balances on
 Those price the trunk's double-width wires badly, so the route stage
 balances again on extracted wires and adds or takes out cells.
 
-The strip's tap ends ten levels from the port at an own mean of about
-390 ps at SS, and every other tap is delayed to it, so with LVT buffers
-the top's latest registers reached 428 to 441 ps, over the 420 ps target.
-Once the tree is built, its buffers (and the delay cells placed by then)
-are swapped to SLVT, which brings the strip's own mean to about 330 ps.
-The clock gates stay LVT, so leaves without a gate then run about 30 ps
-ahead of gated ones, and a leaf whose earliest register leads the top's
-mean by more than 15 ps gets delay cells. The SLVT buffers cost about
-1.2 mW of clock power at TT, which puts the clock group over release
-1.0's 8.742 mW (Release 2.0 runs record).
-
 ``axil_clk`` reaches its 13 registers and 6 gates through a twin of the
 path from the ``clk`` port to the csr tap: the same cells at the same
 places, one row apart, with the same wire. Both clocks reach their csr taps
@@ -1580,48 +1569,21 @@ have to change to meet it. The partitions are then laid out and signed off
 again against the new budgets, and flat timing of the new layouts
 (``make check-budgets``) must show every port within its budget.
 
-The top's flow holds the ports to their budgets. Timed against the
-partitions' real views, the top saw only the time that each partition really
-needs, so its placement and repairs took whatever time a partition left,
-and 13 ports of the release 2.0 layouts came out over their budgets by up
-to 91 ps while the top kept 108 ps or more of slack on each. The top now
-reads a budget-bound view of each partition for setup at SS, and the real
-views for hold and at FF. ``flow/budget_views.py`` writes it from the
-partition's slow view and its budget file, in the session after the slow
-view:
+The top's flow does not see the budgets. It times a path into a partition
+against the partition's view, which gives the time that the partition
+really needs, so the top's placement and repairs take whatever time the
+partition leaves, and its time outside a port moves with every layout of
+the partitions. The budgets therefore hold only where their margin covers
+that movement.
 
-.. list-table:: Arcs of a budget-bound view
-   :header-rows: 1
-   :widths: 22 40
+A second build of release 2.0 (commit 981306e) had the top's route and ECO
+stages time setup at SS against budget-bound views of the partitions, in
+which every budgeted port takes its whole budget inside the partition, and
+wrote verify's budgets once more. It left no port over its budget, but
+its top, whose tree it also made SLVT, failed sign-off, so it was not
+adopted. The ports that stay over their budgets are listed in
+``signoff/pending`` (Port budgets run record).
 
-   * - Arc
-     - Value in every entry of its table
-   * - setup of a budgeted input
-     - *T* - *U* - *L* - *B*
-   * - clock to a budgeted output
-     - (*L* + *T* - *B*) / 1.05
-   * - every other arc
-     - as in the slow view
-
-*T* is the period, *U* the setup uncertainty, *L* the mean insertion of the
-partition's registers behind its clock pin and *B* the port's budget. An
-input is then due *B* after the partition's mean register clock, and an
-output leaves *T* - *B* after it, so the top's slack on a port path is the
-budget less the time that the path takes outside, with 5 to 11 ps to
-spare because the top clocks the view's pin early for a capture and late
-for a launch, less what the launch and capture clocks share. The division undoes the top's 5% late derate on the view's
-delays. The top's stage reports read the budget-bound views, and the final
-stage, the flow gate and the own checks read the real ones.
-
-With the views, the bank keeps its budgets of release 2.0, since a bank
-laid out against raised budgets put its latest register 158 to 163 ps
-behind its pin. Verify's budgets were written again from the flat timing of the release
-2.0 layouts with the same rule, since three of its ports (``pt_req_flags``,
-``pt_req_slot`` and ``plc_valid``) carry hold buffers at the top that the
-old budgets leave no room for. ``cmp_rd_data`` is held at 470 ps, under the
-500 ps of the rule, so that verify keeps 50 ps of setup slack on it, and
-the top shortens its crossbar path to meet it. The trials and their
-results are in the Port budgets run record.
 
 Verification
 ------------
@@ -1914,17 +1876,9 @@ Spare flop
        the clock tree is built, so that it pulls no group of a designed
        distribution towards it. In the bank it then joins the register net
        of the branch whose load is nearest, and the tree builder gives it a
-       leaf with the registers. At the top, once the tree stands, it joins
-       the leaf of its nearest register, gated or not, where that register
-       lies within 30 um. Groups in empty rows stand up to 260 um from any
-       register, and a stub that long slowed its leaf, whose later split
-       put two reset synchronizer registers at 440.7 ps. Such a flop gets a
-       buffer of its own (``clock_spare_N``), fed from the net ahead of its
-       nearest register's leaf driver. The ECO stage moves that buffer
-       beside the feeding net's driver and makes it a ``BUFx12f``, so the
-       long wire is on the spare's own net. Of the 27 spare flops at the
-       top, 14 join a leaf and 13 have a buffer, and 13 of the 27 see a
-       gated clock (design review DR-38).
+       leaf with the registers. At the top, whose groups stand up to 260 um
+       from any register, it joins the leaf of the nearest register that no
+       clock gate stands before, once the tree stands.
    * - ``D``
      - tie net
      - A constant input starts no path, so the flop adds no timing

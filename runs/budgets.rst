@@ -5,9 +5,9 @@ Release 2.0 holds every partition port to its budget with an own check,
 ``make check-budgets`` (``tests/check_budgets.py``), which reads the time
 that the top takes outside each port from ``make flat-timing`` and the
 budgets from ``constraints/LEVEL_budgets.sdc``. The budgets were rewritten
-from flat timing of release 2.0's layouts, and the check failed on 13 of
-59 ports until the top's repairs were made to read the budgets. This
-record gives the runs, the cause and the fix.
+from flat timing of release 2.0's layouts, and the check still fails on 13
+of 59 ports, which ``signoff/pending`` lists. This record gives the runs,
+the cause and a fix that was tried and not adopted.
 
 Runs
 ----
@@ -57,10 +57,10 @@ came from and 261.4 ps on the next. A rebudget moves the partitions, whose views
 budgets hold only where their margin covers that movement, and no margin
 tried here covered every port.
 
-Fix: budget-bound views
------------------------
+Trial: budget-bound views
+-------------------------
 
-The top now honours the budgets. ``flow/budget_views.py`` writes each
+A second build of release 2.0 made the top honour the budgets. ``flow/budget_views.py`` writes each
 partition's slow view again with every budgeted arc set to its budget
 (design specification, section Port budgets), and the top's route and ECO
 stages time setup at SS against those views, hold and FF against the real
@@ -138,8 +138,11 @@ ended with 2,119 to 3,510 gcell edges over capacity against 283 in trial
 3, and the ECO stage could not bring the bound views back to zero slack.
 Those trials changed the tree and so every later stage, and no one cause
 was found in them. Trial 9 changed only the ECO stage, so its stages up to
-the final one are those of trial 3, and it is the layout that the release
-run builds.
+the final one are those of trial 3. It is commit 981306e, which a clean
+clone built byte for byte and judged (run record Release 2.0 runs). CI
+passed there, the budget check among its steps, but the top failed
+sign-off on its clock and one slew, and its setup came to +13.8 ps, so the
+release keeps the first build and the 13 ports stay over their budgets.
 
 Trial 9's least margins are 24.2 ps at ``dde_bank`` ``idx_rsp_hit``
 (295.8 of 320 ps) and 28.0 ps at ``dde_verify`` ``res_block`` (202.0 of

@@ -195,55 +195,28 @@ its last route ends with 6 gcell edges over by one track each, within the
 not met. The route stage's last global route still ends with 130 markers,
 102 of them around C.
 
-The map of the first build is not kept. The map of the second build, at
-the end of this record, comes from the same script
+.. figure:: ../doc/images/top_corner_after.png
+
+   Release 2.0's top at the route stage's last global route, drawn as
+   above.
+
+The map above this section is replaced by this one, from the same script
 (``python3 flow/top_corner_map.py BEFORE_BUILD AFTER_BUILD``).
 
 
-The second build of release 2.0
--------------------------------
+A second build that was not adopted
+-----------------------------------
 
-The second build (commit 981306e) changes the top's clock and the
-partitions' views (Port budgets run record), so its global routes are
-new. The route stage's last global route ends with 283 gcell edges over
-capacity, and the ECO stage's first trial on it ended with 4 edges, all
-around C at x = 253 to 256 um, y = 271 to 273 um. Every one of the four
-named one net, ``clknet_leaf_15_clock_net_tap_north``, a leaf of the north
-tap that the ECO stage had routed again under the tree builder's rule of
-double spacing::
-
-    violation type: Horizontal congestion
-        srcs: net:clknet_leaf_15_clock_net_tap_north net:net20696
-        comment: capacity:4 usage:4 congestion:1
-
-The tree builder rules every level but the nets at registers, since the
-partitions' views cover over a quarter of the core. Asking it for the rule
-on half the levels changed the whole tree, and that trial's route stage
-ended with 3,142 edges over (trial 4 of the Port budgets run record), so
-the rule stays as built. Instead the ECO stage routes the clock nets that it
-changes without the rule (``eco_clock_rule_off``), which took it off 34
-nets in the first round.
-
-================================================ ========== ========== ==========
-Last global route                                2.0 first  trial 3    trial 9
-================================================ ========== ========== ==========
-route stage, edges over capacity                 130        283        283
-route stage, edges around C                      102        228        228
-ECO stage, edges over capacity                   6          4          2
-ECO stage, edges around C                        6          4          2
-ECO stage, tracks over                           6          4          2
-detailed route markers                           0          0          0
-================================================ ========== ========== ==========
-
-The first column is the first build of release 2.0 (b92de32). The route
-stage of the second build leaves more edges over capacity around C than
-the first, and the map below, drawn from it, replaces the first build's.
-
-Both remaining edges lie at x = 261 um, y = 274 um, at the strip's mouth,
-where the gcells hold 3 horizontal tracks, and name no clock net. The
-target of none around C is still not met.
-
-.. figure:: ../doc/images/top_corner_after.png
-
-   The second build's top at the route stage's last global route, drawn as
-   above (282 markers in the report, 228 of them around C).
+A second build of release 2.0 (commit 981306e, run records Port budgets
+and Release 2.0 runs) changed the top's clock, so its global routes were
+new. Its route stage's last global route ended with 283 gcell edges over
+capacity (228 around C). The ECO stage's first trial on it left 4, all
+around C, and every one named ``clknet_leaf_15_clock_net_tap_north``, a
+leaf that the ECO stage had routed again under the tree builder's rule of
+double spacing. With the ECO stage routing the clock nets that it changes
+without that rule, 2 edges were left, both at x = 261 um, y = 274 um,
+where the gcells hold 3 horizontal tracks. Asking the tree builder for its
+rule on half the levels changed the whole tree, and that trial's route
+stage ended with 3,142 edges over. The build failed sign-off at the top
+for other reasons, so neither change is in the release, whose figures stay
+as above.
