@@ -154,8 +154,10 @@ Acceptance
 ~~~~~~~~~~
 
 The first beat of a block is accepted only while ``CTRL.ENABLE`` is 1,
-``STATUS.INDEX_READY`` is 1 and one of the 16 block slots is free. A block
-whose first beat has been accepted is accepted to its end, even if
+``STATUS.INDEX_READY`` is 1 and one of the 16 block slots is free. Once all
+three hold, a waiting first beat is accepted within 8 ``clk`` cycles, and no
+sooner than 7 cycles after the first beat before it. A block whose first
+beat has been accepted is accepted to its end, even if
 ``CTRL.ENABLE`` is cleared meanwhile. With ``ingest_tvalid`` held high, the
 beats of a block transfer one per cycle. A cycle with ``ingest_tvalid`` low
 inside a block can cost up to 3 more cycles before ``ingest_tready`` is high
@@ -299,7 +301,7 @@ The hold still applies, and a forced miss never ends it. A younger block of
 the same CRC waits for the insert of the older one, then probes, misses and
 is unique too. Blocks of one CRC that are in flight together therefore pass
 one at a time, each after the insert of the one before. A sustained run of
-identical blocks is accepted at about one block every 300 cycles when the
+identical blocks is accepted at one block every 300 cycles or faster when the
 FTL returns each placement at the 128-cycle limit of `Throughput`_. Blocks
 whose CRC matches no other block in flight keep one block every 128 cycles.
 
@@ -312,15 +314,14 @@ the bucket's entry for their tag names the latest placement. After the bit
 is cleared, a probe of that tag hits that way and reads back the latest
 copy.
 
-A write of the bit acts in the first ``clk`` cycle in which ``csr_bvalid``
-is high for that write (cycle *n*). A probe response that reaches the verify
-partition in cycle *n* + 2 or later sees the new value, and one in cycle
-*n* + 1 or earlier sees the old value. Here a cycle is named by the ``clk``
-edge at which it begins. For a block alone in the engine, with no other
-block in flight, the probe response reaches the verify partition in the
-cycle that begins 20 edges after the edge at which the block's last beat
-(with ``ingest_tlast``) is taken. From the ports you can therefore place a
-write against the response of such a block.
+A write of the bit acts in its cycle *n* (see `Registers`_). A probe response
+that reaches the verify partition in cycle *n* + 2 or later sees the new
+value, and one in cycle *n* + 1 or earlier sees the old value. Here a cycle is
+named by the ``clk`` edge at which it begins. For a block alone in the engine,
+with no other block in flight, the probe response reaches the verify partition
+in the cycle that begins 20 edges after the edge at which the block's last
+beat (with ``ingest_tlast``) is taken. From the ports you can therefore place
+a write against the response of such a block.
 
 A block whose probe response arrived before the change finishes as that
 response decided. After a hit it reads back and compares, and it can end as
@@ -511,11 +512,11 @@ Placement return
 You return exactly one placement for every unique block that was passed
 through without a framing error, in the order in which those blocks were
 passed through, and none for a block with a framing error. The engine checks
-the seq of each return against the oldest unique block that is waiting for
-its placement. On a mismatch it sets ``ERROR.PLACE_SEQ`` and applies the
-return to that expected block anyway. A return that arrives while no block is
-waiting for a placement is accepted, sets ``ERROR.PLACE_SEQ`` and is
-discarded.
+the seq of each return against the oldest unique block that is waiting for its
+placement. A return whose seq does not match sets ``ERROR.PLACE_SEQ`` two
+``clk`` cycles after its handshake. The engine applies it to that expected
+block anyway. A return that arrives while no block is waiting for a placement
+is accepted, sets ``ERROR.PLACE_SEQ`` and is discarded.
 
 ``place_ready`` is low in reset and while the index clears. At most 16
 placements can be due at a time and the engine queues 16, so while you follow
@@ -680,10 +681,12 @@ address not in the map returns 0, and a write to it is ignored. Every
 response is OKAY.
 
 The registers, counters and status bits live in the core domain. A write acts
-there as a pulse of one ``clk`` cycle, and ``csr_bvalid`` is raised only after
-the write has taken effect, including its effect on ``ingest_tready``. A read
-returns the value that the register held in one ``clk`` cycle between its
-address handshake and its data handshake.
+there as a pulse of one ``clk`` cycle, the first ``clk`` cycle in which
+``csr_bvalid`` is high for that write (cycle *n*). ``ingest_tready`` follows a
+new ``CTRL.ENABLE`` from cycle *n* + 2, so after a clear a first beat can
+still be accepted in cycles *n* and *n* + 1, and never later. A read returns
+the value that the register held in the ``clk`` cycle before ``csr_rvalid``
+rises.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -706,7 +709,8 @@ address handshake and its data handshake.
      - RO
      - 0x2
      - [0] INDEX_READY, every bank has cleared its index. [1] IDLE, no block
-       in flight and nothing queued
+       in flight, no beat waiting to leave on ``pass_`` or being discarded,
+       and no placement being applied
    * - 0x08
      - ERROR
      - W1C
@@ -784,15 +788,17 @@ INDEX_READY rises when the index has been cleared (see `Resets`_).
 
 Every counter is 32 bits wide and wraps. It counts in the core domain, once
 for each ``clk`` cycle in which its event occurs, so events in consecutive
-cycles all count. Counters named after descriptors count at the ``desc_``
-handshake. ``BLOCKS_IN`` counts at the handshake of a first beat and
-``DISCARDED_BEATS`` at the handshake of each discarded beat. Outside the
-cycles in which a block is in flight, ``BLOCKS_IN`` equals the sum of
-``DUPLICATES``, ``UNIQUES`` and ``FRAMING_ERRORS`` since the last clear.
+cycles all count. A counter named after descriptors counts one ``clk`` cycle
+after the ``desc_`` handshake, ``DISCARDED_BEATS`` two cycles after the
+handshake of a discarded beat and ``BLOCKS_IN`` three cycles after the
+handshake of a first beat. Outside the cycles in which a block is in flight,
+``BLOCKS_IN`` equals the sum of ``DUPLICATES``, ``UNIQUES`` and
+``FRAMING_ERRORS`` since the last clear, if no block was in flight at that
+clear.
 
 A write of 1 to an ERROR bit clears it, but an event that sets the bit in the
-same ``clk`` cycle keeps it set. A counter clear in the same ``clk`` cycle as
-an event of that counter leaves the counter at 1.
+same ``clk`` cycle keeps it set. A counter clear acts in cycle *n*, and a
+counter that counts in that cycle reads 1 afterwards.
 
 You must change ``CACHE_BASE`` only while ``CTRL.ENABLE`` is 0 and
 ``STATUS.IDLE`` is 1. Otherwise a read-back in progress can use either the old
@@ -903,9 +909,10 @@ outputs can be unknown while their valid is low.
 After ``rst_n`` rises, the engine clears its index. ``ingest_tready``,
 ``place_ready`` and ``rb_rready`` stay low and no valid output rises until
 ``STATUS.INDEX_READY`` is 1, which happens between 256 and 300 ``clk`` cycles
-after ``rst_n`` rises. A beat, placement or read data presented in the first
-cycle after a reset ends is therefore held off, not lost. Because CTRL resets
-to 0, ingest then accepts no block until you set ``CTRL.ENABLE``.
+after ``rst_n`` rises. ``place_ready`` and ``rb_rready`` are high by 300
+``clk`` cycles after ``rst_n`` rises. A beat, placement or read data presented
+in the first cycle after a reset ends is therefore held off, not lost. Because
+CTRL resets to 0, ingest then accepts no block until you set ``CTRL.ENABLE``.
 
 After the later of the two resets rises, ``csr_awready``, ``csr_wready`` and
 ``csr_arready`` rise within 8 ``axil_clk`` cycles. A CSR access presented in
@@ -939,7 +946,9 @@ engine's results are correct only while they hold.
    more descriptors have been accepted or ``STATUS.IDLE`` is 1, and only then
    store the new block and return its placement. A duplicate descriptor
    naming the number in that time cancels the reuse, because a block now
-   refers to the old data. You may start the procedure again later.
+   refers to the old data. You may start the procedure again later. Retire a
+   number this way before you give it to a block, because a placement must
+   not wait for a descriptor (rule 5).
 3. **One placement per unique block.** You return exactly the placements
    described in `Placement return`_, each eventually.
 4. **In-order read data.** You return every burst complete and in order, as
@@ -1001,8 +1010,8 @@ outcome or states that the order is free.
      - The order is free. A read whose address handshake follows the
        write's response returns the new value
    * - Clearing ``CTRL.ENABLE`` against a first beat
-     - No first beat is accepted after the write's response. A block already
-       started is accepted to its end
+     - No first beat is accepted after cycle *n* + 1 of the write. A block
+       already started is accepted to its end
    * - Write of ``CTRL.FORCE_UNIQUE`` against a probe response
      - A response that reaches the verify partition two or more ``clk``
        cycles after the write acts sees the new value. For a lone block

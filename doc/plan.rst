@@ -310,7 +310,8 @@ select). Buffer read data appear at the output pins in cycle *t* + 3 (input
 register, SRAM, output register). Insert and touch give no response. An
 insert or touch reads its row in cycle *t* + 2 and writes the new row in
 cycle *t* + 7, one cycle after select, through the same single-port SRAM. A
-probe writes nothing back.
+probe writes nothing back. ``idx_ready`` rises 257 ``clk`` cycles after
+``rst_n`` rises (one reset register and 256 rows).
 
 The bank has no stall and no bypass, so the scheduler in ``u_verify`` spaces
 the operations. After an insert or touch, the next operation of any kind to
@@ -607,7 +608,8 @@ bank holds a quarter, 512 rows of 256 bits in four SRAMs in two ranks of two.
 Rank 0 holds rows 0 to 255 and rank 1 rows 256 to 511, each row split into
 bits 127:0 in one SRAM and bits 255:128 in the other. Beat *k* of a slot whose
 beat 0 went to bank *S* is in bank (*k* + *S*) mod 4 at row
-slot x 32 + *k*/4.
+slot x 32 + *k*/4. The buffer is not cleared after reset, so a row read
+before it is written returns unknown data.
 
 Three streams use the buffer: the ingest write, the compare read and the
 pass-through read. A free-running 2-bit counter ``phase`` in the top rotates
@@ -1158,14 +1160,14 @@ synchronized core reset through two pipeline registers, the same for every
 instance, so all partitions leave reset in the same cycle. Inside a partition
 the reset is registered once more and then fanned out. A core flop therefore
 sees the reset at most 5 cycles after the port falls, and the minimum length
-of 16 cycles leaves 11 cycles in which the whole core is in reset. The port
-readies are registered and fall one cycle after the synchronizer, within
-the 4 cycles stated. After ``rst_n`` rises, the release takes 5 cycles to
-reach the banks and the clear takes 256 cycles. The ``idx_ready`` flop, two
-link registers and the status register add 4, so ``STATUS.INDEX_READY``
-rises about 265 cycles after ``rst_n``, within the 300 stated. The reset
-effects and lengths are specified in the Trochus-DDE interface
-specification, section Resets.
+of 16 cycles leaves 11 cycles in which the whole core is in reset. The last
+port outputs, ``rb_rready`` and ``rb_arvalid``, fall 6 cycles after ``rst_n``
+falls, within the 8 cycles that the interface specification states. After
+``rst_n`` rises, the release takes 5 cycles to reach the banks and the clear
+takes 256 cycles. The ``idx_ready`` flop, two link registers and the status
+register add 4, so ``STATUS.INDEX_READY`` rises about 265 cycles after
+``rst_n``, within the 300 stated. The reset effects and lengths are specified
+in the Trochus-DDE interface specification, section Resets.
 
 ``axil_rst_n`` reaches only the AXI4-Lite handshake flops. Configuration
 registers and counters are in the core domain and reset with ``rst_n``.
