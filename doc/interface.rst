@@ -414,7 +414,8 @@ first beat already differs or has an error.
 
 ``rb_rready`` does not wait for ``rb_rvalid``. It is low in reset and while the
 index clears, and otherwise it is lowered only while the engine's read-data
-buffer is nearly full. You must accept it low in any cycle.
+buffer is nearly full, never for more than 3 cycles running. You must accept
+it low in any cycle.
 
 
 Pass-through

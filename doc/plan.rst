@@ -797,9 +797,13 @@ The other resources have room to spare.
   of the blocks, so each bank has about two operations per 512 cycles
   against a capacity of one read-modify-write per 8 cycles.
 * The compare takes one beat per cycle, and the read-backs arrive in order
-  without interleaving, so one compare stream is enough. The skid FIFO
-  absorbs the alignment wait of up to 3 cycles, so a gap in ``rb_rvalid``
-  costs one cycle.
+  without interleaving, so one compare stream is enough. The next burst
+  becomes the compare's head in the cycle in which the last beat of the one
+  before is taken. At full rate consecutive blocks start in the same bank,
+  because their first beats are 128 cycles apart, so back-to-back bursts
+  pass at one beat per cycle. A burst that starts in another bank waits up
+  to 3 cycles for it, and the 16-beat skid FIFO takes the beats that arrive
+  meanwhile.
 
 
 Clocking

@@ -42,10 +42,11 @@ module verify_hold_check
   logic [3:0]       youngest_slot;
 
   // Compare the new CRC with every older block in flight. Blocks report
-  // their CRC in seq order, so every known slot is older than this one.
+  // their CRC in seq order, so every known slot is older than this one. A
+  // slot freed in this cycle has left, although known clears only at its end.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      match[slot] = known[slot] && !framing[slot] && crc[slot] == blk_crc && blk_ferr == 2'd0;
+      match[slot] = known[slot] && !freed[slot] && !framing[slot] && crc[slot] == blk_crc && blk_ferr == 2'd0;
       arriving[slot] = blk_valid && blk_slot == 4'(slot);
     end
   end
@@ -85,11 +86,12 @@ module verify_hold_check
     check_match <= match;
   end
 
-  // Keep the older same-CRC blocks of each slot
+  // Keep the older same-CRC blocks of each slot, clearing a column also
+  // when its slot is taken again
   always_ff @(posedge clk) begin
     for (int row = 0; row < SLOTS; row++) begin
       for (int column = 0; column < SLOTS; column++) begin
-        if (!reset_n || freed[row] || freed[column]) begin
+        if (!reset_n || freed[row] || freed[column] || taken[row] || taken[column]) begin
           older_same[row][column] <= 1'b0;
         end else if (check_valid && check_slot == 4'(row)) begin
           older_same[row][column] <= check_match[column];

@@ -70,7 +70,10 @@ module verify_readback
   // does no more than clear rb_arvalid. A read-back address then leaves at
   // most every second cycle.
   assign send_load = !rb_arvalid && send_index != write_index;
-  assign head_load = !head_valid && head_index != write_index;
+
+  // Load the next head burst in the cycle that the compare takes the last
+  // beat, because at full rate its first beat is due in the next cycle
+  assign head_load = (!head_valid || head_done) && head_index != write_index;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -94,10 +97,10 @@ module verify_readback
       if (head_load) begin
         head_index <= head_index + 5'd1;
       end
-      if (head_valid) begin
-        head_valid <= !head_done;
-      end else begin
-        head_valid <= head_load;
+      if (head_load) begin
+        head_valid <= 1'b1;
+      end else if (head_done) begin
+        head_valid <= 1'b0;
       end
     end
   end

@@ -46,11 +46,12 @@ module verify_reprobe
 
   // Mark a slot behind every older same-CRC block that is unique and not
   // yet inserted when its first probe leaves, or that turns unique after
-  // that. A slot freed after its insert drops out of the marks.
+  // that. A slot freed after its insert drops out of the marks, and a
+  // column taken again starts clear.
   always_ff @(posedge clk) begin
     for (int row = 0; row < SLOTS; row++) begin
       for (int column = 0; column < SLOTS; column++) begin
-        if (!reset_n || taken[row] || freed[column]) begin
+        if (!reset_n || taken[row] || freed[column] || taken[column]) begin
           mark[row][column] <= 1'b0;
         end else if (older_same[row][column]) begin
           if (first_probe[row] && unique_waiting[column]) begin

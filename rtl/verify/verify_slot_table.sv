@@ -71,12 +71,13 @@ module verify_slot_table
     end
   end
 
-  // Age matrix: older[i][j] means slot j was taken before slot i
+  // Age matrix: older[i][j] means slot j was taken before slot i. A slot
+  // freed in the cycle of the take has left and is not older.
   always_ff @(posedge clk) begin
     for (int row = 0; row < SLOTS; row++) begin
       for (int column = 0; column < SLOTS; column++) begin
         if (taken[row]) begin
-          older[row][column] <= busy[column] && column != row;
+          older[row][column] <= busy[column] && !freed[column] && column != row;
         end else if (taken[column]) begin
           older[row][column] <= 1'b0;
         end

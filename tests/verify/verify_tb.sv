@@ -10,6 +10,8 @@ module verify_tb;
   localparam int MAX_OPS = 512;
   localparam int FIRST_PLACEMENT = 2048;
   localparam logic [27:0] CACHE_BASE = 28'h0123456;
+  localparam int NEVER = 32'h7FFF_FFFF;
+  localparam int READY_LOW_LIMIT = 3;
 
   // Outcome kinds of the expectations
   localparam int UNIQUE = 0;
@@ -157,6 +159,9 @@ module verify_tb;
   int block_ferr [MAX_BLOCKS];
   int block_beats [MAX_BLOCKS];
   int block_start [MAX_BLOCKS];
+  int block_take_cycle [MAX_BLOCKS];
+  int block_crc_cycle [MAX_BLOCKS];
+  int block_accept_cycle [MAX_BLOCKS];
   int block_pass_cycle [MAX_BLOCKS];
   int block_placement [MAX_BLOCKS];
   int block_result_cycle [MAX_BLOCKS];
@@ -211,7 +216,10 @@ module verify_tb;
   int read_done;
   int read_number [MAX_READS];
   int read_ar_cycle [MAX_READS];
+  int read_first_cycle [MAX_READS];
   int read_last_cycle [MAX_READS];
+  int read_error_beat [MAX_READS];
+  int read_own_delay [MAX_READS];
   int read_beat;
   int read_next_cycle;
   int read_first_delay;
@@ -223,6 +231,14 @@ module verify_tb;
   bit address_ready_seen;
   bit data_valid_seen;
   bit data_ready_seen;
+
+  // rb_rready low runs after the startup hold
+  bit ready_opened;
+  int ready_low_run;
+  int ready_low_longest;
+  int ready_low_worst;
+  string ready_low_worst_test;
+  int read_stalls;
 
   // Pass-through and placement
   int pass_count;
@@ -242,6 +258,9 @@ module verify_tb;
   int next_descriptor;
   int accept_delay;
   int accept_due;
+  int hold_block;
+  int hold_reference;
+  int hold_offset;
 
   function automatic logic [255:0] beat_value(int content, int beat);
     logic [255:0] value;
@@ -277,6 +296,8 @@ module verify_tb;
       rb_arready <= 1'b0;
       rb_rvalid <= 1'b0;
       rb_rlast <= 1'b0;
+      ready_opened = 1'b0;
+      ready_low_run = 0;
     end else begin
       model_ingest();
       model_buffer();
@@ -299,6 +320,7 @@ module verify_tb;
       blk_beats <= 8'(block_beats[blk_next]);
       blk_start <= 2'(block_start[blk_next]);
       blk_ferr <= 2'(block_ferr[blk_next]);
+      block_crc_cycle[blk_next] = cycle;
       blk_next++;
     end
   endtask
@@ -435,11 +457,16 @@ module verify_tb;
     end
     if (!data_valid_seen && read_done < read_count) begin
       if (read_beat == 0 && read_next_cycle < 0) begin
-        read_next_cycle = read_ar_cycle[read_done] + read_first_delay;
+        read_next_cycle = read_ar_cycle[read_done]
+                          + (read_own_delay[read_done] >= 0 ? read_own_delay[read_done] : read_first_delay);
       end
       if (cycle >= read_next_cycle) begin
         number = read_number[read_done];
-        error = number_error[number] || (number_first_error[number] && read_beat == 0);
+        error = number_error[number] || (number_first_error[number] && read_beat == 0)
+                || read_error_beat[read_done] == read_beat;
+        if (read_beat == 0) begin
+          read_first_cycle[read_done] = cycle;
+        end
         data_valid_seen = 1'b1;
         rb_rdata <= beat_value(number_content[number], read_beat) ^ 256'(number_flip_beat[number] == read_beat);
         rb_rresp <= error ? 2'b10 : 2'b00;
@@ -448,6 +475,20 @@ module verify_tb;
     end
     rb_rvalid <= data_valid_seen;
     data_ready_seen = rb_rready;
+
+    // Time rb_rready low once it has first risen after reset
+    if (rb_rready) begin
+      ready_opened = 1'b1;
+      ready_low_run = 0;
+    end else if (ready_opened) begin
+      ready_low_run++;
+      if (ready_low_run > ready_low_longest) begin
+        ready_low_longest = ready_low_run;
+      end
+      if (data_valid_seen) begin
+        read_stalls++;
+      end
+    end
   endtask
 
   // Pass blocks through one after another, then return their placements
@@ -517,6 +558,9 @@ module verify_tb;
       end
     end
     if (next_descriptor < block_count && block_has_result[next_descriptor]) begin
+      if (next_descriptor == hold_block) begin
+        accept_due = blk_due[hold_reference] < 0 ? NEVER : blk_due[hold_reference] + hold_offset;
+      end
       if (accept_due < 0) begin
         accept_due = cycle + accept_delay;
       end else if (cycle >= accept_due) begin
@@ -525,6 +569,7 @@ module verify_tb;
         res_taken_slot <= 4'(block_slot[id]);
         slot_busy[block_slot[id]] = 1'b0;
         slot_free_cycle[block_slot[id]] = cycle;
+        block_accept_cycle[id] = cycle;
         check_descriptor(id);
         next_descriptor++;
         accept_due = -1;
@@ -591,6 +636,11 @@ module verify_tb;
     next_descriptor = 0;
     accept_delay = 3;
     accept_due = -1;
+    hold_block = -1;
+    hold_reference = 0;
+    hold_offset = 0;
+    ready_low_longest = 0;
+    read_stalls = 0;
     for (int bank = 0; bank < 4; bank++) begin
       last_rewrite[bank] = -100;
     end
@@ -609,6 +659,12 @@ module verify_tb;
       block_placement[id] = -1;
       block_pass_cycle[id] = -1;
       blk_due[id] = -1;
+      block_crc_cycle[id] = -1;
+      block_accept_cycle[id] = -1;
+    end
+    for (int read = 0; read < MAX_READS; read++) begin
+      read_error_beat[read] = -1;
+      read_own_delay[read] = -1;
     end
     for (int number = 0; number < MAX_NUMBERS; number++) begin
       number_content[number] = -1 - number;
@@ -650,6 +706,7 @@ module verify_tb;
     check_offer(slot);
     alloc_take = 1'b1;
     start = cycle % 4;
+    block_take_cycle[id] = cycle;
     block_slot[id] = slot;
     block_content[id] = content;
     block_crc[id] = crc;
@@ -685,6 +742,20 @@ module verify_tb;
     end
     if (!idle) begin
       fail("idle low after the last descriptor");
+    end
+    check_ready_runs(name);
+  endtask
+
+  // Check the longest rb_rready low run of the test outside the startup hold
+  task automatic check_ready_runs(string name);
+    if (!ready_opened) begin
+      fail("rb_rready never rose after reset");
+    end else if (ready_low_longest > READY_LOW_LIMIT) begin
+      fail($sformatf("rb_rready low for %0d cycles running, limit %0d", ready_low_longest, READY_LOW_LIMIT));
+    end
+    if (ready_low_longest > ready_low_worst) begin
+      ready_low_worst = ready_low_longest;
+      ready_low_worst_test = name;
     end
   endtask
 
@@ -959,6 +1030,228 @@ module verify_tb;
     end_test("slot_reuse");
   endtask
 
+  // Block 0 leaves near the cycle in which block 2's CRC reaches the hold
+  // check, and block 4 takes its slot. Blocks 1 to 4 have block 0's CRC and
+  // either other data or read errors on the read-backs of blocks 2 and 4.
+  task automatic test_leaving_slot(bit collision, int offset);
+    logic [31:0] crc;
+    int content;
+    int other;
+    int expect_reads;
+    int last_first_probe;
+    int second_insert;
+    string kind;
+    string name;
+    kind = collision ? "collision" : "read_error";
+    name = $sformatf("leaving_slot_%s_%0d", kind, offset);
+    crc = collision ? 32'h7777_000B : 32'h7777_000C;
+    content = collision ? 1300 : 1400;
+    other = collision ? 1301 : content;
+    start_test(name);
+    read_first_delay = 380;
+    placement_delay = 70;
+
+    // Accept block 0's descriptor offset cycles after block 2's CRC hand-off
+    hold_block = 0;
+    hold_reference = 2;
+    hold_offset = offset;
+
+    // Send five blocks at full rate
+    send_block(content, crc, UNIQUE, 0, 0);
+    wait_cycles(121);
+    if (collision) begin
+      send_block(other, crc, UNIQUE, F_MISMATCH, 0);
+      for (int block = 2; block < 5; block++) begin
+        wait_cycles(121);
+        send_block(other, crc, DUP_PLACEMENT, F_DUP | F_MISMATCH | F_REPROBED, 1);
+      end
+      expect_reads = 7;
+    end else begin
+      // Block 1's read-back is the first, so blocks 2 and 4 have the second and fourth
+      read_error_beat[1] = 64;
+      read_error_beat[3] = 64;
+      send_block(content, crc, DUP_PLACEMENT, F_DUP, 0);
+      wait_cycles(121);
+      send_block(content, crc, UNIQUE, F_ERROR, 0);
+      wait_cycles(121);
+      send_block(content, crc, DUP_PLACEMENT, F_DUP, 0);
+      wait_cycles(121);
+      send_block(content, crc, DUP_PLACEMENT, F_DUP | F_ERROR | F_REPROBED, 2);
+      expect_reads = 5;
+    end
+    finish_test(name, 12000);
+
+    // Check the set-up
+    if (block_result_cycle[0] >= blk_due[2] + offset || block_accept_cycle[0] != blk_due[2] + offset
+        || block_crc_cycle[2] != blk_due[2]) begin
+      fail($sformatf("block 0 ready in %0d and accepted in %0d, block 2's CRC in %0d, expected offset %0d",
+                     block_result_cycle[0], block_accept_cycle[0], block_crc_cycle[2], offset));
+    end
+    if (block_slot[4] != block_slot[0]) begin
+      fail($sformatf("block 4 took slot %0d, block 0 had slot %0d", block_slot[4], block_slot[0]));
+    end
+    last_first_probe = find_op(OP_PROBE, crc, 4);
+    second_insert = find_op(OP_INSERT, crc, 1);
+    if (last_first_probe < 0 || second_insert < 0 || op_cycle[last_first_probe] >= op_cycle[second_insert]) begin
+      fail("blocks 2 to 4 did not all probe before the second insert");
+    end
+    if (!collision) begin
+      for (int read = 1; read < 4; read++) begin
+        if (read_ar_cycle[read] <= block_crc_cycle[read + 1]
+            || (read < 3 && read_ar_cycle[read] >= block_crc_cycle[read + 2])) begin
+          fail($sformatf("read-back %0d in %0d is not the first after block %0d's CRC in %0d", read,
+                         read_ar_cycle[read], read + 1, block_crc_cycle[read + 1]));
+        end
+      end
+    end
+
+    // Check the outcome
+    if (read_count != expect_reads) begin
+      fail($sformatf("%0d read-backs, expected %0d", read_count, expect_reads));
+    end
+    if (collision && (passes_of(content) != 1 || passes_of(other) != 1)) begin
+      fail($sformatf("contents A and B passed through %0d and %0d times", passes_of(content), passes_of(other)));
+    end
+    if (!collision && passes_of(content) != 2) begin
+      fail($sformatf("content passed through %0d times, expected 2", passes_of(content)));
+    end
+    end_test(name);
+  endtask
+
+  // Duplicates at full rate, whose read-back bursts follow each other
+  // without a gap
+  task automatic test_readback_rate();
+    int blocks;
+    int limit;
+    int longest;
+    int slowest;
+    int joined;
+    blocks = 48;
+    start_test("readback_full_rate");
+    read_first_delay = 10;
+    read_gap_percent = 0;
+    arready_percent = 100;
+    for (int block = 0; block < blocks; block++) begin
+      preload(32'hA5A5_0000 + 32'(block * 5), 300 + block, 3000 + block);
+    end
+
+    // Take a slot every 128 cycles
+    for (int block = 0; block < blocks; block++) begin
+      send_block(3000 + block, 32'hA5A5_0000 + 32'(block * 5), DUP_NUMBER, F_DUP, 300 + block);
+      wait_cycles(121);
+    end
+    finish_test("readback_full_rate");
+
+    // Check the set-up
+    for (int block = 1; block < blocks; block++) begin
+      if (block_take_cycle[block] - block_take_cycle[block - 1] != 128) begin
+        fail($sformatf("block %0d taken %0d cycles after block %0d", block,
+                       block_take_cycle[block] - block_take_cycle[block - 1], block - 1));
+      end
+    end
+    joined = 0;
+    for (int read = 1; read < read_count; read++) begin
+      if (read_first_cycle[read] == read_last_cycle[read - 1] + 1) begin
+        joined++;
+      end
+    end
+    if (read_count != blocks || joined < blocks - 8) begin
+      fail($sformatf("%0d read-backs, %0d of them right after the one before", read_count, joined));
+    end
+
+    // Check the read data port
+    if (read_stalls != 0) begin
+      fail($sformatf("rb_rready low in %0d cycles with rb_rvalid high", read_stalls));
+    end
+    // Allow the first-beat delay, 128 beats and one bank alignment of 3 cycles
+    limit = read_first_delay + 128 + 3;
+    longest = 0;
+    slowest = 0;
+    for (int read = 0; read < read_count; read++) begin
+      if (read_last_cycle[read] - read_ar_cycle[read] > longest) begin
+        longest = read_last_cycle[read] - read_ar_cycle[read];
+        slowest = read;
+      end
+    end
+    if (longest > limit) begin
+      fail($sformatf("read-back %0d took %0d cycles to rb_rlast, limit %0d, first %0d, last %0d", slowest, longest,
+                     limit, read_last_cycle[0] - read_ar_cycle[0],
+                     read_last_cycle[read_count - 1] - read_ar_cycle[read_count - 1]));
+    end
+    end_test("readback_full_rate");
+  endtask
+
+  // Duplicates taken alternately 128 and 131 cycles apart behind a late first
+  // read-back. The queued bursts follow each other, and every second head
+  // change waits 3 cycles for its bank while the skid buffer is nearly full.
+  task automatic test_bank_turns();
+    int blocks;
+    int joined;
+    int spacing;
+    int slow;
+    int longest;
+    blocks = 40;
+    start_test("readback_bank_turns");
+    read_first_delay = 10;
+    read_own_delay[0] = 1200;
+    read_gap_percent = 0;
+    arready_percent = 100;
+    for (int block = 0; block < blocks; block++) begin
+      preload(32'hB6B6_0000 + 32'(block * 5), 400 + block, 4000 + block);
+    end
+
+    // Turn the start bank back by one every second block
+    for (int block = 0; block < blocks; block++) begin
+      send_block(4000 + block, 32'hB6B6_0000 + 32'(block * 5), DUP_NUMBER, F_DUP, 400 + block);
+      wait_cycles((block % 2 == 0 ? 128 : 131) - 7);
+    end
+    finish_test("readback_bank_turns", 12000);
+
+    // Check the set-up
+    for (int block = 1; block < blocks; block++) begin
+      spacing = block % 2 == 1 ? 128 : 131;
+      if (block_take_cycle[block] - block_take_cycle[block - 1] != spacing) begin
+        fail($sformatf("block %0d taken %0d cycles after block %0d, expected %0d", block,
+                       block_take_cycle[block] - block_take_cycle[block - 1], block - 1, spacing));
+      end
+    end
+    joined = 0;
+    for (int read = 1; read < read_count; read++) begin
+      if (read_first_cycle[read] == read_last_cycle[read - 1] + 1) begin
+        joined++;
+      end
+    end
+    if (read_count != blocks || joined < blocks - 8) begin
+      fail($sformatf("%0d read-backs, %0d of them right after the one before", read_count, joined));
+    end
+    if (read_stalls == 0) begin
+      fail("rb_rready never low with rb_rvalid high, so the skid buffer never filled");
+    end
+    for (int read = 0; read < read_count; read++) begin
+      if (read_last_cycle[read] - read_ar_cycle[read] > 1500) begin
+        fail($sformatf("read-back %0d took %0d cycles to rb_rlast, over the 1,500 of the throughput rule", read,
+                       read_last_cycle[read] - read_ar_cycle[read]));
+      end
+    end
+
+    // Check that each burst waits at most once for its bank
+    slow = 0;
+    longest = 0;
+    for (int read = 0; read < read_count; read++) begin
+      if (read_last_cycle[read] - read_first_cycle[read] > 127 + 3) begin
+        slow++;
+      end
+      if (read_last_cycle[read] - read_first_cycle[read] > longest) begin
+        longest = read_last_cycle[read] - read_first_cycle[read];
+      end
+    end
+    if (slow != 0) begin
+      fail($sformatf("%0d read-backs over %0d cycles from the first beat to rb_rlast, longest %0d", slow, 127 + 3,
+                     longest));
+    end
+    end_test("readback_bank_turns");
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -968,6 +1261,8 @@ module verify_tb;
     passed = 0;
     failed = 0;
     phase = 2'd0;
+    ready_low_worst = 0;
+    ready_low_worst_test = "none";
     test_unique();
     test_duplicate();
     test_hold_hit();
@@ -980,6 +1275,15 @@ module verify_tb;
     test_stale_run();
     test_bank_gap();
     test_slot_reuse();
+    for (int offset = -4; offset <= 4; offset++) begin
+      test_leaving_slot(1'b1, offset);
+    end
+    for (int offset = -4; offset <= 4; offset++) begin
+      test_leaving_slot(1'b0, offset);
+    end
+    test_readback_rate();
+    test_bank_turns();
+    $display("longest rb_rready low run %0d cycles, in %s", ready_low_worst, ready_low_worst_test);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("VERIFY PASS");
