@@ -52,20 +52,18 @@ set_output_delay {*}$outside -min 0 $result_out
 
 # Read-back port
 # The top passes rb_ straight from its ports to this partition, so these
-# budgets are the top's own (rb_r 370 ps, rb_ar 300 ps) plus the top's
-# buffers and wire from the notch pins to this partition's east edge. The
-# top's layout took 121 ps from rb_rresp's port to the pin, against the 40
-# ps first allowed.
-set readback_wire 120
-set readback_data_in [get_ports {rb_rvalid rb_rdata* rb_rresp* rb_rlast}]
-set_input_delay {*}$outside -max [expr {370 + $readback_wire}] $readback_data_in
-set_input_delay {*}$outside -min 0 $readback_data_in
-set_output_delay {*}$outside -max [expr {370 + $readback_wire}] [get_ports rb_rready]
+# budgets are the top's own (rb_r 370 ps, rb_ar 300 ps) plus 120 ps for the
+# top's buffers and wire from the notch pins to this partition's east edge.
+# The top's layout took 121 ps from rb_rresp's port to the pin, against the
+# 40 ps first allowed. The budget check reads these lines as it reads the
+# generated budgets.
+set_input_delay {*}$outside -max 490 [get_ports {rb_rvalid rb_rdata* rb_rresp* rb_rlast}]
+set_input_delay {*}$outside -min 0 [get_ports {rb_rvalid rb_rdata* rb_rresp* rb_rlast}]
+set_output_delay {*}$outside -max 490 [get_ports {rb_rready}]
 set_output_delay {*}$outside -min 0 [get_ports rb_rready]
-set readback_address_out [get_ports {rb_arvalid rb_araddr* rb_arlen* rb_arsize* rb_arburst*}]
-set_output_delay {*}$outside -max [expr {300 + $readback_wire}] $readback_address_out
-set_output_delay {*}$outside -min 0 $readback_address_out
-set_input_delay {*}$outside -max [expr {300 + $readback_wire}] [get_ports rb_arready]
+set_output_delay {*}$outside -max 420 [get_ports {rb_arvalid rb_araddr* rb_arlen* rb_arsize* rb_arburst*}]
+set_output_delay {*}$outside -min 0 [get_ports {rb_arvalid rb_araddr* rb_arlen* rb_arsize* rb_arburst*}]
+set_input_delay {*}$outside -max 420 [get_ports {rb_arready}]
 set_input_delay {*}$outside -min 0 [get_ports rb_arready]
 
 # Scan ports

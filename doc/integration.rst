@@ -845,10 +845,10 @@ budget-table`` from that run.
 
 .. include:: budget_table.rst
 
-The read-back ports pass straight from the top's ports to ``u_verify``, so
-flat timing, which leaves the top's ports to the top's sign-off, does not
-measure them. Their budgets are set in ``constraints/dde_verify.sdc`` from
-the top's routed path instead.
+The read-back ports pass straight from the top's ports to ``u_verify``.
+Their budgets are set in ``constraints/dde_verify.sdc`` as the top's own
+port budgets plus 120 ps of wire, and ``make check-budgets`` holds them with
+the generated ones.
 
 
 Pin orders

@@ -237,6 +237,8 @@ net with loads that no SPEF reaches, and on a missing or unreadable summary.
      - Holds
    * - ``MODE_CORNER.txt``
      - the session's summary
+   * - ``MODE_CORNER.sdc``
+     - the top's constraints as the session reads them
    * - ``MODE_CORNER_setup.rpt``, ``_hold.rpt``
      - the 10 worst paths of each path group
    * - ``MODE_CORNER_annotation.rpt``
@@ -249,12 +251,16 @@ net with loads that no SPEF reaches, and on a missing or unreadable summary.
 In the functional mode the session cuts the partitions' ``scan_in`` and
 ``scan_out`` pins, as each partition's own functional constraints cut those
 ports. Without the cuts the chain segments between partitions, which only
-shift, are timed at the core clock. The top's own ports are also cut, and
-left to the top's sign-off. Their budgets count from the mean clock arrival
-of the registers, and in the flat netlist that mean takes in the
-partitions' registers as well, which moved the reference register by 85 ps
-and failed hold at ``desc_data`` by 15.7 ps at FF against a reference that
-the top's sign-off does not use.
+shift, are timed at the core clock. The top's own ports are timed with the
+delays of the top's constraints, so the read-back paths from the top's
+ports into ``u_verify`` and out of it are timed flat. Those delays count
+from the mean clock arrival of the registers, and in the flat netlist that
+mean would take in the partitions' registers as well, which moves the
+reference register by up to 85 ps. The session therefore reads a copy of
+the constraints (``MODE_CORNER.sdc``) in which each reference is the top
+register whose clock arrival, midway between early and late, lies nearest
+the mean of the top's own registers, as in the top's sign-off, where the
+partitions are macros. The log names the register and the mean.
 
 .. list-table:: Flat timing of the final top, in ps
    :header-rows: 1
@@ -790,6 +796,10 @@ for the flow gate's judge. CI runs both.
    * - ``flat-missing``
      - no top netlist
      - cannot run
+   * - ``budgets-readback``
+     - ``budgets_readback.txt``, a flat timing table with ``rb_rdata``
+       515.8 ps outside ``u_verify``, held to the project's constraints
+     - ``rb_rdata`` over the 490 ps of verify's own constraints
    * - ``latency-late-probe``
      - ``latency_late_probe.patch`` on a copy of the RTL, one more register
        on bank 1's probe response

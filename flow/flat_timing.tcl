@@ -37,20 +37,73 @@ foreach {module instances} $partitions {
 read_verilog $inputs/$top.v
 link_design $top
 
-# Apply the top's constraints of the mode
-# The tree is marked as built before the constraints are read, so that the
-# port budgets count from the tree's mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+# Read the extracted wires of every level
+read_spef $inputs/$top.spef
+set partition_instances {}
+foreach {module instances} $partitions {
+  foreach instance $instances {
+    puts "flat: $instance reads $module.spef"
+    read_spef -path $instance $inputs/$module.spef
+    lappend partition_instances $instance
+  }
+}
 
-# Leave the top's ports to the top's own sign-off
-# The port budgets count from the mean clock arrival of the registers. In
-# the flat netlist that mean takes in the partitions' registers as well,
-# which moves the reference register by up to 85 ps, so port paths are
-# judged by the top's sign-off, against its own registers, and not here.
-set_false_path -from [all_inputs -no_clocks]
-set_false_path -to [all_outputs]
+# Count the port delays from the top's own registers
+# In the flat netlist the mean clock arrival takes in the partitions'
+# registers as well, which moves the reference register by up to 85 ps.
+# The top's sign-off reads the partitions as macros, so here the reference
+# is again the top register whose clock arrival, midway between early and
+# late, lies nearest the mean of the top's own registers.
+proc top_mean_arrival {clock} {
+  global partition_instances
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set name [get_full_name $cell]
+    set skip [get_property $cell is_macro]
+    foreach instance $partition_instances {
+      if {[string match $instance/* $name]} {
+        set skip 1
+      }
+    }
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    lappend arrivals [list [get_full_name $pin] \
+      [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]]
+  }
+  if {[llength $arrivals] == 0} {
+    error "flat: no register of the top's own on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+  set ranked [lsort -real -index 0 [lmap item [lsort -index 0 $arrivals] \
+    {list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]}]]
+  set reference [lindex $ranked 0 1]
+  puts [format "flat: %s ports count from %s, %d top registers, mean %.1f ps" $clock $reference \
+    [llength $arrivals] $mean]
+  list -clock $clock -reference_pin [get_pins $reference]
+}
+
+# Apply the top's constraints of the mode
+# The tree is marked as built before the constraints are read, and the top's
+# port delays are rewritten to count from the top's own registers.
+set name ${mode}_$corner
+set flat_sdc $out/${name}.sdc
+set text [read_file $::env(FLAT_SDC)]
+set moved [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+puts "flat: $moved port references of $::env(FLAT_SDC) moved to the top's own registers"
+set ::clock_tree_built 1
+read_sdc $flat_sdc
+set_propagated_clock [all_clocks]
 
 # Cut the partitions' scan ports in the functional mode
 # Each partition's own functional constraints cut its scan_in and scan_out
@@ -66,20 +119,10 @@ if {$mode eq "func"} {
   }
 }
 
-# Read the extracted wires of every level
-read_spef $inputs/$top.spef
-foreach {module instances} $partitions {
-  foreach instance $instances {
-    puts "flat: $instance reads $module.spef"
-    read_spef -path $instance $inputs/$module.spef
-  }
-}
-
 # Count the nets with loads that no SPEF reached
 # A driver without loads, such as a spare cell's open output, has no wire
 # and no parasitics, so only drivers with loads count. A name that matches
 # nothing counts as a miss.
-set name ${mode}_$corner
 report_parasitic_annotation -report_unannotated > $out/${name}_annotation.rpt
 set unannotated {}
 foreach line [lrange [split [read_file $out/${name}_annotation.rpt] "\n"] 1 end] {

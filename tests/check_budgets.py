@@ -2,6 +2,7 @@
 # Partition port budgets against flat timing
 
 import argparse
+import os
 import re
 import sys
 
@@ -13,7 +14,9 @@ class Unreadable(Exception):
     pass
 
 
-def read_budgets(path):
+# Read the budgets of a generated file, every line of which is one, or the
+# budget lines of a level's own constraints, which hold other lines too
+def read_budgets(path, every_line=True):
     budgets = []
     try:
         handle = open(path, encoding="utf-8")
@@ -26,12 +29,22 @@ def read_budgets(path):
                 continue
             match = BUDGET_LINE.match(line)
             if not match:
-                raise Unreadable(f"{path} line {number} is not understood: {line}")
-            pattern = match.group(3)
-            regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
-            budgets.append((match.group(1), pattern, regex, float(match.group(2))))
-    if not budgets:
+                if every_line:
+                    raise Unreadable(f"{path} line {number} is not understood: {line}")
+                continue
+            for pattern in match.group(3).split():
+                regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+                budgets.append((match.group(1), pattern, regex, float(match.group(2))))
+    if every_line and not budgets:
         raise Unreadable(f"{path} has no budget")
+    return budgets
+
+
+def read_level_budgets(folder, partition):
+    budgets = read_budgets(f"{folder}/{partition}_budgets.sdc")
+    own = f"{folder}/{partition}.sdc"
+    if os.path.exists(own):
+        budgets += read_budgets(own, every_line=False)
     return budgets
 
 
@@ -62,7 +75,7 @@ def read_table(path):
 def main():
     parser = argparse.ArgumentParser(description="Hold every partition port's time outside to its budget.")
     parser.add_argument("table_in", metavar="table", help="budgets.txt of a flat timing run")
-    parser.add_argument("--constraints", default="constraints", help="folder of LEVEL_budgets.sdc")
+    parser.add_argument("--constraints", default="constraints", help="folder of LEVEL_budgets.sdc and LEVEL.sdc")
     parser.add_argument("--before", help="folder of the budgets before, for the table")
     parser.add_argument("--table", help="write a table of every port to this reStructuredText file")
     parser.add_argument("--pending", help="the project's list of open items, whose budget- rows excuse ports")
@@ -70,9 +83,9 @@ def main():
 
     try:
         rows = read_table(args.table_in)
-        budgets = {partition: read_budgets(f"{args.constraints}/{partition}_budgets.sdc")
+        budgets = {partition: read_level_budgets(args.constraints, partition)
                    for partition in sorted(set(PARTITIONS.values()))}
-        before = {partition: read_budgets(f"{args.before}/{partition}_budgets.sdc")
+        before = {partition: read_level_budgets(args.before, partition)
                   for partition in sorted(set(PARTITIONS.values()))} if args.before else None
     except Unreadable as error:
         print(f"budgets: cannot run, {error}")

@@ -62,6 +62,10 @@ expect_failure budgets-unmatched 'FAIL dde_bank output mystery_port has no budge
 expect_failure budgets-pending-stale 'FAIL pending row budget-dde_bank-buf_read_valid excuses no port' \
   "${budgets[@]}" --pending tests/cases/budgets_pending_stale.txt
 
+# Port budgets with a read-back input over the budget in verify's own constraints
+expect_failure budgets-readback 'FAIL dde_verify input rb_rdata takes 515.8 ps outside, over its 490 ps' \
+  python3 tests/check_budgets.py tests/cases/budgets_readback.txt
+
 # Port budgets from a table cut short
 head -n 1 tests/cases/budgets_bad/budgets.txt > "$cases/budgets_cut.txt"
 expect_failure budgets-cut 'cannot run' \
