@@ -145,6 +145,12 @@ set eco_split_hold_buffers 1
 # sign-off, over the 60 ps limit.
 set eco_buffer_slow_gates 1
 
+# Mend in up to five rounds
+# Each round halves the sinks of a slow clock leaf, and a leaf that still
+# held a spare flop 135 um from its buffer after three rounds read 69.4 ps
+# at TT in sign-off.
+set eco_rounds 5
+
 # Repair setup to 32 ps on the routed top
 # Flat timing, which reads the flow's extraction, must not fall under the
 # +30.8 ps of release 1.0, and sign-off must read at least 15 ps. The flow

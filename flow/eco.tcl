@@ -214,14 +214,18 @@ proc split_slow_fanouts {aim} {
 # Strengthening passes held drivers by, such as the strong buffers of the
 # top's wires across a bank, and hold buffers, whose family has no larger
 # cell. Such a wire of one load gets a repeater halfway, or level with one
-# end where halfway lies over a macro. Hold buffers are split only where
-# the level asks for it.
+# end where halfway lies over a macro. Hold buffers are mended only where
+# the level asks for it, by moving them beside their load, so that their
+# own driver, which can be strengthened, takes the wire. A hold buffer left
+# with half of a 140 um wire still gave 350 ps edges, and the crowded rows
+# at the inside corner left no room for a repeater beside it.
 if {![info exists eco_split_hold_buffers]} {
   set eco_split_hold_buffers 0
 }
 proc split_held_wires {aim} {
   set block [ord::get_db_block]
   set split 0
+  set moved 0
   foreach pin_name [slow_edge_pins $aim] {
     set load [$block findITerm $pin_name]
     if {$load eq "NULL" || [$load isOutputSignal]} {
@@ -239,6 +243,13 @@ proc split_held_wires {aim} {
     }
     lassign [$driver getAvgXY] found x0 y0
     lassign [$load getAvgXY] found x1 y1
+    if {$weak && !$held} {
+      set buffer [$driver getInst]
+      $buffer setLocation [expr {int($x1)}] [expr {int($y1)}]
+      $buffer setPlacementStatus PLACED
+      incr moved
+      continue
+    }
     set middle_x [expr {($x0 + $x1) / 2}]
     set middle_y [expr {($y0 + $y1) / 2}]
     set place {}
@@ -261,7 +272,7 @@ proc split_held_wires {aim} {
     $repeater setPlacementStatus PLACED
     incr split
   }
-  puts "eco: $split held wires split"
+  puts "eco: $split held wires split, $moved hold buffers moved to their loads"
 }
 set eco_repeater BUFx12f_ASAP7_75t_L
 
@@ -373,11 +384,14 @@ proc mend {} {
   read_extracted eco
 }
 
-# Mend in up to three rounds
+# Mend in up to three rounds, or as many as the level asks for
 # A split clock leaf is timed on estimated wires until it is routed, so the
 # second round repairs hold on what the first one routed.
+if {![info exists eco_rounds]} {
+  set eco_rounds 3
+}
 set rounds 0
-while {[eco_misses] > 0 && $rounds < 3} {
+while {[eco_misses] > 0 && $rounds < $eco_rounds} {
   incr rounds
   puts "eco: round $rounds"
   mend
