@@ -616,6 +616,8 @@ does not exist yet.
      - Cap the load on partition outputs at the top at the sign-off load,
        give the ``rb_`` ports budget entries, and give port paths an aim
        of their own.
-     - Open. Flat timing and the top's own port budgets cover the ``rb_``
-       paths. In the second build's sign-off the top's worst setup path ran
-       from ``rb_rdata[199]`` into ``u_verify``, at +13.8 ps.
+     - Open for the bound views, which were not adopted. Since release
+       2.1 flat timing times the ``rb_`` paths from the top's ports, and
+       the budget check holds the ``rb_`` budgets of verify's constraints.
+       In the second build's sign-off the top's worst setup path ran from
+       ``rb_rdata[199]`` into ``u_verify``, at +13.8 ps.

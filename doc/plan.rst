@@ -170,7 +170,10 @@ it becomes a possible target of every younger slot of the same CRC that has
 already sent its first probe. The target is the youngest possible target by
 seq, and its insert sets a flag in the waiting slot. The target is kept as
 slot and seq. Once its insert has been seen only the seq is kept, so the
-target's slot can be reused without confusing the waiting block.
+target's slot can be reused without confusing the waiting block. A slot
+that is freed in a cycle takes no part in that cycle's CRC and age
+comparisons, and every relation of one slot to another is cleared when
+either slot is taken again.
 
 The scheduler serves ready operations oldest cause first. At most 16
 operations wait at a time, one per slot, and one bank takes a

@@ -206,7 +206,7 @@ Flat timing
 -----------
 
 ``make flat-timing`` times the whole engine flat: the top netlist and the
-partitions' final netlists (``final.v``) are linked as one design, the top's
+partitions' last netlists (``eco.v``) are linked as one design, the top's
 SPEF is read, and every partition's SPEF is read with ``read_spef -path`` for
 each of its instances. Each mode (``func`` and ``shift``) is timed at each
 corner (SS and FF) in a session of its own, with the top's constraints of
@@ -262,7 +262,7 @@ register whose clock arrival, midway between early and late, lies nearest
 the mean of the top's own registers, as in the top's sign-off, where the
 partitions are macros. The log names the register and the mean.
 
-.. list-table:: Flat timing of the final top, in ps
+.. list-table:: Flat timing of release 2.1, in ps
    :header-rows: 1
    :widths: 12 12 14 14 14 14
 
@@ -274,34 +274,34 @@ partitions are macros. The log names the register and the mean.
      - Hold TNS
    * - func
      - SS
-     - 40.2
+     - 55.5
      - 0.0
-     - 28.6
+     - 26.2
      - 0.0
    * - func
      - FF
-     - 311.6
+     - 176.7
      - 0.0
-     - 8.3
+     - 9.9
      - 0.0
    * - shift
      - SS
-     - 2,097.9
+     - 2,037.9
      - 0.0
-     - 28.6
+     - 26.2
      - 0.0
    * - shift
      - FF
-     - 2,251.2
+     - 2,158.6
      - 0.0
-     - 8.3
+     - 9.9
      - 0.0
 
-These figures come from ``make flat-timing`` on the top's final stage of the
-run record "Top routing closure", with the partitions' final netlists and
-SPEF of the flow at the time. Every net with loads had parasitics. The worst
-setup through a partition port is +98.7 ps (``u_verify/cmp_rd_data`` at SS),
-and the worst hold through one is +18.1 ps (``u_bank3/buf_read_data`` at FF).
+These figures come from ``make flat-timing`` on the layouts of release 2.1
+(working build of commit 1bc643c, whose DEF files the release run repeats).
+Every net with loads had parasitics. The worst setup through a partition
+port is +65.2 ps (``u_verify/rb_araddr`` to the top's port at SS), and the
+worst hold through one is +29.6 ps (``rb_rdata`` into ``u_verify`` at FF).
 
 Flat timing leaves out signal integrity, the typical corner and the clock
 slew limit.

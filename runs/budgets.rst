@@ -159,8 +159,11 @@ What stays open:
   not see a partition output that it loads beyond the sign-off load, or
   an input edge slower than the view's table assumes.
 * The ``rb_`` ports of ``u_verify`` are the top's own ports and have no
-  entry in the budget file, so neither the bound views nor the budget
-  check hold them. Trial 3 put ``rb_rdata[217]`` 515.8 ps outside
-  ``u_verify`` against the 490 ps of verify's constraints. Flat timing
-  and the top's own port budgets cover that path.
+  entry in the generated budget file, so the bound views did not hold
+  them. Trial 3 put ``rb_rdata[217]`` 515.8 ps outside ``u_verify``
+  against the 490 ps of verify's constraints. Flat timing then cut every
+  top port and the budget check read only the generated files, so only the
+  top's sign-off timed that path, through verify's view. Release 2.1's
+  flat timing times the top's ports, and its budget check holds the
+  ``rb_`` budgets of verify's constraints (run record Release 2.1 runs).
 * The budgets have no hold side (design review DR-36).
