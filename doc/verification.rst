@@ -1210,6 +1210,10 @@ testbench gives the same verdicts.
      - 29 of 30, one proved equivalent
      - 19 of 20
      - ``:153``, ``:330``
+   * - ``make signoff``, clean clone of d9bbfcd (release run of 2.1)
+     - 26 of 30, one proved equivalent
+     - 19 of 20
+     - ``:153``, ``:330`` and three at ``verify_slot_table.sv:80``
 
 The ``make signoff`` of 3dee978 drew a different mutant at
 ``verify_outcome.sv:320``: bit 1 of ``state[slot]`` held at 0 in the logic
@@ -1226,6 +1230,32 @@ check reported it proved equivalent: its ``mutants.csv`` gives the verdict
 equivalent. By that verdict no input sequence shows the mutant, and the
 case is not needed for it. Why the run of 3dee978 did not reach the same
 verdict was not looked into; its reports were not kept.
+
+Release 2.1 changed the RTL of ``u_verify``, so the release run drew
+from new lines. Three of its survivors sit on the age matrix's new term at
+``verify_slot_table.sv:80``, which leaves out a slot freed in the cycle of
+another slot's take. Each mutant was also run in the verify unit test on a
+copy of the RTL (seed 1).
+
+.. list-table:: Verify mutants of release 2.1 at verify_slot_table.sv:80
+   :header-rows: 1
+   :widths: 34 56
+
+   * - Mutant
+     - Reason
+   * - ``!freed[column]`` stuck at 1 (whole draw)
+     - This is release 2.0's age matrix: a slot freed in the cycle of a
+       take stays older than the new block until it is taken again. Every
+       reader of the matrix masks it with a fact that a freed slot no
+       longer has (a CRC match, a re-probe mark, a waiting pass request or
+       a queued index operation), so no outcome changes (an argument from
+       the RTL, not a proof). Every verify unit test passes with it
+   * - ``!freed[column]`` inverted, and the whole term inverted (whole
+       draw)
+     - The order of the blocks in flight is then wrong. The top
+       testbench's twelve runs pass, but the verify unit test fails its
+       ``framing`` test with both. The sign-off command scores the
+       partition with the top testbench alone, so they stay survivors there
 
 The top's coverage and mutant checks on the testbench of 449de09 (``signoff
 run signoff/dde_top.toml -j 4 --only coverage,mutants``) gave 99.9% of

@@ -95,3 +95,92 @@ The whole paths meet in flat timing, by +65.2 ps (``rb_araddr``), +72.7 ps
 (``rb_rready``) and +86.7 ps (``rb_arvalid``) at SS. Budgets raised to what
 the top takes left verify too little setup (row 2 above), so the three
 ports are listed in ``signoff/pending``.
+
+make signoff
+------------
+
+Release 2.1 was judged in a clean clone of commit d9bbfcd beside the locked
+limits, with build/ pointing at an empty folder, on 15 cores with up to 8
+jobs a run. For part of the top's run, CI ran beside it in another clone.
+``make signoff`` built every level (partitions 127 s, top 537 s). The bank's
+``eco.def`` equals release 2.0's, and verify's and the top's equal those of
+the last working build above (the top's ``eco.def`` sum begins 269fe9fe).
+
+.. list-table:: Sign-off of each level, record mode
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Level
+     - Verdict
+     - Time
+   * - ``dde_bank``
+     - SIGNOFF PASS, 28 checks passed
+     - 2,432 s
+   * - ``dde_verify``
+     - SIGNOFF PASS, 27 checks passed
+     - 1,958 s
+   * - ``dde_top``
+     - SIGNOFF PASS, 29 checks passed
+     - 3,445 s
+
+Each run's closing line::
+
+    dde_bank SIGNOFF PASS dde_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (2432 s)
+    dde_verify SIGNOFF PASS dde_verify: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record (1958 s)
+    dde_top  SIGNOFF PASS dde_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record (3445 s)
+
+Every own check then passed: flow gate, floorplan, layout with spare groups
+and equivalence of the last netlist at every level, scan shift and
+four-state reset, latency (8 and 11 on every bank), flat timing, the budget
+check (11 ports pending), the clock check (the top's insertion and spread
+pending), the 29 bad-input cases and the views (52 files). The pass ended with
+``signoff: 0 misses that signoff/pending does not list, 147 minutes in
+all``.
+
+.. list-table:: Sign-off figures of the make signoff pass
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``dde_bank``
+     - ``dde_verify``
+     - ``dde_top``
+   * - setup at SS
+     - +72.1 ps
+     - +36.8 ps (2.0: +36.3 ps)
+     - +59.0 ps (2.0: +36.7 ps)
+   * - hold at FF
+     - +13.3 ps
+     - +9.2 ps (2.0: +9.5 ps)
+     - +9.4 ps (2.0: +9.4 ps)
+   * - worst slew at SS
+     - 288.6 ps
+     - 198.9 ps
+     - 317.8 ps
+   * - static IR drop, VDD
+     - 0.49%
+     - 0.25%
+     - 1.14%
+   * - power at TT, workload run
+     - 39.57 mW
+     - 18.04 mW (2.0: 17.38 mW)
+     - 206.24 mW (2.0: 206.51 mW)
+   * - mutants, control mutants
+     - 28 of 30, 18 of 20
+     - 26 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+   * - lines and branches covered
+     - 100%, 100%
+     - 95.5%, 96.3%
+     - 99.9%, 99.7%
+
+The bank's worst setup path runs from ``buf_write_data[54]`` into
+``u_buffer.request_data[54]``, verify's from ``rb_rdata[72]`` into
+``rdata_q[72]``, and the top's from ``ingest_tvalid`` into
+``u_ingest.ingest_tready``. The top's worst hold at FF (+9.4 ps) lies on a
+scan hop from ``u_crossbar.bank_row[16]`` to
+``u_router.corner_response[25]``. The top's clock pins see at most
+44.8 ps of slew at TT against 60 ps, and its port registers lie within
+17.7 ps of the mean clock against 37.0 ps. Verify's mutant draw came from
+its new lines, and three of its five survivors sit on the age matrix's new
+term (verification notes, section Partition mutants).

@@ -56,3 +56,11 @@ date,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,run
 2026-12-26,dde_top,eco,-70.8,,11.3,141,,311560,budgets
 2026-12-26,dde_top,eco,-56.3,,10.9,112,,311560,budgets
 2026-12-26,dde_top,eco,14.9,0.0,10.3,2,0,311560,budgets
+2026-12-27,dde_verify,eco,38.6,0.0,9.9,,0,10465,release-2.1
+2026-12-27,dde_top,eco,55.5,0.0,11.3,,0,311560,release-2.1
+2026-12-27,dde_verify,eco,14.5,,10.0,,,10465,release-2.1
+2026-12-27,dde_top,eco,56.1,0.0,11.3,,0,311560,release-2.1
+2026-12-27,dde_top,eco,59.0,0.0,9.9,,0,311560,release-2.1
+2026-12-27,dde_bank,signoff,72.1,0.0,13.3,,0,33485,release-2.1
+2026-12-27,dde_verify,signoff,36.8,0.0,9.2,,0,10465,release-2.1
+2026-12-27,dde_top,signoff,59.0,0.0,9.4,,0,311560,release-2.1

@@ -10,7 +10,7 @@ dde_bank,excepted_endpoints,16
 dde_bank,exceptions,4
 dde_bank,hold_slack_ns,0.013346
 dde_bank,period_ns,0.7407
-dde_bank,power_mw,39.5629
+dde_bank,power_mw,39.5665
 dde_bank,setup_slack_ns,0.072094
 dde_bank,synth_cells,19968
 dde_bank,timed_endpoints,28422
@@ -19,19 +19,19 @@ dde_top,bench_cycles_per_block,128
 dde_top,bench_readback_cycles,1500
 dde_top,bench_sustained_end_ns,18329.7
 dde_top,bench_sustained_start_ns,3255
-dde_top,cell_area_um2,7751.14
+dde_top,cell_area_um2,7762.93
 dde_top,core_area_um2,243463
 dde_top,die_area_um2,311560
 dde_top,excepted_endpoints,17
 dde_top,exceptions,8
-dde_top,hold_slack_ns,0.009413
+dde_top,hold_slack_ns,0.0094
 dde_top,max_delays_ns,5.7407
 dde_top,period_ns,0.7407
-dde_top,power_mw,206.514
-dde_top,setup_slack_ns,0.036695
-dde_top,synth_cells,24994
+dde_top,power_mw,206.236
+dde_top,setup_slack_ns,0.059013
+dde_top,synth_cells,25560
 dde_top,timed_endpoints,51495
-dde_top,wire_length_um,965528
+dde_top,wire_length_um,950143
 dde_top_eco,bench_cycles_per_block,128
 dde_top_eco,bench_readback_cycles,1500
 dde_top_eco,bench_sustained_end_ns,18329.7
@@ -53,15 +53,15 @@ dde_verify,bench_cycles_per_block,128
 dde_verify,bench_readback_cycles,1500
 dde_verify,bench_sustained_end_ns,18329.7
 dde_verify,bench_sustained_start_ns,3255
-dde_verify,cell_area_um2,6602.77
+dde_verify,cell_area_um2,6751.24
 dde_verify,core_area_um2,10001.6
 dde_verify,die_area_um2,10465.3
 dde_verify,excepted_endpoints,16
 dde_verify,exceptions,4
-dde_verify,hold_slack_ns,0.009501
+dde_verify,hold_slack_ns,0.009232
 dde_verify,period_ns,0.7407
-dde_verify,power_mw,17.3848
-dde_verify,setup_slack_ns,0.036278
-dde_verify,synth_cells,28933
+dde_verify,power_mw,18.0367
+dde_verify,setup_slack_ns,0.036766
+dde_verify,synth_cells,29090
 dde_verify,timed_endpoints,46840
-dde_verify,wire_length_um,222758
+dde_verify,wire_length_um,226590
