@@ -1214,6 +1214,10 @@ testbench gives the same verdicts.
      - 26 of 30, one proved equivalent
      - 19 of 20
      - ``:153``, ``:330`` and three at ``verify_slot_table.sv:80``
+   * - ``make release``'s script on the same build (verify and the top)
+     - 25 of 30, none proved equivalent (83.3%, under 85%)
+     - 19 of 20
+     - the same five and ``:320`` (bit 1 of ``state[slot]`` stuck at 0)
 
 The ``make signoff`` of 3dee978 drew a different mutant at
 ``verify_outcome.sv:320``: bit 1 of ``state[slot]`` held at 0 in the logic
@@ -1256,6 +1260,13 @@ copy of the RTL (seed 1).
        testbench's twelve runs pass, but the verify unit test fails its
        ``framing`` test with both. The sign-off command scores the
        partition with the top testbench alone, so they stay survivors there
+
+The release pass on the same build drew the same mutants, but did not
+prove the one at ``verify_outcome.sv:320`` equivalent, as the ``make
+signoff`` pass had, and counted it a survivor. Verify's whole draw then
+fell to 25 of 30, under the 85% bar, and that pass failed verify's
+sign-off on its mutant check alone. It is the mutant that the runs of
+3dee978 and 29e7871 also judged differently above.
 
 The top's coverage and mutant checks on the testbench of 449de09 (``signoff
 run signoff/dde_top.toml -j 4 --only coverage,mutants``) gave 99.9% of

@@ -184,3 +184,46 @@ scan hop from ``u_crossbar.bank_row[16]`` to
 17.7 ps of the mean clock against 37.0 ps. Verify's mutant draw came from
 its new lines, and three of its five survivors sit on the age matrix's new
 term (verification notes, section Partition mutants).
+
+Release pass
+------------
+
+A whole ``make release`` pass (about 140 minutes at this pass's speed) would
+not have ended in the time left for the release, so its script ran on the
+kept build for the two levels whose layouts changed::
+
+    SIGNOFF_KEEP_BUILD=1 SIGNOFF_RELEASE=1 SIGNOFF_LEVELS="dde_verify dde_top" tests/signoff.sh
+
+The bank, whose ``eco.def`` is release 2.0's, was not judged again. Both
+levels failed one check each::
+
+    dde_verify SIGNOFF FAIL dde_verify (not signed off): 27 passed; failed: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults (2055 s)
+    dde_top  SIGNOFF FAIL dde_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Verify's mutant check drew the same mutants as in the ``make signoff``
+pass, but this time did not prove the one at ``verify_outcome.sv:320``
+equivalent::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The top's ``levels`` check reads each partition's last report, and
+verify's was this pass's::
+
+    fail dde_verify: build/signoff/dde_verify/report.json says FAIL
+
+Every other check of both levels passed, the record check included (18 of
+18 figures for verify and 19 of 19 for the top within 2% of
+``runs/signoff.csv``), and the own checks gave the same results as in the
+``make signoff`` pass. The pass took 103 minutes and ended with
+``signoff: 2 misses that signoff/pending does not list``, the two verdicts
+above.
+
+What was not run
+----------------
+
+* ``make release`` on the bank.
+* ``make correlate-LEVEL`` (flow against sign-off on the 20 worst
+  endpoints).
+* The mutants at ``verify_slot_table.sv:80`` ran in the verify unit test
+  with seed 1 only. The new verify tests ran with seeds 1 to 20 on the
+  repaired RTL and on release 2.0's.
